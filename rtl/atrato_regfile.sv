@@ -95,6 +95,8 @@ module atrato_regfile #(
 
     logic [7:0]             register_byte;
     logic [7:0]             read_register_byte;
+    logic                   read_register;
+    logic [7:0]             read_offset;
     logic [23:0]            read_thresh_word;
     logic                   read_is_thresh;
     logic [1:0]             read_thresh_part;
@@ -301,14 +303,14 @@ module atrato_regfile #(
             candidate_snapshot   <= '0;
             flat_snapshot        <= '0;
             index_snapshot       <= '0;
-        end else if (req_read) begin
-            case (req_addr)
-                16'h0010: overrun_snapshot     <= overrun_count[15:8];
-                16'h0012: cand_drop_snapshot   <= cand_drop_count[15:8];
-                16'h0014: record_drop_snapshot <= record_drop_count[15:8];
-                16'h0016: candidate_snapshot   <= candidate_count[15:8];
-                16'h0018: flat_snapshot        <= flat_count[15:8];
-                16'h001c: index_snapshot       <= sample_index[31:8];
+        end else if (read_pipe[0] && read_register) begin
+            case (read_offset)
+                8'h10: overrun_snapshot     <= overrun_count[15:8];
+                8'h12: cand_drop_snapshot   <= cand_drop_count[15:8];
+                8'h14: record_drop_snapshot <= record_drop_count[15:8];
+                8'h16: candidate_snapshot   <= candidate_count[15:8];
+                8'h18: flat_snapshot        <= flat_count[15:8];
+                8'h1c: index_snapshot       <= sample_index[31:8];
                 default: begin
                 end
             endcase
@@ -318,8 +320,8 @@ module atrato_regfile #(
     // REGISTER READ
     always_comb begin
         register_byte = 8'h00;
-        if (is_register) begin
-            case (req_addr[7:0])
+        if (read_register) begin
+            case (read_offset)
                 8'h00: register_byte = {5'b00000, ctrl_bank, ctrl_prune, ctrl_run};
                 8'h01: register_byte = {2'b00, status_overrun, mbist_active, fill, status_refused, status_match, idle};
                 8'h02: register_byte = CHIP_ID;
@@ -406,12 +408,17 @@ module atrato_regfile #(
     end
 
     // READ PIPELINE
-    // Register bytes are taken at the request and wait for the memory latency, so
-    // every read answers after the same number of cycles.
+    // Register bytes are taken a cycle after the request, from an address register
+    // of their own, because the request address fans out across the chip and its
+    // decode missed the clock after routing. The counter snapshots are taken in that
+    // same cycle, so both bytes of a count still agree. Every read answers after
+    // the memory latency.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pipe          <= '0;
             read_register_byte <= '0;
+            read_register      <= 1'b0;
+            read_offset        <= '0;
             read_thresh_word   <= '0;
             read_is_thresh     <= 1'b0;
             read_thresh_part   <= '0;
@@ -423,13 +430,17 @@ module atrato_regfile #(
         end else begin
             read_pipe <= {read_pipe[READ_LATENCY-1:0], req_read};
             if (req_read) begin
-                read_register_byte <= register_byte;
+                read_register      <= is_register;
+                read_offset        <= req_addr[7:0];
                 read_thresh_word   <= thresh_word;
                 read_is_thresh     <= is_thresh && (thresh_byte != 2'd3);
                 read_thresh_part   <= thresh_byte;
                 read_memory        <= mem_access && host_open;
                 read_pair          <= mem_pair;
                 read_byte_select   <= mem_byte;
+            end
+            if (read_pipe[0]) begin
+                read_register_byte <= register_byte;
             end
             tx_load <= read_pipe[READ_LATENCY];
             if (read_pipe[READ_LATENCY]) begin
