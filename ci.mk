@@ -2,9 +2,9 @@
 SIGNOFF_CONFIG = signoff/atrato.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-layout ci-early fourstate test-fourstate-fails
+.PHONY: ci ci-model ci-function ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails
 
-ci: ci-model ci-function fourstate test-fourstate-fails ci-layout ci-early
+ci: ci-model ci-function fourstate test-fourstate-fails test-ir-map-fails ci-layout ci-early
 
 ci-model:
 	python3 -m pytest -q model
@@ -31,3 +31,7 @@ test-fourstate-fails:
 	@if tools/fourstate.sh $(BUILD)/fourstate_bad +no_reset > /dev/null 2>&1; then \
 		echo "four-state check passed a chip without reset"; exit 1; \
 	else echo "four-state check: fails as it must without reset"; fi
+
+# The IR map must stop on a cut, empty or missing result.
+test-ir-map-fails:
+	python3 tests/cases/ir_map_bad_input.py $(BUILD)/ir_cases

@@ -9,3 +9,14 @@ PICTURE_LEFS = $(LEF_DIR)/sg13g2_tech.lef $(LEF_DIR)/sg13g2_stdcell.lef $(LEF_DI
 
 figures: $(RESULTS)/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $< doc/figures/atrato_routed.png $(addprefix --lef ,$(PICTURE_LEFS))
+
+# IR DROP MAPS
+SIGNOFF_OUT ?= build/signoff/atrato
+IR_LAYOUT ?= $(SIGNOFF_OUT)/layout/final.def
+IR_MAP_DIR ?= doc/figures
+SRAM_LEFS = $(filter $(SRAM_LEF_DIR)/%,$(PICTURE_LEFS))
+
+.PHONY: ir-maps
+
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT) $(IR_LAYOUT) $(IR_MAP_DIR) $(addprefix --lef ,$(SRAM_LEFS))
