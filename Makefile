@@ -174,6 +174,37 @@ check-clock-skew:
 check-topmetal2:
 	python3 scripts/topmetal2_spacing.py $(FINAL_GDS) --top $(TOP)
 
+# SCAN SHIFT through every chain of the final netlist, at the lengths traced from it
+FINAL_NETLIST = $(RESULTS)/6_final.v
+SCAN_BUILD = $(BUILD)/scan_shift
+
+.PHONY: check-scan-shift test-scan-shift-fails
+
+check-scan-shift:
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --lengths $(SCAN_BUILD)/lengths.f
+	tools/scan_shift.sh $(SCAN_BUILD)/final $(FINAL_NETLIST) $(SCAN_BUILD)/lengths.f
+
+# scan_fault,FAULT,CHAINS,TRACE: the broken copy must fail the trace with TRACE, and the shift run at the intact
+# lengths in exactly CHAINS.
+define scan_fault
+	@python3 tests/cases/scan_broken_chain.py $(FINAL_NETLIST) $(SCAN_BUILD)/broken_$(1).v $(1)
+	@if python3 scripts/scan_chains.py $(SCAN_BUILD)/broken_$(1).v > $(SCAN_BUILD)/broken_$(1).trace 2>&1 \
+			|| ! grep -q "FAIL.*$(3)" $(SCAN_BUILD)/broken_$(1).trace; then \
+		echo "broken chain ($(1)): the trace missed it"; cat $(SCAN_BUILD)/broken_$(1).trace; exit 1; fi
+	@if tools/scan_shift.sh $(SCAN_BUILD)/broken_$(1) $(SCAN_BUILD)/broken_$(1).v $(SCAN_BUILD)/lengths.f \
+			> $(SCAN_BUILD)/broken_$(1).log 2>&1 \
+			|| ! grep -qx "SCAN SHIFT FAIL in chains $(2)" $(SCAN_BUILD)/broken_$(1)/run.log; then \
+		echo "broken chain ($(1)): the shift check missed it"; cat $(SCAN_BUILD)/broken_$(1).log; exit 1; fi
+	@echo "broken chain ($(1)): the trace and the shift check fail in chains $(2) as they must"
+endef
+
+test-scan-shift-fails:
+	@mkdir -p $(SCAN_BUILD)
+	@python3 scripts/scan_chains.py $(FINAL_NETLIST) --lengths $(SCAN_BUILD)/lengths.f > $(SCAN_BUILD)/lengths.log
+	$(call scan_fault,swap,3 4,runs through sg13g2_IOPadIn u_pad_smp_data_4)
+	$(call scan_fault,skip,6,scan flops in no chain)
+
 # Both checks must fail on these cases.
 test-layout-checks:
 	python3 tests/cases/topmetal2_lines.py 5 $(BUILD)/topmetal2_apart.gds
