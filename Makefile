@@ -139,6 +139,8 @@ signoff: gds
 	$(MAKE) --no-print-directory check-placement || status=1; \
 	$(MAKE) --no-print-directory check-clock-skew || status=1; \
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift || status=1; \
+	$(MAKE) --no-print-directory test-scan-shift-fails || status=1; \
 	exit $$status
 
 # CLOCK SKEW at every corner, on sign-off's parasitics where a run left them, else on our own extraction
