@@ -301,7 +301,9 @@ Queries and envelopes must be loaded again afterwards.
 Scan on the tester
 ------------------
 
-The chip has eight scan chains of about 1,040 flops each.
+The chip has eight scan chains of about 985 flops each. One chain passes from
+``clk`` to ``if_clk`` and on to ``spi_sck``, through a lockup latch at each
+change.
 
 - Set ``test_mode`` and ``scan_en`` high and keep ``rst_n`` high. In test
   mode the reset synchronizers are bypassed, and ``rst_n`` drives the resets
@@ -310,9 +312,9 @@ The chip has eight scan chains of about 1,040 flops each.
   ``spi_sck`` together.
 - Drive chain k on ``smp_data[k]`` and observe it on ``res_data[k]`` (k = 0
   to 7), with 20 ns input and output delay against the scan clock.
-- Clock gates pass the clock while ``scan_en`` is high.
 
-The chain contents follow from the stitched netlist of the hand-off.
+The chain contents follow from the stitched netlist of the hand-off, and
+``scripts/scan_chains.py`` lists each chain's length from it.
 
 Known limits
 ------------

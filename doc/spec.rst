@@ -585,7 +585,7 @@ and the tester drives the resets from ``rst_n``, which must be high during
 shift. The SPI frame reset follows ``rst_n`` in test mode instead of
 ``spi_csn``.
 
-The design has 8,333 flops in eight chains of about 1,040. The scan
+The layout has about 7,870 scan flops in eight chains of about 985. The scan
 inputs are ``smp_data[0..7]`` and the scan outputs ``res_data[0..7]``,
 selected by ``test_mode`` through a mux beside each result pad. The chains
 are stitched by placement after the first global placement. A chain stays in
