@@ -176,6 +176,30 @@ than half a cycle. The run also prints ``virus_busy_from_ns`` and
 ``virus_busy_to_ns``, the span in which every lane is busy, for the power
 window.
 
+Final netlist
+-------------
+
+Three runs use the netlist rather than the RTL:
+
+- The sign-off command runs the bench's ``mbist`` run on the final netlist
+  (gatesim), which shows the self-test and its fail pins through the pad
+  ring.
+- A short four-state run of the chip (``make fourstate``) checks that no
+  control output is unknown after reset. It must fail when the chip never
+  sees its reset (``make test-fourstate-fails``).
+- The scan shift check (``make check-scan-shift``) traces the eight chains
+  from each ``res_data`` pad back to its ``smp_data`` pad, then shifts a
+  random stream through all of them in shift mode with the kit's cell models
+  and compares every bit at the scan outputs after exactly the traced
+  length. ``make test-scan-shift-fails`` plants a swapped link between two
+  chains and a skipped flop, and both the trace and the shift run must fail
+  in exactly the chains broken.
+
+The scan run has no delays and holds ``scan_en`` high and ``rst_n`` high
+throughout, so capture, a switch of ``scan_en``, the reset bypass and hold on
+the scan paths are not simulated. Hold in shift mode is left to static
+timing.
+
 Running
 -------
 
