@@ -49,7 +49,8 @@ proc is_scan_flop {inst} {
     string match sg13g2_sdfrbp* [[$inst getMaster] getName]
 }
 
-# First stages of synchronizers: D comes straight from a pad or from a flip-flop of another clock.
+# First stages of synchronizers: D comes straight from a pad or from a flip-flop of another clock, or is the
+# constant of a reset synchronizer.
 proc is_first_stage {inst domain domains} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} { return 0 }
@@ -57,6 +58,7 @@ proc is_first_stage {inst domain domains} {
     if {$driver eq "NULL"} { return 0 }
     set source [$driver getInst]
     if {[string match sg13g2_IOPad* [[$source getMaster] getName]]} { return 1 }
+    if {[string match sg13g2_tie* [[$source getMaster] getName]]} { return 1 }
     if {[dict exists $domains [$source getName]]} {
         return [expr {[dict get $domains [$source getName]] ne $domain}]
     }
@@ -104,9 +106,22 @@ foreach domain [lsort -command {apply {{a b} {
         set row [expr {$y / $stripe}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
+    set sorted {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order [lindex $item 2]
+        lappend sorted [lindex $item 2]
     }
+
+    # The last flip-flop of a domain drives the lockup latch into the next domain, which would give a synchronizer's
+    # first stage a second load, so the last flip-flop that is no first stage moves to the end.
+    set last [expr {[llength $sorted] - 1}]
+    for {set k $last} {$k >= 0 && [dict exists $first_stages [[lindex $sorted $k] getName]]} {incr k -1} {}
+    if {$k < 0} { error "clock domain $domain holds only synchronizer first stages" }
+    if {$k != $last} {
+        set tail [lindex $sorted $k]
+        set sorted [lreplace $sorted $k $k]
+        lappend sorted $tail
+    }
+    lappend order {*}$sorted
 }
 
 # CHAINS
