@@ -114,7 +114,7 @@ route: cts
 	$(FLOW) route
 
 final: route
-	$(call restart,final,flow/port_pins.tcl,6_1_fill.odb)
+	$(call restart,final,flow/port_pins.tcl flow/post_route_repair.tcl,6_1_fill.odb)
 	$(FLOW) $(FINAL_DEF)
 
 $(FINAL_DEF): ;

@@ -73,6 +73,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/macro_diodes.tcl
 # DETAILED ROUTING AND FILL
 # Decap cells break M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Detailed routing adds slew and load over what global routing saw, so the routed design is repaired once more.
+export POST_DENSITY_FILL_TCL = flow/post_route_repair.tcl
+# The final stage clears the settings of earlier stages, so that repair has copies of its own. Its hold margin is
+# half the earlier one, because it sees the routed parasitics, which read within 50 ps of sign-off.
+export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_FILL_CELLS = $(FILL_CELLS)
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/port_pins.tcl

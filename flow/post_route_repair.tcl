@@ -1,0 +1,192 @@
+# PARASITICS
+# Slow timing takes the extracted capacitance 12% high and fast timing 12% low, as the max and min RC of sign-off do.
+proc read_routed_parasitics {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal $::env(OBJECTS_DIR)/$name.spef
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        utl::error FLW 959 "$nominal is not in pF, so its capacitance can't be scaled."
+    }
+    set scales {slow 1.12 fast 0.88}
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $scales $corner]} {
+            utl::error FLW 951 "No capacitance scale for corner $corner."
+        }
+        set spef $::env(OBJECTS_DIR)/${name}_$corner.spef
+        set file [open $spef w]
+        puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $scales $corner] PF"] $text]
+        close $file
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_figures {name} {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_checks -path_delay min_max -group_path_count 1 -format end -digits 3
+    set limits $::env(REPORTS_DIR)/6_1_repair_$name.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $limits
+    set file [open $limits]
+    set core 0
+    set pads 0
+    foreach line [split [read $file] "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [lindex $line 0]
+        # The pads and ports keep their board loads, which no repair can change.
+        if {[string first / $pin] < 0 || [string match */pad $pin]} {
+            incr pads
+        } else {
+            incr core
+        }
+    }
+    close $file
+    utl::info FLW 952 "$name: $core slew, capacitance and fanout violations in the core, $pads at pads and ports."
+}
+
+proc cell_states {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_pins {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+# CONSTRAINTS AND PARASITICS BEFORE
+# The stage has copied the routed design to 6_1_fill.odb already. The copy is removed, so that a failed repair
+# leaves no result that a later make would take as done.
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
+set_thread_count $::env(NUM_CORES)
+set ::clock_tree_built 1
+source $::env(TREE_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+read_routed_parasitics 6_1_before
+report_figures before
+
+# REPAIR
+set block [ord::get_db_block]
+remove_fillers
+set cells_before [cell_states $block]
+set nets_before [net_pins $block]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+            || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name 1
+    }
+}
+set removed 0
+dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+if {![dict size $changed] && !$removed} {
+    utl::info FLW 953 "Nothing to repair after detailed routing."
+    exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    return
+}
+utl::info FLW 954 "[dict size $changed] cells added, resized or moved and $removed removed after detailed routing."
+
+# LEGALISATION OF THE CHANGED CELLS
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+filler_placement $::env(ROUTED_FILL_CELLS)
+global_connect
+
+# ROUTING OF THE CHANGED NETS
+set rerouted 0
+dict for {name pins} [net_pins $block] {
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $changed [string range $pin 0 [string last / $pin]-1]]} {
+            set touched 1
+            break
+        }
+    }
+    if {!$touched} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+utl::info FLW 955 "$rerouted nets to route again."
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_repair_drc.rpt -verbose 1]
+foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend route_args $option $::env($variable)
+    }
+}
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Diodes need free sites, so the fill comes out for each round of antenna repair.
+set antenna_report $::env(REPORTS_DIR)/6_1_repair_antennas.log
+for {set round 0} {[check_antennas -report_file $antenna_report] && $round < 3} {incr round} {
+    remove_fillers
+    repair_antennas
+    filler_placement $::env(ROUTED_FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $antenna_report]} {
+    utl::warn FLW 956 "Antenna violations are left after the repair, see $antenna_report."
+}
+
+# ROUTING CHECKS
+set file [open $::env(REPORTS_DIR)/6_1_repair_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$violations} {
+    utl::error FLW 957 "$violations routing violations are left after the repair."
+}
+if {![design_is_routed -verbose]} {
+    utl::error FLW 958 "Nets are left unrouted after the repair."
+}
+
+# PARASITICS AFTER
+read_routed_parasitics 6_1_after
+report_figures after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
