@@ -18,3 +18,6 @@ route_margins,detailed route,,,,0,0,1402778,signoff.rst
 signoff_timing_layout_margins,sign-off timing and layout,-14.06,-14.06,0.054,,,1402778,signoff.rst
 fill_over_srams,fill,,,,,7,1402778,fill.rst
 final2_rebuilt,sign-off,-0.082,-0.082,0.037,,,1402969,signoff_rebuilt.rst
+final3_register_read,sign-off,0.975,0.0,0.004,,7,,timing_closure.rst
+final4_stitch_move,sign-off crossings,,,,,,,timing_closure.rst
+final5_stitch_repair,sign-off timing and layout,0.970,0.0,0.076,,,,timing_closure.rst
