@@ -192,7 +192,11 @@ Register map
 
 Multi-byte fields are little-endian. Reading the lowest byte of a counter
 or of ``SAMPLE_INDEX`` copies the whole field into a snapshot, and its other
-bytes are read from that snapshot. Unlisted addresses, among them the
+bytes are read from that snapshot. A read frame fetches each byte while the
+one before it is sent, so it reads two addresses beyond the last byte it
+returns. A frame that ends one or two bytes below the lowest byte of a
+counter therefore takes that counter's snapshot as well. The host should
+read all bytes of such a field in one frame. Unlisted addresses, among them the
 thresholds, queries and envelopes of lanes that the chip lacks, read 0, ignore
 writes and never set ``STATUS.refused``.
 

@@ -40,6 +40,12 @@
         check_reg(SAMPLE_INDEX, 4, 0, {"SAMPLE_INDEX ", when});
     endtask
 
+    task automatic check_unlisted(input logic [15:0] addresses[$], input string when);
+        foreach (addresses[i]) begin
+            check_reg(addresses[i], 1, 0, $sformatf("unlisted 0x%04h %s", addresses[i], when));
+        end
+    endtask
+
     task automatic check_outputs_idle(input string when);
         if (res_valid !== 1'b0 || res_data !== 8'h00) fail({"result bus not idle ", when});
         if (irq !== 1'b0) fail({"irq high ", when});
@@ -51,6 +57,7 @@
 
     task automatic test_virus();
         longint overruns;
+        longint drops;
         longint starts[$];
         int steady;
         real busy_from;
@@ -65,10 +72,22 @@
         start_feed(0, stream_length);
         wait_sample(150);
         busy_from = $realtime;
+        read_value(CAND_DROPS, 1, drops);
         wait_feed_done();
         busy_to = $realtime;
         wait_idle(60.0);
         wait_quiet();
+
+        // CAND_DROPS snapshot across unlisted reads
+        // The low byte was read early in the stream and the count has since
+        // passed 255, so a snapshot wrongly taken by an unlisted read shows in byte 1.
+        check_reg(16'h0008, 8, 0, "unlisted 0x0008 to 0x000F between the CAND_DROPS bytes");
+        check_reg(16'h001A, 2, 0, "unlisted 0x001A to 0x001B between the CAND_DROPS bytes");
+        check_unlisted({16'h0032, 16'h0052, 16'h0092}, "between the CAND_DROPS bytes");
+        check_reg(CAND_DROPS + 16'h0001, 1, 0, "CAND_DROPS byte 1 from the snapshot early in the stream");
+        read_value(CAND_DROPS, 2, drops);
+        if (drops < 256) fail($sformatf("only %0d candidate drops, the snapshot check needs 256", drops));
+
         check_accounting(0, 1'b1);
         read_value(OVERRUNS, 2, overruns);
 
@@ -634,6 +653,9 @@
         start_feed(150, 600 < stream_length ? 600 : stream_length, 1);
         wait_feed_done();
         repeat (200) @(posedge clk);
+        // A read frame also fetches the two addresses after its last byte, so
+        // no frame here may end just below OVERRUNS.
+        check_unlisted({16'h0030, 16'h0050, 16'h0090, 16'h00FF}, "between the OVERRUNS bytes");
         read_value(OVERRUNS + 16'h0001, 1, value);
         expect_equal(value, 0, "OVERRUNS byte 1 from the snapshot");
         read_value(OVERRUNS, 2, overruns);
@@ -652,6 +674,7 @@
         start_feed(0, 258 - int'(low % 256));
         wait_feed_done();
         repeat (400) @(posedge clk);
+        check_unlisted({16'h000C, 16'h003C, 16'h005C, 16'h009C}, "between the SAMPLE_INDEX bytes");
         reg_write(SAMPLE_INDEX, {8'h00});
         read_value(SAMPLE_INDEX + 16'h0001, 1, value);
         expect_equal(value, (low >> 8) & 8'hFF, "SAMPLE_INDEX byte 1 from the snapshot after write frames");
