@@ -102,6 +102,8 @@ SEAL_RING = $(BUILD)/sealring.gds
 KIT = $(PDK_ROOT)/ihp-sg13g2
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
 SIGNOFF_OUT ?= build/signoff/atrato
+# --record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 
 .PHONY: cts route final gds signoff check-clock-skew check-topmetal2 test-layout-checks
 
@@ -135,7 +137,7 @@ gds: final $(SEAL_RING)
 # The command's verdict and the own checks are all reported before make fails on any of them.
 signoff: gds
 	@status=0; \
-	signoff run signoff/atrato.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/atrato.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-placement || status=1; \
 	$(MAKE) --no-print-directory check-clock-skew || status=1; \
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
