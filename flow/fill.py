@@ -1,3 +1,4 @@
+import multiprocessing
 import sys
 
 import klayout.db as db
@@ -92,22 +93,129 @@ squares = fill(front_end, [(1, 22), (5, 22)], [((4.6, 4.2), 5.6), ((1.6, 1.2), 2
 print(f"fill: Activ and GatPoly, {squares} squares", flush=True)
 
 # METALS
-# Metal fill keeps 0.6 um from the layer's own metal, pins included, and 1 um from TRANS, and stays off the bond
-# pads. It goes over the SRAMs and the pad ring too, because windows of 800 um over the SRAMs held only 21 % of
-# Metal2 without it, and the ring is nearly half the die. The squares fill under 60 % of a free area, which holds
-# the global maximum.
-metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-keep_off_blocks = inside_seal.sized(-um(2.0)) - blocks.sized(um(1.0)) - shapes(26, 0).sized(um(1.0)) \
-    - shapes(160, 0).sized(um(1.0))
-for name, layer in metal_layers.items():
-    metal = shapes(layer, 0) + shapes(layer, 2) + shapes(layer, 23).sized(um(1.0))
-    region = keep_off_blocks - metal.sized(um(0.6))
-    patterns = [((3.6,), 5.0), ((1.8,), 3.0)]
-    # Between the routes of Metal2, Metal3 and Metal5 the larger squares leave windows of 800 um under 25 %.
-    if layer in (10, 30, 67):
-        patterns.append(((1.0,), 1.6))
-    squares = fill(region, [(layer, 22)], patterns)
-    print(f"fill: {name}, {squares} squares", flush=True)
+# Fill keeps 0.45 um from the layer's own metal and pins (MFil.c asks for 0.42 um) and 1 um from TRANS, and stays
+# off the bond pads. It also goes over the SRAMs and the pad ring, because the ring is nearly half the die.
+grid = um(0.005)
+half_space = um(0.21)
+keep_off = um(0.45) - half_space
+longest = um(5.0) + 2 * half_space
+shortest = um(1.0) + 2 * half_space
+square = um(3.6) + 2 * half_space
+square_pitch = um(5.0)
+tile = um(100.0)
+workers = 4
 
+# Each 100 um tile is filled up to 40 % and no further. Filling every channel took Metal4 and Metal5 to 66 %,
+# over the global maximum of 60 %.
+tile_density = 0.40
+
+metal_layers = {  # GDS layer, routed vertically
+    "Metal1": (8, False),
+    "Metal2": (10, True),
+    "Metal3": (30, False),
+    "Metal4": (50, True),
+    "Metal5": (67, False),
+}
+allowed = inside_seal.sized(-um(2.0)) - blocks.sized(um(1.0)) - shapes(26, 0).sized(um(1.0)) \
+    - shapes(160, 0).sized(um(1.0))
+allowed.merge()
+square_cell = layout.create_cell("fill_square")
+scratch = layout.create_cell("fill_scratch")
+turn = db.ICplxTrans(1.0, 90, False, 0, 0)
+
+
+# Rectangles of the region, cut by lines in one direction only. Cutting across the routing direction first keeps
+# each channel between two routes in one piece.
+def rectangles(region, vertical_cuts):
+    if vertical_cuts:
+        return region.transformed(turn).decompose_trapezoids_to_region(db.Polygon.TD_simple) \
+            .transformed(turn.inverted())
+    return region.decompose_trapezoids_to_region(db.Polygon.TD_simple)
+
+
+def split(low, high):
+    count = -(-(high - low) // longest)
+    step = (high - low) // count // grid * grid
+    return [(low + k * step, low + (k + 1) * step) for k in range(count)]
+
+
+def fill_tile(job):
+    layer, vertical, x, y = job
+    window = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+    near = window.enlarged(um(2.0), um(2.0))
+    drawn = db.Region()
+    pins = db.Region()
+    for region, datatype in ((drawn, 0), (pins, 2)):
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region.insert(top.begin_shapes_rec_touching(index, near))
+    blocked = (drawn + pins).sized(keep_off)
+    index = layout.find_layer(layer, 23)
+    if index is not None:
+        blocked += db.Region(top.begin_shapes_rec_touching(index, near)).sized(um(1.0) - half_space)
+    free = (allowed & db.Region(window)) - blocked
+    boxes = []
+
+    # squares in the open
+    left = db.Region()
+    untouched = db.Region()
+    scratch.fill_region(free, square_cell.cell_index(), db.Box(0, 0, square, square),
+                        db.Vector(square_pitch, 0), db.Vector(0, square_pitch), db.Point(die.left, die.bottom),
+                        left, db.Vector(0, 0), untouched)
+    left += untouched
+    for instance in scratch.each_inst():
+        for placement in instance.cell_inst.each_trans():
+            corner = placement.disp
+            boxes.append((corner.x, corner.y, corner.x + square, corner.y + square))
+    scratch.clear_insts()
+
+    # bars in the channels
+    # A bar is its rectangle shrunk by half the fill space on every side, so bars of different rectangles stay
+    # 0.42 um apart. The trapezoids at chamfered corners get none.
+    for vertical_cuts in (not vertical, vertical):
+        used = db.Region()
+        for piece in rectangles(left, vertical_cuts).each():
+            box = piece.bbox()
+            if not piece.is_box() or box.width() < shortest or box.height() < shortest:
+                continue
+            used.insert(box)
+            for x1, x2 in split(box.left, box.right):
+                for y1, y2 in split(box.bottom, box.top):
+                    boxes.append((x1, y1, x2, y2))
+        left -= used
+    boxes = [(x1 + half_space, y1 + half_space, x2 - half_space, y2 - half_space) for x1, y1, x2, y2 in boxes]
+
+    # thin out to the target
+    wanted = tile_density * window.area() - (drawn & db.Region(window)).area()
+    offered = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
+    if offered <= wanted:
+        return boxes
+    share = max(wanted, 0) / offered
+    credit = 0.0
+    kept = []
+    for box in boxes:
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        credit += share * area
+        if credit >= area / 2:
+            kept.append(box)
+            credit -= area
+    return kept
+
+
+for name, (layer, vertical) in metal_layers.items():
+    jobs = [(layer, vertical, x, y) for x in range(die.left, die.right, tile) for y in range(die.bottom, die.top, tile)]
+    # The workers are forked so that they share the layout read above.
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        results = pool.map(fill_tile, jobs, chunksize=4)
+    target_shapes = top.shapes(layout.layer(layer, 22))
+    placed = 0
+    for boxes in results:
+        for box in boxes:
+            target_shapes.insert(db.Box(*box))
+        placed += len(boxes)
+    print(f"fill: {name}, {placed} pieces", flush=True)
+
+square_cell.delete()
+scratch.delete()
 layout.write(target)
 print(f"fill: wrote {target}")
