@@ -105,7 +105,7 @@ SIGNOFF_OUT ?= build/signoff/atrato
 # --record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-.PHONY: cts route final gds signoff check-clock-skew check-topmetal2 test-layout-checks
+.PHONY: cts route final gds signoff check-clock-skew check-topmetal2 test-layout-checks placed-timing
 
 cts: place
 	$(call restart,cts,$(CTS_SCRIPTS),4_1_cts.odb)
@@ -174,6 +174,15 @@ check-clock-skew:
 			openroad -no_init -threads 4 -exit scripts/clock_skew.tcl > $(BUILD)/clock_skew_$$corner.log 2>&1 || status=1; \
 		grep "^clock skew" $(BUILD)/clock_skew_$$corner.log || { echo "clock skew: FAIL no result in $(BUILD)/clock_skew_$$corner.log"; status=1; }; \
 	done; exit $$status
+
+# PLACED TIMING at slow, before the tree, with placement parasitics and ideal clocks, one session a mode
+placed-timing:
+	@for mode in func mbist shift; do \
+		LAYOUT_DB=$(RESULTS)/3_place.odb LIBERTY_FILES="$(LIBS_slow_1p08V_125C)" TIMING_SDC=constraints/$$mode.sdc \
+			MODE_NAME=$$mode $(LAYOUT) scripts/placed_timing.tcl > $(BUILD)/placed_timing_$$mode.log 2>&1 \
+			|| { tail $(BUILD)/placed_timing_$$mode.log; exit 1; }; \
+		grep "^placed timing" $(BUILD)/placed_timing_$$mode.log || { echo "placed timing: no result for $$mode"; exit 1; }; \
+	done
 
 check-topmetal2:
 	python3 scripts/topmetal2_spacing.py $(FINAL_GDS) --top $(TOP)
