@@ -21,3 +21,4 @@ final2_rebuilt,sign-off,-0.082,-0.082,0.037,,,1402969,signoff_rebuilt.rst
 final3_register_read,sign-off,0.975,0.0,0.004,,7,,timing_closure.rst
 final4_stitch_move,sign-off crossings,,,,,,,timing_closure.rst
 final5_stitch_repair,sign-off timing and layout,0.970,0.0,0.076,,,,timing_closure.rst
+release_clean_checkout,sign-off,0.970,0.0,0.076,0,0,,signoff_final.rst
