@@ -280,3 +280,39 @@ Not covered
   after ``rst_n`` before a frame is taken. The bench accepts a frame that
   starts 2 ns after the release being ignored whole, and requires one that
   starts 50 ns after it (the minimum ``spi_csn`` high time) to be taken.
+
+Surviving mutants
+-----------------
+
+The mutation check of the sign-off run on commit ce7e6ed caught 27 of 30
+mutants over the whole design and 16 of 20 in the control logic. These
+survive, each for a reason above or below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test at the pins shows it
+   * - ``test_mode`` stuck at 1 at the select of the core reset bypass
+     - The core then leaves reset with ``rst_n`` instead of two ``clk``
+       edges later. In simulation without delays nothing at the pins
+       depends on those two cycles, because the first SPI frame or sample
+       arrives much later.
+   * - bit 14 of the REC_DROPS saturation constant inverted
+     - A wrong saturation value at 49,151 needs about 8,200 candidates (see
+       the REC_DROPS item above).
+   * - the pass valid register of pair 1 never reset
+     - A register loaded every cycle from reset logic (see the first item of
+       the faults above).
+   * - the settle count of the MBIST clear inverted
+     - The clear of the per-macro failure flags is redundant (see above).
+   * - the flat test state stuck at 1 in the flat verdict
+     - ``window_flat`` then follows the registered floor compare in every
+       state, and in every run that compare kept its value until the
+       window was ready. A FLOOR write in between would change it, which is
+       the first timing window above that no run aims at.
+   * - the queue's DTW read enable never reset
+     - A register loaded every cycle from reset logic (see above).
+   * - ``access_q`` of the history SRAM's port B self-test stuck at 1
+     - Port B repeats port A's writes and its reads are compared only in
+       its own phase (see above).
