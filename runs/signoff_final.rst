@@ -28,6 +28,12 @@ parasitics, corners, routing, power, ir, macros, exceptions, constrained,
 clocks, sdc, goals). The run wrote its main figures to ``runs/signoff.csv``
 for the record check of later runs.
 
+A second run on the same build with ``--release``, the release bars,
+compared its figures with ``runs/signoff.csv`` and also ended in a pass::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS atrato: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Timing
 ------
 

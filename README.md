@@ -51,7 +51,8 @@ run that decided something, with its record.
 ## What is closed and what is open
 
 The design is signed off: the whole sign-off run in `func`, `mbist` and
-`shift` at the slow, typical and fast corners ends in SIGNOFF PASS, and
+`shift` at the slow, typical and fast corners ends in SIGNOFF PASS, a
+second run with `--release` on the same build passes too, and
 `signoff/pending` is empty. Closed:
 
 - Specification, interface, review tables and the bit-exact reference model.
