@@ -94,3 +94,16 @@ Results
 The last layout was judged only on placement, crossings, antennas,
 electrical limits, timing and routing. The whole run of the layout built
 from a clean checkout is recorded in ``signoff_final.rst``.
+
+Not checked
+-----------
+
+- The repair after routing reads the flow constraints, in which
+  ``test_mode`` is free. There the path from ``rst_n`` through the reset
+  bypass to the flip-flops' reset pins read -0.74 ns after routing on the
+  dcf303b layout, and the repair spent about a hundred buffers on it,
+  although the sign-off modes hold ``test_mode`` and do not fail it.
+- Its own extraction takes the via resistance of the flow's technology
+  LEF, which is lower than sign-off's for Via1, so its slack is not exactly
+  sign-off's. It read the failing path 47 ps worse and the worst load 9 fF
+  higher than sign-off did.
