@@ -13,19 +13,24 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # and a stage whose scripts changed is removed, so that make runs it and every stage after it again.
 RESULTS = $(BUILD)/results/ihp-sg13g2/atrato/base
 NETLIST = $(BUILD)/synth/$(TOP).v
+# Local IR fixes on the placed database with its clock tree, each in flow/fix_NAME.tcl, and the router's seed
+LOCAL_FIXES ?=
+OR_SEED ?=
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(BUILD) FLOW_BUILD=$(BUILD) NUM_CORES=8 \
+	WORK_HOME=$(BUILD) FLOW_BUILD=$(BUILD) NUM_CORES=8 LOCAL_FIXES="$(LOCAL_FIXES)" $(if $(OR_SEED),OR_SEED=$(OR_SEED)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS = flow/util.tcl flow/pad_order.txt flow/die_area.tcl flow/pad_ring.tcl flow/scan_replace.tcl
-MACRO_SCRIPTS = flow/macro_place.tcl
-PDN_SCRIPTS = flow/pdn.tcl flow/after_pdn.tcl flow/pad_straps.tcl flow/ir_straps.tcl flow/ir_hot_bins.csv
-GLOBAL_PLACE_SCRIPTS = flow/util.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/check_global_place.tcl
+MACRO_SCRIPTS = flow/macro_place.tcl flow/util.tcl
+PDN_SCRIPTS = flow/pdn.tcl flow/after_pdn.tcl flow/pad_straps.tcl
+GLOBAL_PLACE_SCRIPTS = flow/util.tcl flow/fastroute.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+	flow/check_global_place.tcl
 
-# restart,STAMP,INPUTS,RESULT: removes RESULT when the contents of INPUTS changed since the last run.
+# restart,STAMP,INPUTS,RESULT[,SETTINGS]: removes RESULT when the contents of INPUTS, or the SETTINGS, changed since
+# the last run.
 define restart
 	@mkdir -p $(BUILD)/stamps $(RESULTS)
-	@sum=$$(cat $(2) | sha1sum); \
+	@sum=$$({ cat $(2); [ -z "$(4)" ] || echo "$(4)"; } | sha1sum); \
 	if [ "$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" != "$$sum" ]; then \
 		rm -f $(RESULTS)/$(3); echo "$$sum" > $(BUILD)/stamps/$(1); fi
 endef
@@ -93,9 +98,10 @@ test-checks:
 # SIMULATION, EQUIVALENCE AND SIGN-OFF
 
 # CLOCK TREE, ROUTING AND GDS
-CTS_SCRIPTS = flow/after_cts.tcl flow/clock_spread.tcl flow/ir_hot_bins_straps.csv constraints/flow.sdc \
+CTS_SCRIPTS = flow/after_cts.tcl constraints/flow.sdc \
 	tools/clock_tree.mk
-GLOBAL_ROUTE_SCRIPTS = flow/macro_diodes.tcl flow/fastroute.tcl
+GLOBAL_ROUTE_SCRIPTS = flow/before_global_route.tcl flow/macro_diodes.tcl flow/fastroute.tcl flow/util.tcl \
+	$(foreach fix,$(LOCAL_FIXES),flow/fix_$(fix).tcl) $(if $(LOCAL_FIXES),flow/ir_hot_bins.csv)
 FINAL_DEF = $(RESULTS)/6_final.def
 MERGED_GDS = $(RESULTS)/6_1_merged.gds
 FINAL_GDS = $(RESULTS)/6_final.gds
@@ -106,18 +112,22 @@ SIGNOFF_OUT ?= build/signoff/atrato
 # --record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-.PHONY: cts route final gds signoff check-clock-skew check-topmetal2 test-layout-checks placed-timing
+.PHONY: cts grt route final gds signoff check-clock-skew check-topmetal2 test-layout-checks placed-timing
 
 cts: place
 	$(call restart,cts,$(CTS_SCRIPTS),4_1_cts.odb)
 	$(FLOW) cts
 
-route: cts
-	$(call restart,global_route,$(GLOBAL_ROUTE_SCRIPTS),5_1_grt.odb)
+grt: cts
+	$(call restart,global_route,$(GLOBAL_ROUTE_SCRIPTS),5_1_grt.odb,$(LOCAL_FIXES))
+	$(FLOW) 5_1_grt
+
+route: grt
+	$(call restart,detail_route,/dev/null,5_2_route.odb,$(OR_SEED))
 	$(FLOW) route
 
 final: route
-	$(call restart,final,flow/port_pins.tcl flow/post_route_repair.tcl,6_1_fill.odb)
+	$(call restart,final,flow/port_pins.tcl flow/post_route_repair.tcl flow/fastroute.tcl,6_1_fill.odb)
 	$(FLOW) $(FINAL_DEF)
 
 $(FINAL_DEF): ;

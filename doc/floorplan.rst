@@ -225,6 +225,88 @@ low, and no chain ends on the first stage of a synchronizer. The scan enable
 gets a tree of buffers by location, at most eight loads each, which is the
 fanout limit of the library.
 
+Spare cells
+-----------
+
+Groups of spare cells are spread over the standard-cell area, so that a later
+functional fix can be made in the metal layers alone. They are added after
+global placement, once the scan chains are stitched, and placed at their grid
+points for detailed placement to legalize. Every input is tied and every
+output is left open. Each tie cell drives at most eight pins, the fanout limit
+of the library, so a group has four of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Kit cell
+     - Inputs
+   * - ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - low, from ``tielo_1``
+   * - ``inv_1``, ``inv_2``, ``mux2_1``, ``xor2_1``, ``buf_1``
+     - ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_buf_1``
+     - low, from ``tielo_2``
+   * - ``dfrbp_1``
+     - ``sg13g2_dfrbp_1``
+     - ``D`` and ``CLK`` low, from ``tielo_3``, and ``RESET_B`` high, from
+       ``tiehi_1``
+   * - ``tielo_1``, ``tielo_2``, ``tielo_3``, ``tiehi_1``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     -
+
+A cell is named ``spare_rRR_cCC_`` followed by its name in the table, for
+example ``spare_r03_c07_nand2_1``. Grid rows count from 00 at the south core
+edge and columns from 00 at the west edge. The tie nets are named
+``spare_rRR_cCC_low_1`` to ``_low_3`` and ``spare_rRR_cCC_high``.
+
+Every cell of a DTW lane, a screening lane, the queue, the reporter and the
+register file must lie within 150 um of a group. The grid is sized for that:
+
+- a pitch of 180 um cuts the 2,099.52 x 1,228.5 um core into 12 columns and
+  7 rows of 175.0 x 175.5 um,
+- no point of a grid cell is more than 124 um from its centre,
+- the remaining 26 um is left for groups that must move out of a keep-out and
+  for legalization.
+
+A group takes the free place nearest the centre of its grid cell, 5 um clear
+of macros, their halos and their pin bands. In the rows of envelope SRAMs
+along the north and south edges, and beside the history and queue SRAMs, 19
+groups lie 45 to 93 um off their centres. The grid holds 84 groups of 14
+cells, which is 1,176 cells and 13,566 um2, or 1.7% of the cell area. They come
+after the floorplan, so the utilization figure does not count them.
+
+The flow stops after global placement if a cell of those blocks lies more
+than 150 um from every group. In the flat netlist only the registers and
+their ties keep their block's name, so they stand for the block. The farthest
+of them, in front of the queue SRAM, was 135 um away after global placement
+and 123 um in the final layout, where legalization had spread the largest
+group over 72 x 38 um.
+
+We keep the spare flip-flop out of the scan chains. It is a plain
+``sg13g2_dfrbp_1`` and is added after stitching, so no chain reaches it, and
+its clock is tied low, so the tree builder leaves it alone. It carries no
+dont_touch, because the tree builder stops on a register with that mark.
+The other spare cells are dont_touch, so the repairs in placement, after the tree and after routing neither size, buffer nor remove
+them. The scan figures count scan flip-flops alone. The 7,875 flip-flops in
+chains of 984 and 985 are the same with the spares in, and the 84 spare
+flip-flops are not tested by scan.
+
+A fix uses the spares as follows:
+
+- Find the groups near the logic to be changed in the final database, by the
+  name pattern ``spare_*`` and their locations.
+- Clear dont_touch on each cell to be used, because the database refuses to
+  disconnect a pin of a dont_touch cell or to delete one.
+- Disconnect the inputs from their tie net and connect the cell to the nets
+  of the fix. A tie cell that loses all its loads stays in place.
+- For the flip-flop, connect ``CLK`` to a leaf net of the tree nearby that has
+  fewer than eight loads, and ``RESET_B`` to the reset of that domain.
+- Route the changed nets again with the cells unmoved. Global routing is
+  opened incrementally, the wires of every changed net are removed, and
+  detailed routing is run after the incremental global route is closed.
+
 Checks
 ------
 

@@ -78,11 +78,6 @@ foreach name {if_clk spi_sck} {
         [llength $root_buffers] [median_arrival [get_clocks $name]] $median]
 }
 
-# CLOCK BUFFER SPREAD
-source flow/clock_spread.tcl
-detailed_placement
-estimate_parasitics -placement
-
 # REPAIR
 repair_timing_helper
 detailed_placement

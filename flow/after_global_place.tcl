@@ -1,2 +1,3 @@
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 source flow/check_global_place.tcl

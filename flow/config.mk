@@ -33,8 +33,7 @@ export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 # The stock macro halo would cover the pin bands that the macro script keeps for interface registers.
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = flow/pdn.tcl
-# Straps from the north supply pads to the ring, and local Metal5 straps where the virus run's hot spots lie on
-# rails fed from one end
+# Straps from the north supply pads to the core ring
 export POST_PDN_TCL = flow/after_pdn.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -48,6 +47,9 @@ export PLACE_DENSITY = 0.60
 # and buffers scan_en with inverters, which the placement check refuses, and its layout had less setup slack after
 # the tree and after routing (run record "Timing-driven global placement").
 export GPL_TIMING_DRIVEN = 0
+# The channel capacities of flow/fastroute.tcl are not kept in the database, so every stage that routes globally
+# sets them again: global placement, which is routability-driven, global routing and the repair after routing.
+export PRE_GLOBAL_PLACE_TCL = flow/fastroute.tcl
 export POST_GLOBAL_PLACE_TCL = flow/after_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -73,7 +75,8 @@ export SLEW_MARGIN = 40
 
 # GLOBAL ROUTING
 export FASTROUTE_TCL = flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/macro_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/before_global_route.tcl
+export LOCAL_FIXES ?=
 
 # DETAILED ROUTING AND FILL
 # Decap cells break M1.b, so the rows are filled with plain fill cells.

@@ -124,3 +124,12 @@ foreach inst [dict values $roles] {
     }
     $band setMaxDensity $pin_band_density
 }
+
+# CHANNELS
+# The channels between macros that stand side by side carry every wire that crosses the centre row, so they are kept
+# free of cells over the height of both macros, and the global router counts Metal2 there as it counts Metal4.
+source flow/util.tcl
+foreach channel [macro_channels $block] {
+    lassign $channel x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}

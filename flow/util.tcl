@@ -39,3 +39,90 @@ proc scan_twin {db master} {
     }
     return NULL
 }
+
+# CELLS UNDER NEW SHAPES
+# Shapes are {layer_name x1 y1 x2 y2} in database units. A placed cell counts when a signal pin or an obstruction
+# of its master overlaps a shape on the same layer. Supply pins lie on the rails and are left out.
+proc cell_boxes {inst} {
+    set boxes {}
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    set master [$inst getMaster]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    foreach box $shapes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+proc cells_under {shapes} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+        set bbox [$inst getBBox]
+        foreach shape $shapes {
+            lassign $shape layer x1 y1 x2 y2
+            if {$x1 >= [$bbox xMax] || $x2 <= [$bbox xMin] || $y1 >= [$bbox yMax] || $y2 <= [$bbox yMin]} continue
+            set hit 0
+            foreach box [cell_boxes $inst] {
+                lassign $box cell_layer cx1 cy1 cx2 cy2
+                if {$cell_layer eq $layer && $x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} { set hit 1; break }
+            }
+            if {$hit} { lappend found $inst; break }
+        }
+    }
+    return $found
+}
+
+# LEGALIZING A FEW CELLS
+# Every other placed cell is locked while the detailed placer runs, so that only the cells given can move.
+proc legalize_only {cells} {
+    set block [ord::get_db_block]
+    set free {}
+    foreach inst $cells { dict set free [$inst getName] [$inst getLocation] }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set moved 0
+    dict for {name location} $free {
+        if {[[$block findInst $name] getLocation] ne $location} { incr moved }
+    }
+    return $moved
+}
+
+# CHANNELS BETWEEN MACROS
+# Two macros that stand side by side less than 60 um apart leave a channel between them, taken over the height of
+# both. Rectangles in database units.
+proc macro_channels {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} { lappend boxes [$inst getBBox] }
+    }
+    set channels {}
+    foreach west $boxes {
+        foreach east $boxes {
+            set gap [expr {[$east xMin] - [$west xMax]}]
+            if {$gap <= 0 || $gap >= 60 * $dbu} continue
+            if {[$west yMin] >= [$east yMax] || [$east yMin] >= [$west yMax]} continue
+            lappend channels [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] [$east xMin] \
+                [expr {max([$west yMax], [$east yMax])}]]
+        }
+    }
+    return $channels
+}

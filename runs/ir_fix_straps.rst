@@ -95,7 +95,7 @@ Results
 -------
 
 Before is the signed-off run of the clean checkout at commit ce7e6ed
-(``/var/cache/atrato/relbuild/signoff/atrato``). The flow settings have not
+(``build/signoff/atrato`` of that checkout). The flow settings have not
 changed since (``flow/config.mk`` changed only in a comment), and a rebuild
 of the tree without the straps gave a byte-identical DEF. After is the
 layout built at commit 66fb470 in ``build/ir_fix`` and judged with

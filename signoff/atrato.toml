@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/atrato/base"
+handoff = "build/handoff"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -178,19 +179,19 @@ reason = "The read byte, held in clk and loaded into the spi_sck shift register 
 extra_rules = false
 
 # HAND-OFF VIEWS
-# make handoff writes them beside the build folder, so they are found from the results.
+# make handoff writes them to build/handoff.
 [[rebuilt]]
 committed = "views/atrato_chip.lef"
-built = "$results/../../../../../handoff/atrato_chip.lef"
+built = "$handoff/atrato_chip.lef"
 
 [[rebuilt]]
 committed = "views/atrato_chip_slow_1p08V_125C.lib"
-built = "$results/../../../../../handoff/atrato_chip_slow_1p08V_125C.lib"
+built = "$handoff/atrato_chip_slow_1p08V_125C.lib"
 
 [[rebuilt]]
 committed = "views/atrato_chip_fast_1p32V_m40C.lib"
-built = "$results/../../../../../handoff/atrato_chip_fast_1p32V_m40C.lib"
+built = "$handoff/atrato_chip_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
 committed = "views/atrato_pinout.csv"
-built = "$results/../../../../../handoff/atrato_pinout.csv"
+built = "$handoff/atrato_pinout.csv"
