@@ -152,18 +152,24 @@ utl::info FLW 955 "$rerouted nets to route again."
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_repair_drc.rpt -verbose 1]
-foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
         lappend route_args $option $::env($variable)
     }
+}
+set unseeded_args $route_args
+set seed 0
+if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
+    set seed $::env(OR_SEED)
+    lappend route_args -or_seed $seed
 }
 detailed_route {*}$route_args
 
 # VIOLATIONS LEFT
 # The router can keep a pin's access beside a rail through all its passes. In a first round the signal nets of
-# each violation left, and those of the cells around it, are routed again from scratch. In a second round the
-# cells of the violating nets at a violation move one place along their row, with every other cell held.
+# each violation left, and those of the cells around it, are routed again from scratch. In the next two rounds the
+# cells of the violating nets at a violation move along their row, two sites east and then four west, with every
+# other cell held. A last round routes those nets again with another seed of the router.
 proc violations_left {report block} {
     set file [open $report]
     set text [read $file]
@@ -199,7 +205,9 @@ proc signal_nets {inst nets} {
 
 set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-for {set round 1} {$round <= 2} {incr round} {
+set round_shifts {1 0 2 2 3 -4 4 0}
+for {set round 1} {$round <= 4} {incr round} {
+    set shift [dict get $round_shifts $round]
     set found [violations_left $::env(REPORTS_DIR)/6_1_repair_drc.rpt $block]
     if {$found eq ""} break
     set nets {}
@@ -208,14 +216,14 @@ for {set round 1} {$round <= 2} {incr round} {
         lassign $violation violating box
         foreach net $violating {
             if {$net ni $nets} { lappend nets $net }
-            if {$round == 1} continue
+            if {$shift == 0} continue
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {[$inst getPlacementStatus] ne "PLACED" || ![near $inst $box 0] || $inst in $moved} continue
                 lappend moved $inst
             }
         }
-        if {$round == 1} {
+        if {$round != 2 && $round != 3} {
             foreach inst [$block getInsts] {
                 if {[near $inst $box $reach]} { set nets [signal_nets $inst $nets] }
             }
@@ -230,14 +238,19 @@ for {set round 1} {$round <= 2} {incr round} {
                 lappend held $inst
             }
         }
+        set origins {}
         foreach inst $moved {
             lassign [$inst getLocation] x y
-            $inst setLocation [expr {$x + 2 * $site_width}] $y
+            lappend origins $x
+            $inst setLocation [expr {$x + $shift * $site_width}] $y
             set nets [signal_nets $inst $nets]
-            utl::info FLW 948 "[$inst getName] moved along its row away from a violation"
         }
         detailed_placement
         foreach inst $held { $inst setPlacementStatus PLACED }
+        foreach inst $moved x $origins {
+            set distance [expr {double([lindex [$inst getLocation] 0] - $x) / [$block getDbUnitsPerMicron]}]
+            utl::info FLW 948 [format "%s moved %.2f um along its row away from a violation" [$inst getName] $distance]
+        }
         check_placement -verbose
         filler_placement $::env(ROUTED_FILL_CELLS)
         global_connect
@@ -249,7 +262,11 @@ for {set round 1} {$round <= 2} {incr round} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route {*}$route_args
+    if {$round == 4} {
+        detailed_route {*}$unseeded_args -or_seed [expr {$seed + 101}]
+    } else {
+        detailed_route {*}$route_args
+    }
 }
 
 # ANTENNAS
