@@ -167,9 +167,11 @@ detailed_route {*}$route_args
 
 # VIOLATIONS LEFT
 # The router can keep a pin's access beside a rail through all its passes. In a first round the signal nets of
-# each violation left, and those of the cells around it, are routed again from scratch. In the next two rounds the
-# cells of the violating nets at a violation move along their row, two sites east and then four west, with every
-# other cell held. A last round routes those nets again with another seed of the router.
+# each violation left, and those of the cells around it, are routed again from scratch. In a second round the
+# cells of the violating nets at a violation move two sites east along their row, with every other cell held. The
+# detailed placer may put a cell back where it was, so in a third round those cells get a site of padding on each
+# side, and the cells within 10 um are left free to make room. A last round routes the nets again with another
+# seed of the router.
 proc violations_left {report block} {
     set file [open $report]
     set text [read $file]
@@ -204,22 +206,26 @@ proc signal_nets {inst nets} {
 }
 
 set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set room [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set touch [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set round_shifts {1 0 2 2 3 -4 4 0}
+set round_shifts {1 0 2 2 3 0 4 0}
 for {set round 1} {$round <= 4} {incr round} {
     set shift [dict get $round_shifts $round]
     set found [violations_left $::env(REPORTS_DIR)/6_1_repair_drc.rpt $block]
     if {$found eq ""} break
     set nets {}
     set moved {}
+    set boxes {}
     foreach violation $found {
         lassign $violation violating box
+        lappend boxes $box
         foreach net $violating {
             if {$net ni $nets} { lappend nets $net }
-            if {$shift == 0} continue
+            if {$round == 1 || $round == 4} continue
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[$inst getPlacementStatus] ne "PLACED" || ![near $inst $box 0] || $inst in $moved} continue
+                if {[$inst getPlacementStatus] ne "PLACED" || ![near $inst $box $touch] || $inst in $moved} continue
                 lappend moved $inst
             }
         }
@@ -233,10 +239,13 @@ for {set round 1} {$round <= 4} {incr round} {
         remove_fillers
         set held {}
         foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
+            if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
+            if {$round == 3 && [lsearch -exact [lmap box $boxes { near $inst $box $room }] 1] >= 0} {
+                set nets [signal_nets $inst $nets]
+                continue
             }
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
         set origins {}
         foreach inst $moved {
@@ -245,7 +254,9 @@ for {set round 1} {$round <= 4} {incr round} {
             $inst setLocation [expr {$x + $shift * $site_width}] $y
             set nets [signal_nets $inst $nets]
         }
+        if {$round == 3} { set_placement_padding -instances $moved -left 1 -right 1 }
         detailed_placement
+        if {$round == 3} { set_placement_padding -instances $moved -left 0 -right 0 }
         foreach inst $held { $inst setPlacementStatus PLACED }
         foreach inst $moved x $origins {
             set distance [expr {double([lindex [$inst getLocation] 0] - $x) / [$block getDbUnitsPerMicron]}]
