@@ -11,6 +11,12 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MODEL_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 
+# LIBRARIES as sign-off reads them
+# Sign-off and the layout take the standard cells from the platform (revision 0.1.3), the pads and memories from the
+# kit. The kit's own standard cells (0.1.4) read 0.37 ns less setup at slow, so the views must not mix the two.
+PLATFORM_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+handoff_libs = $(PLATFORM_CELLS)_$(1).lib $(filter-out %/sg13g2_stdcell_$(1).lib,$(LIBS_$(1)))
+
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_LIBERTY = $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/atrato_$(mode).sdc)
@@ -19,7 +25,7 @@ HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/atrato_pinou
 HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
 	$(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))
 
-.PHONY: handoff handoff-views update-views check-handoff test-handoff-fails
+.PHONY: handoff handoff-views update-views check-handoff test-handoff-fails test-handoff-timing-fails
 
 handoff: $(HANDOFF_FILES)
 	@$(MAKE) --no-print-directory check-handoff
@@ -42,11 +48,13 @@ $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 # The rules hold one nominal model. The slow and fast corners scale its capacitance by 1.12 and 0.88, the median
 # spread of the kit's own maximum and minimum extraction rules, and resistance stays nominal.
 SPEF_SCALES = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
+EXTRACTION = openroad -no_init -threads 4 -exit
 
-$(HANDOFF_SPEF) &: $(FINAL_ODB) flow/handoff_spef.tcl
+# OpenRCX on the final DEF, as in sign-off
+$(HANDOFF_SPEF) &: $(FINAL_DEF) flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	LAYOUT_DB=$(FINAL_ODB) TECH_LEF=$(TECH_LEF) RC_RULES=$(RC_RULES) SPEF_PREFIX=$(HANDOFF)/$(TOP)_ \
-		SPEF_CORNERS="$(SPEF_SCALES)" $(HANDOFF_LAYOUT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) RC_RULES=$(RC_RULES) SPEF_PREFIX=$(HANDOFF)/$(TOP)_ \
+		SPEF_CORNERS="$(SPEF_SCALES)" $(EXTRACTION) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
 		|| { tail $(HANDOFF_WORK)/spef.log; exit 1; }
 
 # CONSTRAINTS, each mode in one file
@@ -61,7 +69,7 @@ $(HANDOFF_WORK)/model_func.sdc: constraints/func.sdc $(SDC_FILES) scripts/flatte
 
 # TIMING MODELS, one session a corner
 $(HANDOFF)/$(TOP)_%.lib: $(FINAL_ODB) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/model_func.sdc flow/handoff_liberty.tcl
-	LAYOUT_DB=$(FINAL_ODB) LIBERTY_FILES="$(LIBS_$*)" SPEF_FILE=$(HANDOFF)/$(TOP)_$*.spef \
+	LAYOUT_DB=$(FINAL_ODB) LIBERTY_FILES="$(call handoff_libs,$*)" SPEF_FILE=$(HANDOFF)/$(TOP)_$*.spef \
 		TIMING_SDC=$(HANDOFF_WORK)/model_func.sdc LIBERTY_FILE=$@ LIBRARY_NAME=$(TOP)_$* CELL_NAME=$(TOP) CORNER_NAME=$* \
 		$(HANDOFF_LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
 		|| { tail $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
@@ -92,9 +100,11 @@ $(HANDOFF)/atrato_pinout.csv: $(FINAL_DEF) flow/pad_order.txt scripts/pinout.py
 	python3 scripts/pinout.py $< $@ $(addprefix --lef ,$(PINOUT_LEFS)) --pads flow/pad_order.txt
 
 # READ-BACK
-# Each view is loaded once into the tool that a user would load it into. The manifest is written last.
+# Each view is loaded once into the tool that a user would load it into. The manifest is written last. Every mode is
+# timed at every corner and held to the figures of the sign-off run in SIGNOFF_OUT.
 die_um = $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(FINAL_DEF))
-HANDOFF_TIMING = func.slow_1p08V_125C mbist.typ_1p20V_25C shift.fast_1p32V_m40C
+HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(HANDOFF_CORNERS)))
+SIGNOFF_AGREEMENT_NS = 0.1
 HANDOFF_CHECKS = check-handoff-gds check-handoff-abstract check-handoff-lvs-netlist \
 	$(addprefix check-handoff-timing-,$(HANDOFF_TIMING))
 
@@ -129,10 +139,11 @@ check-handoff-lvs-netlist: check-handoff-files
 
 # The timer only warns on a constraint or a parasitic that matches nothing, so its log is searched for that.
 $(addprefix check-handoff-timing-,$(HANDOFF_TIMING)): check-handoff-timing-%: check-handoff-files
-	@mode=$(basename $*); corner=$(subst .,,$(suffix $*)); log=$(HANDOFF_WORK)/read_timing_$$mode.log; \
-		LIBERTY_FILES="$(LIBS_$(subst .,,$(suffix $*))) $(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))" \
+	@mode=$(basename $*); corner=$(subst .,,$(suffix $*)); log=$(HANDOFF_WORK)/read_timing_$${mode}_$$corner.log; \
+		LIBERTY_FILES="$(call handoff_libs,$(subst .,,$(suffix $*))) $(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))" \
 		NETLIST_FILE=$(HANDOFF)/$(TOP).v TOP=$(TOP) SPEF_FILE=$(HANDOFF)/$(TOP)_$$corner.spef \
 		TIMING_SDC=$(HANDOFF)/atrato_$$mode.sdc CORNER_NAME=$$corner MODE_NAME=$$mode \
+		SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json AGREEMENT_NS=$(SIGNOFF_AGREEMENT_NS) \
 		sta -no_init -no_splash -threads 1 -exit scripts/handoff_read_timing.tcl > $$log 2>&1; \
 		status=$$?; grep "^handoff timing" $$log; \
 		if grep -i "not found" $$log | head -5 | grep .; then \
@@ -170,7 +181,9 @@ define pinout_fault
 endef
 
 FAST_SPEF = $(TOP)_fast_1p32V_m40C.spef
+TYPICAL_SPEF = $(TOP)_typ_1p20V_25C.spef
 FUNC_TIMING = check-handoff-timing-func.slow_1p08V_125C
+TYPICAL_TIMING = check-handoff-timing-func.typ_1p20V_25C
 SHIFT_TIMING = check-handoff-timing-shift.fast_1p32V_m40C
 
 test-handoff-fails: $(HANDOFF_FILES)
@@ -181,3 +194,12 @@ test-handoff-fails: $(HANDOFF_FILES)
 	$(call pinout_fault,lost_bond_pad,sed -i '/^ *- IO_BOND_u_pad_clk /d' $$def,u_pad_clk .* has no bond pad)
 	$(call pinout_fault,second_bond_pad,sed -i 's/^\( *\)- IO_BOND_u_pad_clk \(.*\)$$/&\n\1- IO_BOND_spare \2/' $$def,faces two bond pads)
 	$(call pinout_fault,swapped_pads,sed -i 's/spi_csn spi_mosi/spi_mosi spi_csn/' $$order,west side in the DEF)
+
+# The read-back must part from sign-off on a SPEF in which one net of a near-critical path is four times as heavy,
+# and on a sign-off report without the figure. The typical corner is used, because it agrees with sign-off.
+HEAVY_NET = u_core.g_pair[0].u_pair.g_lane[0].u_screen.term_q[0]
+NO_FIGURE = $(HANDOFF_FAULTS)/missing_figure_signoff
+
+test-handoff-timing-fails: $(HANDOFF_FILES)
+	$(call handoff_fault,heavy_net,$(TYPICAL_SPEF),python3 tests/cases/handoff_heavy_net.py $$source $$target '$(HEAVY_NET)' 4,$(TYPICAL_TIMING),differs from sign-off)
+	$(call handoff_fault,missing_figure,atrato_func.sdc,cp $$source $$target && mkdir -p $(NO_FIGURE) && sed 's/setup_slack_func_slow_1p08V_125C_ns/setup_slack_func_slow_withdrawn/' $(SIGNOFF_OUT)/report.json > $(NO_FIGURE)/report.json,$(FUNC_TIMING) SIGNOFF_OUT=$(NO_FIGURE),no figure setup_slack_func_slow_1p08V_125C_ns)

@@ -1,30 +1,21 @@
-read_db $::env(LAYOUT_DB)
-
-# CUT RESISTANCE
-# The flow's wire settings leave the vias at a tenth of the technology LEF's resistance, so the LEF's values are
-# put back before extraction.
-set tech [[ord::get_db] getTech]
-set file [open $::env(TECH_LEF)]
-set type ""
-set cuts 0
-foreach line [split [read $file] \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer] || [regexp {^END\s} $line]} { set type "" }
-    regexp {^\s+TYPE\s+(\w+)} $line -> type
-    if {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-        [$tech findLayer $layer] setResistance $ohms
-        incr cuts
-    }
-}
-close $file
-if {!$cuts} {
-    puts "Error: no cut resistance in $::env(TECH_LEF)"
-    exit 1
-}
-puts "cut resistance of $cuts layers taken from $::env(TECH_LEF)"
+# The layout is read from the LEFs and the final DEF, so the vias keep the technology LEF's resistance rather than
+# the flow's reduced one.
+foreach lef $::env(LEF_FILES) { read_lef $lef }
+read_def $::env(LAYOUT_DEF)
 
 # EXTRACTION
+# The extractor crashes on a rules file it can't open, so that is checked first.
+if {![file readable $::env(RC_RULES)]} {
+    puts "Error: can't read $::env(RC_RULES)"
+    exit 1
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RC_RULES)
+
+# PAD RING NETS
+# Each port joins its bond pad and pad cell by abutment, with no routed wire. The DEF lists these nets as special
+# nets, which the extractor skips, so they are left out as in sign-off, where the pad's Liberty capacitance stands
+# for them. The nets are not listed to write_spef, whose -nets option crashed on this layout.
 set nominal $::env(SPEF_PREFIX)nominal.spef
 write_spef $nominal
 
@@ -38,7 +29,7 @@ if {[regexp -all {\n\*C_UNIT\s} $spef] != 1 || ![regexp {\n\*C_UNIT\s+([0-9.eE+-
     exit 1
 }
 foreach {corner factor} $::env(SPEF_CORNERS) {
-    set scaled [expr {$value * $factor}]
+    set scaled [format %g [expr {$value * $factor}]]
     regsub {\n\*C_UNIT\s+[^\n]*} $spef "\n*C_UNIT $scaled $unit" text
     set file [open $::env(SPEF_PREFIX)$corner.spef.tmp w]
     puts -nonewline $file $text
