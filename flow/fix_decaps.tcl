@@ -1,11 +1,16 @@
 # DECAP CELLS
-# Decap cells fill the free sites of the two rows along each hot rail, widest first, and no placed cell moves.
+# Decap cells take half of the free sites of the two rows along each hot rail, widest first, and no placed cell
+# moves. Only bins within decap_margin_mv of their rail's peak count. Filling every free site along all hot bins
+# (5,410 cells) left the repairs no room near the hot rails, and VDD came out 2 mV worse with 0.23 ns less setup
+# (run record "IR fixes on the held placement of release 1.1").
 # They go in before routing, so that no wire has to keep clear of them afterwards. The kit's decap cells are of
 # class CORE SPACER, and remove_fillers, which the repair after routing runs, deletes every such cell that is not
 # LOCKED. They are placed LOCKED for that reason, which also holds them through every later detailed placement.
 set decap_bins_file flow/ir_hot_bins.csv
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_region_rows 3
+set decap_margin_mv 0.1
+set decap_site_share 0.5
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -55,6 +60,14 @@ proc decap_hot_bins {path dbu} {
     return $bins
 }
 set decap_bins [decap_hot_bins $decap_bins_file $dbu]
+set peaks {}
+foreach bin $decap_bins {
+    lassign $bin rail - - - drop
+    if {![dict exists $peaks $rail] || $drop > [dict get $peaks $rail]} { dict set peaks $rail $drop }
+}
+set decap_bins [lmap bin $decap_bins {
+    expr {[lindex $bin 4] >= [dict get $peaks [lindex $bin 0]] - $decap_margin_mv ? $bin : [continue]}
+}]
 
 # REGIONS
 # Hot bins whose spans touch and whose rails lie within decap_region_rows rows of each other form one region.
@@ -172,6 +185,8 @@ foreach entry $row_spans {
             while {$run_end < $last && ![lindex $taken [expr {$run_end + 1}]]} { incr run_end }
             incr sites_free [expr {$run_end - $site + 1}]
             dict incr region_cells "$region free" [expr {$run_end - $site + 1}]
+            set next [expr {$run_end + 1}]
+            set run_end [expr {$site + int(($run_end - $site + 1) * $decap_site_share) - 1}]
             foreach master $decap_masters {
                 set width [expr {[$master getWidth] / $site_width}]
                 while {$site + $width - 1 <= $run_end} {
@@ -187,7 +202,7 @@ foreach entry $row_spans {
                     incr site $width
                 }
             }
-            set site [expr {$run_end + 1}]
+            set site $next
         }
     }
 }
