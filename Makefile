@@ -13,8 +13,9 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # and a stage whose scripts changed is removed, so that make runs it and every stage after it again.
 RESULTS = $(BUILD)/results/ihp-sg13g2/atrato/base
 NETLIST = $(BUILD)/synth/$(TOP).v
-# Local IR fixes on the placed database with its clock tree, each in flow/fix_NAME.tcl, and the router's seed
-LOCAL_FIXES ?=
+# Local IR fixes on the placed database with its clock tree, each in flow/fix_NAME.tcl, and the router's seed.
+# Release 1.1 keeps the local Metal5 straps (run record "IR fixes on the held placement of release 1.1").
+LOCAL_FIXES ?= straps
 OR_SEED ?=
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(BUILD) FLOW_BUILD=$(BUILD) NUM_CORES=8 LOCAL_FIXES="$(LOCAL_FIXES)" $(if $(OR_SEED),OR_SEED=$(OR_SEED)) \
