@@ -215,3 +215,59 @@ way, against the requirements, the plan and the interface note.
      - minor
      - 8 entries.
      - bench ``overflow``
+
+The plan of release 1.1, a base-layer revision of the layout, was read
+against the requirements and the records of release 1.0, for ways in which
+it could fail or mislead as written.
+
+.. list-table:: Review of the release 1.1 plan
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The revision's targets were set at one sample of the base with no
+       margin: the setup and skew targets lay 2 ps and 6 ps from the figures
+       of one run, while the repairs after the tree alone moved setup by
+       0.13 ns with the placement unchanged.
+     - serious
+     - Targets are taken from the rebuilt base less its measured noise band,
+       with floors of +0.80 ns (``func``, ``mbist``), +1.10 ns (``shift``)
+       and 0.35 ns of skew.
+     - sign-off run of release 1.1
+   * - 26
+     - More via stacks between straps have nothing to land on, because
+       every crossing of a rail and a TopMetal1 strap already has its stack.
+     - serious
+     - Metal5 bridges from strap to strap carry the new stacks, laid after
+       placement. The bridge run of release 1.0 counts as one attempt.
+     - bridge run on the held placement (``build/fix_bridges``)
+   * - 27
+     - Noise from placement seeds is zero: the flow repeats byte for byte
+       and the placer is given no seed, so two "seeded" placements differ by
+       nothing and any gain would seem to stand clear.
+     - serious
+     - Noise is measured from changes that should have no effect: router
+       seeds with the placement held, and a small step of the placement
+       density for a new placement.
+     - noise runs of the base (``build/noise_*``)
+   * - 28
+     - The cure for the global route overflow moves the placement under
+       fixes already judged, because the routability-driven placement reads
+       the same routing settings.
+     - medium
+     - The overflow is settled in the base before any local fix is judged.
+     - base run (``build/base``)
+   * - 29
+     - The detailed placement after the clock buffer spread may move any
+       cell, and the 1.078 ns of skew of the hot-groups variant came from
+       it.
+     - medium
+     - Moved buffers are legalized alone with every other cell held, the
+       cells moved are reported, and the spread is held to the revision's
+       skew target.
+     - clock spread run on the held placement (``build/fix_clock_spread``)
