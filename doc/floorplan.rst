@@ -49,6 +49,17 @@ pairs leave the east place of the south half empty. Channels between macros
 are at least 40 um. Locations snap to the site and row grid, away from the
 centre.
 
+Every wire that crosses the centre row below Metal5, which runs
+horizontally, passes through the channels between its macros. Where two
+macros stand side by side less than 60 um apart, the channel between them is
+kept free of cells over the height of both (five channels), and the row
+pieces shut in between them are removed, so that the grid builder does not
+feed their rails with straps and via stacks of its own. The global router
+counts Metal2 in these channels as it counts Metal4, at 85% of its tracks,
+and at 35% elsewhere, where the cell pins need their escapes. This took the
+global route overflow from 968 tracks in release 1.0 to about 220 (run
+record "Base of release 1.1").
+
 .. list-table::
    :header-rows: 1
 
@@ -122,7 +133,7 @@ On the west and east sides the TopMetal2 straps run on across the ring to the
 supply buses of the pad ring. On the north side no ring layer crosses a bus,
 so a short strap in front of each of the four north supply pads joins the pad
 to its ring. Rails that end beside a macro where the virus run was hot get
-local Metal5 straps.
+local Metal5 straps, laid after the clock tree on the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +170,7 @@ local Metal5 straps.
    * - local straps on hot rails fed from one end, via stacks every 15 um
      - Metal5
      - 2 um
-     - 8 VDD and 4 VSS rails, chosen from the virus run
+     - 1 VDD and 25 VSS rails, chosen from the virus run of the base
 
 The grid was first sized from the virus estimate of 76 mW. The sign-off run
 of release 1.0 (clean checkout of commit bde3c17) measured the virus at
@@ -288,8 +299,8 @@ We keep the spare flip-flop out of the scan chains. It is a plain
 ``sg13g2_dfrbp_1`` and is added after stitching, so no chain reaches it, and
 its clock is tied low, so the tree builder leaves it alone. It carries no
 dont_touch, because the tree builder stops on a register with that mark.
-The other spare cells are dont_touch, so the repairs in placement, after the tree and after routing neither size, buffer nor remove
-them. The scan figures count scan flip-flops alone. The 7,875 flip-flops in
+The other spare cells are dont_touch, so the repairs in placement, after the
+tree and after routing neither size, buffer nor remove them. The scan figures count scan flip-flops alone. The 7,875 flip-flops in
 chains of 984 and 985 are the same with the spares in, and the 84 spare
 flip-flops are not tested by scan.
 
