@@ -168,7 +168,7 @@ How far the figures move under changes that should have no effect was
 measured on this base: router seeds with the placement held, and a step of
 the placement density from 0.60 to 0.61 for a new placement. The runs and
 the band they give are in the run record "IR fixes on the held placement of
-release 1.1". With the placement held, the seeds moved setup and skew by
-2 ps or less and the drops not at all. The new placement moved VDD by
+release 1.1". With the placement held, the seeds moved setup by 3 ps and
+skew by 2 ps at most, and the drops by 0.001 mV. The new placement moved VDD by
 0.30 mV, setup in ``func`` by 0.100 ns, setup in ``shift`` by 0.194 ns and
 skew at slow by 0.111 ns.

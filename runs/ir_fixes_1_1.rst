@@ -28,9 +28,9 @@ Noise
 -----
 
 Changes that should have no effect set the band against which every fix is
-judged. With the placement held, the router's seed (``OR_SEED`` 1 and 2)
-moved setup by 1 ps and skew by 2 ps and left both drops, the overflow and
-the cell count as they were. A new placement at a target density of 0.61
+judged. With the placement held, the router's seed (``OR_SEED`` 1, 2 and 3)
+moved setup by 3 ps at most and skew by 2 ps, and left both drops within
+0.001 mV and the overflow as it was. A new placement at a target density of 0.61
 instead of 0.60 moved every figure far more:
 
 .. list-table:: Noise on the base (difference to the base)
@@ -53,6 +53,12 @@ instead of 0.60 moved every figure far more:
      - 0 / 0 ns
      - 0
      - 0 / 0 / 0 ns
+     - 0
+   * - ``build/noise_seed3``, seed 3
+     - 0, 0
+     - +0.003 / 0 ns
+     - +0.001 ns
+     - -0.002 / 0 / 0 ns
      - 0
    * - ``build/noise_density``, density 0.61
      - -0.30, -0.04 mV

@@ -31,3 +31,16 @@ ir_fix_clock_spread,sign-off ir and timing,0.319,0.0,0.066,829,0,1397021,ir_fix_
 ir_fix_clock_spread_hot,sign-off ir and timing,0.368,0.0,0.042,899,0,1394481,ir_fix_clock_spread.rst
 ir_fix_all,sign-off ir timing grid routing,0.567,0.0,0.090,956,,1402246,ir_fix_pad_straps.rst
 release_1_0,sign-off,0.567,0.0,0.090,956,0,1402246,signoff_final.rst
+base,sign-off ir and timing,1.042,0.0,0.069,215,,,base_1_1.rst
+base_tree,sign-off ir and timing,1.090,0.0,0.086,220,,,base_1_1.rst
+noise_seed1,sign-off ir and timing,1.092,0.0,0.087,220,,,ir_fixes_1_1.rst
+noise_seed2,sign-off ir and timing,1.091,0.0,0.086,220,,,ir_fixes_1_1.rst
+noise_seed3,sign-off ir and timing,1.094,0.0,0.087,220,,,ir_fixes_1_1.rst
+noise_density,sign-off ir and timing,0.990,0.0,0.067,179,,,ir_fixes_1_1.rst
+fix_straps,sign-off ir and timing,1.038,0.0,0.075,215,,,ir_fixes_1_1.rst
+fix_bridges,sign-off ir and timing,1.015,0.0,0.091,219,,,ir_fixes_1_1.rst
+fix_clock_spread,sign-off ir and timing,1.005,0.0,0.078,220,,,ir_fixes_1_1.rst
+fix_decaps,sign-off ir and timing,0.858,0.0,0.080,178,,,ir_fixes_1_1.rst
+fix_decaps2,sign-off ir and timing,0.995,0.0,0.061,217,,,ir_fixes_1_1.rst
+combo_sb,sign-off ir and timing,1.005,0.0,0.068,211,,,ir_fixes_1_1.rst
+combo_sbd,sign-off ir and timing,0.989,0.0,0.069,213,,,ir_fixes_1_1.rst
