@@ -500,41 +500,45 @@ build of the clean checkout of commit bde3c17.
      - ``virus.vcd``, ``virus.saif``, ``virus_window.txt``
      - activity of the virus on the final netlist and its busy window
 
-The SPEF of every corner comes from one nominal rule set. The slow and fast
-files scale its capacitance by 1.12 and 0.88, as the sign-off command's own
-extraction does, and keep the nominal resistance. The timing models leave
-out path exceptions given with ``-through`` or ``-to``, as the layout tool
-warned when it wrote them, so a model can be tighter than the constraints of
-the chip. The committed copies of the LEF, the timing models and the pinout
-in ``views/`` are held to the ones that ``make signoff`` builds.
+The SPEF of every corner comes from OpenROAD's extractor with the kit's
+rules, reading the LEFs and the final DEF. The slow and fast files scale
+the nominal capacitance by 1.12 and 0.88 and keep the nominal resistance,
+as sign-off's own extraction does. The 44 nets that join each port to its
+bond pad and pad cell by abutment carry no wire and are left out, so the
+board model must count the bond pad. The timing models leave out path
+exceptions given with ``-through`` or ``-to``, as the layout tool warned
+when it wrote them, so a model can be tighter than the constraints of the
+chip. The committed copies of the LEF, the timing models and the pinout in
+``views/`` are held to the ones that ``make signoff`` builds.
 
-For release 1.0 the manifest names commit bde3c17 with uncommitted changes
-to tracked files. The only such change is the figure record that the
-sign-off run writes into the checkout, and no source differs from the
-commit. The read-back timed the netlist, SPEF and SDC of the hand-off in a
-stand-alone timer, and every mode met setup and hold:
+The read-back times the hand-off netlist, SPEF and SDC in every mode at
+every corner, with the libraries that sign-off reads (the platform's
+standard cells, the kit's pads and memories), on-chip variation with common
+path pessimism removal, propagated clocks and the couplings of the SPEF
+grounded. It fails if any worst setup or hold slack lies more than 0.1 ns
+from the sign-off run's figure. For release 1.1 every figure equals
+sign-off's, so an integrator who times the chip from the hand-off views
+should see these:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode, corner
-     - setup WNS
-     - hold WNS
-   * - ``func``, slow
-     - +0.061 ns
-     - +0.028 ns
-   * - ``mbist``, typical
-     - +2.825 ns
-     - +0.038 ns
-   * - ``shift``, fast
-     - +4.395 ns
-     - +0.017 ns
+   * - mode
+     - setup WNS, slow / typical / fast
+     - hold WNS, slow / typical / fast
+   * - ``func`` and ``mbist``
+     - +1.038 / +3.232 / +3.348 ns
+     - +0.131 / +0.112 / +0.075 ns
+   * - ``shift``
+     - +1.467 / +3.843 / +5.011 ns
+     - +0.131 / +0.112 / +0.075 ns
 
-The ``func`` setup slack is 0.51 ns under the sign-off run's. On the worst
-path, from ``term_q[0]`` to ``out_bound[6]`` in a screening lane of pair 0,
-the read-back has the clock arrive 0.4 to 0.7 ns later than sign-off does.
-The cause was not traced, and the sign-off figures in these notes rest on
-the sign-off command's own extraction and timing.
+With the kit's newer standard cells (revision 0.1.4) in place of the
+platform's (0.1.3), the slow corner reads about 0.37 ns less setup and
+0.13 ns less hold. Release 1.0 was handed off with those cells, pad metal on
+the pad-ring nets and the layout tool's own extraction, and its read-back
+gave +0.061 ns of setup at slow in ``func`` against sign-off's +0.567 ns
+(run record "Hand-off timing against sign-off").
 
 Power-virus vectors
 ~~~~~~~~~~~~~~~~~~~
