@@ -195,11 +195,11 @@ test-handoff-fails: $(HANDOFF_FILES)
 	$(call pinout_fault,second_bond_pad,sed -i 's/^\( *\)- IO_BOND_u_pad_clk \(.*\)$$/&\n\1- IO_BOND_spare \2/' $$def,faces two bond pads)
 	$(call pinout_fault,swapped_pads,sed -i 's/spi_csn spi_mosi/spi_mosi spi_csn/' $$order,west side in the DEF)
 
-# The read-back must part from sign-off on a SPEF in which one net of a near-critical path is four times as heavy,
-# and on a sign-off report without the figure. The typical corner is used, because it agrees with sign-off.
-HEAVY_NET = u_core.g_pair[0].u_pair.g_lane[0].u_screen.term_q[0]
+# The read-back must part from sign-off on a SPEF in which every net's ground capacitance is doubled, and on a
+# sign-off report without the figure. The typical corner is used, because it agrees with sign-off. A single heavy
+# net served on one layout only, since the worst path moves from layout to layout.
 NO_FIGURE = $(HANDOFF_FAULTS)/missing_figure_signoff
 
 test-handoff-timing-fails: $(HANDOFF_FILES)
-	$(call handoff_fault,heavy_net,$(TYPICAL_SPEF),python3 tests/cases/handoff_heavy_net.py $$source $$target '$(HEAVY_NET)' 4,$(TYPICAL_TIMING),differs from sign-off)
+	$(call handoff_fault,heavy_nets,$(TYPICAL_SPEF),python3 tests/cases/handoff_heavy_net.py $$source $$target '*' 2,$(TYPICAL_TIMING),differs from sign-off)
 	$(call handoff_fault,missing_figure,atrato_func.sdc,cp $$source $$target && mkdir -p $(NO_FIGURE) && sed 's/setup_slack_func_slow_1p08V_125C_ns/setup_slack_func_slow_withdrawn/' $(SIGNOFF_OUT)/report.json > $(NO_FIGURE)/report.json,$(FUNC_TIMING) SIGNOFF_OUT=$(NO_FIGURE),no figure setup_slack_func_slow_1p08V_125C_ns)

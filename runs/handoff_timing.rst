@@ -195,14 +195,23 @@ still fail as they must. The typical SPEF with four times the ground
 capacitance on ``term_q[0]`` reads 1.325 ns under sign-off, and the truncated
 fast SPEF leaves 35,372 drivers off the pad ring unannotated.
 
+On the release 1.1 layout ``term_q[0]`` no longer lies on a worst path, and a
+heavier copy of it left the typical figure unchanged, so that fault case was
+missed. The case now doubles the ground capacitance of every net, which reads
+0.672 ns under sign-off. The spare cells of release 1.1 have open outputs,
+which drive no net and have nothing to annotate. The read-back counts them
+apart (924 pins) and still fails on any other driver without parasitics.
+On the record build of release 1.1 all eighteen figures again equal
+sign-off's.
+
 Not checked
 -----------
 
 - The metal fill is drawn into the GDS only, so neither extraction counts it.
 - The timing models are built from the new SPEF and libraries. They were
   read back as before (44 pins, 86 arc sets each) but not compared with
-  sign-off's timing or with the committed copies in ``views/``, which were
-  not renewed.
+  sign-off's timing. The committed copies in ``views/`` were renewed from the
+  record build of release 1.1, and sign-off's rebuilt check holds them.
 - The SPEF is extracted from the final DEF, and the netlist and timing
   models from the layout database. Both come from the same routed run, but
   nothing checks that they agree net for net beyond the read-back's
@@ -213,7 +222,6 @@ Not checked
   Liberty capacitance already holds.
 - Only OpenSTA read the views. Another timer may differ in its defaults for
   the settings listed above.
-- Each fault case was run once: a typical SPEF in which ``term_q[0]`` has four
-  times its ground capacitance, and a sign-off report without the ``func``
-  figure at slow. The extraction stops on a rules file it can't read, which
+- Each fault case was run once on each layout: a typical SPEF with heavier
+  nets, and a sign-off report without the ``func`` figure at slow. The extraction stops on a rules file it can't read, which
   was seen once.

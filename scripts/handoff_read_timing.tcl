@@ -43,7 +43,8 @@ set sta_gated_clock_checks_enabled 1
 
 # ANNOTATION
 # Only the pad ring's nets may go without parasitics: each joins a port to the pad pins of its pad cell and bond pad,
-# by abutment, and the pad's Liberty capacitance stands for it.
+# by abutment, and the pad's Liberty capacitance stands for it. The open outputs of the spare cells drive no net and
+# have nothing to annotate.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -61,18 +62,27 @@ foreach pin [get_pins -quiet */pad] {
     }
 }
 set ring 0
+set open 0
 set core {}
 foreach line [lrange [split $annotation \n] 1 end] {
     set name [string trim $line]
     if {[string match "Found *" $name]} break
     if {$name eq ""} continue
-    if {[dict exists $pad_ring $name]} { incr ring } else { lappend core $name }
+    if {[dict exists $pad_ring $name]} {
+        incr ring
+    } elseif {[get_nets -quiet -of_objects [get_pins -quiet $name]] in {"" NULL}} {
+        incr open
+    } else {
+        lappend core $name
+    }
 }
-if {$ring + [llength $core] != $unannotated} { fail "$unannotated unannotated drivers, but [expr {$ring + [llength $core]}] listed" }
+if {$ring + $open + [llength $core] != $unannotated} {
+    fail "$unannotated unannotated drivers, but [expr {$ring + $open + [llength $core]}] listed"
+}
 if {[llength $core] || $partial} {
     fail "[llength $core] unannotated ([join [lrange $core 0 4] {, }]) and $partial partially annotated drivers off the pad ring in $::env(SPEF_FILE)"
 }
-puts "$ring pad ring drivers without parasitics, every other driver annotated"
+puts "$ring pad ring drivers without parasitics, $open outputs that drive no net, every other driver annotated"
 
 # TIMING
 set clocks [llength [all_clocks]]

@@ -9,7 +9,8 @@ def unescape(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a copy of a SPEF file with the ground capacitance of one net scaled.")
+    parser = argparse.ArgumentParser(description="Write a copy of a SPEF file with the ground capacitance of one net, "
+                                     "or of every net for '*', scaled.")
     parser.add_argument("spef")
     parser.add_argument("output")
     parser.add_argument("net", help="as the netlist names it")
@@ -38,15 +39,19 @@ def main():
     for number, line in enumerate(lines):
         if line.startswith("*D_NET"):
             fields = line.split()
-            if fields[1] == key or unescape(fields[1]) == args.net:
+            if args.net == "*" or fields[1] == key or unescape(fields[1]) == args.net:
                 head = number
+                added = 0.0
             continue
         if head is None:
             continue
         if line.startswith("*END"):
             fields = lines[head].split()
             lines[head] = f"*D_NET {fields[1]} {float(fields[2]) + added:g}"
-            break
+            if args.net != "*":
+                break
+            head = None
+            continue
         if line.startswith("*"):
             section = line.split()[0]
             continue
