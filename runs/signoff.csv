@@ -3,16 +3,16 @@ atrato,bench_dtw_cycles_per_candidate,1664
 atrato,bench_sample_overruns,0
 atrato,bench_virus_busy_from_ns,173892
 atrato,bench_virus_busy_to_ns,443804
-atrato,cell_area_um2,862647
+atrato,cell_area_um2,869357
 atrato,core_area_um2,2.57926e+06
 atrato,die_area_um2,5.59196e+06
 atrato,excepted_endpoints,3899
 atrato,exceptions,23
-atrato,hold_slack_ns,0.090268
+atrato,hold_slack_ns,0.075037
 atrato,max_delays_ns,7.5
 atrato,period_ns,7.5
-atrato,power_mw,86.9888
-atrato,setup_slack_ns,0.567495
+atrato,power_mw,86.912
+atrato,setup_slack_ns,1.03818
 atrato,synth_cells,35422
 atrato,timed_endpoints,39164
-atrato,wire_length_um,2.61293e+06
+atrato,wire_length_um,2.41942e+06
