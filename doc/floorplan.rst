@@ -172,6 +172,13 @@ local Metal5 straps, laid after the clock tree on the placed design.
      - 2 um
      - 1 VDD and 25 VSS rails, chosen from the virus run of the base
 
+No decap cells are placed. Decap cells were tried beside the hottest rails
+of the base, on its held placement, and left out, because they act only on
+dynamic drop, which is not analysed, and with the other fixes they took
+setup under the revision's target (run record "IR fixes on the held
+placement of release 1.1"). ``flow/fix_decaps.tcl`` can place them in a
+later revision.
+
 The grid was first sized from the virus estimate of 76 mW. The sign-off run
 of release 1.0 (clean checkout of commit bde3c17) measured the virus at
 87.0 mW at typical, of which the macros draw 19.4 mW, so each rail carries

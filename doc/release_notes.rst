@@ -1,5 +1,221 @@
-Atrato-DTW release 1.0
-======================
+Atrato-DTW release notes
+========================
+
+Atrato-DTW is a streaming time-series similarity matcher in IHP SG13G2. It
+z-normalizes every 128-sample window of one 12-bit stream at 1 MS/s, screens
+it against six stored queries with the Keogh lower bound and runs dynamic
+time warping on the windows that survive. The die has six lanes, 8 SRAM
+macros and 64 pads, and is signed off as one flat layout with its seal ring
+and metal fill.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 36dc1dd. It revises the base layers of
+release 1.0: the RTL (commit ea50297), the testbench, the constraints, the
+pinout and the die are unchanged, and every layer is laid out again. The
+hand-off views are the same set as in release 1.0, and the committed timing
+models are renewed.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 1.0
+     - release 1.1
+   * - local IR fixes
+     - laid before placement, so that each fix placed the design again:
+       local Metal5 straps in the grid, spread clock buffers in the tree
+       stage
+     - laid after the clock tree on the held placement of the base, moving
+       only the cells under their shapes: local Metal5 straps kept; bridges,
+       the clock buffer spread and decaps run and left out (run record "IR
+       fixes on the held placement of release 1.1")
+   * - channels between the centre SRAMs
+     - rows and cells in the 40 um channels, fed by TopMetal1 straps with a
+       via stack at every rail
+     - kept free of cells and rows, Metal2 counted there at 85% of its
+       tracks, global route overflow 968 to 220 tracks (run record "Base of
+       release 1.1")
+   * - clock tree
+     - skew bound 0.5 ns, registers 26 to 28 stages from the pad, median
+       ``clk`` arrival 3.09 ns at slow
+     - skew bound 0.3 ns, registers 22 to 24 stages from the pad, median
+       2.44 ns (clock tree record)
+   * - spare cells
+     - none
+     - 84 groups of 14 cells at a 180 um pitch, with a reset flip-flop out
+       of the scan chains (floorplan document, "Spare cells")
+   * - repair after routing
+     - two rounds for a violation that stays
+     - four rounds, the third with padding and room around the cells
+   * - hand-off timing
+     - read-back +0.061 ns of setup at slow in ``func`` against sign-off's
+       +0.567 ns
+     - sign-off's libraries, OpenROAD's extraction and no pad-ring metal:
+       every mode and corner equal to sign-off (run record "Hand-off timing
+       against sign-off")
+
+Targets, release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures come from its sign-off run (clean checkout of commit
+36dc1dd, built from an empty folder with ``make signoff``), which ended in
+SIGNOFF PASS with every check of its own passing. A second run with
+``--release`` on the same build passed too, and ``make handoff`` and ``make
+virus-vectors`` passed on that build. Release 1.0's figures are those of its
+own release run, listed under Release 1.0 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.1
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns period
+     - +0.567 / +0.618 ns
+     - +1.038 / +1.467 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.086 / +3.273 ns
+     - +3.232 / +3.348 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.160 / +0.125 / +0.090 ns
+     - +0.131 / +0.112 / +0.075 ns
+   * - placed timing before the tree, slow, ``func``
+     - -0.375 ns or better
+     - -0.079 ns
+     - +0.330 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns
+     - 0.440 / 0.216 / 0.137 ns
+     - 0.336 / 0.188 / 0.126 ns
+   * - static IR drop at virus power, VDD / VSS
+     - 1.6% (19.2 mV)
+     - 5.59 / 4.23 mV
+     - 5.44 / 4.18 mV
+   * - virus power, typical
+     - computed
+     - 87.0 mW
+     - 86.9 mW
+   * - cells at synthesis, logic cells in the layout
+     - about 33,000
+     - 35,422, 34,110
+     - 35,422, 34,110, and 1,176 spare cells
+   * - utilization at floorplan / routed
+     - 52%
+     - 51.9 / 54.5%
+     - 51.9 / 54.8%
+   * - die
+     - at most 5,592,000 um2
+     - 2,840 x 1,969 um
+     - 2,840 x 1,969 um
+   * - global route overflow
+     - none expected
+     - 968 tracks
+     - 220 tracks
+   * - router violations, antennas, DRC counted, LVS
+     - clean
+     - 0, 0, 0, 26 of 26
+     - 0, 0, 0, 26 of 26
+   * - bench, coverage, mutants
+     - pass
+     - 11 runs, 99.0% / 98.2%, 27 of 30 and 16 of 20
+     - the same (RTL and bench unchanged)
+   * - compare points against the RTL on random cycles only
+     - proved where possible
+     - 334 of 25,285
+     - 142 of 25,285
+   * - scan chains shifted
+     - 8
+     - 7,875 flip-flops in 8 chains
+     - the same
+   * - hand-off read-back against sign-off, worst difference
+     - 0.1 ns
+     - 0.506 ns, not checked then
+     - 0.000 ns in 18 of 18 figures
+
+Targets of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision took its targets from its base (``build/base_tree``, commit
+9153570) less the noise band of runs that should change nothing, with floors
+of +0.80 ns, +1.10 ns and 0.35 ns (run record "IR fixes on the held placement
+of release 1.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.1
+   * - setup at slow, ``func`` and ``mbist``
+     - at least +0.990 ns
+     - +1.038 ns, met
+   * - setup at slow, ``shift``
+     - at least +1.240 ns
+     - +1.467 ns, met
+   * - skew at slow
+     - at most 0.35 ns
+     - 0.336 ns, met
+   * - VDD drop
+     - at most the base's 5.99 mV
+     - 5.44 mV, met
+   * - VSS drop
+     - at most the base's 4.164 mV
+     - 4.184 mV, missed by 0.020 mV
+   * - hold at every corner, locked limits and goals
+     - met
+     - met
+
+The VSS target is missed by 0.020 mV, inside the noise band of 0.04 mV that
+a new placement gave. The VSS peak lies midway between two straps in the
+flat south half of the map, where the TopMetal mesh from the core edges sets
+the drop. Bridges on its rows would need 105 to 136% of the Metal5 tracks
+there, and no fix of the revision lowered it clear of the noise.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.0 below still stand, except the hand-off timing,
+which now agrees with sign-off. In addition:
+
+- The VSS target of the revision is missed by 0.020 mV, as above.
+- The VDD peak of release 1.1 lies on a rail that ends at the south query
+  SRAM and is fed from one end. It was not a hot bin of the base's map, so
+  the straps left it, and no strap was tried there.
+- Decap cells are not placed. Dynamic IR drop, which they serve, is not
+  analysed, and with the other fixes they took setup below the revision's
+  target.
+- The clock skew check and the placed timing read the kit's standard-cell
+  Liberty (revision 0.1.4), while the layout, sign-off and the hand-off
+  read-back use the platform's (revision 0.1.3).
+- The global router ends 220 tracks over its adjusted capacity, on single
+  edges over the logic and in the channels. The detailed router cleared
+  them with no violation.
+
+Building release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its own commit. Check out commit bde3c17
+into a clean folder, link ``build`` to an empty folder, and run ``make
+signoff``, then ``make handoff`` and ``make virus-vectors``, as for any
+release. Its flow lays the local straps before placement and spreads the
+clock buffers in the tree stage, and its hand-off read-back times ``func``
+at slow, ``mbist`` at typical and ``shift`` at fast with the kit's newer
+standard cells, so it does not agree with sign-off (run record "Hand-off
+timing against sign-off").
+
+Release 1.0
+-----------
 
 Release 1.0 is built from commit bde3c17.
 
@@ -11,7 +227,7 @@ with six lanes, 8 SRAM macros and 64 pads, signed off as one flat layout with
 its seal ring and metal fill.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the hand-off views, which ``make handoff`` builds into
 ``build/handoff/`` from the routed design:
@@ -38,7 +254,7 @@ records. The sources are the RTL, the testbench and reference model, the
 constraints, the flow scripts and the sign-off configuration.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Unless the last column says otherwise, every figure comes from the sign-off
 run of release 1.0 (clean checkout of commit bde3c17), built with ``make
@@ -167,7 +383,7 @@ the same build passed too.
      - ``make virus-vectors`` on the release build
 
 Open items
-----------
+~~~~~~~~~~
 
 Layout and analysis:
 

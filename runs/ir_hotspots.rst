@@ -97,8 +97,11 @@ Fixes
 In release 1.1 the local fixes no longer place the design again. The base
 was built and judged first, and each fix was then laid on its held
 placement and clock tree, before global routing, and judged against the
-noise of router seeds and of a new placement (0.30 mV on VDD, 0.04 mV on
-VSS). Four fixes were tried:
+noise of router seeds and of a new placement. That band is 0.30 mV on VDD,
+0.04 mV on VSS, 0.100 ns of setup at slow in ``func`` and ``mbist``,
+0.194 ns in ``shift``, 0.019 ns of hold and 0.111 ns of skew at slow. At a
+single node on the held placement, the decap run, which carries no static
+current, moved the VDD peak node by 0.50 mV. Four fixes were tried:
 
 - local Metal5 straps on rails fed from one end, kept,
 - Metal5 bridges between straps, left out because they gained nothing

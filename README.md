@@ -15,46 +15,62 @@ The picture shows the routed chip (bond pads, macros, power grid and
 signal wiring). `make figures` makes it from the routed DEF with
 `scripts/layout_picture.py`.
 
-Release 1.0 is built from commit bde3c17. The release notes are in
+Release 1.1 is built from commit 36dc1dd. It revises the base layers of
+release 1.0 (commit bde3c17) with the RTL and the testbench unchanged. The
+release notes, with what changed and how to build release 1.0 again, are in
 `doc/release_notes.rst`, and the integration notes for the board, the test
 floor and the integrator in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below comes from one run, the release 1.0 build: a clean
-checkout of commit bde3c17 built from an empty folder with `make signoff`,
+Every figure below comes from one run, the release 1.1 build: a clean
+checkout of commit 36dc1dd built from an empty folder with `make signoff`,
 whose sign-off run ended in SIGNOFF PASS (`runs/signoff_final.rst`). A
 second run with `--release` on the same build passed too. The RTL is that of
-commit ea50297. The placed timing comes from the same layout, rebuilt byte
-for byte from an empty folder at commit ee027ae.
+commit ea50297. The placed timing comes from the same placement in the base
+run `build/base_tree` (commit 9153570).
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns | func and mbist WNS +0.567 ns, shift +0.618 ns; TNS 0 in every mode |
-| setup at typical and fast | 7.5 ns | func and mbist +3.086 and +3.273 ns, shift +3.216 and +4.669 ns |
-| hold at slow, typical and fast | 0 | +0.160, +0.125 and +0.090 ns in every mode |
-| placed timing before the tree, slow | WNS >= -0.375 ns | func and mbist WNS -0.079 ns, TNS -0.079 ns; shift +0.875 ns, TNS 0 (`make placed-timing`) |
-| core clock skew, registers and macro pins | 0.6 ns | 0.440 ns slow, 0.216 ns typical, 0.137 ns fast (`make check-clock-skew`) |
-| static IR drop at virus power | 1.6% per rail | VDD 0.47% (5.59 mV), VSS 0.35% (4.23 mV); 0.58% and 0.44% at 1.25 times |
-| virus power, typical | (computed) | 87.0 mW, of which macros 19.4 mW and clock 16.9 mW |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns | func and mbist WNS +1.038 ns, shift +1.467 ns; TNS 0 in every mode |
+| setup at typical and fast | 7.5 ns | func and mbist +3.232 and +3.348 ns, shift +3.843 and +5.011 ns |
+| hold at slow, typical and fast | 0 | +0.131, +0.112 and +0.075 ns in every mode |
+| placed timing before the tree, slow | WNS >= -0.375 ns | func and mbist WNS +0.330 ns, shift +0.831 ns, TNS 0 (`make placed-timing`) |
+| core clock skew, registers and macro pins | 0.6 ns | 0.336 ns slow, 0.188 ns typical, 0.126 ns fast (`make check-clock-skew`) |
+| static IR drop at virus power | 1.6% per rail | VDD 0.45% (5.44 mV), VSS 0.35% (4.18 mV); 0.57% and 0.44% at 1.25 times |
+| virus power, typical | (computed) | 86.9 mW, of which macros 19.4 mW and clock 16.9 mW |
 | DTW cycles per candidate | at most 1,664 | 1,664 (bench `+test=virus`) |
 | sample overruns at 1 MS/s | 0 | 0 (bench `+test=virus`) |
 | lane count from the first synthesis | 6 to 10, nearest 33,000 cells | 44,604 cells at 8 lanes, so 6 lanes (`runs/first_synthesis.rst`) |
-| cells | about 33,000 | 35,422 at synthesis, 34,110 logic cells at sign-off |
-| utilization | 52% at start | 51.9% at floorplan, 54.5% routed |
+| cells | about 33,000 | 35,422 at synthesis, 34,110 logic cells at sign-off, 1,176 spare cells |
+| utilization | 52% at start | 51.9% at floorplan, 54.8% routed |
 | die, core | pad-limited width; die at most 5,592,000 um2 | 2,840 x 1,969 um (5,591,960 um2), core 2,099.5 x 1,228.5 um, 64 pads |
+| global route overflow | none expected | 220 tracks over the adjusted capacity, one or two on scattered edges, all with free tracks (968 in release 1.0) |
 | router violations, antennas | 0 | 0, pass |
 | DRC | clean | 0 markers counted (main rules and density; see below) |
 | LVS | clean | 26 of 26 items pass |
 | bench, coverage, mutants, gatesim | pass | 11 runs pass; lines 99.0%, branches 98.2%; mutants 27 of 30 and 16 of 20 control; gatesim 22 of 22 |
-| equivalence, RTL against layout | proved | equiv and rtl pass, with `scan_en` and `test_mode` at 0; rtl rests 334 of 25,285 compare points (products in the lanes) on 20,000 random cycles; `make equiv` proves the placed netlist equal to the RTL |
+| equivalence, RTL against layout | proved | equiv and rtl pass, with `scan_en` and `test_mode` at 0; rtl rests 142 of 25,285 compare points (products in the lanes) on 20,000 random cycles; `make equiv` proves the placed netlist equal to the RTL |
 | scan | 8 chains, flushed | 7,875 flip-flops in chains of 984 and 985, every chain flushed (`make check-scan-shift`) |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC | built and read back by `make handoff`; the committed LEF, timing models and pinout equal the built ones (rebuilt 4 of 4) |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | built and read back by `make handoff`, every mode and corner timed equal to sign-off; the committed LEF, timing models and pinout equal the built ones (rebuilt 4 of 4) |
 
-The sign-off command also reports a `clock_skew_ns` figure of 0.875 ns,
+The sign-off command also reports a `clock_skew_ns` figure of 0.722 ns,
 which it does not hold to a limit. The core skew of the specification is
 the spread of the `clk` arrivals at the registers and macro clock pins,
 which `make check-clock-skew` measures at each corner.
+
+Release 1.1 also holds targets of its own, taken from its base
+(`build/base_tree`, commit 9153570) less the noise band of runs that should
+change nothing (`runs/ir_fixes_1_1.rst`):
+
+| revision target | limit | release 1.1 |
+|---|---|---|
+| setup at slow, func and mbist | at least +0.990 ns (base +1.090 ns less 0.100 ns, floor +0.80 ns) | +1.038 ns, met |
+| setup at slow, shift | at least +1.240 ns (base +1.434 ns less 0.194 ns, floor +1.10 ns) | +1.467 ns, met |
+| skew at slow | at most 0.35 ns | 0.336 ns, met |
+| VDD drop | at most the base's 5.99 mV | 5.44 mV, met |
+| VSS drop | at most the base's 4.164 mV | 4.184 mV, missed by 0.020 mV, inside its noise band of 0.04 mV |
+| hold, locked limits and goals | met | met |
 
 The IR maps are `doc/figures/ir_vdd.png` and `doc/figures/ir_vss.png`, and
 `runs/ir_hotspots.rst` records the hot spots, the local fixes and the supply
@@ -78,13 +94,22 @@ second run with `--release` on the same build passes too, and
   scan chains, clock trees, routing, a repair stage after routing and
   metal fill to the kit's local density rules.
 - The virus run's hot spots, cleared locally: straps from the north supply
-  pads to the core ring, local Metal5 straps on rails fed from one end, and
-  spread clock buffer groups, each with its run record. Bridges between
-  straps were tried and undone, because both rails got worse.
+  pads to the core ring in the grid, and local Metal5 straps on rails fed
+  from one end, laid after the clock tree on the held placement of the base.
+  Metal5 bridges between straps, the spread of clustered clock buffers and
+  decap cells were each run on the same placement and left out, because they
+  gained no more than the noise band or cost more than the targets allow
+  (`runs/ir_fixes_1_1.rst`).
+- The global route overflow, found in the channels between the centre SRAMs
+  and cured there (`runs/base_1_1.rst`), and the 0.5 ns longer clock tree of
+  release 1.0, traced to the new placement that its straps caused
+  (`runs/clock_tree.rst`).
+- 84 groups of spare cells for metal-only fixes (`doc/floorplan.rst`).
 - The hand-off views (`make handoff`: GDS, LEF, Liberty at slow and fast,
   routed and LVS netlists, SPEF at three corners, SDC per mode, pinout and
-  manifest) and the virus vectors (`make virus-vectors`: VCD and SAIF of the
-  busy window of the final netlist).
+  manifest), whose read-back times every mode and corner equal to sign-off
+  (`runs/handoff_timing.rst`), and the virus vectors (`make virus-vectors`:
+  VCD and SAIF of the busy window of the final netlist).
 
 The RTL is frozen at commit ea50297. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -98,11 +123,21 @@ Left out or not done:
   patterns. Dynamic IR drop is not analysed, and electromigration only as
   a DC estimate of the supply currents against the kit's limits
   (`runs/ir_hotspots.rst`). The kit gives no current limit for its pads.
+- The VSS drop of release 1.1 is 0.020 mV above its base's, inside the
+  noise band. Its peak lies between two straps in the flat south half, where
+  the TopMetal mesh sets the drop and Metal5 has no tracks left for a
+  bridge. The VDD peak of release 1.1 lies on a rail fed from one end that
+  was not a hot bin of the base's map, and no strap was tried there.
+- Decap cells are not placed, since dynamic drop is not analysed
+  (`runs/ir_fixes_1_1.rst`).
 - The hand-off SPEF comes from one nominal rule set with its capacitance
-  scaled for the slow and fast corners, as in sign-off's own extraction.
-  Timed with the hand-off views, the chip reads less setup slack than
-  sign-off gives (the read-back of `make handoff`), and the timing models
-  leave out the exceptions that name `-through` or `-to` points.
+  scaled for the slow and fast corners, as in sign-off's own extraction, and
+  the timing models leave out the exceptions that name `-through` or `-to`
+  points.
+- The clock skew check and the placed timing read the kit's standard-cell
+  Liberty (revision 0.1.4), while the layout, sign-off and the hand-off
+  read-back use the platform's (revision 0.1.3). The skew check reads each
+  arrival about 0.09 ns later than sign-off's timer.
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
 - Mutants that survive are listed by the sign-off run. The faults that no
   test at the pins can show, and the cases the bench does not aim at, are
