@@ -31,13 +31,16 @@ A tie cell counts once for each pin it ties, because the floorplan gives every
 such pin a tie of its own. That matters here, since every flip-flop without a
 reset takes a tie on its ``RESET_B``.
 
-For the netlist of release 1.0 the floorplan counts 0.796 mm2 of cells, with
-flip-flops at their scan size, ties counted per pin and no buffers, and
-0.543 mm2 of macros. The core therefore needs 1.339 / 0.52 = 2.575 mm2, which
-is 1,226.5 um of height at 2,099.52 um, rounded up to 325 rows or 1,228.5 um.
+For the synthesized netlist, which is the same in releases 1.0 and 1.1,
+the floorplan counts 0.796 mm2 of cells, with flip-flops at their scan size,
+ties counted per pin and no buffers, and 0.543 mm2 of macros. The core
+therefore needs 1.339 / 0.52 = 2.575 mm2, which is 1,226.5 um of height at
+2,099.52 um, rounded up to 325 rows or 1,228.5 um.
 The core starts 370.44 um from each die edge, on the row grid, so the die is
-2,840 x 1,969 um. These are the figures of the sign-off run of release 1.0
-(clean checkout of commit bde3c17). The utilization check allows 52 +/- 1%.
+2,840 x 1,969 um. These are the figures of the sign-off run of release 1.1
+(clean checkout of commit 36dc1dd), which measured 51.9% utilization at the
+floorplan and 54.8% in the routed layout. The utilization check allows
+52 +/- 1% at the floorplan.
 
 Macro placement
 ---------------
@@ -180,9 +183,9 @@ placement of release 1.1"). ``flow/fix_decaps.tcl`` can place them in a
 later revision.
 
 The grid was first sized from the virus estimate of 76 mW. The sign-off run
-of release 1.0 (clean checkout of commit bde3c17) measured the virus at
-87.0 mW at typical, of which the macros draw 19.4 mW, so each rail carries
-72.5 mA. The limit is 1.6% of 1.2 V (19.2 mV) at the virus power. Over the
+of release 1.1 (clean checkout of commit 36dc1dd) measured the virus at
+86.9 mW at typical, of which the macros draw 19.4 mW, so each rail carries
+72.4 mA. The limit is 1.6% of 1.2 V (19.2 mV) at the virus power. Over the
 2.10 x 1.23 mm core that is 28.1 mA/mm2 on average. Current enters only from
 the west, north and east edges.
 
@@ -205,12 +208,22 @@ pads reached the ring only around the die corners and fed almost nothing
 Rails that end beside a macro reach a strap at one end only, up to 140 um
 away, and added up to 0.55 mV. The local straps feed those rails along their
 length (run record "IR fix: local Metal5 straps on rails fed from one end").
-With the pad straps, the local straps and the spread of clustered clock
-buffers, the sign-off run of release 1.0 measured 5.59 mV on VDD and
-4.23 mV on VSS, 29% and 22% of the limit (run record "IR drop hot spots").
-The worst VDD node now lies in the south middle of the core, the part
-farthest from every pad. Metal5 carries no straps over the rest of the logic,
-because the broadcast nets need its tracks.
+With the pad straps, local straps laid before placement and the spread of
+clustered clock buffers, release 1.0 measured 5.59 mV on VDD and 4.23 mV on
+VSS.
+
+In release 1.1 the local straps are laid after the clock tree, on the held
+placement of the base. The base, with the pad straps and without local
+straps, measured 5.99 mV on VDD and 4.16 mV on VSS (run record "Base of
+release 1.1"). In the sign-off run of release 1.1 the local straps took
+VDD to 5.44 mV, and VSS came out at 4.18 mV, 0.02 mV above the base and
+inside the noise of the runs on its held placement. That is 28% and 22% of
+the limit. The worst VDD node now lies on the rail at y 911 um, which starts
+at the east edge of the south query SRAM and is fed from one end. The worst
+VSS node lies midway between two straps in the south half, where the
+TopMetal mesh from the core edges sets the drop (run record "IR drop hot
+spots"). Metal5 carries no straps over the rest of the logic, because the
+broadcast nets need its tracks.
 
 TopMetal2 spacing
 -----------------
@@ -228,7 +241,7 @@ side for more than 50 um. In the grid as built:
 The placement check measures every pair of TopMetal2 lines wider than 5 um in
 the placed DEF and fails on any pair closer than 5 um over a run of more than
 50 um. ``make check-topmetal2`` does the same on the final GDS. In the
-sign-off run of release 1.0 it found 157 wide TopMetal2 parts and no pair
+sign-off run of release 1.1 it found 157 wide TopMetal2 parts and no pair
 under 5 um.
 
 Scan
@@ -307,9 +320,10 @@ We keep the spare flip-flop out of the scan chains. It is a plain
 its clock is tied low, so the tree builder leaves it alone. It carries no
 dont_touch, because the tree builder stops on a register with that mark.
 The other spare cells are dont_touch, so the repairs in placement, after the
-tree and after routing neither size, buffer nor remove them. The scan figures count scan flip-flops alone. The 7,875 flip-flops in
-chains of 984 and 985 are the same with the spares in, and the 84 spare
-flip-flops are not tested by scan.
+tree and after routing neither size, buffer nor remove them. The scan
+figures count scan flip-flops alone. The 7,875 flip-flops in chains of 984
+and 985 are the same with the spares in, and the 84 spare flip-flops are not
+tested by scan.
 
 A fix uses the spares as follows:
 

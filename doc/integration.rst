@@ -7,7 +7,7 @@ one flat layout with its seal ring and metal fill. The die is
 2,840 x 1,969 um.
 
 The measured figures in these notes come from the sign-off run of release
-1.0 (clean checkout of commit bde3c17), which ended in SIGNOFF PASS. A figure
+1.1 (clean checkout of commit 36dc1dd), which ended in SIGNOFF PASS. A figure
 from the plan is called an estimate. The behaviour at the pins and the
 register map are given in "Atrato-DTW interface". This note covers what the
 board, the tester and the integrator of the die need.
@@ -78,8 +78,8 @@ Supplies
      - 1.2 V
      - 1.08 V at 125 C (slow), 1.32 V at -40 C (fast)
      - 6 + 6, two of each on the west, north and east edges
-     - 72.1 mA a rail, 9.05 to 16.55 mA a pad
-     - 90.1 mA a rail, 11.31 to 20.69 mA a pad
+     - 72.1 mA a rail, 8.93 to 16.66 mA a pad
+     - 90.1 mA a rail, 11.16 to 20.82 mA a pad
    * - IOVDD, IOVSS (pad ring)
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
@@ -87,7 +87,7 @@ Supplies
      - not analysed
      - not analysed
 
-The sign-off run computed 87.0 mW for the virus workload at the typical
+The sign-off run computed 86.9 mW for the virus workload at the typical
 corner (1.2 V, 25 C). The SRAM macros draw 19.4 mW of it, the clock network
 16.9 mW and the pad cells 0.46 mW. The IR analysis leaves out the pads' own
 power, so each core rail carries 86.5 / 1.2 = 72.1 mA, and 1.25 times that is
@@ -104,52 +104,52 @@ limits are given in run record "IR drop hot spots", section Supply currents.
      - mA at 1.25 times
    * - ``u_pad_vdd_0``
      - west
-     - 9.78
-     - 12.22
-   * - ``u_pad_vdd_1``
-     - west
-     - 9.05
-     - 11.31
-   * - ``u_pad_vdd_2``
-     - north
-     - 14.34
-     - 17.93
-   * - ``u_pad_vdd_3``
-     - north
-     - 15.93
-     - 19.91
-   * - ``u_pad_vdd_4``
-     - east
-     - 11.90
-     - 14.87
-   * - ``u_pad_vdd_5``
-     - east
-     - 11.11
-     - 13.89
-   * - ``u_pad_vss_0``
-     - west
-     - 16.26
-     - 20.33
-   * - ``u_pad_vss_1``
-     - west
      - 9.74
      - 12.17
+   * - ``u_pad_vdd_1``
+     - west
+     - 8.93
+     - 11.16
+   * - ``u_pad_vdd_2``
+     - north
+     - 14.19
+     - 17.74
+   * - ``u_pad_vdd_3``
+     - north
+     - 15.98
+     - 19.97
+   * - ``u_pad_vdd_4``
+     - east
+     - 11.98
+     - 14.97
+   * - ``u_pad_vdd_5``
+     - east
+     - 11.24
+     - 14.05
+   * - ``u_pad_vss_0``
+     - west
+     - 16.18
+     - 20.23
+   * - ``u_pad_vss_1``
+     - west
+     - 9.58
+     - 11.98
    * - ``u_pad_vss_2``
      - north
-     - 10.18
-     - 12.72
+     - 10.05
+     - 12.56
    * - ``u_pad_vss_3``
      - north
-     - 9.65
-     - 12.06
+     - 9.71
+     - 12.14
    * - ``u_pad_vss_4``
      - east
-     - 16.55
-     - 20.69
+     - 16.66
+     - 20.82
    * - ``u_pad_vss_5``
      - east
-     - 9.73
-     - 12.16
+     - 9.86
+     - 12.32
 
 The kit's documents give no current limit for the pad cells or the bond
 pads, so these figures are not judged. Every branch of the grid that the
@@ -162,8 +162,8 @@ the grid was sized from that estimate at floorplan. The measured power is
 No core supply pad sits on the south edge. The core is fed from the other
 three edges, and the south half of the core is the far end of the grid. The
 static IR drop limit is 2% of 1.2 V per rail at 1.25 times the virus power,
-which is 1.6% at the virus power. The sign-off run found 5.59 mV (0.47%) on
-VDD and 4.23 mV (0.35%) on VSS, or 0.58% and 0.44% at 1.25 times. The worst
+which is 1.6% at the virus power. The sign-off run found 5.44 mV (0.45%) on
+VDD and 4.18 mV (0.35%) on VSS, or 0.57% and 0.44% at 1.25 times. The worst
 nodes lie in the logic around the memories of lane pair 2, south of the die
 centre (run record "IR drop hot spots").
 
@@ -196,8 +196,8 @@ Clocks
 The three functional clocks are asynchronous to each other and need no
 phase relation. The sample rate of 1 MS/s follows from ``smp_valid``, and
 the chip keeps up with a sample source up to 2% fast against ``clk``. At
-these periods the sign-off run met setup with +0.567 ns at the slow corner
-and hold with +0.090 ns at the fast corner.
+these periods the sign-off run met setup with +1.038 ns at the slow corner
+and hold with +0.075 ns at the fast corner.
 
 Reset and start-up
 ~~~~~~~~~~~~~~~~~~
@@ -275,29 +275,29 @@ fast corner, which is the same in both modes.
      - valid at most 13 ns after the rising ``if_clk`` edge and held at
        least 2 ns after it
      - capture on the next rising ``if_clk`` edge
-     - setup +14.36 ns, hold +2.11 ns
+     - setup +14.71 ns, hold +2.10 ns
    * - ``res_data``, ``res_valid``
      - capture on the next rising ``if_clk`` edge
      - valid at most 12 ns after the launching edge, into 10 pF
-     - setup +2.91 ns, hold +2.85 ns
+     - setup +3.44 ns, hold +2.58 ns
    * - ``spi_mosi``, ``spi_csn``
      - SPI mode 0 at up to 20 MHz, valid at most 20 ns after the rising
        ``spi_sck`` edge
      -
-     - ``spi_mosi`` setup +25.64 ns and hold +0.82 ns, ``spi_csn``
-       recovery +26.76 ns and removal +0.60 ns
+     - ``spi_mosi`` setup +26.17 ns and hold above +0.65 ns, ``spi_csn``
+       recovery +27.72 ns and removal +0.25 ns
    * - ``spi_miso``
      - capture on the next rising ``spi_sck`` edge
      - valid within the 20 ns output delay
-     - setup +20.54 ns, hold +3.00 ns
+     - setup +21.32 ns, hold +2.68 ns
    * - ``irq``, ``bist_done``, ``bist_fail``
      - read as levels
      - at most 7.5 ns from the register beside the pad
-     - +1.50 ns (``bist_fail[5]``)
+     - +1.68 ns (``bist_fail[3]``)
    * - ``rst_n``, ``bist_en``
      - levels with no clock relation
      - at most 7.5 ns to the first synchronizer stage
-     - +5.89 ns (``bist_en``), +5.01 ns (``rst_n``)
+     - +5.90 ns (``bist_en``), +5.20 ns (``rst_n``)
    * - ``test_mode``, ``scan_en``
      - tied or driven low in operation
      -
@@ -306,21 +306,21 @@ fast corner, which is the same in both modes.
 The result bus has the least margin. The specification asks for at most
 12 ns from the rising ``if_clk`` edge at the pin to valid data at the pin,
 which is the 18.3 ns output delay of the constraints in a 30.3 ns period.
-The worst path of the sign-off run is ``res_data[0]`` at the slow corner:
+The worst path of the sign-off run is ``res_data[4]`` at the slow corner:
 
 =============================================== ======
 stage                                           ns
 =============================================== ======
-``if_clk`` pad, root delay and tree to register 3.18
-register clock to output                        0.43
-scan output mux to the pad                      0.48
-``sg13g2_IOPadOut16mA`` into 10 pF              4.74
-clock to output at the pin                      8.84
+``if_clk`` pad, root delay and tree to register 2.46
+register clock to output                        0.37
+scan output mux to the pad                      0.56
+``sg13g2_IOPadOut16mA`` into 10 pF              4.92
+clock to output at the pin                      8.31
 =============================================== ======
 
-Against 12 ns less the 0.25 ns clock uncertainty that leaves +2.91 ns. At
+Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.44 ns. At
 the fast corner the output hold slack against a 0 ns minimum output delay is
-+2.85 ns, so the bus changes no earlier than about 2.8 ns after the edge.
++2.58 ns, so the bus changes no earlier than about 2.5 ns after the edge.
 
 Test
 ----
@@ -423,7 +423,7 @@ To shift:
   length in scan clock cycles.
 
 The sign-off run timed shift mode at all three corners, with setup slack of
-+0.618 ns at the slow corner and hold slack of +0.090 ns at the fast corner.
++1.467 ns at the slow corner and hold slack of +0.075 ns at the fast corner.
 Its own scan check shifted a random stream through every chain of the final
 netlist and compared every bit at the scan outputs.
 
@@ -451,8 +451,9 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
 design of the current build, without running the flow again, and reads each
 one back in the tool that a user would load it into. ``make virus-vectors``
-adds the virus activity to the same folder. For release 1.0 both ran on the
-build of the clean checkout of commit bde3c17.
+adds the virus activity to the same folder. For release 1.1 both ran on the
+build of the clean checkout of commit 36dc1dd, and the manifest names that
+commit with no uncommitted change.
 
 .. list-table::
    :header-rows: 1
@@ -557,12 +558,12 @@ The bench checks every record against the reference model during the run.
 Power is taken over the window in which every lane is busy, from the 150th
 sample to the end of the stream. The run prints the window as ``FIGURE
 virus_busy_from_ns`` and ``FIGURE virus_busy_to_ns``. In the sign-off run of
-release 1.0 it ran from 173,892 ns to 443,804 ns, and ``make virus-vectors``
-on the same build found the same window. The bench rounds the window to
-whole nanoseconds, so the VCD and SAIF files cover 173,891 to 443,805 ns,
-and ``virus_window.txt`` gives both. To rebuild the vectors for another
-netlist, route it and run ``make virus-vectors`` again. The window then
-comes from that run.
+release 1.1 it ran from 173,892 ns to 443,804 ns, the same window as in
+release 1.0, where ``make virus-vectors`` found it too. The bench rounds the
+window to whole nanoseconds, so the VCD and SAIF files cover 173,891 to
+443,805 ns, and ``virus_window.txt`` gives both. To rebuild the vectors for
+another netlist, route it and run ``make virus-vectors`` again. The window
+then comes from that run.
 
 Operating limits
 ----------------

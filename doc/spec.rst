@@ -647,8 +647,8 @@ The budgets are derived as follows:
   30.3 - 12 = 18.3 ns of output delay. A 16 mA pad into 10 pF takes about
   4.6 ns at the slow corner. With the clock pad, the tree, the register and
   the wire the clock-to-out was estimated at about 7.5 ns. Sign-off measures
-  8.8 ns at the slow corner, 3.2 ns inside the limit (sign-off run of
-  release 1.0, clean checkout of commit bde3c17).
+  8.3 ns at the slow corner, 3.7 ns inside the limit (sign-off run of
+  release 1.1, clean checkout of commit 36dc1dd).
 - Sample bus. A 13 ns input delay leaves 17.3 ns for the input pad and the
   wire to the capture registers in the south-west corner. The 2 ns minimum
   covers hold against the short ``if_clk`` tree.
@@ -787,11 +787,11 @@ rail. The logic share is kept at the planned 26 mW, although the first
 synthesis has about 14% more cells than estimated. The grid is sized at
 floorplan from this estimate.
 
-The sign-off run of release 1.0 (clean checkout of commit bde3c17) measured
-the virus at 87.0 mW at typical, of which the macros draw 19.4 mW and the
-clock network 16.9 mW. That is 72.5 mA per rail at 1.2 V. The SRAMs thus
+The sign-off run of release 1.1 (clean checkout of commit 36dc1dd) measured
+the virus at 86.9 mW at typical, of which the macros draw 19.4 mW and the
+clock network 16.9 mW. That is 72.4 mA per rail at 1.2 V. The SRAMs thus
 draw far less than the estimate and the logic far more. The same run found a
-static drop of 0.47% on VDD and 0.35% on VSS, within the 1.6% limit.
+static drop of 0.45% on VDD and 0.35% on VSS, within the 1.6% limit.
 
 Hot spots that the virus run shows are cleared locally with straps, vias and
 by spreading clustered clock buffers, and worst IR and WNS are recorded

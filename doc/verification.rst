@@ -187,9 +187,10 @@ Final netlist
 
 Four runs use the netlist rather than the RTL:
 
-- The sign-off command runs the bench's ``mbist`` run on the final netlist
-  (gatesim), which shows the self-test and its fail pins through the pad
-  ring.
+- The sign-off command runs every bench run on the synthesized and on the
+  final netlist (gatesim), each from three random initial states and from
+  all ones. Among them the ``mbist`` runs show the self-test and its fail
+  pins through the pad ring.
 - A short four-state run of the chip (``make fourstate``) checks that no
   control output is unknown after reset. It must fail when the chip never
   sees its reset (``make test-fourstate-fails``).
@@ -233,6 +234,43 @@ it once and runs each entry of the bench's plusargs:
 .. code-block:: sh
 
    signoff run signoff/atrato.toml --only design,bench
+
+Results
+-------
+
+The sign-off run of release 1.1 (clean checkout of commit 36dc1dd) gave
+these figures. The RTL and the bench are those of release 1.0, and so are
+the bench, coverage and mutant figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+   * - bench
+     - 11 of 11 runs pass on the RTL. The ``virus`` run gives 1,664 cycles
+       per candidate, no sample overrun and a busy window from 173,892 to
+       443,804 ns.
+   * - coverage
+     - lines 99.0% (1,335 of 1,348), branches 98.2% (538 of 548), against
+       90% each
+   * - mutants
+     - 27 of 30 caught over the whole design (90%, against 85%) and 16 of
+       20 in the control logic (80%, against 70%), with two more of each
+       set proved equivalent
+   * - gatesim
+     - 22 of 22: the 11 runs on the synthesized and on the final netlist,
+       each passing from all four initial states
+   * - final netlist against the synthesized one
+     - proved: 22 outputs, the next state, clock and reset of 7,875
+       registers and 1,668 macro inputs
+   * - final netlist against the RTL
+     - 7,723 of 7,865 registers' next states proved. 142 of 25,285 compare
+       points rest on 64 random runs of 20,000 cycles, with no difference.
+
+Both equivalence checks hold ``scan_en`` and ``test_mode`` at 0. In
+release 1.0, 334 of the 25,285 compare points against the RTL rested on
+random cycles.
 
 Not covered
 -----------
@@ -298,10 +336,11 @@ Not covered
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off runs on commit ce7e6ed and of release
-1.0 (commit bde3c17) caught 27 of 30 mutants over the whole design and 16 of
-20 in the control logic, and the same seven survive in both, each for a
-reason above or below:
+The mutation check of the sign-off runs on commit ce7e6ed, of release 1.0
+(commit bde3c17) and of release 1.1 (clean checkout of commit 36dc1dd)
+caught 27 of 30 mutants over the whole design and 16 of 20 in the control
+logic, and the same seven survive in all three, each for a reason above or
+below:
 
 .. list-table::
    :header-rows: 1
