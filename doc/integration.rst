@@ -559,7 +559,8 @@ Power is taken over the window in which every lane is busy, from the 150th
 sample to the end of the stream. The run prints the window as ``FIGURE
 virus_busy_from_ns`` and ``FIGURE virus_busy_to_ns``. In the sign-off run of
 release 1.1 it ran from 173,892 ns to 443,804 ns, the same window as in
-release 1.0, where ``make virus-vectors`` found it too. The bench rounds the
+release 1.0, and ``make virus-vectors`` on the release 1.1 build found it
+too. The bench rounds the
 window to whole nanoseconds, so the VCD and SAIF files cover 173,891 to
 443,805 ns, and ``virus_window.txt`` gives both. To rebuild the vectors for
 another netlist, route it and run ``make virus-vectors`` again. The window
