@@ -156,7 +156,7 @@ read-back of the hand-off views (`make handoff`). Each is shown failing once
 on a planted bad input (`make test-checks test-equiv-fails
 test-fourstate-fails test-layout-checks test-scan-shift-fails
 test-ir-map-fails test-supply-currents-fails test-handoff-fails
-test-virus-vectors-fails`).
+test-handoff-timing-fails test-virus-vectors-fails`).
 
 ## Layout of the repository
 
