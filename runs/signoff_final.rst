@@ -34,7 +34,15 @@ routing, rtl, mutants). The goals group held the die to the locked outline
 (5,591,960 um2 against at most 5,592,000), and the record group found every
 main figure equal to the record build's.
 
-.. RELEASE RUN
+A second run on the same build with ``--release``, the release bars, held
+nothing open, compared its figures with ``runs/signoff.csv`` and also ended
+in a pass. It took 26 minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
 
 Timing
 ------
