@@ -180,7 +180,9 @@ The VSS target is missed by 0.020 mV, inside the noise band of 0.04 mV that
 a new placement gave. The VSS peak lies midway between two straps in the
 flat south half of the map, where the TopMetal mesh from the core edges sets
 the drop. Bridges on its rows would need 105 to 136% of the Metal5 tracks
-there, and no fix of the revision lowered it clear of the noise.
+there, and no fix of the revision lowered it clear of the noise. The best
+VSS of any run on the held placement was 4.170 mV, with the bridges alone,
+which gained nothing on VDD and were left out.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
