@@ -182,7 +182,7 @@ flat south half of the map, where the TopMetal mesh from the core edges sets
 the drop. Bridges on its rows would need 105 to 136% of the Metal5 tracks
 there, and no fix of the revision lowered it clear of the noise. The best
 VSS of any run on the held placement was 4.170 mV, with the bridges alone,
-which gained nothing on VDD and were left out.
+which gained nothing on VDD clear of the noise and were left out.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
