@@ -267,3 +267,4 @@ include doc.mk
 include handoff.mk
 include virus.mk
 include currents.mk
+include eco.mk

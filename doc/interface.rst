@@ -69,7 +69,7 @@ Ports
    * - ``irq``
      - out
      - ``clk``
-     - match interrupt, high while ``STATUS.match`` is set
+     - interrupt, high while ``STATUS.match`` is set, or while ``STATUS.overrun`` and ``CTRL.irq_overrun`` are both set (release 1.2)
    * - ``bist_en``
      - in
      - async
@@ -212,7 +212,7 @@ writes and never set ``STATUS.refused``.
      - ``CTRL``
      - RW
      - 0x02
-     - bit 0 ``run``, bit 1 ``prune``, bit 2 ``bank``, bit 7 ``clear`` (write 1, reads 0)
+     - bit 0 ``run``, bit 1 ``prune``, bit 2 ``bank``, bit 3 ``irq_overrun`` (release 1.2), bit 7 ``clear`` (write 1, reads 0)
    * - 0x0001
      - ``STATUS``
      - R, W1C
@@ -286,6 +286,11 @@ every query. ``CTRL.bank`` selects the query bank for the passes that start
 after it is written. Writing 1 to ``CTRL.clear`` empties the queue, the DTW
 lanes and the reporter and restarts the normalizer's fill phase (see Resets).
 The counters, ``STATUS.overrun`` and ``SAMPLE_INDEX`` are cleared too.
+``CTRL.irq_overrun`` set lets an overrun raise ``irq`` (release 1.2, below).
+Every write to ``CTRL`` writes ``prune``, ``bank`` and ``irq_overrun``, one
+that sets ``clear`` included, so firmware that clears with 0x82 also turns
+``irq_overrun`` off, and 0x8A clears and keeps it. The self-test leaves
+``prune``, ``bank`` and ``irq_overrun`` as they are.
 
 ``STATUS.idle`` is 1 when no screening pass is running, no candidate is
 held, queued or swept, and the reporter holds no result. ``STATUS.match``
@@ -295,6 +300,31 @@ set by every refused access (below). ``STATUS.fill`` is 1 during the fill
 phase. ``STATUS.mbist`` is 1 from the self-test request until ``bist_en``
 falls. Right after ``rst_n``, the first frame reads ``STATUS`` as 0x09, with
 ``idle`` and ``fill`` set.
+
+Interrupt
+---------
+
+``irq`` is the output of one ``clk`` register, so it never glitches, and it
+changes in the same ``clk`` cycle as the register bits that it follows. In
+release 1.2 it is high while ``STATUS.match`` is 1, or while
+``STATUS.overrun`` and ``CTRL.irq_overrun`` are both 1. In release 1.1 it is
+high while ``STATUS.match`` is 1, and ``CTRL`` bit 3 ignores writes and reads
+0. With ``irq_overrun`` at 0, release 1.2 behaves at every pin exactly as
+release 1.1.
+
+The overrun term of ``irq`` ends when any of these happens:
+
+- a write of 1 to ``STATUS.overrun``, in the cycle in which the bit reads 0;
+- a write to ``CTRL`` with ``irq_overrun`` at 0, in the cycle in which the
+  bit reads 0;
+- a write to ``CTRL`` with ``clear`` set, one ``clk`` cycle before
+  ``STATUS.overrun`` reads 0. The term stays off while the clear is under
+  way, so a write of 0x88 or 0x8A over a set ``STATUS.overrun`` raises no
+  pulse on ``irq``. A later overrun sets ``STATUS.overrun`` and ``irq``
+  again.
+
+Firmware tells the two releases apart by writing ``CTRL`` with bit 3 set and
+reading it back: release 1.2 returns the bit, release 1.1 returns 0.
 
 Query and envelope memories
 ---------------------------
@@ -485,6 +515,10 @@ Requests that meet
      - refused and flagged
    * - ``STATUS.match`` set and cleared in one cycle
      - stays set
+   * - ``STATUS.overrun`` set and cleared in one cycle
+     - stays set, and so does the overrun term of ``irq``
+   * - ``CTRL`` written with ``irq_overrun`` and ``clear`` over a set ``STATUS.overrun``
+     - ``irq`` shows no overrun term; ``STATUS.overrun`` reads 0 a cycle later
    * - ``rst_n`` during an SPI frame
      - the rest of the frame is ignored
    * - ``rst_n`` during a record on the result bus
