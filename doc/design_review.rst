@@ -271,3 +271,65 @@ it could fail or mislead as written.
        cells moved are reported, and the spread is held to the revision's
        skew target.
      - clock spread run on the held placement (``build/fix_clock_spread``)
+
+The plan of release 1.2, the overrun interrupt as a metal-only change on the
+spare cells of release 1.1, was read against the requirements, the released
+register file, its constraints and the spare cells, for ways in which it
+could fail or mislead as written.
+
+.. list-table:: Review of the release 1.2 plan
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - Routing the changed nets on the routed database breaks the frozen
+       upper layers. The router there also moves neighbouring nets and clock
+       trunks whatever their wire type, and cannot lower its top layer, so a
+       new run of a few hundred microns lands on Metal5 and Via4 and Metal5
+       change.
+     - serious
+     - The changed nets are routed in a scratch session opened from the DEF,
+       with every other net held as special wiring and Metal4 as the top
+       layer, and their wiring is spliced into the patched DEF. A changed
+       net that already has wiring on Via4 or above stops the ECO.
+     - ``frozen`` layers and base layers of ``atrato-eco1``; changed masks
+       (``make eco-masks``)
+   * - 31
+     - With the natural structure, a new register loading
+       ``status_match | (status_overrun & irq_overrun)`` raises ``irq`` a
+       cycle after a record enters the FIFO and lowers it a cycle after a
+       clear, so release 1.2 would differ from 1.1 at the pin with the bit at
+       0. Equivalence compares with the patched RTL and does not see it.
+     - minor
+     - The register loads the next state of its sources (the D nets of
+       ``status_match``, ``status_overrun`` and the bit). A proof shows that
+       ``irq`` equals ``STATUS.match`` in every cycle while the bit is 0;
+       equivalence carries it to the layout. In ``shift`` the two new
+       flip-flops are outside the chains.
+     - ``make eco-proof`` (seen failing on the natural structure,
+       ``make test-eco-proof-fails``); ``equiv`` and ``rtl`` of
+       ``atrato-eco1``
+   * - 32
+     - A ``CTRL`` write that sets ``clear`` has two undefined outcomes.
+       Writing 0x82, the 1.1 firmware's clear, also writes the bit to 0;
+       writing 0x88 over a set ``STATUS.overrun`` sets the bit at once while
+       the registered clear lands a cycle later, so ``irq`` pulses for one
+       cycle with nothing in ``STATUS`` to explain it.
+     - minor
+     - Every ``CTRL`` write writes the bit, so 0x8A clears and keeps it. The
+       overrun term is held off while a clear is registered, so 0x88 over a
+       set ``STATUS.overrun`` gives no pulse.
+     - bench run ``irq_overrun`` of the patched bench
+   * - 33
+     - The byte-for-byte start has nothing to compare with. The 1.1 release
+       notes give no SHA-256 of the routed DEF, and the hand-off manifest
+       hashes only the views.
+     - minor
+     - The release 1.1 notes give the routed DEF's SHA-256 from a rebuild of
+       the release commit, and the ECO stops unless its start has it.
+     - ``make eco`` (start check) and the ECO's run record

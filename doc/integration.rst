@@ -322,6 +322,52 @@ Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.44 ns. At
 the fast corner the output hold slack against a 0 ns minimum output delay is
 +2.58 ns, so the bus changes no earlier than about 2.5 ns after the edge.
 
+Firmware
+--------
+
+Release 1.2 adds ``CTRL`` bit 3, ``irq_overrun``, which lets a sample
+overrun raise ``irq``. Release 1.1 reports an overrun only in
+``STATUS.overrun``, which firmware must poll.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``CTRL`` bit 3
+     - ignores writes, reads 0
+     - ``irq_overrun``, read and write, reset 0
+   * - ``irq`` high while
+     - ``STATUS.match`` is 1
+     - ``STATUS.match`` is 1, or ``STATUS.overrun`` and ``irq_overrun`` are
+       both 1
+   * - ``CTRL`` after reset
+     - 0x02
+     - 0x02
+
+Firmware should follow these rules:
+
+- Every write to ``CTRL`` writes ``irq_overrun``, as it writes ``prune`` and
+  ``bank``. To clear with the interrupt kept, write ``clear`` with the bit
+  set (0x8A with pruning on). The 1.1 clear, 0x82, turns the bit off.
+- On ``irq``, read ``STATUS``. A set ``match`` bit means records are
+  waiting; a set ``overrun`` bit means samples were lost, and
+  ``OVERRUNS`` counts them. Write 1 to the bit that was handled. ``irq``
+  falls once neither term is left.
+- Writing ``irq_overrun`` and ``clear`` together over a set
+  ``STATUS.overrun`` raises no pulse on ``irq``, so no order of the two is
+  needed.
+- The self-test leaves ``irq_overrun`` as it is.
+- To tell the releases apart, write ``CTRL`` with bit 3 set and read it
+  back. Release 1.2 returns the bit and release 1.1 returns 0. Restore
+  ``CTRL`` afterwards.
+
+Firmware written for release 1.1 runs unchanged on release 1.2 as long as
+it writes 0 to ``CTRL`` bit 3, because with the bit at 0 every pin of
+release 1.2 behaves cycle for cycle as in release 1.1.
+
 Test
 ----
 

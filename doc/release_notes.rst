@@ -17,6 +17,14 @@ pinout and the die are unchanged, and every layer is laid out again. The
 hand-off views are the same set as in release 1.0, and the committed timing
 models are renewed.
 
+The routed DEF of release 1.1 (``6_final.def``) has the SHA-256
+``1eba2ffc8abd815cbd8f508046fec2244c611e2386be9b2aafdbe227952dcb23``. The
+release build (clean checkout of commit 36dc1dd, empty build folder, ``make
+signoff``) gave it, and so did a later clean-checkout ``make signoff`` of
+commit 6562087, whose commits after 36dc1dd change documents only. Release
+1.2 starts from this DEF, and its ECO stops unless the start has this
+SHA-256.
+
 What changed
 ~~~~~~~~~~~~
 

@@ -369,8 +369,20 @@ whole candidate at six lanes, with two to spare. Bits 58:56 of a record are
 always 0 and are not stored, so each entry is 61 bits wide.
 
 ``STATUS.match`` is set when a record enters the FIFO and is cleared by
-writing 1 to it. A set and a clear in the same cycle leave it set. ``irq``
-follows ``STATUS.match`` from a register beside its pad.
+writing 1 to it. A set and a clear in the same cycle leave it set.
+
+In release 1.2, ``irq`` is the output of a register of its own, which loads
+the next state of ``STATUS.match``, ``STATUS.overrun`` and
+``CTRL.irq_overrun``. It is therefore high in exactly the cycles in which
+``STATUS.match`` is 1, or ``STATUS.overrun`` and ``CTRL.irq_overrun`` are
+both 1, and it cannot glitch when one term falls as the other rises. The
+overrun term is held off in the cycle in which a ``CTRL.clear`` is
+registered, one cycle before ``STATUS.overrun`` clears, so a write of
+``irq_overrun`` and ``clear`` together raises no pulse. With
+``irq_overrun`` at 0 every pin behaves cycle for cycle as in release 1.1,
+where ``irq`` is the output of the ``STATUS.match`` register. The change was
+made in the metal layers of release 1.1 on its spare cells, and the two new
+flip-flops are not in the scan chains.
 
 SPI port and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
