@@ -5,6 +5,8 @@ netlist="$1"
 handoff="$2"
 work="$3"
 saif="${VIRUS_SAIF:-1}"
+design="${DESIGN_JSON:-design.json}"
+bench_dir="${BENCH_DIR:-tb}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 outputs=("$handoff/virus.vcd" "$handoff/virus.saif" "$handoff/virus_window.txt")
 fail() { echo "virus vectors: FAIL $*"; rm -f "${outputs[@]}"; exit 1; }
@@ -37,17 +39,17 @@ for name in sorted(used):
     for model in models.get(name, []):
         print(model)
 EOF
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-bench=(-Itb --timescale 1ns/1ps --threads 1 --seed 1 --top atrato_tb +test=virus +period_ns=$period)
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
+bench=(-I"$bench_dir" --timescale 1ns/1ps --threads 1 --seed 1 --top atrato_tb +test=virus +period_ns=$period)
 passed() { [ "$(grep -E '^BENCH ' "$1" | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$1"; }
 figure() { sed -n "s/^FIGURE $1 \([0-9][0-9]*\)$/\1/p" "$2" | tail -1; }
 
 # BUSY WINDOW from the bench on the RTL, which drives the same stimulus
 {
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design"
     echo "$work/cells.v"
     cat "$work/macros.f"
-    echo tb/atrato_tb.sv
+    echo "$bench_dir/atrato_tb.sv"
 } > "$work/rtl.f"
 poppy sim -f "$work/rtl.f" "${bench[@]}" > "$work/rtl.log" 2>&1 && passed "$work/rtl.log" \
     || fail "the bench did not pass on the RTL ($work/rtl.log)"
@@ -62,8 +64,8 @@ to_ns=$((busy_to_ns + 1))
     echo "$work/cells.v"
     cat "$work/macros.f"
     echo "$netlist"
-    echo tb/atrato_tb.sv
-    echo tb/atrato_vcd_window.sv
+    echo "$bench_dir/atrato_tb.sv"
+    echo "$bench_dir/atrato_vcd_window.sv"
 } > "$work/netlist.f"
 
 # SAIF RUN beside the VCD run, because counting every pin takes four to five times as long. Its time-out ends it at
