@@ -69,7 +69,7 @@ Ports
    * - ``irq``
      - out
      - ``clk``
-     - interrupt, high while ``STATUS.match`` is set, or while ``STATUS.overrun`` and ``CTRL.irq_overrun`` are both set (release 1.2)
+     - interrupt, high while ``STATUS.match`` is set, or while ``STATUS.overrun`` and ``CTRL.irq_overrun`` are both set and no ``CTRL.clear`` is under way (release 1.2)
    * - ``bist_en``
      - in
      - async
@@ -307,7 +307,8 @@ Interrupt
 ``irq`` is the output of one ``clk`` register, so it never glitches, and it
 changes in the same ``clk`` cycle as the register bits that it follows. In
 release 1.2 it is high while ``STATUS.match`` is 1, or while
-``STATUS.overrun`` and ``CTRL.irq_overrun`` are both 1. In release 1.1 it is
+``STATUS.overrun`` and ``CTRL.irq_overrun`` are both 1 outside the one cycle
+of a clear described below. In release 1.1 it is
 high while ``STATUS.match`` is 1, and ``CTRL`` bit 3 ignores writes and reads
 0. With ``irq_overrun`` at 0, release 1.2 behaves at every pin exactly as
 release 1.1.
@@ -477,7 +478,7 @@ Resets
      - one write
      - fill phase
    * - self-test exit
-     - as ``CTRL.clear`` but for the counters; memory contents are lost
+     - as ``CTRL.clear`` but for the counters and ``STATUS.overrun``; memory contents are lost
      - ``bist_en`` high for 2 ``clk`` cycles
      - fill phase
 
