@@ -145,7 +145,7 @@ gds: final $(SEAL_RING)
 	python3 flow/fill.py $(MERGED_GDS) $(FINAL_GDS) > $(BUILD)/fill.log 2>&1 || { tail $(BUILD)/fill.log; exit 1; }
 	@tail -3 $(BUILD)/fill.log
 
-# SIGN-OFF
+# SIGN-OFF of release 1.1 and of the release 1.2 ECO on it (eco.mk)
 # The command's verdict and the own checks are all reported before make fails on any of them.
 signoff: gds
 	@status=0; \
@@ -155,6 +155,7 @@ signoff: gds
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift || status=1; \
 	$(MAKE) --no-print-directory test-scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # CLOCK SKEW at every corner, on sign-off's parasitics where a run left them, else on our own extraction

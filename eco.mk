@@ -72,24 +72,26 @@ ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 
-.PHONY: eco eco-start eco-layout eco-gds eco-masks
+ECO_SCRIPTS = flow/eco_irq_overrun.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/fill.py \
+	flow/eco_fill.py scripts/eco_registers.py
 
-eco: eco-gds
+.PHONY: eco eco-masks
 
-eco-start: final
-	@mkdir -p $(ECO_LAYOUT)
+# The start's GDS comes from make gds (make signoff builds it first).
+eco: final
+	@$(MAKE) --no-print-directory $(ECO_GDS)
+
+$(ECO_GDS): $(FINAL_DEF) $(FINAL_GDS) $(ECO_NETLIST) $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(BUILD)/logs/ihp-sg13g2/atrato/$(ECO_VARIANT)
 	@sum=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); echo "$$sum  $(FINAL_DEF)" > $(ECO_LAYOUT)/start.sha256; \
 	if [ "$$sum" != "$(ECO_START_SHA256)" ]; then \
 		echo "eco: the start DEF has SHA-256 $$sum, not that of release 1.1 ($(ECO_START_SHA256))"; exit 1; fi
 	@echo "eco: the start DEF is that of release 1.1 (SHA-256 $(ECO_START_SHA256))"
-
-eco-layout: eco-start $(ECO_NETLIST)
-	@mkdir -p $(ECO_RESULTS) $(BUILD)/logs/ihp-sg13g2/atrato/$(ECO_VARIANT)
 	python3 scripts/eco_registers.py $(NETLIST) $(ECO_NETLIST) > $(ECO_LAYOUT)/registers.txt
 	ECO_START_DB=$(RESULTS)/6_final.odb ECO_REGISTERS=$(ECO_LAYOUT)/registers.txt ECO_NETS=$(ECO_LAYOUT)/nets.txt \
 		ECO_EDITED_DEF=$(ECO_LAYOUT)/edited.def $(LAYOUT) flow/eco_irq_overrun.tcl > $(ECO_LAYOUT)/edit.log 2>&1 \
 		|| { tail $(ECO_LAYOUT)/edit.log; exit 1; }
-	@grep -E "FLW-097[1-4]" $(ECO_LAYOUT)/edit.log
+	@grep -E "FLW-09(7[1-9]|80)" $(ECO_LAYOUT)/edit.log
 	ECO_LEFS="$(LAYOUT_LEFS)" ECO_EDITED_DEF=$(ECO_LAYOUT)/edited.def ECO_NETS=$(ECO_LAYOUT)/nets.txt \
 		ECO_ROUTE_REPORT=$(ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_LAYOUT)/routed.def \
 		$(LAYOUT) flow/eco_route.tcl > $(ECO_LAYOUT)/route.log 2>&1 || { tail $(ECO_LAYOUT)/route.log; exit 1; }
@@ -99,15 +101,14 @@ eco-layout: eco-start $(ECO_NETLIST)
 		ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_NETLIST_OUT=$(ECO_RESULTS)/6_final.v \
 		$(LAYOUT) flow/eco_finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 || { tail $(ECO_LAYOUT)/finish.log; exit 1; }
 	@grep -E "ANT-0002" $(ECO_LAYOUT)/finish.log
-
-# Metal fill is made again by the start's script, which fills each 100 um tile from the metal in it, so only tiles
-# with new wires get new fill. The front-end fill is the start's.
-eco-gds: eco-layout
+	@# Metal fill is made again by the start's script, which fills each 100 um tile from the metal in it, so
+	@# only tiles with new wires get new fill. The front-end fill is the start's.
 	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-klayout_tech do-klayout do-gds-merged > $(ECO_LAYOUT)/merge.log 2>&1 \
 		|| { tail $(ECO_LAYOUT)/merge.log; exit 1; }
 	python3 flow/fill.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_2_metal_fill.gds > $(ECO_LAYOUT)/fill.log 2>&1 \
 		|| { tail $(ECO_LAYOUT)/fill.log; exit 1; }
-	python3 flow/eco_fill.py $(FINAL_GDS) $(ECO_RESULTS)/6_2_metal_fill.gds $(ECO_GDS)
+	python3 flow/eco_fill.py $(FINAL_GDS) $(ECO_RESULTS)/6_2_metal_fill.gds $(ECO_RESULTS)/6_3_filled.gds
+	mv $(ECO_RESULTS)/6_3_filled.gds $@
 
 # The masks that differ from the start's, named
 eco-masks:
@@ -132,3 +133,67 @@ endef
 eco-paths:
 	@rm -f $(ECO_LAYOUT)/paths.txt
 	$(foreach corner,$(ECO_PATH_CORNERS),$(call eco_paths,$(corner)))
+
+# SIGN-OFF OF THE ECO
+# The command's verdict and the ECO's own checks are all reported before make fails on any of them.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+ECO_VIEWS = views/release_1_2
+ECO_SCAN_BUILD = $(ECO_BUILD)/scan_shift
+eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_HANDOFF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+.PHONY: eco-signoff eco-checks eco-views update-eco-views eco-handoff eco-virus-vectors eco-targets \
+	test-eco-targets-fails eco-skew eco-scan-shift
+
+eco-signoff:
+	@$(MAKE) --no-print-directory eco eco-views
+	@status=0; \
+	signoff run signoff/atrato_eco1.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	@status=0; \
+	for check in eco-proof test-eco-proof-fails eco-masks eco-paths eco-skew eco-targets test-eco-targets-fails \
+			eco-scan-shift; do \
+		$(MAKE) --no-print-directory $$check || { echo "eco: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# The views that atrato-eco1's [[rebuilt]] holds to the committed ones
+eco-views:
+	@$(eco_make) handoff-views
+
+update-eco-views: eco-views
+	@mkdir -p $(ECO_VIEWS)
+	cp $(addprefix $(ECO_HANDOFF)/,$(TOP).lef $(TOP)_slow_1p08V_125C.lib $(TOP)_fast_1p32V_m40C.lib atrato_pinout.csv) \
+		$(ECO_VIEWS)/
+
+# Every hand-off view of release 1.2, read back against the ECO's sign-off run, with the start's SHA-256 in the manifest
+eco-handoff:
+	@$(eco_make) handoff HANDOFF_START_DEF=$(FINAL_DEF)
+
+eco-virus-vectors:
+	@DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_SOURCES)/tb $(eco_make) virus-vectors FINAL_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# Clock skew with the new sinks, held to the ECO's own bound of 0.35 ns at every corner
+eco-skew:
+	@$(eco_make) check-clock-skew FINAL_DEF=$(ECO_DEF) SKEW_LIMIT_NS=0.35 SKEW_LOGS=$(ECO_LAYOUT)
+
+eco-targets:
+	python3 scripts/eco_targets.py $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) --skew-log $(ECO_LAYOUT)/clock_skew_slow_1p08V_125C.log
+
+# A run whose setup at slow is 0.05 ns below the start's must miss the targets.
+test-eco-targets-fails:
+	@rm -rf $(ECO_LAYOUT)/worse && mkdir -p $(ECO_LAYOUT)/worse
+	@ln -s $(abspath $(ECO_SIGNOFF_OUT))/ir $(ECO_LAYOUT)/worse/ir
+	@python3 -c "import json, sys; r = json.load(open(sys.argv[1])); f = r['figures']; \
+		f['setup_slack_shift_slow_1p08V_125C_ns'] = json.load(open(sys.argv[2]))['figures']['setup_slack_shift_slow_1p08V_125C_ns'] - 0.05; \
+		json.dump(r, open(sys.argv[3], 'w'))" $(ECO_SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/report.json $(ECO_LAYOUT)/worse/report.json
+	@if python3 scripts/eco_targets.py $(SIGNOFF_OUT) $(ECO_LAYOUT)/worse --skew-log $(ECO_LAYOUT)/clock_skew_slow_1p08V_125C.log \
+			> $(ECO_LAYOUT)/worse.log 2>&1 || ! grep -q "missed: setup at slow, shift" $(ECO_LAYOUT)/worse.log; then \
+		echo "eco targets: passed a run 0.05 ns below the start's setup"; cat $(ECO_LAYOUT)/worse.log; exit 1; fi
+	@echo "eco targets: fail as they must on setup 0.05 ns below the start's"
+
+# The scan chains of the ECO's netlist, traced and shifted as in release 1.1
+eco-scan-shift:
+	@$(MAKE) --no-print-directory check-scan-shift FINAL_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO_SCAN_BUILD)

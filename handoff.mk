@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Built from the final routed results, which make handoff does not remake. make signoff builds them after the GDS.
-HANDOFF ?= $(BUILD)/../handoff
+HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LAYOUT = $(LAYOUT_EXE) -no_init -threads 4 -exit
 FINAL_ODB = $(RESULTS)/6_final.odb
@@ -116,7 +116,8 @@ check-handoff: $(HANDOFF_CHECKS)
 
 check-handoff-files:
 	@mkdir -p $(HANDOFF_WORK)
-	@python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) --output $(HANDOFF_WORK)/manifest.csv
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) --output $(HANDOFF_WORK)/manifest.csv \
+		$(if $(HANDOFF_START_DEF),--start-def $(HANDOFF_START_DEF))
 
 check-handoff-gds: check-handoff-files
 	@$(PYTHON_EXE) scripts/handoff_read_gds.py $(HANDOFF)/$(TOP).gds --top $(TOP) --die $(die_um)

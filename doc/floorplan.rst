@@ -334,10 +334,53 @@ A fix uses the spares as follows:
 - Disconnect the inputs from their tie net and connect the cell to the nets
   of the fix. A tie cell that loses all its loads stays in place.
 - For the flip-flop, connect ``CLK`` to a leaf net of the tree nearby that has
-  fewer than eight loads, and ``RESET_B`` to the reset of that domain.
-- Route the changed nets again with the cells unmoved. Global routing is
-  opened incrementally, the wires of every changed net are removed, and
-  detailed routing is run after the incremental global route is closed.
+  fewer than eight loads, and ``RESET_B`` to the reset of that domain. Near
+  the register file every leaf already drives eight sinks, so release 1.2
+  made the group's ``buf_1`` a leaf buffer of its own, fed from a branch net
+  that feeds leaf buffers beside it and has no wiring on Metal5.
+- Route the changed nets again with the cells unmoved, and no other wire
+  moved. Release 1.2 removed the wires of every net that gained or lost a
+  pin and routed them on Metal1 to Metal4 in a scratch session opened from
+  the DEF, with every other net held as special wiring, and took their
+  wiring back into the DEF. A net with wiring on Via4 or above cannot be
+  changed this way, so a gate that reads such a net is replaced by a spare
+  twin instead. The nets whose Metal1 or Metal2 runs over a used spare are
+  routed again too, because the spares' outputs were open in release 1.1 and
+  nothing had to reach them.
+
+Spares used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (``CTRL.irq_overrun`` and the ``irq`` register) takes 13 spare
+cells in three groups of row 02, beside the register file. The ECO script
+lists them in its log, with the nets that each joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - group
+     - cells used
+     - function
+     - left in the group
+   * - r02_c03
+     - ``dfrbp_1``, ``mux2_1``, ``buf_1``, ``nand2_1``, ``nand2_2``,
+       ``inv_1``
+     - the ``CTRL.irq_overrun`` register and its write multiplexer, its
+       clock leaf buffer, and bit 3 of the register read byte
+     - ``nor2_1``, ``nor2_2``, ``inv_2``, ``xor2_1``
+   * - r02_c02
+     - ``dfrbp_1``, ``buf_1``, ``nand2_1``, ``nor2_1``, ``nor2_2``, ``inv_1``
+     - the ``irq`` register, its next state and its clock leaf buffer
+     - ``nand2_2``, ``inv_2``, ``mux2_1``, ``xor2_1``
+   * - r02_c01
+     - ``nand2_1``
+     - the read of ``STATUS.match``, in place of the gate that read it from
+       the irq pad's buffer
+     - every other cell
+
+The other 81 groups are untouched. The tie cells of the three groups stay in
+place, some of them with no load left.
 
 Checks
 ------

@@ -77,6 +77,32 @@ proc distance {a b} {
     return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
+# Wiring on Via4 or above must stay, so a net that has any cannot be routed again.
+proc has_high_wiring {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 4} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # NETS OF RELEASE 1.1
 # Next-state nets: the D pins of the scan flip-flops carry the functional next state.
 set ctrl_clear [register u_core.u_regfile.ctrl_clear]
@@ -133,12 +159,28 @@ if {$ctrl_select eq ""} {
 }
 expect_master [driver $ctrl_select] sg13g2_nor2_* "the read select of CTRL"
 
-# The irq pad is driven through buffers from status_match.
+# The irq pad is driven through buffers from status_match. The same buffers also feed the read of STATUS.match,
+# whose gates must stay on status_match.
 set irq_pad [$block findInst u_pad_irq]
+set irq_chain {}
 set irq_buffer [driver [pin_net $irq_pad c2p]]
+lappend irq_chain $irq_buffer
 while {[pin_net $irq_buffer A] ne [pin_net $status_match Q]} {
     set irq_buffer [driver [pin_net $irq_buffer A]]
     expect_master $irq_buffer sg13g2_buf_* "the irq pad's driver"
+    lappend irq_chain $irq_buffer
+}
+# Gates that read STATUS.match from the buffered net to the pad. That net runs to the pad on Metal5, so it keeps its
+# pins and wiring: each such gate gets a spare twin that reads status_match itself and takes over its output, and
+# the gate is left with its output open.
+set status_readers {}
+foreach buffer $irq_chain {
+    foreach iterm [[pin_net $buffer X] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && $inst ne $irq_pad && $inst ni $irq_chain} {
+            lappend status_readers $iterm
+        }
+    }
 }
 
 # SPARE GROUPS
@@ -200,8 +242,8 @@ proc anchor {insts} {
 
 # The bit and its read path sit by the CTRL write and read logic, the irq register by the status logic and the
 # irq buffer.
-set bit_cells {dfrbp_1 mux2_1 nand2_1 nand2_2 inv_1}
-set irq_cells {dfrbp_1 nand2_1 nor2_1 nor2_2 inv_1}
+set bit_cells {dfrbp_1 buf_1 mux2_1 nand2_1 nand2_2 inv_1}
+set irq_cells {dfrbp_1 buf_1 nand2_1 nor2_1 nor2_2 inv_1}
 set bit_group [nearest_group [anchor [list $clear_gate $req_data_3 $read_gate [driver $ctrl_select]]] $bit_cells {}]
 set irq_group [nearest_group [anchor [list [driver $status_match_next] [driver $status_overrun_next] $irq_buffer]] \
     $irq_cells [list $bit_group]]
@@ -220,15 +262,18 @@ proc register_file_nets {pin} {
     return [dict values $nets]
 }
 
+# The net that comes nearest the place with any of its pins, among those with room for another load
 proc nearest_net {nets place} {
     set best ""
     set best_distance Inf
     foreach net $nets {
         if {[llength [$net getITerms]] > 8} continue
-        set gap [distance [centre [driver $net]] $place]
-        if {$gap < $best_distance} {
-            set best $net
-            set best_distance $gap
+        foreach iterm [$net getITerms] {
+            set gap [distance [centre [$iterm getInst]] $place]
+            if {$gap < $best_distance} {
+                set best $net
+                set best_distance $gap
+            }
         }
     }
     if {$best eq ""} {
@@ -237,17 +282,36 @@ proc nearest_net {nets place} {
     return $best
 }
 
+# Every leaf of the clk tree near the register file already drives 8 sinks, and a leaf with room 260 um away broke
+# the clock-pin slew limit. So each new register gets a leaf of its own: its group's spare buffer, fed from a branch
+# net of the tree that feeds leaf buffers nearby, as the tree's own leaves are. A branch whose leaf buffers invert,
+# or that has wiring on Metal5, is not taken.
 set ctrl_clock [[pin_net $ctrl_clear CLK] getName]
 if {![regexp {^clknet_leaf_\d+_(_\d+_)$} $ctrl_clock -> clock_root]} {
     utl::error FLW 973 "ctrl_clear is clocked by $ctrl_clock, not by a leaf of the clk tree"
 }
-set clock_leaves {}
-foreach net [register_file_nets CLK] {
-    if {[string match "clknet_leaf_*_$clock_root" [$net getName]]} {
-        lappend clock_leaves $net
+set clock_branches {}
+foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*_$clock_root" [$inst getName]]} {
+        lappend clock_branches [pin_net $inst A]
     }
 }
-set reset_nets [register_file_nets RESET_B]
+set clock_branches [lmap net [lsort -unique $clock_branches] {
+    set usable [expr {![has_high_wiring $net]}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [master [$iterm getInst]]]} {
+            set usable 0
+        }
+    }
+    if {!$usable} continue
+    set net
+}]
+set reset_nets {}
+foreach net [register_file_nets RESET_B] {
+    if {![has_high_wiring $net]} {
+        lappend reset_nets $net
+    }
+}
 
 # CONNECTIONS
 set changed_nets {}
@@ -291,6 +355,10 @@ proc move_load {inst pin net} {
     lappend changed_nets $net
 }
 
+set bit_clock [net_named eco_clk_leaf_irq_overrun]
+set irq_clock [net_named eco_clk_leaf_irq_level]
+$bit_clock setSigType CLOCK
+$irq_clock setSigType CLOCK
 set irq_overrun [net_named u_core.u_regfile.ctrl_irq_overrun]
 set irq_overrun_next [net_named u_core.u_regfile.ctrl_irq_overrun_next]
 set ctrl_bit_read_n [net_named eco_ctrl_irq_overrun_read_n]
@@ -304,9 +372,9 @@ set irq_level [net_named u_core.u_regfile.irq_level]
 
 # CTRL.irq_overrun: loads req_data[3] on a CTRL write, else holds
 set bit_register [spare $bit_group dfrbp_1]
+use_spare $bit_group buf_1 [list A [nearest_net $clock_branches [centre [spare $bit_group buf_1]]] X $bit_clock]
 use_spare $bit_group mux2_1 [list A0 $irq_overrun A1 [pin_net $req_data_3 Q] S $ctrl_write X $irq_overrun_next]
-use_spare $bit_group dfrbp_1 [list D $irq_overrun_next \
-    CLK [nearest_net $clock_leaves [centre $bit_register]] \
+use_spare $bit_group dfrbp_1 [list D $irq_overrun_next CLK $bit_clock \
     RESET_B [nearest_net $reset_nets [centre $bit_register]] \
     Q $irq_overrun]
 
@@ -318,15 +386,56 @@ move_load $read_gate B2 $register_byte_3_new
 
 # irq register: match_next | (overrun_next & irq_overrun_next & !clear_next)
 set irq_register [spare $irq_group dfrbp_1]
+use_spare $irq_group buf_1 [list A [nearest_net $clock_branches [centre [spare $irq_group buf_1]]] X $irq_clock]
 use_spare $irq_group nand2_1 [list A $status_overrun_next B $irq_overrun_next Y $overrun_term_n]
 use_spare $irq_group nor2_1 [list A $overrun_term_n B $ctrl_clear_next Y $overrun_term]
 use_spare $irq_group nor2_2 [list A $status_match_next B $overrun_term Y $irq_next_n]
 use_spare $irq_group inv_1 [list A $irq_next_n Y $irq_next]
-use_spare $irq_group dfrbp_1 [list D $irq_next \
-    CLK [nearest_net $clock_leaves [centre $irq_register]] \
+use_spare $irq_group dfrbp_1 [list D $irq_next CLK $irq_clock \
     RESET_B [nearest_net $reset_nets [centre $irq_register]] \
     Q $irq_level]
 move_load $irq_buffer A $irq_level
+
+proc nearest_free_spare {cell place} {
+    set best ""
+    set best_distance Inf
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(spare_r\d+_c\d+)_(\w+)$} [$inst getName] -> group kind]} continue
+        if {[master $inst] ne $cell || ![is_free $group $kind]} continue
+        set gap [distance [centre $inst] $place]
+        if {$gap < $best_distance} {
+            set best [list $group $kind]
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 980 "no free spare $cell"
+    }
+    return $best
+}
+
+foreach iterm $status_readers {
+    set reader [$iterm getInst]
+    set connections {}
+    set output ""
+    foreach pin [$reader getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] isSpecial]} continue
+        set name [[$pin getMTerm] getName]
+        if {[$pin isOutputSignal]} {
+            set output $pin
+            lappend connections $name [$pin getNet]
+        } elseif {$pin eq $iterm} {
+            lappend connections $name [pin_net $status_match Q]
+        } else {
+            lappend connections $name [$pin getNet]
+        }
+    }
+    lassign [nearest_free_spare [master $reader] [centre $reader]] group kind
+    lappend changed_nets [$output getNet]
+    $output disconnect
+    use_spare $group $kind $connections
+    utl::info FLW 979 "[plain [$reader getName]] left with its output open: ${group}_$kind reads status_match in its place"
+}
 
 # SPARES USED
 foreach entry $used {
@@ -389,6 +498,9 @@ utl::info FLW 974 "$neighbours nets beside the used spares are routed again for 
 # another net.
 set names {}
 foreach net [lsort -unique $changed_nets] {
+    if {[has_high_wiring $net]} {
+        utl::error FLW 978 "changed net [plain [$net getName]] has wiring on Metal5 or above"
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("files", nargs="+", help="every file that the hand-off must hold")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--start-def", help="the routed DEF that an ECO started from")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
@@ -42,7 +43,13 @@ def main():
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"no commit to record: {error}")
     state = " with uncommitted changes to tracked files" if changed else ""
-    text = [f"# hand-off views of atrato_chip, built from commit {commit}{state}", "file,bytes,sha256", *rows]
+    text = [f"# hand-off views of atrato_chip, built from commit {commit}{state}"]
+    if args.start_def:
+        start = pathlib.Path(args.start_def)
+        if not start.is_file():
+            fail(f"start DEF {start} is missing")
+        text.append(f"# ECO started from the routed DEF with SHA-256 {hashlib.sha256(start.read_bytes()).hexdigest()}")
+    text += ["file,bytes,sha256", *rows]
     pathlib.Path(args.output).write_text("\n".join(text) + "\n")
     print(f"handoff files: {len(rows)} present and not empty")
 

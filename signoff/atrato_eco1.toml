@@ -20,8 +20,8 @@ gds = "$results/6_final.gds"
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_r*_dfrbp_1"]
-reason = "The two spare flip-flops that take CTRL.irq_overrun and the irq register become sinks of the clk tree, on leaf nets of the tree that lie beside them."
+except = ["spare_r*_dfrbp_1", "spare_r*_buf_1"]
+reason = "The two spare flip-flops that take CTRL.irq_overrun and the irq register join the clk tree, each behind its group's spare buffer as a leaf of its own, fed from a branch net beside it. Every leaf near them already drives the fanout limit of 8."
 
 # CORNERS, with the pad library beside the cells
 [[corner]]
@@ -191,3 +191,20 @@ reason = "The read byte, held in clk and loaded into the spi_sck shift register 
 [decks]
 extra_rules = false
 
+# HAND-OFF VIEWS of release 1.2
+# make eco-views writes them to build/eco/handoff; release 1.1's stay under atrato's [[rebuilt]].
+[[rebuilt]]
+committed = "views/release_1_2/atrato_chip.lef"
+built = "$handoff/atrato_chip.lef"
+
+[[rebuilt]]
+committed = "views/release_1_2/atrato_chip_slow_1p08V_125C.lib"
+built = "$handoff/atrato_chip_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/atrato_chip_fast_1p32V_m40C.lib"
+built = "$handoff/atrato_chip_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/atrato_pinout.csv"
+built = "$handoff/atrato_pinout.csv"
