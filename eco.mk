@@ -91,7 +91,7 @@ $(ECO_GDS): $(FINAL_DEF) $(FINAL_GDS) $(ECO_NETLIST) $(ECO_SCRIPTS)
 	ECO_START_DB=$(RESULTS)/6_final.odb ECO_REGISTERS=$(ECO_LAYOUT)/registers.txt ECO_NETS=$(ECO_LAYOUT)/nets.txt \
 		ECO_EDITED_DEF=$(ECO_LAYOUT)/edited.def $(LAYOUT) flow/eco_irq_overrun.tcl > $(ECO_LAYOUT)/edit.log 2>&1 \
 		|| { tail $(ECO_LAYOUT)/edit.log; exit 1; }
-	@grep -E "FLW-09(7[1-9]|80)" $(ECO_LAYOUT)/edit.log
+	@grep -E "FLW-09(7[1-9]|8[01])" $(ECO_LAYOUT)/edit.log
 	ECO_LEFS="$(LAYOUT_LEFS)" ECO_EDITED_DEF=$(ECO_LAYOUT)/edited.def ECO_NETS=$(ECO_LAYOUT)/nets.txt \
 		ECO_ROUTE_REPORT=$(ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_LAYOUT)/routed.def \
 		$(LAYOUT) flow/eco_route.tcl > $(ECO_LAYOUT)/route.log 2>&1 || { tail $(ECO_LAYOUT)/route.log; exit 1; }

@@ -493,6 +493,39 @@ foreach net [$block getNets] {
 }
 utl::info FLW 974 "$neighbours nets beside the used spares are routed again for pin access"
 
+# TIE NETS LEFT WITHOUT LOADS
+# A tie cell whose loads all went to the change keeps its place with its output open, as a spare's output is,
+# since a net with a driver alone has nothing to route or extract.
+set emptied {}
+foreach group [lsort -unique [lmap entry $used {lindex $entry 0}]] {
+    foreach suffix {low_1 low_2 low_3 high} {
+        set net [$block findNet ${group}_$suffix]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+            lappend emptied $net
+        }
+    }
+}
+set kept {}
+foreach net $changed_nets {
+    if {$net ni $emptied} {
+        lappend kept $net
+    }
+}
+set changed_nets $kept
+foreach net $emptied {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 981 "tie net [$net getName] has no load left and is removed"
+    foreach iterm [$net getITerms] {
+        set tie [$iterm getInst]
+        $tie setDoNotTouch 0
+        $iterm disconnect
+        $tie setDoNotTouch 1
+    }
+    odb::dbNet_destroy $net
+}
+
 # NETS TO ROUTE
 # Every net that gained or lost a pin loses its wiring, since an old wire may still touch a pin that now belongs to
 # another net.
