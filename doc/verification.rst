@@ -272,6 +272,34 @@ Both equivalence checks hold ``scan_en`` and ``test_mode`` at 0. In
 release 1.0, 334 of the 25,285 compare points against the RTL rested on
 random cycles.
 
+Release 1.2
+~~~~~~~~~~~
+
+The change of release 1.2 is verified on copies of the RTL and bench with
+the patches of ``eco/`` applied (``make eco-sources``).
+
+- The bench gains the run ``irq_overrun`` (run record "Bench run of
+  CTRL.irq_overrun"): the bit's reset value and read-back, ``irq`` low on an
+  overrun with the bit at 0, ``irq`` on an overrun with the bit at 1 and its
+  end after a write of 1 to ``STATUS.overrun``, after ``CTRL.clear`` and
+  after the bit is written 0, no pulse on 0x88 and 0x8A over a set overrun,
+  and the bit kept by the self-test and by 0x8A. It fails on the RTL and on
+  the final netlist of release 1.1. The eleven runs of release 1.1 pass
+  unchanged on the patched RTL and on the ECO netlist.
+- ``make eco-proof`` proves on the patched register file that ``irq``
+  equals ``STATUS.match | (STATUS.overrun & irq_overrun & !clear)`` in every
+  cycle after reset, and so equals ``STATUS.match`` while the bit is 0. Its
+  cover run reaches ``irq`` high with ``STATUS.match`` low. It fails on a
+  register loaded from its sources' outputs (``make
+  test-eco-proof-fails``). Sign-off's ``equiv`` and ``rtl`` carry the
+  property to the layout.
+- The sign-off run of ``atrato-eco1`` gave 12 of 12 bench runs, lines
+  99.2% (1,350 of 1,361) and branches 98.4% (543 of 552), mutants 26 of 30
+  and 16 of 20 in control logic, with none surviving in the changed logic,
+  gatesim 24 of 24, the ECO netlist proved equal to the reference netlist,
+  and 7,726 of 7,867 registers' next states proved equal to the patched RTL
+  (the rest on random cycles, with no difference).
+
 Not covered
 -----------
 
@@ -282,6 +310,12 @@ Not covered
   from the pins, because the cycle at which a record enters the result FIFO
   is not visible. The bench checks that ``irq`` stays set without a clear
   and falls after one.
+- A set and a clear of ``STATUS.overrun`` in the same cycle cannot be aimed
+  at from the pins either, and a mutant made by hand that gives the clear
+  priority survives the bench. The same holds for the claim that ``irq``
+  changes in the same cycle as the register bits, which the proof covers.
+- ``STATUS.overrun`` across the self-test is not checked by the bench. The
+  self-test exit leaves it, as the interface note says.
 - The saturation of the bound and of the distance cannot be reached with
   normalized windows (at most about 9.5 million against 2^24 - 1), so it is
   covered by the model tests only.

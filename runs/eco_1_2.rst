@@ -84,26 +84,29 @@ so it does not compare that fill.
 Final layout
 ------------
 
-The layout of commit 115554c (``make eco``, results in the flow's variant
+The layout of commit ebf48a7 (``make eco``, results in the flow's variant
 ``eco1``) takes 13 spare cells in groups r02_c03, r02_c02 and r02_c01
-(floorplan document, "Spares used by release 1.2"). 63 nets lost their
-wiring: 35 that gained or lost a pin, among them the two new clock leaves,
-and 28 over the used spares. The scratch routing laid 7,339 um of global
-route on Metal1 to Metal4 and ended at 0 violations, with 0 antenna
-violations after the splice. Sign-off counts 59 nets rerouted; the other four
-are tie nets left with their tie cell alone.
+(floorplan document, "Spares used by release 1.2"). 59 nets lost their
+wiring: 31 that gained or lost a pin, among them the two new clock leaves,
+and 28 over the used spares. The scratch routing ended at 0 violations, with
+0 antenna violations after the splice. The tie nets of the two flip-flops
+(``low_3`` and ``high`` of groups r02_c02 and r02_c03) lost every load and are
+removed, with their tie cells' outputs left open as the spares' outputs are.
+A first build kept them as nets with a driver alone, and the hand-off
+read-back failed on them::
+
+    handoff timing: FAIL 4 unannotated (spare_r02_c02_tiehi_1/L_HI, spare_r02_c02_tielo_3/L_LO, spare_r02_c03_tiehi_1/L_HI, spare_r02_c03_tielo_3/L_LO) and 0 partially annotated drivers off the pad ring
 
 The sign-off run of that layout, ``build/signoff/atrato-eco1`` (``make
-eco-signoff ECO_SIGNOFF_ARGS=--record``, 28 minutes with the ECO's own
-checks), ended in SIGNOFF PASS with 31 checks passed and renewed
+eco-signoff ECO_SIGNOFF_ARGS=--record`` on commit ebf48a7, 31 minutes with
+the ECO's own checks), ended in SIGNOFF PASS with 31 checks passed and renewed
 ``runs/signoff.csv`` for ``atrato-eco1``::
 
-    PASS  frozen       14 of 14 items passed, 272 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  frozen       14 of 14 items passed, 377 s
             note: clock_tree: frozen.except allows 4 changes
-    PASS  equiv        6 of 6 items passed, 146 s
-    PASS  rtl          7 of 7 items passed, 908 s
-    PASS  drc          3 of 3 items passed, 1301 s
-    PASS  lvs          26 of 26 items passed, 1436 s
+    PASS  rtl          7 of 7 items passed, 933 s
+    PASS  drc          3 of 3 items passed, 1353 s
     SIGNOFF PASS atrato-eco1: 31 passed; not applicable: levels, faults, record
 
 .. list-table:: Release 1.1 against the ECO

@@ -28,8 +28,8 @@ atrato-eco1,exceptions,23
 atrato-eco1,hold_slack_ns,0.075419
 atrato-eco1,max_delays_ns,7.5
 atrato-eco1,period_ns,7.5
-atrato-eco1,power_mw,86.9385
-atrato-eco1,setup_slack_ns,1.03716
+atrato-eco1,power_mw,86.9386
+atrato-eco1,setup_slack_ns,1.03734
 atrato-eco1,synth_cells,36222
 atrato-eco1,timed_endpoints,39176
-atrato-eco1,wire_length_um,2.42134e+06
+atrato-eco1,wire_length_um,2.42133e+06
