@@ -107,6 +107,7 @@ the ECO's own checks), ended in SIGNOFF PASS with 31 checks passed and renewed
             note: clock_tree: frozen.except allows 4 changes
     PASS  rtl          7 of 7 items passed, 933 s
     PASS  drc          3 of 3 items passed, 1353 s
+    PASS  lvs          26 of 26 items passed, 1630 s
     SIGNOFF PASS atrato-eco1: 31 passed; not applicable: levels, faults, record
 
 .. list-table:: Release 1.1 against the ECO
