@@ -359,10 +359,16 @@ Firmware should follow these rules:
 - Writing ``irq_overrun`` and ``clear`` together over a set
   ``STATUS.overrun`` raises no pulse on ``irq``, so no order of the two is
   needed.
-- The self-test leaves ``irq_overrun`` as it is.
+- The self-test leaves ``irq_overrun`` as it is. It also leaves
+  ``STATUS.overrun``, so an overrun flagged before the test still holds
+  ``irq`` high after it until it is cleared.
 - To tell the releases apart, write ``CTRL`` with bit 3 set and read it
   back. Release 1.2 returns the bit and release 1.1 returns 0. Restore
   ``CTRL`` afterwards.
+
+In release 1.2, ``irq`` leaves its own register 2.24 ns inside its 7.5 ns
+bound at the slow corner (run record "ECO of release 1.2"). The other board
+timing figures above hold for both releases.
 
 Firmware written for release 1.1 runs unchanged on release 1.2 as long as
 it writes 0 to ``CTRL`` bit 3, because with the bit at 0 every pin of

@@ -8,6 +8,175 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``CTRL`` bit 3, ``irq_overrun``, which lets a sample overrun
+raise ``irq``, as a change in the metal layers of release 1.1 alone. It is
+built from commit 89c26a9. The frozen RTL (commit ea50297), the bench,
+the constraints and the flow of release 1.1 stay as they are, and ``make``
+builds the routed database of release 1.1 from them. The RTL and bench
+changes are patches in ``eco/``, and a script on that database makes the
+change on spare cells (run record "ECO of release 1.2"). Release 1.2 is
+signed off at the level ``atrato-eco1`` and release 1.1 at ``atrato``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 1.1
+     - release 1.2
+   * - ``CTRL`` bit 3
+     - reads 0, ignores writes
+     - ``irq_overrun``, read and write, reset 0
+   * - ``irq``
+     - the ``STATUS.match`` register
+     - a register of its own, loaded from the next state of
+       ``STATUS.match``, ``STATUS.overrun`` and the bit: high while
+       ``STATUS.match`` is 1, or while ``STATUS.overrun`` and the bit are both
+       1 outside a clear (interface note, section Interrupt)
+   * - masks
+     -
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change. Every base
+       layer with its fill, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2 are those of release 1.1.
+   * - cells
+     - 1,176 spare cells in 84 groups
+     - 13 spares used in groups r02_c03, r02_c02 and r02_c01; no cell
+       added, removed, resized or moved (floorplan document, "Spares used by
+       release 1.2")
+   * - nets
+     -
+     - 59 nets routed again on Metal1 to Metal4, 31 of them changed and 28
+       beside the used spares
+   * - scan
+     - 7,875 flip-flops in 8 chains
+     - the same chains; the two new flip-flops ``spare_r02_c03_dfrbp_1``
+       and ``spare_r02_c02_dfrbp_1`` are in no chain
+
+Targets, release 1.1 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures come from its release build (clean checkout of commit
+89c26a9, empty build folder, ``make signoff``), in which both levels
+ended in SIGNOFF PASS and every own check passed. Release 1.1's are those of
+its release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - target
+     - limit
+     - release 1.1
+     - release 1.2
+   * - sign-off, every mode and corner
+     - SIGNOFF PASS
+     - pass (``atrato``)
+     - pass (``atrato-eco1``, with ``frozen``)
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns period; 1.2 at most 0.02 ns below 1.1
+     - +1.038 / +1.467 ns
+     - +1.037 / +1.467 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.232 / +3.348 ns
+     - +3.233 / +3.349 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.131 / +0.112 / +0.075 ns
+     - +0.133 / +0.113 / +0.075 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns; 1.2 at most 0.35 ns at slow
+     - 0.336 / 0.188 / 0.126 ns, 7,708 sinks
+     - 0.336 / 0.188 / 0.126 ns, 7,710 sinks
+   * - static IR drop at virus power, VDD / VSS
+     - 1.6%; 1.2 within 0.05 mV of 1.1
+     - 5.437 / 4.184 mV
+     - 5.438 / 4.185 mV
+   * - virus power, typical
+     - computed
+     - 86.9 mW
+     - 86.9 mW
+   * - ``irq`` from its register to the pad, slow
+     - 7.5 ns
+     - (``status_match``, within the bound)
+     - +2.244 ns
+   * - cells added, removed, resized, moved
+     - 0
+     -
+     - 0, 0, 0, 0
+   * - masks changed
+     - Metal1 to Metal4 and Via1 to Via3 at most
+     -
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+   * - router violations, antennas, DRC counted, LVS
+     - clean
+     - 0, 0, 0, 26 of 26
+     - 0, 0, 0, 26 of 26
+   * - bench runs, coverage lines / branches
+     - pass, 90%
+     - 11, 99.0 / 98.2%
+     - 12, 99.2 / 98.4%
+   * - mutants over all / in control logic
+     - 85% / 70%
+     - 27 of 30 / 16 of 20
+     - 26 of 30 / 16 of 20 (a new draw over the patched RTL; none survives in the changed logic)
+   * - equivalence with the reference netlist
+     - proved
+     - 7,875 registers
+     - 7,877 registers
+   * - scan
+     - chains flushed
+     - 7,875 flip-flops in 8 chains
+     - the same; the two new flip-flops in no chain
+   * - hand-off read-back against sign-off
+     - 0.1 ns
+     - 0.000 ns in 18 of 18 figures
+     - 0.000 ns in 18 of 18 figures
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release build (clean checkout of commit 89c26a9, ``build`` linked to
+an empty folder), ``make signoff SIGNOFF_ARGS=--release`` took 70 minutes on
+8 threads. It rebuilt release 1.1 from the frozen sources, whose routed DEF
+had the SHA-256 above, and its sign-off run of ``atrato`` with the release
+bars ended in SIGNOFF PASS (31 passed, record 19 of 19). It then made the
+ECO, and the sign-off run of ``atrato-eco1`` with the release bars ended in
+SIGNOFF PASS (32 passed, ``frozen`` 14 of 14, record 19 of 19). Every own
+check of both levels passed, among them for release 1.2 the proof of the
+``irq`` register, the changed masks, the new paths, the skew with the new
+sinks, the targets against release 1.1, the scan shift, and the planted
+faults of the proof and of the targets. On the same build ``make
+eco-handoff`` built and read back the views of release 1.2, with a manifest
+that names commit 89c26a9 and the start's SHA-256, and ``make
+eco-virus-vectors`` ran the virus on the ECO's netlist with the patched
+bench. The views of release 1.1 were built and held to the committed ones
+(rebuilt 4 of 4), and its full hand-off and virus vectors were not run again.
+
+The sign-off run of each level in this build was the ``--release`` run; no
+second run without the release bars was made. Not run for release 1.2:
+``make equiv`` on the ECO's netlist (sign-off's ``equiv`` proves it equal to
+the reference netlist), dynamic IR drop, fill coupling in the parasitics,
+scan capture and ATPG, and the kit's extra DRC rules, as for release 1.1.
+
+Building the releases
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean checkout of commit 89c26a9 builds and signs
+off both releases: release 1.1 from the frozen sources, then the ECO of
+release 1.2 on it. ``make handoff`` writes the views of release 1.1 to
+``build/handoff``, and ``make eco-handoff`` those of release 1.2 to
+``build/eco/handoff``, with the start DEF's SHA-256 in the manifest. ``make
+virus-vectors`` and ``make eco-virus-vectors`` write the virus activity of
+each final netlist beside its views. Release 1.0 stays buildable from commit
+bde3c17 (below).
+
 Release 1.1
 -----------
 

@@ -151,13 +151,14 @@ the ECO's own checks), ended in SIGNOFF PASS with 31 checks passed and renewed
      - only these
 
 The new paths, from ``make eco-paths`` on sign-off's parasitics (the ``func``
-constraints, 5% OCV)::
+constraints, 5% OCV), in the release build of commit 89c26a9, whose ECO DEF
+is the one of commit ebf48a7 byte for byte::
 
-    eco path: bit write            slow_1p08V_125C  setup    1.447 ns  u_core.u_regfile.req_addr[3]$_DFFE_PN0P_/Q -> spare_r02_c03_dfrbp_1/D
+    eco path: bit write            slow_1p08V_125C  setup    1.450 ns  u_core.u_regfile.req_addr[3]$_DFFE_PN0P_/Q -> spare_r02_c03_dfrbp_1/D
     eco path: bit read             slow_1p08V_125C  setup    5.967 ns  spare_r02_c03_dfrbp_1/Q -> u_core.u_regfile.read_register_byte[3]$_DFFE_PN0P_/D
-    eco path: irq register D       slow_1p08V_125C  setup    1.068 ns  u_core.u_regfile.req_addr[3]$_DFFE_PN0P_/Q -> spare_r02_c02_dfrbp_1/D
+    eco path: irq register D       slow_1p08V_125C  setup    1.071 ns  u_core.u_regfile.req_addr[3]$_DFFE_PN0P_/Q -> spare_r02_c02_dfrbp_1/D
     eco path: irq register to pad  slow_1p08V_125C  setup    2.244 ns  spare_r02_c02_dfrbp_1/Q -> irq
-    eco path: bit write            fast_1p32V_m40C  hold     0.236 ns  spare_r02_c03_dfrbp_1/Q -> spare_r02_c03_dfrbp_1/D
+    eco path: bit write            fast_1p32V_m40C  hold     0.235 ns  spare_r02_c03_dfrbp_1/Q -> spare_r02_c03_dfrbp_1/D
     eco path: bit read             fast_1p32V_m40C  hold     0.315 ns  spare_r02_c03_dfrbp_1/Q -> u_core.u_regfile.read_register_byte[3]$_DFFE_PN0P_/D
     eco path: irq register D       fast_1p32V_m40C  hold     0.291 ns  u_core.u_reporter.record_written$_DFF_PN0_/Q -> spare_r02_c02_dfrbp_1/D
 

@@ -47,3 +47,4 @@ combo_sbd,sign-off ir and timing,0.989,0.0,0.069,213,,,ir_fixes_1_1.rst
 release_1_1,sign-off,1.038,0.0,0.075,220,0,,signoff_final.rst
 eco1_try1,ECO sign-off (failed equiv rtl clocks),1.037,0.0,0.075,,0,,eco_1_2.rst
 atrato-eco1,ECO sign-off,1.037,0.0,0.075,,0,,eco_1_2.rst
+release_1_2,sign-off (both levels --release),1.037,0.0,0.075,,0,,signoff_final.rst

@@ -1,6 +1,46 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 1.2
+-----------
+
+Release 1.2 is this build. We cloned the repository at commit 89c26a9 into
+an empty folder beside the locked files, linked ``build`` to an empty cache
+folder and ran ``make signoff SIGNOFF_ARGS=--release``, so that the sign-off
+run of each level held the release bars. That built release 1.1 from the
+frozen RTL, bench and flow, whose routed DEF came out with the SHA-256 of
+the release 1.1 build, signed it off at ``atrato`` with its own checks, then
+patched copies of the RTL and bench, synthesized the reference netlist, made
+the ECO on the routed database, built the views of release 1.2 and signed it
+off at ``atrato-eco1`` with the ECO's own checks. The whole ``make signoff``
+took 70 minutes on 8 threads, and ended with exit 0.
+
+The verdicts::
+
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+    eco: the start DEF is that of release 1.1 (SHA-256 1eba2ffc8abd815cbd8f508046fec2244c611e2386be9b2aafdbe227952dcb23)
+    eco splice: wiring of 59 nets taken from the scratch routing
+    PASS  frozen       14 of 14 items passed
+    PASS  lvs          26 of 26 items passed, 1537 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS atrato-eco1: 32 passed; not applicable: levels, faults
+    eco masks: changed Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+    eco targets: PASS
+
+The own checks of release 1.1 passed as in its own build (placement targets,
+skew 0.336, 0.188 and 0.126 ns, TopMetal2 spacing, scan shift and its
+planted faults), and so did those of release 1.2 (proof and its planted
+fault, masks, new paths, skew 0.336, 0.188 and 0.126 ns with 7,710 sinks
+against 0.35 ns, targets and their planted fault, scan shift). Afterwards,
+on the same build, ``make eco-handoff`` took 3 minutes and read every mode
+and corner back equal to sign-off, with a manifest that names commit
+89c26a9 and the start DEF's SHA-256, and ``make eco-virus-vectors`` passed.
+The figures are in the README and the release notes, and the ECO's in the
+run record "ECO of release 1.2".
+
+Release 1.1
+-----------
+
 Release 1.1 is this build. We cloned the repository at commit 36dc1dd into
 an empty folder beside the locked files, linked ``build`` to an empty cache
 folder and ran ``make signoff``. That built the layout from the RTL of

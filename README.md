@@ -11,21 +11,32 @@ macros.
 
 ![Routed layout](doc/figures/atrato_routed.png)
 
-The picture shows the routed chip (bond pads, macros, power grid and
-signal wiring). `make figures` makes it from the routed DEF with
-`scripts/layout_picture.py`.
+The picture shows the routed chip of release 1.1 (bond pads, macros, power
+grid and signal wiring). `make figures` makes it from the routed DEF with
+`scripts/layout_picture.py`. Release 1.2 differs from it only in the
+wiring of 59 nets on Metal1 to Metal4 beside the register file, which the
+picture's scale does not show.
 
-Release 1.1 is built from commit 36dc1dd. It revises the base layers of
-release 1.0 (commit bde3c17) with the RTL and the testbench unchanged. The
-release notes, with what changed and how to build release 1.0 again, are in
-`doc/release_notes.rst`, and the integration notes for the board, the test
-floor and the integrator in `doc/integration.rst`.
+Release 1.2 adds `CTRL` bit 3, `irq_overrun`, which lets a sample overrun
+raise `irq`, as a metal-only change of release 1.1 on its spare cells. The
+frozen RTL (commit ea50297) and bench are patched by `eco/rtl.patch` and
+`eco/tb.patch` on copies, and `make eco` changes the routed database of
+release 1.1, which `make` rebuilds from the frozen sources, in Metal1 to
+Metal4 and Via1 to Via3 alone. Release 1.2 is signed off at the level
+`atrato-eco1` (`signoff/atrato_eco1.toml`), release 1.1 at `atrato`.
+Release 1.1 was built from commit 36dc1dd and revised the base layers of
+release 1.0 (commit bde3c17). The release notes, with what changed in each
+release and how to build the older ones, are in `doc/release_notes.rst`,
+and the integration notes for the board, the firmware, the test floor and
+the integrator in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below comes from one run, the release 1.1 build: a clean
-checkout of commit 36dc1dd built from an empty folder with `make signoff`,
-whose sign-off run ended in SIGNOFF PASS (`runs/signoff_final.rst`). A
+The table below holds release 1.1, the level `atrato`. Every figure comes
+from one run, the release 1.1 build: a clean checkout of commit 36dc1dd
+built from an empty folder with `make signoff`, whose sign-off run ended in
+SIGNOFF PASS (`runs/signoff_final.rst`). The release 1.2 build made the same
+routed DEF of release 1.1 byte for byte and gave the same figures. A
 second run with `--release` on the same build passed too. The RTL is that of
 commit ea50297. The placed timing comes from the same placement in the base
 run `build/base_tree` (commit 9153570).
@@ -72,6 +83,35 @@ change nothing (`runs/ir_fixes_1_1.rst`):
 | VSS drop | at most the base's 4.164 mV | 4.184 mV, missed by 0.020 mV, inside its noise band of 0.04 mV |
 | hold, locked limits and goals | met | met |
 
+### Release 1.2
+
+Release 1.2 is signed off at the level `atrato-eco1`, whose configuration
+holds the same locked limits as `atrato` and a `[frozen]` table whose start
+is the routed database of release 1.1. The `atrato` level signs off
+release 1.1, which is the start. The figures below come from the release
+1.2 build: a clean checkout of commit 89c26a9 built from an empty folder
+with `make signoff SIGNOFF_ARGS=--release`, in which the sign-off runs of
+both levels were `--release` runs and ended in SIGNOFF PASS, and every own
+check passed (`runs/signoff_final.rst`). The ECO's own targets are taken
+from release 1.1.
+
+| target of the ECO | limit | release 1.2 |
+|---|---|---|
+| `atrato-eco1`, every mode and corner, `--release` | SIGNOFF PASS | SIGNOFF PASS, 32 passed (record 19 of 19, rebuilt 4 of 4, frozen 14 of 14) |
+| frozen: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 59 nets routed again |
+| masks that change (`make eco-masks`) | Metal1 to Metal4, Via1 to Via3 at most | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
+| setup at slow, func and mbist / shift | at least +1.018 / +1.447 ns (1.1 less 0.02 ns) | +1.037 / +1.467 ns, TNS 0 |
+| hold at slow, typical, fast | met | +0.133, +0.113, +0.075 ns |
+| skew at slow, with the two new sinks | at most 0.35 ns | 0.336 ns (7,710 sinks); 0.188 ns typical, 0.126 ns fast |
+| VDD and VSS drop | within 0.05 mV of 1.1's 5.437 and 4.184 mV | 5.438 and 4.185 mV (0.45% and 0.35%) |
+| new paths at slow (setup) and fast (hold) (`make eco-paths`) | met | bit write +1.450 / +0.235 ns, bit read +5.967 / +0.315 ns, irq register D +1.071 / +0.291 ns, irq register to pad +2.244 ns against 7.5 ns |
+| equivalence with the reference netlist; `rtl` against the patched RTL | proved; pass | 7,877 of 7,877 registers proved equal to the reference; `rtl` passes, 141 of 25,291 compare points on random cycles |
+| bench, gatesim, coverage, mutants on the patched RTL | pass | 12 runs pass on the RTL and on both netlists (gatesim 24 of 24); lines 99.2%, branches 98.4%; mutants 26 of 30 and 16 of 20, none surviving in the changed logic |
+| DRC, LVS, antennas | clean | 0 markers counted, 26 of 26, pass |
+| scan chains (`make eco-scan-shift`) | as in 1.1, flushed | 7,875 flip-flops in 8 chains flushed; the two new flip-flops are in no chain |
+| `irq` equals `STATUS.match` with the bit at 0 (`make eco-proof`) | proved | proved, and seen failing on a register loaded from the outputs |
+| hand-off views of 1.2 (`make eco-handoff`) | read back | every mode and corner timed equal to sign-off; manifest names commit 89c26a9 and the start DEF's SHA-256; views equal the committed ones (rebuilt 4 of 4) |
+
 The IR maps are `doc/figures/ir_vdd.png` and `doc/figures/ir_vss.png`, and
 `runs/ir_hotspots.rst` records the hot spots, the local fixes and the supply
 currents. `runs/runs.csv` lists every run that decided something, with its
@@ -79,10 +119,11 @@ record.
 
 ## What is closed and what is open
 
-The design is signed off: the whole sign-off run in `func`, `mbist` and
-`shift` at the slow, typical and fast corners ends in SIGNOFF PASS, a
-second run with `--release` on the same build passes too, and
-`signoff/pending` is empty. Closed:
+Both releases are signed off. In the release 1.2 build (commit 89c26a9),
+the whole sign-off run of each level, `atrato` for release 1.1 and
+`atrato-eco1` for release 1.2, in `func`, `mbist` and `shift` at the slow,
+typical and fast corners, was a `--release` run and ended in SIGNOFF PASS,
+and `signoff/pending` is empty. Closed:
 
 - Specification, interface, review tables and the bit-exact reference model.
 - RTL at six lanes, with every bench run passing against the model, the
@@ -105,6 +146,11 @@ second run with `--release` on the same build passes too, and
   release 1.0, traced to the new placement that its straps caused
   (`runs/clock_tree.rst`).
 - 84 groups of spare cells for metal-only fixes (`doc/floorplan.rst`).
+- Release 1.2: the overrun interrupt on 13 spare cells, with no cell added,
+  removed, resized or moved and only Metal1 to Metal4 and Via1 to Via3
+  changed (`runs/eco_1_2.rst`), its own bench run (`runs/eco1_bench.rst`),
+  the proof that `irq` equals `STATUS.match` while the bit is 0, and every
+  target of the ECO against release 1.1 met.
 - The hand-off views (`make handoff`: GDS, LEF, Liberty at slow and fast,
   routed and LVS netlists, SPEF at three corners, SDC per mode, pinout and
   manifest), whose read-back times every mode and corner equal to sign-off
@@ -112,7 +158,7 @@ second run with `--release` on the same build passes too, and
   VCD and SAIF of the busy window of the final netlist).
 
 The RTL is frozen at commit ea50297. A later RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test, and is made as a patch in `eco/`.
 
 Left out or not done:
 
@@ -139,6 +185,13 @@ Left out or not done:
   read-back use the platform's (revision 0.1.3). The skew check reads each
   arrival about 0.09 ns later than sign-off's timer.
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
+- Release 1.2 leaves the gate that read `STATUS.match` from the irq pad's
+  buffer in place with its output open, and four tie cells of the two used
+  flip-flops with their outputs open. The bench does not aim a set and a
+  clear of `STATUS.overrun` at one cycle, which the pins cannot do, nor check
+  `STATUS.overrun` across the self-test (`runs/eco1_bench.rst`). `make equiv`
+  is not run on the ECO's netlist, which sign-off's `equiv` proves equal to
+  the reference netlist.
 - Mutants that survive are listed by the sign-off run. The faults that no
   test at the pins can show, and the cases the bench does not aim at, are
   in `doc/verification.rst` under "Not covered".
@@ -152,11 +205,18 @@ placement and scan targets (`make check-global-placement`,
 TopMetal2 spacing (`make check-topmetal2`), the scan shift through every
 chain of the final netlist (`make check-scan-shift`), the IR maps
 (`make ir-maps`), the supply currents (`make supply-currents`) and the
-read-back of the hand-off views (`make handoff`). Each is shown failing once
-on a planted bad input (`make test-checks test-equiv-fails
-test-fourstate-fails test-layout-checks test-scan-shift-fails
-test-ir-map-fails test-supply-currents-fails test-handoff-fails
-test-handoff-timing-fails test-virus-vectors-fails`).
+read-back of the hand-off views (`make handoff`). For release 1.2 they are
+the proof of the `irq` register (`make eco-proof`), the changed masks
+(`make eco-masks`), the new paths (`make eco-paths`), the skew with the new
+sinks (`make eco-skew`), the ECO's targets against release 1.1
+(`make eco-targets`), the scan shift of the ECO's netlist
+(`make eco-scan-shift`) and its hand-off read-back (`make eco-handoff`).
+Each is shown failing once on a planted bad input (`make test-checks
+test-equiv-fails test-fourstate-fails test-layout-checks
+test-scan-shift-fails test-ir-map-fails test-supply-currents-fails
+test-handoff-fails test-handoff-timing-fails test-virus-vectors-fails
+test-eco-proof-fails test-eco-targets-fails`), and the mask report failed on
+the first ECO layout, whose front-end fill had moved (`runs/eco_1_2.rst`).
 
 ## Layout of the repository
 
@@ -171,7 +231,8 @@ test-handoff-timing-fails test-virus-vectors-fails`).
 | scripts/ | own checks and the layout picture |
 | tools/ | synthesis script, make include and tool versions (see tools/README.rst) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | committed hand-off views: die LEF, timing models at slow and fast, pinout (generated by `make update-views`) |
+| views/ | committed hand-off views of release 1.1: die LEF, timing models at slow and fast, pinout (generated by `make update-views`); views/release_1_2/ those of release 1.2 (generated by `make update-eco-views`) |
+| eco/ | release 1.2: patches to the frozen RTL and bench, and the proof of the `irq` register |
 | doc/ | specification, interface, floorplan, verification, integration notes, design review |
 | runs/ | run table and run records |
 
@@ -189,17 +250,24 @@ make ci
 ```
 
 It runs the model tests, the function group of sign-off (lock, design,
-bench, coverage, mutants), the four-state reset check, the planted faults of
+bench, coverage, mutants), the same group of `atrato-eco1` without mutants
+on the patched copies with the proof of the `irq` register and its planted
+fault, the four-state reset check, the planted faults of
 the IR map and of the supply current report, the flow through
 global placement with the floorplan, scan and constraint checks, the
 equivalence of the placed netlist with the RTL, and the early sign-off of
 the placed design.
 
 Other targets: `make synth`, `make place`, `make gds`, and `make signoff`,
-which rebuilds the layout, builds the committed views, and runs the whole
-sign-off and the own checks (`make signoff SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`). From a clean checkout it takes about 50 minutes on 8
-threads. After it, `make handoff` builds the hand-off views into
-`build/handoff/` (about 3 minutes) and `make virus-vectors` the virus
-vectors (about 10 minutes). `make update-views` copies the built LEF, timing
-models and pinout into `views/` after a layout change.
+which rebuilds the layout of release 1.1, makes the ECO of release 1.2 on it
+(`make eco`), builds the committed views of both, and runs the whole
+sign-off of both levels and the own checks (`SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds both runs to the release
+bars). From a clean checkout it took 70 minutes on 8 threads in the
+release 1.2 build (`runs/signoff_final.rst`). After it, `make handoff` and
+`make eco-handoff` build the hand-off views of release 1.1 into
+`build/handoff/` and of release 1.2 into `build/eco/handoff/` (about 3
+minutes each), and `make virus-vectors` and `make eco-virus-vectors` the
+virus vectors of each final netlist (about 8 minutes each). `make
+update-views` and `make update-eco-views` copy the built LEF, timing models
+and pinout into `views/` and `views/release_1_2/` after a layout change.
