@@ -20,8 +20,8 @@ gds = "$results/6_final.gds"
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_r*_dfrbp_1", "spare_r*_buf_1"]
-reason = "The two spare flip-flops that take CTRL.irq_overrun and the irq register join the clk tree, each behind its group's spare buffer as a leaf of its own, fed from a branch net beside it. Every leaf near them already drives the fanout limit of 8."
+except = ["spare_r02_c03_dfrbp_1", "spare_r02_c03_buf_1", "spare_r02_c02_dfrbp_1", "spare_r02_c02_buf_1"]
+reason = "The two spare flip-flops that take CTRL.irq_overrun (group r02_c03) and the irq register (group r02_c02) join the clk tree, each behind its group's spare buffer as a leaf of its own, fed from a branch net beside it. Every leaf near them already drives the fanout limit of 8."
 
 # CORNERS, with the pad library beside the cells
 [[corner]]
