@@ -269,3 +269,4 @@ include handoff.mk
 include virus.mk
 include currents.mk
 include eco.mk
+include power.mk

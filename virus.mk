@@ -5,7 +5,7 @@ HANDOFF ?= build/handoff
 VIRUS_WORK = $(HANDOFF)/work/virus
 VIRUS_SAIF ?= 1
 VIRUS_VECTORS = $(HANDOFF)/virus.vcd $(HANDOFF)/virus_window.txt $(if $(filter 1,$(VIRUS_SAIF)),$(HANDOFF)/virus.saif)
-VIRUS_INPUTS = $(FINAL_NETLIST) tools/virus_vectors.sh signoff/atrato.toml design.json $(wildcard tb/*.sv tb/*.svh) \
+VIRUS_INPUTS = $(FINAL_NETLIST) tools/virus_vectors.sh scripts/cell_models.py scripts/macro_models.py signoff/atrato.toml design.json $(wildcard tb/*.sv tb/*.svh) \
 	$(wildcard tb/sram_models/*.v) $(wildcard tests/cases/virus_*.hex)
 
 .PHONY: virus-vectors test-virus-vectors-fails
