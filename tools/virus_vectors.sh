@@ -16,29 +16,14 @@ mkdir -p "$handoff" "$work"
 rm -f "${outputs[@]}"
 start=$SECONDS
 
-# CELL MODELS from Liberty, without delays
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
-    read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
-    write_verilog -noattr $work/cells.v"
+# CELL MODELS from Liberty, and from the kit's Verilog where Liberty has only a state table
+python3 scripts/cell_models.py --liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    --liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --verilog $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    --primitives $kit/sg13g2_stdcell/verilog/sg13g2_udp.v "$work/cells.v" || fail "no cell models"
 
 # MACRO MODELS that the sign-off configuration names, for each macro of the netlist
-python3 - "$netlist" signoff/atrato.toml > "$work/macros.f" <<'EOF'
-import re
-import sys
-import tomllib
-
-netlist, config = sys.argv[1:]
-with open(config, "rb") as handle:
-    models = {macro["name"]: macro.get("model", []) for macro in tomllib.load(handle).get("macro", [])}
-used = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(netlist).read(), re.M))
-used -= {"module", "input", "output", "inout", "wire", "assign"}
-missing = [name for name in sorted(used) if not name.startswith("sg13g2_") and not models.get(name)]
-if missing:
-    sys.exit("virus vectors: FAIL no model for " + ", ".join(missing))
-for name in sorted(used):
-    for model in models.get(name, []):
-        print(model)
-EOF
+python3 scripts/macro_models.py "$netlist" signoff/atrato.toml > "$work/macros.f" 2> "$work/macros.log" \
+    || fail "$(cat "$work/macros.log")"
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 bench=(-I"$bench_dir" --timescale 1ns/1ps --threads 1 --seed 1 --top atrato_tb +test=virus +period_ns=$period)
 passed() { [ "$(grep -E '^BENCH ' "$1" | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$1"; }
