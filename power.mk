@@ -83,7 +83,7 @@ POWER_FAULTS = $(POWER)/faults
 test-power-window-fails: $(POWER)/virus.activity
 	@mkdir -p $(POWER_FAULTS)
 	@awk '$$1 ~ /^u_pad_clk\// {$$2 = 0} {print}' $< > $(POWER_FAULTS)/still_clock.activity
-	@awk '$$1 ~ /\/CLK$$/ {$$2 = 0} {print}' $< > $(POWER_FAULTS)/still_registers.activity
+	@awk '$$1 ~ /CLK$$/ {$$2 = 0} {print}' $< > $(POWER_FAULTS)/still_registers.activity
 	@for fault in still_clock:"clk does not toggle" still_registers:"no register clock pin toggles"; do \
 		name=$${fault%%:*}; message=$${fault#*:}; \
 		if ( $(call power_window,$(POWER_FAULTS)/$$name.activity,$(POWER_FAULTS)/$$name) ) > /dev/null 2>&1 \
