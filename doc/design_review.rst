@@ -333,3 +333,84 @@ could fail or mislead as written.
      - The release 1.1 notes give the routed DEF's SHA-256 from a rebuild of
        the release commit, and the ECO stops unless its start has it.
      - ``make eco`` (start check) and the ECO's run record
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of the clock-gated release was read against the requirements, the
+released RTL and bench, the sign-off configuration and the power scripts,
+for ways in which a gate would drop a cycle or a measurement would mislead.
+The checks below were added to the bench and scripts of release 1.2, before
+any RTL change, so that the bench that 2.0 freezes already holds them.
+
+.. list-table:: Review of the release 2.0 plan
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - ``CTRL`` frozen by its own gate. ``ctrl_clear`` shares the
+       configuration block with ``ctrl_run``, ``prune``, ``bank`` and
+       FLOOR. Gated on SPI writes, it stays 1 after a clear, so ``flush``
+       holds every unit in clear, and the self-test request clears
+       ``ctrl_run`` with no SPI write, so ``run`` stays set while the March
+       test overwrites the macros.
+     - serious
+     - A bank's enable covers every cycle in which any of its registers may
+       change. Pulse registers and state machines stay on the free clock,
+       ``ctrl_clear`` and ``ctrl_run`` included, and only FLOOR and the
+       thresholds are gated on writes.
+     - bench checks at the gate boundaries (``CTRL.run`` off and on within
+       a window, self-test stopped in a March run); sign-off bench and
+       gatesim of 2.0
+   * - 35
+     - The screening gate has no drain. The lane has four cycles from its
+       last element to ``out_valid``, and ``out_valid`` and
+       ``verdict_valid`` are one-cycle pulses, so a gate closed with the
+       last element leaves the verdict in the pipeline and the queue loses
+       or misplaces candidates.
+     - serious
+     - The gate opens a cycle before the first element and stays open until
+       the verdict registers have seen ``out_valid`` fall.
+     - bench check: windows back to back with several survivors at the end
+       of a pass
+   * - 36
+     - ``flush`` and the self-test's exit are outside every enable. A
+       ``CTRL.clear`` while the normalizer waits for a sample is lost, and a
+       self-test gate that closes with ``mbist_active`` leaves the per-macro
+       stages in test after ``bist_en`` falls in a March run, so the
+       functional ports stay dead until ``rst_n``. The bench dropped
+       ``bist_en`` only before ``bist_mode`` rose.
+     - serious
+     - ``flush`` is in every enable with a synchronous clear, the self-test's
+       pulse registers stay free, and its gate stays open for two cycles
+       after ``mbist_active`` falls.
+     - bench checks: ``CTRL.clear`` while the normalizer waits for a
+       sample; the self-test stopped at two points of a March run, then a
+       stream with planted matches
+   * - 37
+     - The frozen bench cannot be held to the mutant bars. Release 1.2
+       caught exactly 26 of 30, new enable logic changes the draw, and a
+       locked bench cannot answer a survivor.
+     - serious
+     - The bench gains the gate-boundary checks within its twelve runs, its
+       survivors are looked at again on release 1.2, and its margin is
+       measured on a second draw before it is frozen.
+     - mutants of both levels on the default draw and on ``--seed 2``
+       (verification notes)
+   * - 38
+     - The power scripts cannot simulate the gate. Cell models built from
+       Liberty with missing functions ignored drop the kit's clock gate,
+       whose output Liberty gives only as a state table, so the virus
+       vectors and an idle-stream measurement of 2.0 would fail or read
+       wrong.
+     - serious
+     - Cell models come from the kit's Verilog models where Liberty has only
+       a state table, and the power script takes every pin's activity from
+       the window, clock pins included.
+     - ``make test-cell-models`` (in CI); ``make power-baseline`` and its
+       run record

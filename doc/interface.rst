@@ -106,10 +106,11 @@ Sample bus
 ``smp_data`` and ``smp_valid`` are sampled on the rising edge of ``if_clk``.
 Every edge with ``smp_valid`` high delivers one sample. The design is built
 for one sample per microsecond (one in 33 ``if_clk`` cycles) and keeps up
-with up to 2% more. A sample that finds the 4-entry sample FIFO full is
-dropped, ``STATUS.overrun`` is set and ``OVERRUNS`` counts it. Samples
-are ignored while ``rst_n`` is low or its release has not yet reached the
-``if_clk`` domain, and while the memory self-test runs.
+with up to 2% more, where no sample is dropped either. A sample that finds
+the 4-entry sample FIFO full is dropped, ``STATUS.overrun`` is set and
+``OVERRUNS`` counts it. Samples are ignored while ``rst_n`` is low or its
+release has not yet reached the ``if_clk`` domain, and while the memory
+self-test runs. An ignored sample is not an overrun.
 
 Samples are numbered from 0, counting every sample taken into the
 normalizer since the last ``rst_n``, ``CTRL.clear`` or self-test exit.
@@ -450,10 +451,13 @@ macros, in 5,144 core cycles (38.6 us) from ``bist_en``. ``bist_fail[k]``
 rises at the first mismatch on macro k, and ``bist_done`` rises when the
 test ends. Both hold
 until ``bist_en`` falls, which ends the self-test (also one that has not
-finished) and clears them. While ``STATUS.mbist`` is 1, writes that set
+finished) and clears them. A self-test stopped before its end never raises
+``bist_done``. While ``STATUS.mbist`` is 1, writes that set
 ``CTRL.run`` and memory accesses are refused and flagged. The test
 overwrites every macro, so queries and envelopes must be loaded again after
-it, and the normalizer restarts with a fill phase.
+it, and the normalizer restarts with a fill phase. ``CTRL.run`` stays 0
+after the self-test, also after one that was stopped, and every macro works
+normally again once it is loaded, without ``rst_n``.
 
 Resets
 ------
@@ -492,7 +496,9 @@ already in the result FIFO leave whole after ``CTRL.clear``.
 Fill phase. The normalizer's sums restart at zero and the next 128 samples
 (numbers 0 to 127) are taken with no window, because the history holds no
 valid samples. The first window is number 127. ``STATUS.fill`` is 1 from the
-reset until sample 127 is taken and 0 from then on.
+reset until sample 127 is taken and 0 from then on. A ``CTRL.clear`` or a
+self-test exit starts the fill phase again at sample 0, also when it comes
+in a fill phase or while the normalizer waits for a sample.
 
 Requests that meet
 ------------------
@@ -506,10 +512,14 @@ Requests that meet
      - the access is refused and flagged unless ``CTRL.run`` is 0 and ``STATUS.idle`` is 1
    * - ``CTRL.run`` cleared with a candidate in flight
      - the pass, the held, queued and swept candidates finish and report; no pass starts
+   * - ``CTRL.run`` written 0 and then 1 between two windows, with a window held
+     - the held window starts once no pass is in flight, and the windows after the 1 are screened and selected as usual
    * - ``CTRL.bank`` written with candidates pending
      - each pass and its candidate keep the bank read at the start of the pass, and its record carries it
    * - threshold written during a pass or sweep
      - the order is free: the value present at the compare is used
+   * - ``FLOOR`` written while a window waits for its pass
+     - the window keeps the verdict of its flat test, which comes within 60 core cycles after its last sample is taken; the write applies from the next window on
    * - ``bist_en`` during traffic
      - ``CTRL.run`` is cleared, the traffic drains, then the test runs
    * - ``CTRL.run`` set during the self-test
@@ -518,6 +528,8 @@ Requests that meet
      - stays set
    * - ``STATUS.overrun`` set and cleared in one cycle
      - stays set, and so does the overrun term of ``irq``
+   * - a dropped sample in the cycle of a ``CTRL.clear``
+     - ``STATUS.overrun`` stays set, and ``OVERRUNS`` reads 0, because the clear sets every counter to 0 in that cycle
    * - ``CTRL`` written with ``irq_overrun`` and ``clear`` over a set ``STATUS.overrun``
      - ``irq`` shows no overrun term; ``STATUS.overrun`` reads 0 a cycle later
    * - ``rst_n`` during an SPI frame

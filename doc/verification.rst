@@ -27,7 +27,13 @@ run into tests/cases as files that ``$readmemh`` reads: the sample stream,
 query and envelope memory images, thresholds, one row per window with the
 distance of every lane in both banks and the pass masks, and the list of
 records that a directed case must produce. Generation uses fixed seeds, so
-a rerun gives the same files.
+a rerun gives the same files. A second generator,
+tests/cases/gen_boundary_cases.py, takes the match stream and its memories
+again for a 2% faster source and for CTRL.run and CTRL.bank written in pauses
+of the feed, and writes a case with matches planted on every lane for the
+self-test runs that are stopped. Its queue model takes each verdict at a
+given core cycle, and it rejects a case whose outcome changes when the
+latency of a verdict, the pause or the moment of a drain moves.
 
 Testbench
 ---------
@@ -85,13 +91,27 @@ changed and the cases are generated again.
        the screen with larger bounds; the match is reported at its own end
        sample with D = 0. Three noisy copies with proper envelopes and
        thresholds just above their distance are reported. Exact record
-       list, CANDIDATES and CAND_DROPS against the model.
+       list, CANDIDATES and CAND_DROPS against the model. The same stream
+       again 2% above 1 MS/s, so that the passes follow each other 2 or 3
+       cycles apart through the run of survivors: the same records and
+       counters, no overrun. Then with the feed paused after the third
+       window of the run and CTRL.run written 0 and 1 in the pause: the
+       held window starts at once, the next survivor is queued and the
+       exact match is dropped. Bank 1 (zero memories, zero thresholds) is
+       selected in a later pause while those two are swept and queued, and
+       bank 0 after 40 windows. Exact record list (bank 0 only), CANDIDATES
+       and CAND_DROPS against the model.
      - 5, 7
    * - ``select``
      - Window N survives only for lane 0 and N + 1 only for lane 5, and both
        are swept. A sweep followed by alternating survivors and failures:
        the first survivor is queued and starts in the cycle after the sweep,
-       the next two are dropped. Exact record list, CAND_DROPS = 2.
+       the next two are dropped. Exact record list, CAND_DROPS = 2. Before
+       that, CTRL.clear while the normalizer waits for a sample, once after
+       60 samples of the fill phase (SAMPLE_INDEX 0, STATUS.fill 1 until
+       sample 127 of the new count) and once after window 149 with every
+       pass done. The exact record list that follows shows the fill phase
+       begun afresh.
      - 5, 6
    * - ``screen``
      - Pruning on, lane 4 (lane 0 of pair 2) screened against an envelope
@@ -100,6 +120,9 @@ changed and the cases are generated again.
        bound equals the lane's threshold survives and reports D = 0; the
        threshold is then lowered by one, and an exact copy of the window
        fails. Exact record list, CANDIDATES and CAND_DROPS against the model.
+       Then the idle stream for power (below): every threshold at 0, 80
+       samples at 1 MS/s, no record and no change of CANDIDATES, CAND_DROPS
+       or FLAT_WINDOWS, 80 samples taken.
      - 5, 7
    * - ``drain``
      - CTRL.bank written with one candidate swept and one queued: both keep
@@ -117,16 +140,29 @@ changed and the cases are generated again.
        flight report against the model, no record after the test,
        ``bist_done`` with ``bist_fail`` = 0, both low after ``bist_en``
        falls, fill phase. Pair 0 reloaded over SPI, then exact records.
+       Two self-tests stopped by ``bist_en`` 1,200 and 4,000 cycles after
+       it rose (in the port A and the port B pass), with samples every two
+       ``if_clk`` cycles meanwhile: ``bist_done`` and ``bist_fail`` low in
+       every cycle, CTRL.run 0 after, STATUS.overrun kept (set before the
+       first, clear before the second), OVERRUNS unchanged, fill phase. After
+       each, all three pairs reloaded and a stream with matches planted on
+       every lane: exact records, two candidates, without ``rst_n``.
      - 3
    * - ``mbist_fault``
      - Stuck bit on the envelope macro of pair 2: ``bist_fail`` is exactly
        that macro's bit (bit 5 at six lanes), and clears with ``bist_en``.
-     - 3
+       A self-test requested 1 ns after a ``clk`` edge takes 5,144 cycles to
+       ``bist_done``, and one requested with ``bist_en`` high through
+       ``rst_n``, released at the same phase, takes exactly two more, the
+       synchronizer edges of the ``clk`` domain.
+     - 3, 2
    * - ``flat``
      - FLOOR = 0 with DC windows at 100 and at -2048 (S2 = 2^29), windows
        with one sample at -2047 (V = 127, m = 14) and a full-swing square
        wave (m = 0), then FLOOR = 127, which makes V = 127 flat and keeps
-       V = 252. FLAT_WINDOWS exact, every record against the model.
+       V = 252. FLAT_WINDOWS exact, every record against the model. Then
+       FLOOR raised above every V while a window waits for the pass of the
+       one before it (below): FLAT_WINDOWS rises by exactly one.
      - 12
    * - ``overflow``
      - Samples 1.5% above 1 MS/s with every window surviving: no overrun,
@@ -136,7 +172,9 @@ changed and the cases are generated again.
        sample per ``if_clk`` cycle: OVERRUNS plus the samples taken equals
        the samples sent, STATUS.overrun set and cleared. Then ``if_clk`` at
        a twentieth of its rate, so that the reporter must drop: REC_DROPS rises
-       and records received plus REC_DROPS equal the records made.
+       and records received plus REC_DROPS equal the records made. Last, a
+       single dropped sample met by a CTRL.clear frame whose start moves by a
+       quarter ``clk`` period over 24 attempts (below).
      - 11
    * - ``spi``
      - Reset values, unlisted and read-only addresses, write and read
@@ -181,6 +219,57 @@ spacing of those bytes over 22 candidates gives the sweep spacing to better
 than half a cycle. The run also prints ``virus_busy_from_ns`` and
 ``virus_busy_to_ns``, the span in which every lane is busy, for the power
 window.
+
+Overrun and CTRL.clear in one cycle
+-----------------------------------
+
+A set and a clear of STATUS.overrun in one cycle are aimed at from the pins
+through CTRL.clear, which also sets OVERRUNS to 0. The normalizer is past
+its fill phase with CTRL.run at 0, so that a sample keeps it busy for about
+80 cycles. One sample is sent, and 10 ``if_clk`` cycles later five more on
+consecutive edges. The FIFO takes four of them and the fifth is dropped.
+The CTRL.clear frame starts 26.25 ns plus a quarter ``clk`` period per
+attempt after an ``if_clk`` edge that lies 0.1 to 0.4 ns after a ``clk``
+edge, so every attempt sees the same phase of the two clocks. Each attempt
+ends in one of three states:
+
+============================ ================= ==========
+clear                        STATUS.overrun    OVERRUNS
+============================ ================= ==========
+before the overrun           1                 1
+in the cycle of the overrun  1                 0
+after the overrun            0                 0
+============================ ================= ==========
+
+The released RTL gives 10, 4 and 10 attempts in that order, four steps of a
+quarter period making one cycle. The run fails when no attempt falls in the
+middle row, or when the attempts do not reach both other rows. In release
+1.2 the ``irq_overrun`` run repeats the sweep with CTRL written as 0x8A, and
+``irq`` must equal STATUS.overrun after every attempt and, in the middle
+row, rise once and stay high.
+
+FLOOR behind a pass
+-------------------
+
+The ``flat`` run ends with a quiet stream (samples of -100 to 100) at
+1 MS/s, pruning on and every threshold at 0, and a pause. Three samples then
+arrive on consecutive ``if_clk`` edges. Window A passes at once, B is taken
+when A's pass starts and waits for it to end, and C is taken when B's pass
+starts. A write of FLOOR byte 3 (0x7F, far above every V of the stream)
+starts on the 14th ``if_clk`` edge before A, at the same clock phase as the
+sweep above, and lands about 80 cycles after B is taken. On the released
+RTL that is 61 cycles after B's flat test and 48 cycles before B's pass
+starts. Only C may then be flat, and FLAT_WINDOWS must rise by exactly one.
+
+Idle stream
+-----------
+
+The ``screen`` run prints ``FIGURE idle_from_ns`` and ``FIGURE idle_to_ns``,
+a window of 64 samples at 1 MS/s with pruning on, queries loaded and every
+threshold at 0. Every window is screened and fails, the DTW lanes and the
+reporter stay idle, and no SPI frame falls inside the window. It starts at
+the ninth sample of the stream and ends at the 73rd. The ``virus`` run and its
+figures are unchanged.
 
 Final netlist
 -------------
@@ -227,6 +316,7 @@ The model tests and the case files:
 
    python3 -m pytest model
    python3 model/gen_cases.py
+   python3 tests/cases/gen_boundary_cases.py
 
 The bench runs in the simulator through the sign-off command, which builds
 it once and runs each entry of the bench's plusargs:
@@ -285,7 +375,11 @@ the patches of ``eco/`` applied (``make eco-sources``).
   after the bit is written 0, no pulse on 0x88 and 0x8A over a set overrun,
   and the bit kept by the self-test and by 0x8A. It fails on the RTL and on
   the final netlist of release 1.1. The eleven runs of release 1.1 pass
-  unchanged on the patched RTL and on the ECO netlist.
+  unchanged on the patched RTL and on the ECO netlist. The run also repeats
+  the sweep of an overrun against CTRL.clear with the bit set (section
+  Overrun and CTRL.clear in one cycle), and keeps ``irq`` high in every
+  cycle of a whole self-test over a set STATUS.overrun, which reads 1 after
+  it.
 - ``make eco-proof`` proves on the patched register file that ``irq``
   equals ``STATUS.match | (STATUS.overrun & irq_overrun & !clear)`` in every
   cycle after reset, and so equals ``STATUS.match`` while the bit is 0. Its
@@ -310,12 +404,12 @@ Not covered
   from the pins, because the cycle at which a record enters the result FIFO
   is not visible. The bench checks that ``irq`` stays set without a clear
   and falls after one.
-- A set and a clear of ``STATUS.overrun`` in the same cycle cannot be aimed
-  at from the pins either, and a mutant made by hand that gives the clear
-  priority survives the bench. The same holds for the claim that ``irq``
-  changes in the same cycle as the register bits, which the proof covers.
-- ``STATUS.overrun`` across the self-test is not checked by the bench. The
-  self-test exit leaves it, as the interface note says.
+- A set and a clear of ``STATUS.overrun`` in the same cycle are aimed at
+  only through CTRL.clear (section Overrun and CTRL.clear in one cycle). A
+  write of 1 to the bit leaves OVERRUNS as it is, so its coincidence with an
+  overrun looks the same at the pins as a clear just before it. The claim
+  that ``irq`` changes in the same cycle as the register bits is covered by
+  the proof.
 - The saturation of the bound and of the distance cannot be reached with
   normalized windows (at most about 9.5 million against 2^24 - 1), so it is
   covered by the model tests only.
@@ -348,19 +442,12 @@ Not covered
     leaves the memory contents unchanged, and its read data is compared
     only in the port B phase.
 
-- Two timing windows are not aimed at, although a test at the pins could
-  reach them:
-
-  - A FLOOR write that lands between a window's flat test and the start of
-    its screening pass. The model fixes the flat verdict at the flat test;
-    a test would write FLOOR bytes 2 and 3 in one frame (raising, then
-    lowering the floor 53 ``clk`` cycles later) while a window that turns
-    flat waits behind the previous pass, and sweep the frame's start.
-  - Records held in a full result FIFO while the next candidate's sweep
-    ends: a record that enters the FIFO in the few cycles between the end
-    of that sweep and its results must still carry its own end sample. A
-    test would run ``if_clk`` so that a record leaves about every fifth of
-    a sweep and let the phase drift over about 50 candidates.
+- One timing window is not aimed at, although a test at the pins could
+  reach it. Records held in a full result FIFO while the next candidate's
+  sweep ends: a record that enters the FIFO in the few cycles between the
+  end of that sweep and its results must still carry its own end sample. A
+  test would run ``if_clk`` so that a record leaves about every fifth of a
+  sweep and let the phase drift over about 50 candidates.
 
 - The specification does not say how long ``spi_csn`` must be seen high
   after ``rst_n`` before a frame is taken. The bench accepts a frame that
@@ -373,34 +460,57 @@ Surviving mutants
 The mutation check of the sign-off runs on commit ce7e6ed, of release 1.0
 (commit bde3c17) and of release 1.1 (clean checkout of commit 36dc1dd)
 caught 27 of 30 mutants over the whole design and 16 of 20 in the control
-logic, and the same seven survive in all three, each for a reason above or
-below:
+logic, and the same seven survived in all three. The bench of release 1.2
+catches three of them at the pins, which brings the default draw to 28 of 30
+and 18 of 20. The same three are caught by the same runs on the ECO level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run and check
+   * - ``test_mode`` stuck at 1 at the select of the core reset bypass
+     - ``mbist_fault``: the core leaves reset with ``rst_n``, and the
+       self-test requested through the reset ends 0 cycles later than the
+       one without it instead of 2.
+   * - the settle count of the MBIST clear inverted
+     - ``mbist_fault``: the compare also moves the sequencer on from its
+       wait for idle, and ``bist_done`` comes 5,137 cycles after ``bist_en``
+       instead of 5,144.
+   * - the flat test state stuck at 1 in the flat verdict
+     - ``flat``: with FLOOR raised behind a pass, the waiting window is
+       judged again and FLAT_WINDOWS rises by two.
+
+The other four, and the one that the ECO level adds, change nothing that
+reaches a pin:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no test at the pins shows it
-   * - ``test_mode`` stuck at 1 at the select of the core reset bypass
-     - The core then leaves reset with ``rst_n`` instead of two ``clk``
-       edges later. In simulation without delays nothing at the pins
-       depends on those two cycles, because the first SPI frame or sample
-       arrives much later.
    * - bit 14 of the REC_DROPS saturation constant inverted
      - A wrong saturation value at 49,151 needs about 8,200 candidates (see
        the REC_DROPS item above).
    * - the pass valid register of pair 1 never reset
      - A register loaded every cycle from reset logic (see the first item of
-       the faults above).
-   * - the settle count of the MBIST clear inverted
-     - The clear of the per-macro failure flags is redundant (see above).
-   * - the flat test state stuck at 1 in the flat verdict
-     - ``window_flat`` then follows the registered floor compare in every
-       state, and in every run that compare kept its value until the
-       window was ready. A FLOOR write in between would change it, which is
-       the first timing window above that no run aims at.
+       the faults above). Even where a stale 1 reached the screening lanes
+       (in test mode, which bypasses the reset synchronizer, with ``clk``
+       stopped through the reset), a valid cycle without a first or last
+       sample only adds a term to a lane's running bound, which the next
+       pass's first sample overwrites, and it makes no verdict.
    * - the queue's DTW read enable never reset
-     - A register loaded every cycle from reset logic (see above).
+     - A register loaded every cycle from reset logic (see above). A stale 1
+       is one read of each query SRAM with no write, whose data a DTW lane
+       takes only with a valid cell, and a host read takes them only through
+       its own read pipeline.
    * - ``access_q`` of the history SRAM's port B self-test stuck at 1
      - Port B repeats port A's writes and its reads are compared only in
-       its own phase (see above).
+       its own phase (see above). Outside the self-test the BIST enable of
+       the port is low and the stage's access pin is not used.
+   * - the MBIST sequencer's pass flag never reset (ECO level only)
+     - The flag is written 0 in every cycle of the wait for idle that comes
+       before each March run, and it is read only in the March run, so its
+       value after reset never matters. The base level's proof finds the
+       mutant equivalent, and on the ECO level the proof did not end in its
+       time.

@@ -12,7 +12,7 @@
    "spec": "doc/spec.rst",
 --- a/tb/atrato_tb.sv
 +++ b/tb/atrato_tb.sv
-@@ -357,7 +357,7 @@
+@@ -360,7 +360,7 @@
          end
          case (test_name)
              "virus", "match", "select", "screen", "drain", "mbist", "mbist_fault", "flat", "overflow", "spi",
@@ -21,7 +21,7 @@
              default: begin
                  fail({"unknown test ", test_name});
                  end_test();
-@@ -452,5 +452,13 @@
+@@ -457,5 +457,13 @@
              end_test();
          end
      end
@@ -47,7 +47,97 @@
      localparam logic [7:0] MATCH   = 8'h02;
 --- a/tb/atrato_tb_tests.svh
 +++ b/tb/atrato_tb_tests.svh
-@@ -681,3 +681,229 @@
+@@ -740,7 +740,9 @@
+     // Every attempt starts on an if_clk edge that lies 0.1 to 0.4 ns after a
+     // clk edge, so that the attempts differ only in the frame start. The
+     // phase of if_clk against clk moves by 0.3 ns a cycle, so one edge in 25
+-    // qualifies, and none that meets a clk edge, whose order is free.
++    // qualifies, and none that meets a clk edge, whose order is free. With
++    // CTRL.irq_overrun set, irq must follow STATUS.overrun in every attempt and
++    // rise once and stay high when the clear meets the overrun.
+     localparam int SWEEP_STEPS = 24;
+ 
+     int sweep_outcome [SWEEP_STEPS];            // STATUS.overrun * 2 + OVERRUNS
+@@ -762,27 +764,46 @@
+         smp_valid = 1'b0;
+     endtask
+ 
+-    task automatic overrun_clear_sweep();
++    task automatic overrun_clear_sweep(input logic [7:0] control = PRUNE);
+         longint flag;
+         longint count;
+         int coincident = 0;
+         int early = 0;
+         int late = 0;
++        int rises;
++        int falls;
++        logic last;
++        bit done;
+         records_allowed = 1'b0;
+         table_check = 1'b0;
+         for (int step = 0; step < SWEEP_STEPS; step++) begin
+-            write8(CTRL, PRUNE | CLEAR);
++            write8(CTRL, control | CLEAR);
+             send_samples(WINDOW + 2, 4);
+             check_status(FILL | OVERRUN, 8'h00, "STATUS before an overrun met by CTRL.clear");
+             do @(posedge if_clk); while ($realtime - clk_rise < 0.1 || $realtime - clk_rise >= 0.4);
++            rises = 0;
++            falls = 0;
++            last = irq;
++            done = 1'b0;
+             fork
+-                overrun_burst_at(37 * IF_PERIOD - 10.0);
+                 begin
+-                    #(26.25 + step * clk_period / 4.0);
+-                    write8(CTRL, PRUNE | CLEAR);
++                    fork
++                        overrun_burst_at(37 * IF_PERIOD - 10.0);
++                        begin
++                            #(26.25 + step * clk_period / 4.0);
++                            write8(CTRL, control | CLEAR);
++                        end
++                    join
++                    repeat (300) @(posedge clk);
++                    done = 1'b1;
++                end
++                while (!done) begin
++                    @(negedge clk);
++                    if (irq === 1'b1 && last !== 1'b1) rises++;
++                    if (irq !== 1'b1 && last === 1'b1) falls++;
++                    last = irq;
+                 end
+             join
+-            repeat (300) @(posedge clk);
+             read_value(STATUS, 1, flag);
+             read_value(OVERRUNS, 2, count);
+             sweep_outcome[step] = int'(((flag & OVERRUN) != 0) * 2 + count);
+@@ -793,6 +814,16 @@
+                 default: fail($sformatf("STATUS 0x%02h and OVERRUNS %0d after an overrun met by CTRL.clear (step %0d)",
+                                         flag, count, step));
+             endcase
++            if (control & IRQ_OVERRUN) begin
++                if (irq !== ((flag & OVERRUN) != 0)) begin
++                    fail($sformatf("irq %b with STATUS 0x%02h after an overrun met by CTRL.clear (step %0d)",
++                                   irq, flag, step));
++                end
++                if (sweep_outcome[step] == 2 && (rises != 1 || falls != 0)) begin
++                    fail($sformatf("irq rose %0d and fell %0d times with an overrun in the cycle of CTRL.clear (step %0d)",
++                                   rises, falls, step));
++                end
++            end
+         end
+         $display("overrun and CTRL.clear: %0d attempts with the clear before, %0d in the same cycle, %0d after",
+                  early, coincident, late);
+@@ -801,7 +832,7 @@
+         $display("");
+         if (early == 0 || late == 0) fail("the CTRL.clear frames did not bracket the overrun");
+         if (coincident == 0) fail("no CTRL.clear met the overrun in its cycle, or the clear won");
+-        write8(CTRL, PRUNE | CLEAR);
++        write8(CTRL, control | CLEAR);
+     endtask
+ 
+     // SPI PORT
+@@ -1035,3 +1066,245 @@
          read_value(SAMPLE_INDEX, 4, index);
          expect_equal(index, low + 258 - low % 256, "SAMPLE_INDEX after the snapshot test");
      endtask
@@ -175,7 +265,9 @@
 +
 +    task automatic test_irq_overrun();
 +        int earlier;
-+        start_watchdog(1500.0);
++        int lows = 0;
++        bit watching = 1'b1;
++        start_watchdog(2500.0);
 +        $readmemh("tests/cases/lanes.hex", lane_count);
 +        lanes = int'(lane_count[0]);
 +        pairs = lanes / 2;
@@ -251,8 +343,19 @@
 +        write_expect_irq(STATUS, OVERRUN, 1'b0, "STATUS.overrun cleared");
 +        for (int lane = 0; lane < lanes; lane++) write_threshold(0, lane, 24'h0);
 +
-+        // the self-test keeps the bit, and a CTRL write with run refused still writes it
++        // an overrun in the cycle of a clear written as 0x8A
++        overrun_clear_sweep(PRUNE | IRQ_OVERRUN);
++
++        // the self-test keeps the bit, STATUS.overrun and the overrun term, and
++        // a CTRL write with run refused still writes the bit
++        overrun_burst(1'b1, "before the self-test");
 +        write8(CTRL, RUN | PRUNE | IRQ_OVERRUN);
++        fork
++            while (watching) begin
++                @(negedge clk);
++                if (irq !== 1'b1) lows++;
++            end
++        join_none
 +        bist_en = 1'b1;
 +        repeat (20) @(posedge clk);
 +        check_reg(CTRL, 1, PRUNE | IRQ_OVERRUN, "CTRL when the self-test starts");
@@ -264,6 +367,9 @@
 +        wait_clk_until(1'b1, 40000, "bist_done", 1);
 +        bist_en = 1'b0;
 +        repeat (6) @(posedge clk);
++        watching = 1'b0;
++        if (lows != 0) fail($sformatf("irq low for %0d cycles in a self-test over a set STATUS.overrun", lows));
++        check_status(OVERRUN, OVERRUN, "STATUS.overrun after the self-test");
 +        check_reg(CTRL, 1, IRQ_OVERRUN, "CTRL after the self-test");
 +        write8(STATUS, OVERRUN);
 +        expect_irq(1'b0, "after the self-test");

@@ -44,8 +44,11 @@ module atrato_tb;
         end
     end
 
+    real         clk_rise = 0.0;            // time of the last rising clk edge
+
     always @(posedge clk) begin
         clk_count <= clk_count + 1;
+        clk_rise = $realtime;
     end
 
     atrato_chip dut (
@@ -377,6 +380,8 @@ module atrato_tb;
         #1;
         if (test_name == "match") begin
             run_directed("match", RUN | PRUNE, 2, 3);
+            test_match_fast();
+            test_match_toggle();
             end_test();
         end
     end
@@ -384,7 +389,7 @@ module atrato_tb;
     initial begin
         #1;
         if (test_name == "select") begin
-            run_directed("select", RUN | PRUNE, 3, 4);
+            run_directed("select", RUN | PRUNE, 3, 4, 1'b1);
             end_test();
         end
     end

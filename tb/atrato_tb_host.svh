@@ -263,7 +263,11 @@
     bit feeding;
     bit feed_stop;
 
-    task automatic feed(input int first, input int last, input int gap, input bit faster = 1'b0);
+    // percent above the rate of one sample per gap, spread over the gaps
+    task automatic feed(input int first, input int last, input int gap, input bit faster, input int percent);
+        real step = gap * 100.0 / (100.0 + percent);
+        real due = 0.0;
+        int spent = 0;
         feeding = 1'b1;
         feed_stop = 1'b0;
         @(negedge if_clk);
@@ -273,16 +277,23 @@
             @(negedge if_clk);
             smp_valid = 1'b0;
             fed = i + 1;
-            repeat (gap - 1 - ((faster && i % 2 == 1) ? 1 : 0)) @(negedge if_clk);
+            if (percent > 0) begin
+                due += step;
+                repeat (int'($floor(due)) - spent - 1) @(negedge if_clk);
+                spent = int'($floor(due));
+            end else begin
+                repeat (gap - 1 - ((faster && i % 2 == 1) ? 1 : 0)) @(negedge if_clk);
+            end
         end
         feeding = 1'b0;
     endtask
 
     task automatic start_feed(input int first, input int last, input int gap = SAMPLE_GAP,
-                              input bit faster = 1'b0);
+                              input bit faster = 1'b0, input int percent = 0);
         feeding = 1'b1;
+        fed = first;
         fork
-            feed(first, last, gap, faster);
+            feed(first, last, gap, faster, percent);
         join_none
     endtask
 

@@ -118,14 +118,15 @@
     // PLANTED MATCHES AND QUEUE POLICY
 
     task automatic run_directed(input string name, input logic [7:0] control, input int drops_param,
-                                input int swept_param);
+                                input int swept_param, input bit restarts = 1'b0);
         int first;
-        start_watchdog(1500.0);
+        start_watchdog(3000.0);
         load_case(name);
         chip_reset();
         write_thresholds();
         write8(CTRL, control);
         table_check = 1'b1;
+        if (restarts) clear_while_waiting(control, int'(params[1]) - 30);
         first = received.size();
         start_feed(0, stream_length);
         wait_feed_done();
@@ -135,6 +136,100 @@
         check_accounting(first, 1'b0);
         check_reg(CAND_DROPS, 2, params[drops_param], "CAND_DROPS against the model");
         check_reg(CANDIDATES, 2, params[swept_param], "CANDIDATES against the model");
+    endtask
+
+    // CTRL.clear while the normalizer waits for a sample, in the fill phase
+    // and after it. The stream then starts again at sample 0, so that the
+    // directed records that follow show a fill phase begun afresh.
+    task automatic clear_while_waiting(input logic [7:0] control, input int quiet_until);
+        int earlier = received.size();
+
+        // in the fill phase
+        start_feed(0, 60);
+        wait_feed_done();
+        repeat (300) @(posedge clk);
+        check_reg(SAMPLE_INDEX, 4, 60, "SAMPLE_INDEX before CTRL.clear in the fill phase");
+        write8(CTRL, control | CLEAR);
+        check_reg(CTRL, 1, control, "CTRL after CTRL.clear in the fill phase");
+        check_reg(SAMPLE_INDEX, 4, 0, "SAMPLE_INDEX after CTRL.clear in the fill phase");
+        check_status(FILL | IDLE, FILL | IDLE, "STATUS after CTRL.clear in the fill phase");
+        start_feed(0, WINDOW - 1);
+        wait_feed_done();
+        repeat (300) @(posedge clk);
+        check_status(FILL, FILL, "STATUS 127 samples after CTRL.clear in the fill phase");
+        start_feed(WINDOW - 1, quiet_until);
+        wait_feed_done();
+        wait_idle(20.0);
+        check_status(FILL, 8'h00, "STATUS after the fill phase begun by CTRL.clear");
+
+        // after the fill phase, with every pass done
+        check_reg(SAMPLE_INDEX, 4, quiet_until, "SAMPLE_INDEX before CTRL.clear after the fill phase");
+        write8(CTRL, control | CLEAR);
+        check_reg(SAMPLE_INDEX, 4, 0, "SAMPLE_INDEX after CTRL.clear after the fill phase");
+        check_status(FILL | IDLE, FILL | IDLE, "STATUS after CTRL.clear after the fill phase");
+        check_reg(FLAT_WINDOWS, 2, 0, "FLAT_WINDOWS after CTRL.clear after the fill phase");
+        if (received.size() != earlier) fail("records before the first survivor of the stream");
+    endtask
+
+    // SURVIVORS IN A ROW, PASSES BACK TO BACK
+    // The match stream 2% above 1 MS/s, the fastest source the screen keeps up with.
+    task automatic test_match_fast();
+        int first;
+        load_case("match_fast");
+        write8(CTRL, RUN | PRUNE | CLEAR);
+        last_end = '1;
+        first = received.size();
+        start_feed(0, stream_length, SAMPLE_GAP, 1'b0, int'(params[3]));
+        wait_feed_done();
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[1], "CAND_DROPS against the model, 2% fast");
+        check_reg(CANDIDATES, 2, params[2], "CANDIDATES against the model, 2% fast");
+    endtask
+
+    // RUN OFF AND ON BETWEEN TWO WINDOWS, BANK SWITCH WITH CANDIDATES IN FLIGHT
+    // The feed pauses after window toggle of the run of survivors, and
+    // CTRL.run is written 0 and 1 before the next sample: the held window
+    // starts at once, the next survivor is queued and the exact match behind
+    // it is dropped. Bank 1, which passes no window, is selected while those
+    // two are in flight, and bank 0 comes back later.
+    task automatic pause_feed();
+        wait_feed_done();
+        #2000;
+    endtask
+
+    task automatic test_match_toggle();
+        int first;
+        int toggle;
+        int switch_at;
+        int back;
+        load_case("match_toggle");
+        toggle = int'(params[1]);
+        switch_at = int'(params[2]);
+        back = int'(params[3]);
+        write8(CTRL, RUN | PRUNE | CLEAR);
+        last_end = '1;
+        first = received.size();
+        start_feed(0, toggle + 1);
+        pause_feed();
+        write8(CTRL, PRUNE);
+        write8(CTRL, RUN | PRUNE);
+        start_feed(toggle + 1, switch_at + 1);
+        pause_feed();
+        write8(CTRL, RUN | PRUNE | BANK);
+        start_feed(switch_at + 1, back + 1);
+        pause_feed();
+        write8(CTRL, RUN | PRUNE);
+        start_feed(back + 1, stream_length);
+        wait_feed_done();
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[4], "CAND_DROPS against the model, run toggled and bank switched");
+        check_reg(CANDIDATES, 2, params[5], "CANDIDATES against the model, run toggled and bank switched");
     endtask
 
     // SCREENING BOUND AT ITS THRESHOLD
@@ -161,6 +256,45 @@
         check_accounting(first, 1'b0);
         check_reg(CAND_DROPS, 2, params[5], "CAND_DROPS against the model");
         check_reg(CANDIDATES, 2, params[6], "CANDIDATES against the model");
+        idle_stream();
+    endtask
+
+    // IDLE STREAM for power
+    // Samples at 1 MS/s, pruning on and every threshold at 0, so that every
+    // window is screened and fails and the DTW lanes stay idle. The window
+    // printed holds 64 samples of that stream and no SPI frame.
+    task automatic idle_stream();
+        longint candidates;
+        longint drops;
+        longint flats;
+        longint index;
+        longint after;
+        int records = received.size();
+        real idle_from;
+        real idle_to;
+        for (int lane = 0; lane < lanes; lane++) write_threshold(0, lane, 24'h0);
+        write8(CTRL, RUN | PRUNE);
+        read_value(CANDIDATES, 2, candidates);
+        read_value(CAND_DROPS, 2, drops);
+        read_value(FLAT_WINDOWS, 2, flats);
+        read_value(SAMPLE_INDEX, 4, index);
+        records_allowed = 1'b0;
+        start_feed(0, 80);
+        wait_sample(8);
+        idle_from = $realtime;
+        wait_sample(72);
+        idle_to = $realtime;
+        wait_feed_done();
+        wait_idle(20.0);
+        wait_quiet();
+        check_reg(CANDIDATES, 2, candidates, "CANDIDATES after the idle stream");
+        check_reg(CAND_DROPS, 2, drops, "CAND_DROPS after the idle stream");
+        check_reg(FLAT_WINDOWS, 2, flats, "FLAT_WINDOWS after the idle stream");
+        read_value(SAMPLE_INDEX, 4, after);
+        expect_equal(after - index, 80, "samples taken in the idle stream");
+        if (received.size() != records) fail("records from the idle stream");
+        $display("FIGURE idle_from_ns %0d", longint'(idle_from));
+        $display("FIGURE idle_to_ns %0d", longint'(idle_to));
     endtask
 
     // BANK SWITCH, DRAIN, IRQ AND CLEAR
@@ -266,7 +400,7 @@
         int first;
         int count;
         longint candidates;
-        start_watchdog(3000.0);
+        start_watchdog(8000.0);
         load_case("mbist");
         chip_reset();
         write_thresholds();
@@ -319,12 +453,71 @@
         wait_idle(60.0);
         wait_quiet();
         check_directed(first);
+
+        // March runs stopped in the port A pass with STATUS.overrun set, and in
+        // the port B pass with it clear
+        send_samples(12, 1);
+        check_status(OVERRUN, OVERRUN, "STATUS.overrun after a burst");
+        stop_self_test(1200, "in the port A pass");
+        write8(STATUS, OVERRUN);
+        stop_self_test(4000, "in the port B pass");
+    endtask
+
+    // A self-test stopped by bist_en in the March run, cycles after bist_en
+    // rose. The run bit stays cleared, the outputs stay low, and every macro
+    // then matches again after a reload over SPI, without rst_n.
+    task automatic stop_self_test(input int cycles, input string where);
+        int first;
+        longint overruns;
+        longint candidates;
+        longint status;
+        read_value(OVERRUNS, 2, overruns);
+        read_value(CANDIDATES, 2, candidates);
+        read_value(STATUS, 1, status);
+        write8(CTRL, RUN | PRUNE);
+        @(posedge clk);
+        #1 bist_en = 1'b1;
+        fork
+            send_samples(12, 1);
+        join_none
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+            @(posedge clk);
+            if (bist_done !== 1'b0 || bist_fail !== '0) begin
+                fail($sformatf("bist_done or bist_fail high %0d cycles into a self-test stopped %s", cycle, where));
+                break;
+            end
+        end
+        #1 bist_en = 1'b0;
+        repeat (6) @(posedge clk);
+        if (bist_done !== 1'b0 || bist_fail !== '0) fail({"bist_done or bist_fail high after a self-test stopped ", where});
+        check_reg(CTRL, 1, PRUNE, {"CTRL after a self-test stopped ", where});
+        check_status(~MATCH, (status & OVERRUN) | FILL | IDLE, {"STATUS after a self-test stopped ", where});
+        check_reg(OVERRUNS, 2, overruns, {"OVERRUNS after samples sent in a self-test stopped ", where});
+        check_reg(SAMPLE_INDEX, 4, 0, {"SAMPLE_INDEX after a self-test stopped ", where});
+
+        // every macro again, with matches planted for every lane
+        load_case("mbist_restart", 1'b1);
+        for (int p = 0; p < pairs; p++) begin
+            load_query(p, 0, WINDOW);
+            load_env(p, 0, WINDOW);
+        end
+        check_status(REFUSED, 8'h00, {"memory loads after a self-test stopped ", where});
+        write_thresholds();
+        write8(CTRL, RUN | PRUNE);
+        first = received.size();
+        start_feed(0, stream_length);
+        wait_feed_done();
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_reg(CANDIDATES, 2, candidates + 2, {"CANDIDATES after a self-test stopped ", where});
+        write8(CTRL, PRUNE | CLEAR);
     endtask
 
     task automatic test_mbist_fault();
         string fault;
         int bit_index;
-        start_watchdog(300.0);
+        start_watchdog(500.0);
         $readmemh("tests/cases/lanes.hex", lane_count);
         lanes = int'(lane_count[0]);
         pairs = lanes / 2;
@@ -349,6 +542,39 @@
         repeat (6) @(posedge clk);
         if (bist_done !== 1'b0 || bist_fail !== '0) fail("bist_done or bist_fail still high after bist_en fell");
         check_status(MBIST, 8'h00, "STATUS.mbist after bist_en fell");
+        reset_release_edges();
+    endtask
+
+    // The clk domain runs from the third clk edge after rst_n rises, so a
+    // self-test requested through the reset ends two cycles later than one
+    // requested at the same phase of clk with the chip running.
+    task automatic self_test_cycles(output int cycles);
+        cycles = 0;
+        while (bist_done !== 1'b1 && cycles < 6000) begin
+            @(posedge clk);
+            cycles++;
+        end
+    endtask
+
+    task automatic reset_release_edges();
+        int running;
+        int through_reset;
+        @(posedge clk);
+        #1 bist_en = 1'b1;
+        self_test_cycles(running);
+        bist_en = 1'b0;
+        repeat (6) @(posedge clk);
+        rst_n = 1'b0;
+        #1 bist_en = 1'b1;
+        #100;
+        @(posedge clk);
+        #1 rst_n = 1'b1;
+        self_test_cycles(through_reset);
+        bist_en = 1'b0;
+        repeat (6) @(posedge clk);
+        $display("self-test: %0d clk cycles from bist_en, %0d from rst_n with bist_en high", running, through_reset);
+        expect_equal(running, 5144, "clk cycles from bist_en to bist_done");
+        expect_equal(through_reset - running, 2, "clk cycles of the self-test through rst_n, less those without it");
     endtask
 
     // FLAT AND FULL-SCALE WINDOWS
@@ -369,6 +595,58 @@
         wait_quiet();
         check_accounting(0, 1'b1);
         check_reg(FLAT_WINDOWS, 2, params[2], "FLAT_WINDOWS against the model");
+        floor_behind_pass();
+    endtask
+
+    // FLOOR WRITTEN WHILE A WINDOW WAITS FOR ITS PASS
+    // Three samples on consecutive if_clk edges after a pause: window A passes
+    // at once, B is taken then and waits for A's pass to end, and C is taken
+    // when B's pass starts. A FLOOR write that raises the floor above every V
+    // lands about 80 cycles after B is taken, past B's flat test and
+    // before B's pass, so only C is flat.
+    task automatic send_quiet(input int count);
+        for (int i = 0; i < count; i++) begin
+            @(negedge if_clk);
+            smp_data = 12'($urandom_range(0, 200) - 100);
+            smp_valid = 1'b1;
+            @(negedge if_clk);
+            smp_valid = 1'b0;
+            repeat (SAMPLE_GAP - 1) @(negedge if_clk);
+        end
+    endtask
+
+    task automatic floor_behind_pass();
+        longint flats;
+        longint index;
+        records_allowed = 1'b0;
+        table_check = 1'b0;
+        reg_write(FLOOR, {8'h01, 8'h00, 8'h00, 8'h00});
+        for (int lane = 0; lane < lanes; lane++) write_threshold(0, lane, 24'h0);
+        write8(CTRL, RUN | PRUNE);
+        send_quiet(WINDOW + 4);
+        repeat (400) @(posedge clk);
+        read_value(FLAT_WINDOWS, 2, flats);
+        read_value(SAMPLE_INDEX, 4, index);
+        do @(posedge if_clk); while ($realtime - clk_rise < 0.1 || $realtime - clk_rise >= 0.4);
+        fork
+            reg_write(FLOOR + 16'h0003, {8'h7F});
+            begin
+                repeat (14) @(posedge if_clk);
+                #2 smp_valid = 1'b1;
+                for (int i = 0; i < 3; i++) begin
+                    smp_data = 12'($urandom_range(0, 200) - 100);
+                    @(posedge if_clk);
+                    #2;
+                end
+                smp_valid = 1'b0;
+            end
+        join
+        repeat (600) @(posedge clk);
+        reg_write(FLOOR + 16'h0003, {8'h00});
+        check_reg(SAMPLE_INDEX, 4, index + 3, "SAMPLE_INDEX after three samples with FLOOR raised");
+        check_reg(FLAT_WINDOWS, 2, flats + 1, "FLAT_WINDOWS after FLOOR raised while a window waits for its pass");
+        send_quiet(2);
+        check_reg(FLAT_WINDOWS, 2, flats + 1, "FLAT_WINDOWS after FLOOR lowered again");
     endtask
 
     // FULL QUEUE, FULL RESULT FIFO, OVERRUN
@@ -380,7 +658,7 @@
         longint overruns;
         longint earlier;
         int burst;
-        start_watchdog(2500.0);
+        start_watchdog(3500.0);
         load_case("overflow");
         chip_reset();
         write_thresholds();
@@ -448,6 +726,82 @@
         if (drops == 0) fail("no REC_DROPS with if_clk at a twentieth of its rate");
         expect_equal(received.size() - held + drops, lanes * index,
                      "records received plus REC_DROPS against NUM_LANES x CANDIDATES");
+
+        if_period = IF_PERIOD;
+        overrun_clear_sweep();
+    endtask
+
+    // OVERRUN AND CTRL.clear IN ONE CYCLE
+    // One sample is taken, and five more arrive on consecutive if_clk edges
+    // while its window is worked on, so that the last one meets a full FIFO.
+    // The CTRL.clear frame starts 1/4 clk period later at every attempt. A
+    // clear in the cycle of the overrun leaves STATUS.overrun set and OVERRUNS
+    // at 0, one before it leaves both at 1, and one after it both at 0.
+    // Every attempt starts on an if_clk edge that lies 0.1 to 0.4 ns after a
+    // clk edge, so that the attempts differ only in the frame start. The
+    // phase of if_clk against clk moves by 0.3 ns a cycle, so one edge in 25
+    // qualifies, and none that meets a clk edge, whose order is free.
+    localparam int SWEEP_STEPS = 24;
+
+    int sweep_outcome [SWEEP_STEPS];            // STATUS.overrun * 2 + OVERRUNS
+
+    task automatic overrun_burst_at(input real delay_ns);
+        #(delay_ns);
+        @(posedge if_clk);
+        #2 smp_data = 12'h5A5;
+        smp_valid = 1'b1;
+        @(posedge if_clk);
+        #2 smp_valid = 1'b0;
+        repeat (10) @(posedge if_clk);
+        #2 smp_valid = 1'b1;
+        for (int i = 0; i < 5; i++) begin
+            smp_data = 12'($urandom);
+            @(posedge if_clk);
+            #2;
+        end
+        smp_valid = 1'b0;
+    endtask
+
+    task automatic overrun_clear_sweep();
+        longint flag;
+        longint count;
+        int coincident = 0;
+        int early = 0;
+        int late = 0;
+        records_allowed = 1'b0;
+        table_check = 1'b0;
+        for (int step = 0; step < SWEEP_STEPS; step++) begin
+            write8(CTRL, PRUNE | CLEAR);
+            send_samples(WINDOW + 2, 4);
+            check_status(FILL | OVERRUN, 8'h00, "STATUS before an overrun met by CTRL.clear");
+            do @(posedge if_clk); while ($realtime - clk_rise < 0.1 || $realtime - clk_rise >= 0.4);
+            fork
+                overrun_burst_at(37 * IF_PERIOD - 10.0);
+                begin
+                    #(26.25 + step * clk_period / 4.0);
+                    write8(CTRL, PRUNE | CLEAR);
+                end
+            join
+            repeat (300) @(posedge clk);
+            read_value(STATUS, 1, flag);
+            read_value(OVERRUNS, 2, count);
+            sweep_outcome[step] = int'(((flag & OVERRUN) != 0) * 2 + count);
+            case (sweep_outcome[step])
+                3: early++;
+                2: coincident++;
+                0: late++;
+                default: fail($sformatf("STATUS 0x%02h and OVERRUNS %0d after an overrun met by CTRL.clear (step %0d)",
+                                        flag, count, step));
+            endcase
+        end
+        $display("overrun and CTRL.clear: %0d attempts with the clear before, %0d in the same cycle, %0d after",
+                 early, coincident, late);
+        $write("overrun and CTRL.clear, STATUS.overrun * 2 + OVERRUNS by step:");
+        foreach (sweep_outcome[step]) $write(" %0d", sweep_outcome[step]);
+        $display("");
+        if (early == 0 || late == 0) fail("the CTRL.clear frames did not bracket the overrun");
+        if (coincident == 0) fail("no CTRL.clear met the overrun in its cycle, or the clear won");
+        write8(CTRL, PRUNE | CLEAR);
     endtask
 
     // SPI PORT
