@@ -13,7 +13,7 @@ design="${DESIGN_JSON:-design.json}"
 bench_dir="${BENCH_DIR:-tb}"
 config="${SIGNOFF_CONFIG:-signoff/atrato.toml}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-fail() { echo "enable duty: FAIL $*"; rm -f "$output"; exit 1; }
+fail() { echo "enable duty: FAIL $*" >&2; rm -f "$output"; exit 1; }
 
 [ -s "$work/elaborated.v" ] && [ -s "$work/atrato_enable_probe.sv" ] || fail "no elaborated RTL in $work"
 rm -f "$output"

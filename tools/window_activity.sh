@@ -15,7 +15,7 @@ bench_dir="${BENCH_DIR:-tb}"
 config="${SIGNOFF_CONFIG:-signoff/atrato.toml}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 window="${saif%.saif}_window.txt"
-fail() { echo "window activity: FAIL $*"; rm -f "$saif" "$window"; exit 1; }
+fail() { echo "window activity: FAIL $*" >&2; rm -f "$saif" "$window"; exit 1; }
 
 [ -s "$netlist" ] || fail "no netlist $netlist"
 mkdir -p "$work" "$(dirname "$saif")"
