@@ -158,6 +158,15 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
+# SECOND MUTANT DRAW of both levels, the bench's margin over the bars before the draw moves
+.PHONY: mutants-second-draw
+
+mutants-second-draw: eco-sources
+	@status=0; \
+	signoff run signoff/atrato.toml --only mutants --seed 2 -j 8 --out build/signoff/atrato-seed2 || status=1; \
+	signoff run signoff/atrato_eco1.toml --only mutants --seed 2 -j 8 --out build/signoff/atrato-eco1-seed2 || status=1; \
+	exit $$status
+
 # CLOCK SKEW at every corner, on sign-off's parasitics where a run left them, else on our own extraction
 LAYOUT_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
