@@ -31,7 +31,9 @@ a rerun gives the same files. A second generator,
 tests/cases/gen_boundary_cases.py, takes the match stream and its memories
 again for a 2% faster source and for CTRL.run and CTRL.bank written in pauses
 of the feed, and writes a case with matches planted on every lane for the
-self-test runs that are stopped. Its queue model takes each verdict at a
+self-test runs that are stopped. It also writes the case of the key runs on
+every lane (below) and the list of macros that the ``mbist_fault`` run
+faults in its later self-tests. Its queue model takes each verdict at a
 given core cycle, and it rejects a case whose outcome changes when the
 latency of a verdict, the pause or the moment of a drain moves.
 
@@ -60,10 +62,13 @@ boundary.
 
 The query, envelope, history and queue macros use own functional models
 (tb/sram_models) with the pins and behaviour of the PDK's functional
-models. They add two features: a query or envelope macro loads
+models. They add three features: a query or envelope macro loads
 tests/cases/TEST_query<p>.hex or TEST_env<p>.hex at time 0 when the run's
 test has such a file, and ``+sram_fault=NAME`` (query<p>, env<p>, history
-or queue) sticks bit 3 of word 0x5A of that macro. A macro finds which
+or queue) sticks bit 3 of word 0x5A of that macro. Where the run's test has
+a file tests/cases/TEST_faults.hex, its word t gives the ``bist_fail`` bits
+of the macros whose same bit sticks during self-test t of the run, counted
+by the rises of the macro's BIST enable. A macro finds which
 memory it is from its instance path, so the same files serve the
 synthesized netlist.
 
@@ -122,7 +127,9 @@ changed and the cases are generated again.
        fails. Exact record list, CANDIDATES and CAND_DROPS against the model.
        Then the idle stream for power (below): every threshold at 0, 80
        samples at 1 MS/s, no record and no change of CANDIDATES, CAND_DROPS
-       or FLAT_WINDOWS, 80 samples taken.
+       or FLAT_WINDOWS, 80 samples taken. Last, the key runs on every lane
+       (below): exact record list, CANDIDATES and CAND_DROPS against the
+       model.
      - 5, 7
    * - ``drain``
      - CTRL.bank written with one candidate swept and one queued: both keep
@@ -151,6 +158,9 @@ changed and the cases are generated again.
    * - ``mbist_fault``
      - Stuck bit on the envelope macro of pair 2: ``bist_fail`` is exactly
        that macro's bit (bit 5 at six lanes), and clears with ``bist_en``.
+       Two later self-tests add a stuck bit in every other macro (bits 0, 2,
+       4 and 6, then 1, 3, 5 and 7): ``bist_fail`` is exactly those bits and
+       bit 5.
        A self-test requested 1 ns after a ``clk`` edge takes 5,144 cycles to
        ``bist_done``, and one requested with ``bist_en`` high through
        ``rst_n``, released at the same phase, takes exactly two more, the
@@ -162,7 +172,9 @@ changed and the cases are generated again.
        wave (m = 0), then FLOOR = 127, which makes V = 127 flat and keeps
        V = 252. FLAT_WINDOWS exact, every record against the model. Then
        FLOOR raised above every V while a window waits for the pass of the
-       one before it (below): FLAT_WINDOWS rises by exactly one.
+       one before it (below): FLAT_WINDOWS rises by exactly one. Then
+       136 samples of 1000 at 1 MS/s with FLOOR = 1: FLAT_WINDOWS rises by
+       exactly 9, the windows that hold only that value (below).
      - 12
    * - ``overflow``
      - Samples 1.5% above 1 MS/s with every window surviving: no overrun,
@@ -172,7 +184,10 @@ changed and the cases are generated again.
        sample per ``if_clk`` cycle: OVERRUNS plus the samples taken equals
        the samples sent, STATUS.overrun set and cleared. Then ``if_clk`` at
        a twentieth of its rate, so that the reporter must drop: REC_DROPS rises
-       and records received plus REC_DROPS equal the records made. Last, a
+       and records received plus REC_DROPS equal the records made. The
+       stream then goes on at one sample per ``if_clk`` cycle with ``if_clk``
+       at 1/200 of its rate, until REC_DROPS is above 255, and the same sum
+       must hold with both bytes of REC_DROPS. Last, a
        single dropped sample met by a CTRL.clear frame whose start moves by a
        quarter ``clk`` period over 24 attempts (below).
      - 11
@@ -261,6 +276,23 @@ sweep above, and lands about 80 cycles after B is taken. On the released
 RTL that is 61 cycles after B's flat test and 48 cycles before B's pass
 starts. Only C may then be flat, and FLAT_WINDOWS must rise by exactly one.
 
+Key runs on every lane
+----------------------
+
+The case is a slow random walk, so that neighbouring windows have close z
+values. Lane q's query is the z of window 180 + 24q, and its threshold lets
+a short run of windows around that one survive for lane q alone, with
+larger bounds, from two to five windows before it. Only the key of the run then decides that the
+exact match is swept, with D = 0. On 16 positions the envelope is narrowed
+to U = L = z + 128 or z - 128, which adds exactly 1 to the match's bound per
+position, so its bound is 16. Over those positions U has each of bits 8 to
+15 set where z lies below the envelope, and each of bits 9 to 15 clear where
+z lies above it. At every such position the sum 2z - U - L decides which of
+the two differences counts, and a wrong choice would drop the position's
+term. After window 320 every threshold is written as 15, and exact copies
+of the six windows follow 24 windows apart. All of them must fail. The
+memories of bank 0 are loaded over SPI first, which takes about 1.9 ms.
+
 Idle stream
 -----------
 
@@ -270,6 +302,18 @@ threshold at 0. Every window is screened and fails, the DTW lanes and the
 reporter stay idle, and no SPI frame falls inside the window. It starts at
 the ninth sample of the stream and ends at the 73rd. The ``virus`` run and its
 figures are unchanged.
+
+DC windows behind a burst
+-------------------------
+
+In the ``flat`` run, samples A and B are taken in the first cycle in which
+the normalizer is free, and their writes to the sample history must not
+wait for an idle cycle. After them the run sends 136 samples of 1000 at
+1 MS/s with FLOOR = 1. The last 9 windows hold only that value and have
+V = 0. Every earlier window still holds a quiet sample (-100 to 100), which
+gives V of at least 127. A sample missing from the history would leave its
+error in the running sums of every later window, and the DC windows would
+not be flat.
 
 Final netlist
 -------------
@@ -514,3 +558,77 @@ reaches a pin:
        value after reset never matters. The base level's proof finds the
        mutant equivalent, and on the ECO level the proof did not end in its
        time.
+
+Second draw
+~~~~~~~~~~~
+
+The next release moves the draw, so we also run the check with ``--seed 2``.
+Without the key runs, the DC windows behind a burst, the self-tests with
+several stuck macros and the check of REC_DROPS above 255, that draw caught
+only 25 of 30 mutants over the whole design and 15 of 20 in the control
+logic, at both levels. With them both levels catch 28 of 30 and 17 of 20,
+and the default draw of the base level stays at 28 of 30 and 18 of 20. Five of the ten
+survivors are now caught at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run and check
+   * - the REC_DROPS snapshot never taken, so its upper byte reads 0
+     - ``overflow``: with ``if_clk`` at 1/200 of its rate REC_DROPS passes
+       255, and received records plus REC_DROPS fall 256 short of the
+       records made.
+   * - ``bist_fail[4]`` stuck at 0 at its pad
+     - ``mbist_fault``: the self-test with stuck bits in the macros of bits
+       0, 2, 4 and 6 reads 0x65 instead of 0x75.
+   * - bit 3 of the pass mask stuck at 0 in the key of a survivor
+     - ``screen``, key runs on every lane: lane 3's key is taken as INF, so
+       the held window is never replaced, and the first window of the run
+       is swept instead of the exact match.
+   * - bit 10 of U stuck at 0 in the sum that picks the difference, lane 3
+     - ``screen``, key runs on every lane: the copy of lane 3's window
+       survives with the threshold at 15, and a seventh record and candidate
+       appear.
+   * - the history write enable decoded from the idle state instead of the
+       write state
+     - ``flat``, DC windows behind a burst: the writes of A and B are lost,
+       and FLAT_WINDOWS rises by 0 instead of 9.
+
+The other five change nothing that a test at the pins can show in a
+reasonable time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test at the pins shows it
+   * - the receive toggle of the SPI port never reset
+     - A toggle left at 1 gives the core one extra byte right after the
+       reset, with the first-byte flag and the data of their reset values.
+       The frame decoder, which has just been reset, ignores a byte that
+       does not start a frame, and the two toggles agree from then on. A
+       real first byte needs eight ``spi_sck`` edges (400 ns), and the
+       ``clk`` domain leaves reset within 15 ns, so the extra byte always
+       comes first.
+   * - the DTW lanes' in-range bit set by ``CTRL.clear``
+     - The bit is high for the one cycle after the clear, with no valid
+       cell. It only reaches the lanes' datapath, which runs every cycle and
+       takes the band edge, not the row buffer, in the first row of a
+       sweep. The clear starts a fill phase, so at least 128 samples pass
+       before the next sweep begins.
+   * - the self-test address loaded in every state, not only in the March
+       run
+     - The address differs only in cycles in which the self-test makes no
+       access and the macros' BIST memory enables are low. Outside the
+       self-test the macros do not select their BIST pins.
+   * - the queue's drop pulse never reset
+     - A test at the pins could reach it, but it needs ``rst_n`` in the one
+       cycle of a drop, whose position is not visible at the pins. A sweep
+       of ``rst_n`` over the 133 cycles of a window, with a fill phase of
+       128 samples before each attempt, needs more than 2 ms of traffic. The
+       stale pulse would count one drop in CAND_DROPS after the reset.
+   * - the query write enable of pair 0 never reset
+     - The query SRAM's enable is reset, and a write needs both. The stale
+       write enable lasts only until the first ``clk`` edge after the core
+       leaves reset, which loads it again.

@@ -47,7 +47,7 @@
      localparam logic [7:0] MATCH   = 8'h02;
 --- a/tb/atrato_tb_tests.svh
 +++ b/tb/atrato_tb_tests.svh
-@@ -740,7 +740,9 @@
+@@ -839,7 +839,9 @@
      // Every attempt starts on an if_clk edge that lies 0.1 to 0.4 ns after a
      // clk edge, so that the attempts differ only in the frame start. The
      // phase of if_clk against clk moves by 0.3 ns a cycle, so one edge in 25
@@ -58,7 +58,7 @@
      localparam int SWEEP_STEPS = 24;
  
      int sweep_outcome [SWEEP_STEPS];            // STATUS.overrun * 2 + OVERRUNS
-@@ -762,27 +764,46 @@
+@@ -861,27 +863,46 @@
          smp_valid = 1'b0;
      endtask
  
@@ -111,7 +111,7 @@
              read_value(STATUS, 1, flag);
              read_value(OVERRUNS, 2, count);
              sweep_outcome[step] = int'(((flag & OVERRUN) != 0) * 2 + count);
-@@ -793,6 +814,16 @@
+@@ -892,6 +913,16 @@
                  default: fail($sformatf("STATUS 0x%02h and OVERRUNS %0d after an overrun met by CTRL.clear (step %0d)",
                                          flag, count, step));
              endcase
@@ -128,7 +128,7 @@
          end
          $display("overrun and CTRL.clear: %0d attempts with the clear before, %0d in the same cycle, %0d after",
                   early, coincident, late);
-@@ -801,7 +832,7 @@
+@@ -900,7 +931,7 @@
          $display("");
          if (early == 0 || late == 0) fail("the CTRL.clear frames did not bracket the overrun");
          if (coincident == 0) fail("no CTRL.clear met the overrun in its cycle, or the clear won");
@@ -137,7 +137,7 @@
      endtask
  
      // SPI PORT
-@@ -1035,3 +1066,245 @@
+@@ -1134,3 +1165,245 @@
          read_value(SAMPLE_INDEX, 4, index);
          expect_equal(index, low + 258 - low % 256, "SAMPLE_INDEX after the snapshot test");
      endtask

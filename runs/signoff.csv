@@ -1,5 +1,7 @@
 name,figure,value
 atrato,bench_dtw_cycles_per_candidate,1664
+atrato,bench_idle_from_ns,503828
+atrato,bench_idle_to_ns,567822
 atrato,bench_sample_overruns,0
 atrato,bench_virus_busy_from_ns,173892
 atrato,bench_virus_busy_to_ns,443804
@@ -17,6 +19,8 @@ atrato,synth_cells,35422
 atrato,timed_endpoints,39164
 atrato,wire_length_um,2.41942e+06
 atrato-eco1,bench_dtw_cycles_per_candidate,1664
+atrato-eco1,bench_idle_from_ns,503828
+atrato-eco1,bench_idle_to_ns,567822
 atrato-eco1,bench_sample_overruns,0
 atrato-eco1,bench_virus_busy_from_ns,173892
 atrato-eco1,bench_virus_busy_to_ns,443804

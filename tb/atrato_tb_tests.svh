@@ -239,7 +239,7 @@
     // copy fails.
     task automatic test_screen();
         int first;
-        start_watchdog(1500.0);
+        start_watchdog(5000.0);
         load_case("screen");
         chip_reset();
         write_thresholds();
@@ -257,6 +257,44 @@
         check_reg(CAND_DROPS, 2, params[5], "CAND_DROPS against the model");
         check_reg(CANDIDATES, 2, params[6], "CANDIDATES against the model");
         idle_stream();
+        screen_lanes();
+    endtask
+
+    // KEYS AND NARROW ENVELOPES ON EVERY LANE
+    // Each lane's exact match ends a short run of survivors with larger
+    // bounds, so that only the key picks it. The narrowed envelope gives it a
+    // bound of exactly 16, and its exact copy later meets a threshold of 15.
+    task automatic screen_lanes();
+        int first;
+        logic [7:0] data[$];
+        load_case("screen_lanes", 1'b1);
+        write8(CTRL, PRUNE | CLEAR);
+        for (int p = 0; p < pairs; p++) begin
+            load_query(p, 0, WINDOW);
+            load_env(p, 0, WINDOW);
+        end
+        write_thresholds();
+        write8(CTRL, RUN | PRUNE);
+        records_allowed = 1'b1;
+        table_check = 1'b1;
+        last_end = '1;
+        last_lane = -1;
+        first = received.size();
+        start_feed(0, stream_length);
+        wait_sample(int'(params[1]));
+        for (int lane = 0; lane < lanes; lane++) begin
+            logic [23:0] value = 24'(params[2 + lane]);
+            data = {data, value[7:0], value[15:8], value[23:16], 8'h00};
+            thresh[lane] = value;
+        end
+        reg_write(THRESH, data);
+        wait_feed_done();
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[2 + lanes], "CAND_DROPS against the model, keys on every lane");
+        check_reg(CANDIDATES, 2, params[3 + lanes], "CANDIDATES against the model, keys on every lane");
     endtask
 
     // IDLE STREAM for power
@@ -543,6 +581,32 @@
         if (bist_done !== 1'b0 || bist_fail !== '0) fail("bist_done or bist_fail still high after bist_en fell");
         check_status(MBIST, 8'h00, "STATUS.mbist after bist_en fell");
         reset_release_edges();
+        scheduled_faults(bit_index);
+    endtask
+
+    // STUCK CELLS IN SEVERAL MACROS
+    // The macro models stick bit 3 of word 0x5A in the macros that
+    // tests/cases/mbist_fault_faults.hex names for each self-test of the run.
+    // The three self-tests above are numbers 0 to 2, and the later ones fault
+    // every other macro, so that each bist_fail bit is seen high and low.
+    task automatic scheduled_faults(input int bit_index);
+        logic [9:0] schedule [0:15];
+        int tests = 0;
+        foreach (schedule[t]) schedule[t] = '0;
+        $readmemh("tests/cases/mbist_fault_faults.hex", schedule);
+        for (int t = 3; t < 16; t++) begin
+            if (schedule[t] == '0) continue;
+            @(posedge clk);
+            #1 bist_en = 1'b1;
+            wait_clk_until(1'b1, 6000, "bist_done", 1);
+            expect_equal(bist_fail, schedule[t] | (10'd1 << bit_index),
+                         $sformatf("bist_fail of self-test %0d, stuck bits in 0x%03h and %0d", t, schedule[t], bit_index));
+            bist_en = 1'b0;
+            repeat (6) @(posedge clk);
+            if (bist_done !== 1'b0 || bist_fail !== '0) fail("bist_done or bist_fail high after bist_en fell");
+            tests++;
+        end
+        if (tests < 2) fail("tests/cases/mbist_fault_faults.hex plans fewer than two self-tests");
     endtask
 
     // The clk domain runs from the third clk edge after rst_n rises, so a
@@ -647,6 +711,25 @@
         check_reg(FLAT_WINDOWS, 2, flats + 1, "FLAT_WINDOWS after FLOOR raised while a window waits for its pass");
         send_quiet(2);
         check_reg(FLAT_WINDOWS, 2, flats + 1, "FLAT_WINDOWS after FLOOR lowered again");
+        dc_behind_burst(flats + 1);
+    endtask
+
+    // DC WINDOWS BEHIND A BURST
+    // The normalizer took A and B above in its first free cycle, and their
+    // samples must still reach the history. Of 136 samples of 1000, the last
+    // 9 windows hold only that value (V = 0), and every earlier window holds
+    // a quiet sample, which gives V of at least 127.
+    task automatic dc_behind_burst(input longint flats);
+        for (int i = 0; i < WINDOW + 8; i++) begin
+            @(negedge if_clk);
+            smp_data = 12'd1000;
+            smp_valid = 1'b1;
+            @(negedge if_clk);
+            smp_valid = 1'b0;
+            repeat (SAMPLE_GAP - 1) @(negedge if_clk);
+        end
+        repeat (400) @(posedge clk);
+        check_reg(FLAT_WINDOWS, 2, flats + 9, "FLAT_WINDOWS after 136 samples of equal value");
     endtask
 
     // FULL QUEUE, FULL RESULT FIFO, OVERRUN
@@ -726,6 +809,22 @@
         if (drops == 0) fail("no REC_DROPS with if_clk at a twentieth of its rate");
         expect_equal(received.size() - held + drops, lanes * index,
                      "records received plus REC_DROPS against NUM_LANES x CANDIDATES");
+
+        // REC_DROPS past 255
+        // The rest of the stream at one sample per if_clk cycle, with if_clk at
+        // 1/200 of its rate, so that almost every record is dropped and the
+        // count needs its upper byte.
+        if_period = 200.0 * IF_PERIOD;
+        start_feed(stream_length - 100, stream_length, 1);
+        wait_feed_done();
+        if_period = IF_PERIOD;
+        wait_idle(200.0);
+        wait_quiet();
+        read_value(REC_DROPS, 2, drops);
+        read_value(CANDIDATES, 2, index);
+        if (drops < 256) fail($sformatf("REC_DROPS %0d after the stream at 1/200 of the if_clk rate", drops));
+        expect_equal(received.size() - held + drops, lanes * index,
+                     "records received plus REC_DROPS against NUM_LANES x CANDIDATES, REC_DROPS above 255");
 
         if_period = IF_PERIOD;
         overrun_clear_sweep();

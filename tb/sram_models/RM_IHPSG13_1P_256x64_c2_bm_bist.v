@@ -49,6 +49,33 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
     assign A_DOUT = a_read;
 
+    // SCHEDULED FAULTS
+    // Where the run's test has tests/cases/TEST_faults.hex, its word t holds the
+    // bist_fail bits of the macros whose bit 3 of word 0x5A sticks during the
+    // run's self-test t, counted by rises of A_BIST_EN, on top of +sram_fault.
+    reg  [9:0] schedule [0:15];
+    reg  [7:0] lane_count [0:0];
+    integer    self_tests = 0;
+    integer    fault_bit = -1;
+    reg        fault_always = 1'b0;
+
+    always @(posedge A_BIST_EN) begin
+        if (fault_bit >= 0 && self_tests < 16) begin
+            stuck_mask[3] = fault_always || schedule[self_tests][fault_bit];
+        end
+        self_tests = self_tests + 1;
+    end
+
+    function automatic integer bist_bit(input string name, input integer pairs);
+        bist_bit = -1;
+        for (int p = 0; p < pairs; p++) begin
+            if (name == $sformatf("query%0d", p)) bist_bit = p;
+            if (name == $sformatf("env%0d", p)) bist_bit = pairs + p;
+        end
+        if (name == "history") bist_bit = 2 * pairs;
+        if (name == "queue") bist_bit = 2 * pairs + 1;
+    endfunction
+
     // FAULT AND PRELOAD
     // +sram_fault=NAME sticks bit 3 of word 0x5A of the macro of that name
     // (query<p>, env<p>, history or queue). A query or envelope macro loads
@@ -70,6 +97,16 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
             if (handle != 0) begin
                 $fclose(handle);
                 $readmemh(file, memory);
+            end
+            file = {"tests/cases/", test, "_faults.hex"};
+            handle = $fopen(file, "r");
+            if (handle != 0) begin
+                $fclose(handle);
+                foreach (schedule[t]) schedule[t] = '0;
+                $readmemh(file, schedule);
+                $readmemh("tests/cases/lanes.hex", lane_count);
+                fault_bit = bist_bit(name, lane_count[0] / 2);
+                fault_always = stuck_mask[3];
             end
         end
     end

@@ -89,16 +89,58 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
 
     assign B_DOUT = b_read;
 
+    // SCHEDULED FAULTS
+    // Where the run's test has tests/cases/TEST_faults.hex, its word t holds the
+    // bist_fail bits of the macros whose bit 3 of word 0x5A sticks during the
+    // run's self-test t, counted by rises of A_BIST_EN, on top of +sram_fault.
+    reg  [9:0] schedule [0:15];
+    reg  [7:0] lane_count [0:0];
+    integer    self_tests = 0;
+    integer    fault_bit = -1;
+    reg        fault_always = 1'b0;
+
+    always @(posedge A_BIST_EN) begin
+        if (fault_bit >= 0 && self_tests < 16) begin
+            stuck_mask[3] = fault_always || schedule[self_tests][fault_bit];
+        end
+        self_tests = self_tests + 1;
+    end
+
+    function automatic integer bist_bit(input string name, input integer pairs);
+        bist_bit = -1;
+        for (int p = 0; p < pairs; p++) begin
+            if (name == $sformatf("query%0d", p)) bist_bit = p;
+            if (name == $sformatf("env%0d", p)) bist_bit = pairs + p;
+        end
+        if (name == "history") bist_bit = 2 * pairs;
+        if (name == "queue") bist_bit = 2 * pairs + 1;
+    endfunction
+
     // FAULT
     // +sram_fault=NAME sticks bit 3 of word 0x5A of the macro of that name
     // (history or queue here).
     initial begin
         string name;
+        string test;
         string fault;
+        string file;
+        int    handle;
         name = memory_name($sformatf("%m"));
         stuck_mask = '0;
         if ($value$plusargs("sram_fault=%s", fault) && fault == name) begin
             stuck_mask[3] = 1'b1;
+        end
+        if ($value$plusargs("test=%s", test)) begin
+            file = {"tests/cases/", test, "_faults.hex"};
+            handle = $fopen(file, "r");
+            if (handle != 0) begin
+                $fclose(handle);
+                foreach (schedule[t]) schedule[t] = '0;
+                $readmemh(file, schedule);
+                $readmemh("tests/cases/lanes.hex", lane_count);
+                fault_bit = bist_bit(name, lane_count[0] / 2);
+                fault_always = stuck_mask[3];
+            end
         end
     end
 

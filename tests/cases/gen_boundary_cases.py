@@ -173,11 +173,130 @@ def make_match_toggle(folder):
     case.write(folder, memories=False)
 
 
+# KEYS AND NARROW ENVELOPES ON EVERY LANE
+# A slow random walk, so that neighbouring windows have close z. Each lane's
+# query is the z of its own key window, and its threshold lets a short run of
+# the windows just before it survive with larger bounds, so that the key picks
+# the held window. On 16 positions the envelope is narrowed to U = L = z + 128
+# or z - 128, which adds exactly 1 to the key window's bound per position.
+# U takes every bit 8 to 15 at 1 below z and bits 9 to 15 at 0 above z, where
+# the wrong choice of difference would drop the position's term. Later, exact
+# copies of the key windows meet thresholds one below their bounds and fail.
+
+NARROW = 128
+
+
+def narrow_positions(rng, z):
+    chosen = {}
+    order = [int(i) for i in rng.permutation(am.WINDOW)]
+    for bit in range(8, 16):
+        for i in order:
+            if i not in chosen and z[i] + NARROW <= am.Z_MAX and ((z[i] + NARROW) >> bit) & 1:
+                chosen[i] = z[i] + NARROW
+                break
+    for bit in range(9, 16):
+        for i in order:
+            if i not in chosen and z[i] - NARROW >= am.Z_MIN and not ((z[i] - NARROW) >> bit) & 1:
+                chosen[i] = z[i] - NARROW
+                break
+    assert len(chosen) == 15, "a bit of U without its position"
+    for i in order:
+        if len(chosen) == 16:
+            break
+        if i not in chosen and z[i] + NARROW <= am.Z_MAX:
+            chosen[i] = z[i] + NARROW
+    return chosen
+
+
+def make_screen_lanes(folder):
+    spacing = 24
+    keys = [180 + spacing * lane for lane in range(am.NUM_LANES)]
+    switch = keys[-1] + 20
+    copies = [switch + 30 + spacing * lane for lane in range(am.NUM_LANES)]
+    length = copies[-1] + 10
+    for seed in range(700, 900):
+        rng = np.random.default_rng(seed)
+        walk = np.cumsum(rng.normal(0, 40, length))
+        walk = walk - np.linspace(walk[0], walk[-1], length)
+        samples = [int(v) for v in np.clip(np.round(walk), -2048, 2047)]
+        for key, copy in zip(keys, copies):
+            samples[copy - 127:copy + 1] = samples[key - 127:key + 1]
+        queries = am.QuerySet()
+        narrow = []
+        for lane, key in enumerate(keys):
+            z = [int(v) for v in gc.window_z(samples, key)]
+            upper, lower = am.envelope(z)
+            upper, lower = list(upper), list(lower)
+            chosen = narrow_positions(rng, z)
+            for i, value in chosen.items():
+                upper[i] = value
+                lower[i] = value
+            queries.set_query(0, lane, z, upper, lower)
+            narrow.append(len(chosen))
+        probe = am.WindowResults(samples, queries, banks=(0,), dtw=False)
+        first_half = range(am.WINDOW - 1, switch)
+        usable = True
+        for lane, key in enumerate(keys):
+            bound = probe.bound[0, :, lane]
+            if int(bound[probe.index(key)]) != narrow[lane] or narrow[lane] != 16:
+                usable = False
+                break
+            near = [int(bound[probe.index(key + k)]) for k in range(-6, 7)]
+            elsewhere = [int(bound[probe.index(n)]) for n in first_half if abs(n - key) > 6]
+            choice = None
+            for threshold in sorted(set(near)):
+                alive = [k for k in range(-6, 7) if near[k + 6] <= threshold]
+                if threshold >= min(elsewhere) or alive[0] > -2 or alive[0] < -5 or alive[-1] > alive[0] + 5:
+                    continue
+                if alive == list(range(alive[0], alive[-1] + 1)):
+                    choice = threshold
+                    break
+            if choice is None:
+                usable = False
+                break
+            queries.threshold[0, lane] = choice
+        if not usable:
+            continue
+        probe = am.WindowResults(samples, queries, banks=(0,), dtw=False)
+        masks = {n: int(probe.mask[0, probe.index(n)]) for n in first_half if probe.mask[0, probe.index(n)]}
+        if any(abs(n - keys[m.bit_length() - 1]) > 6 or m & (m - 1) for n, m in masks.items()):
+            continue
+        later = probe.bound[0, probe.index(switch):, :]
+        if (later <= np.array(narrow) - 1).any():
+            continue
+        case = gc.Case("screen_lanes", samples, queries, banks=(0,))
+        swept, selector = am.select(case.results, 0, first_half)
+        if [n for n, _ in selector.ambiguous if n in masks] or swept != keys:
+            continue
+        records = records_of(case.results, swept, lambda n: 0)
+        if len(records) != am.NUM_LANES:
+            continue
+        assert all(am.split_record(record)["distance"] == 0 for record in records)
+        case.records = records
+        case.params = [length, switch] + [n - 1 for n in narrow] + [selector.drops, len(swept)]
+        case.write(folder)
+        return
+    raise RuntimeError("no seed gives key runs on every lane")
+
+
+# STUCK CELLS IN SEVERAL MACROS
+# Word t is the bist_fail bits of the macros that the macro models fault in
+# self-test t of the mbist_fault run. The run makes three self-tests before
+# these, with the fault of +sram_fault alone.
+
+def make_mbist_fault_faults(folder):
+    macros = 2 * am.PAIRS + 2
+    even = sum(1 << k for k in range(0, macros, 2))
+    odd = sum(1 << k for k in range(1, macros, 2))
+    gc.write_hex(os.path.join(folder, "mbist_fault_faults.hex"), [0, 0, 0, even, odd], 3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=HERE)
     args = parser.parse_args()
-    for make in (make_mbist_restart, make_match_fast, make_match_toggle):
+    for make in (make_mbist_restart, make_match_fast, make_match_toggle, make_screen_lanes,
+                 make_mbist_fault_faults):
         make(args.out)
 
 
