@@ -47,8 +47,9 @@ What changed
    * - cells
      - 1,176 spare cells in 84 groups
      - 13 spares used in groups r02_c03, r02_c02 and r02_c01; no cell
-       added, removed, resized or moved (floorplan document, "Spares used by
-       release 1.2")
+       added, resized or moved, and four tie cells whose nets were removed
+       stay in place, which sign-off's ``frozen`` counts as cells removed
+       (floorplan document, "Spares used by release 1.2")
    * - nets
      -
      - 59 nets routed again on Metal1 to Metal4, 31 of them changed and 28
@@ -109,7 +110,8 @@ its release build.
    * - cells added, removed, resized, moved
      - 0
      -
-     - 0, 0, 0, 0
+     - 0, 4, 0, 0 as ``frozen`` counts them: the four are tie cells whose
+       nets were removed, in place (placement and base layers unchanged)
    * - masks changed
      - Metal1 to Metal4 and Via1 to Via3 at most
      -
@@ -164,6 +166,63 @@ second run without the release bars was made. Not run for release 1.2:
 ``make equiv`` on the ECO's netlist (sign-off's ``equiv`` proves it equal to
 the reference netlist), dynamic IR drop, fill coupling in the parasitics,
 scan capture and ATPG, and the kit's extra DRC rules, as for release 1.1.
+
+Regression before release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 will gate the ``clk`` domain and freeze the bench first, so the
+bench was hardened on release 1.2, with no change to the RTL or the layout.
+It gained checks inside its existing runs at the cases where a gate could
+drop a cycle: ``CTRL.clear`` while the normalizer waits for a sample, the
+self-test stopped in the middle of a March run and the function after it
+without ``rst_n``, windows back to back with several survivors at the end of
+a pass, ``CTRL.run`` off and on within a window and a bank switch with a
+candidate in flight, and a set and a clear of ``STATUS.overrun`` in one
+cycle, shown at the pins through ``CTRL.clear``. It also gained checks that
+answer the survivors of a second mutant draw. The interface note states the
+outcome of each case, and every check passes on release 1.2.
+
+The regression build (clean checkout of commit b98b336, empty build folder,
+``make signoff SIGNOFF_ARGS=--release``, then ``make mutants-second-draw``
+and ``make power-baseline``) rebuilt both routed DEFs byte for byte: release
+1.1 with the SHA-256 above, and release 1.2 with
+``ebe7d1891d66eea771f9144018ac38b35eb38f1350a74e8895ed0c33758500b9``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - check
+     - ``atrato`` (release 1.1)
+     - ``atrato-eco1`` (release 1.2)
+   * - sign-off with the release bars
+     - SIGNOFF PASS, 31 passed, record 21 of 21
+     - SIGNOFF PASS, 32 passed, record 21 of 21, frozen 14 of 14
+   * - bench runs, simulation time
+     - 11, 10.1 s
+     - 12, 11.6 s
+   * - coverage, lines / branches
+     - 99.2 / 98.4%
+     - 99.2 / 98.4%
+   * - mutants, default draw
+     - 28 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+   * - mutants, ``--seed 2``
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - gatesim
+     - 22 of 22
+     - 24 of 24
+
+The power of release 1.2, measured by the project's own script on the
+routed netlist with sign-off's typical parasitics, is 86.768 mW on the
+whole virus run (sign-off 86.939 mW, -0.20%) and 92.412 mW on an idle
+stream of 64 samples at 1 MS/s with pruning on and no candidate in flight,
+of which flip-flops and clock buffers draw 63.4 mW. The run record
+"Power baseline of release 1.2" gives the classes and the enable duty of
+every register bank. The power and virus-vector scripts now take the models
+of the kit's clock gates from its Verilog models, so they can measure
+release 2.0.
 
 Building the releases
 ~~~~~~~~~~~~~~~~~~~~~

@@ -498,6 +498,37 @@ Not covered
   starts 2 ns after the release being ignored whole, and requires one that
   starts 50 ns after it (the minimum ``spi_csn`` high time) to be taken.
 
+Regression of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of this commit, with the checks at the gate boundaries and the
+checks that answer the second draw, ran in the regression build: a clean
+checkout of commit b98b336 built from an empty folder with ``make signoff
+SIGNOFF_ARGS=--release``, then ``make mutants-second-draw``. Both routed
+DEFs were those of releases 1.1 and 1.2, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``atrato`` (release 1.1)
+     - ``atrato-eco1`` (release 1.2)
+   * - bench
+     - 11 of 11 runs, 10.1 s of simulation
+     - 12 of 12 runs, 11.6 s of simulation
+   * - coverage, lines and branches
+     - 99.2% (1,337 of 1,348) and 98.4% (539 of 548)
+     - 99.2% (1,350 of 1,361) and 98.4% (543 of 552)
+   * - mutants, default draw
+     - 28 of 30 and 18 of 20 in control logic
+     - 27 of 30 and 18 of 20
+   * - mutants, ``--seed 2``
+     - 28 of 30 and 17 of 20
+     - 28 of 30 and 17 of 20
+   * - gatesim
+     - 22 of 22
+     - 24 of 24
+
 Surviving mutants
 -----------------
 

@@ -143,7 +143,7 @@ the ECO's own checks), ended in SIGNOFF PASS with 31 checks passed and renewed
      -
    * - cells added, removed, resized, moved
      -
-     - 0, 0, 0, 0
+     - 0, 4, 0, 0
      - 0
    * - masks changed (``make eco-masks``)
      -
@@ -185,3 +185,10 @@ Not run or not checked
 - The gate that read ``STATUS.match`` from the pad's buffer (``_31513_``)
   stays in place with its output open, with its inputs still on their nets.
 - Fill coupling and dynamic IR drop, as in release 1.1.
+- Sign-off's ``frozen`` gives ``cells_removed`` as 4 in the release build
+  and in the regression build of commit b98b336, while its ``placement`` and
+  ``base_layers`` items find no change and both DEFs hold the same 132,248
+  instances at the same places. The four match the tie cells whose nets were
+  removed (two in each used group), which its netlist view lists with no
+  connection. This record and the release notes had given 0 until the
+  regression build was read.

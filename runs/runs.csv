@@ -48,3 +48,5 @@ release_1_1,sign-off,1.038,0.0,0.075,220,0,,signoff_final.rst
 eco1_try1,ECO sign-off (failed equiv rtl clocks),1.037,0.0,0.075,,0,,eco_1_2.rst
 atrato-eco1,ECO sign-off,1.037,0.0,0.075,,0,,eco_1_2.rst
 release_1_2,sign-off (both levels --release),1.037,0.0,0.075,,0,,signoff_final.rst
+regression_1_2,sign-off (both levels --release) of the hardened bench,1.037,0.0,0.075,,0,,signoff_final.rst
+power_1_2,power of named windows on the 1.2 layout,,,,,,,power_1_2.rst

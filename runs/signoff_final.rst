@@ -1,6 +1,48 @@
 Full sign-off from a clean checkout
 ===================================
 
+Regression of release 1.2
+-------------------------
+
+The bench of commit b98b336 holds the checks that release 2.0 needs, and
+neither the RTL nor the layout changed. We cloned the repository at that
+commit into an empty folder beside the locked files, linked ``build`` to an
+empty cache folder and ran ``make signoff SIGNOFF_ARGS=--release`` (74
+minutes on 8 threads, exit 0), then ``make mutants-second-draw``, ``make
+power-baseline``, ``make eco-handoff`` and ``make eco-virus-vectors``. Both
+routed DEFs came out byte for byte as released::
+
+    1eba2ffc8abd815cbd8f508046fec2244c611e2386be9b2aafdbe227952dcb23  build/flow/results/ihp-sg13g2/atrato/base/6_final.def
+    ebe7d1891d66eea771f9144018ac38b35eb38f1350a74e8895ed0c33758500b9  build/flow/results/ihp-sg13g2/atrato/eco1/6_final.def
+
+The verdicts and the function group::
+
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  coverage     3 of 3 items passed, 230 s
+    PASS  gatesim      22 of 22 items passed, 628 s
+    PASS  mutants      2 of 2 items passed, 1148 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+    eco: the start DEF is that of release 1.1 (SHA-256 1eba2ffc8abd815cbd8f508046fec2244c611e2386be9b2aafdbe227952dcb23)
+    PASS  bench        17 of 17 items passed, 92 s
+    PASS  frozen       14 of 14 items passed, 326 s
+    PASS  gatesim      24 of 24 items passed, 653 s
+    PASS  mutants      2 of 2 items passed, 1152 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato-eco1: 32 passed; not applicable: levels, faults
+
+The second draw (``--seed 2``, folders ``build/signoff/atrato-seed2`` and
+``build/signoff/atrato-eco1-seed2``)::
+
+    PASS  mutants      2 of 2 items passed, 186 s
+    PASS  mutants      2 of 2 items passed, 181 s
+
+Every own check of both levels passed as in the release 1.2 build. The
+timing, power and IR figures of both levels equal those of the release 1.2
+build, since the layouts are the same. The bench, coverage and mutant
+figures are in the README and the verification notes, and the power
+baseline in the run record "Power baseline of release 1.2".
+
 Release 1.2
 -----------
 

@@ -98,7 +98,7 @@ from release 1.1.
 | target of the ECO | limit | release 1.2 |
 |---|---|---|
 | `atrato-eco1`, every mode and corner, `--release` | SIGNOFF PASS | SIGNOFF PASS, 32 passed (record 19 of 19, rebuilt 4 of 4, frozen 14 of 14) |
-| frozen: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 59 nets routed again |
+| frozen: cells added, removed, resized, moved | 0 | 0, 4, 0, 0 as the check counts them; the four are tie cells whose nets were removed, still in place (placement and base layers: 0 changes); 59 nets routed again |
 | masks that change (`make eco-masks`) | Metal1 to Metal4, Via1 to Via3 at most | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
 | setup at slow, func and mbist / shift | at least +1.018 / +1.447 ns (1.1 less 0.02 ns) | +1.037 / +1.467 ns, TNS 0 |
 | hold at slow, typical, fast | met | +0.133, +0.113, +0.075 ns |
@@ -111,6 +111,41 @@ from release 1.1.
 | scan chains (`make eco-scan-shift`) | as in 1.1, flushed | 7,875 flip-flops in 8 chains flushed; the two new flip-flops are in no chain |
 | `irq` equals `STATUS.match` with the bit at 0 (`make eco-proof`) | proved | proved, and seen failing on a register loaded from the outputs |
 | hand-off views of 1.2 (`make eco-handoff`) | read back | every mode and corner timed equal to sign-off; manifest names commit 89c26a9 and the start DEF's SHA-256; views equal the committed ones (rebuilt 4 of 4) |
+
+### Regression of release 1.2
+
+The bench that release 2.0 will freeze was hardened on release 1.2 with no
+change to the RTL or the layout: checks at the boundaries where a clock gate
+could drop a cycle, and checks that answer a second mutant draw, all inside
+the existing runs (`doc/verification.rst`). The figures below come from the
+regression build: a clean checkout of commit b98b336 built from an empty
+folder with `make signoff SIGNOFF_ARGS=--release`, then `make
+mutants-second-draw` and `make power-baseline`. It rebuilt the routed DEFs of
+release 1.1 (SHA-256 `1eba2ffc...2dcb23`) and release 1.2 (`ebe7d189...8500b9`)
+byte for byte, and both levels ended in SIGNOFF PASS with every own check
+passing.
+
+| check | `atrato` (release 1.1) | `atrato-eco1` (release 1.2) |
+|---|---|---|
+| sign-off, `--release` | SIGNOFF PASS, 31 passed, record 21 of 21 | SIGNOFF PASS, 32 passed, record 21 of 21, frozen 14 of 14 |
+| bench | 11 runs pass, 10.1 s of simulation | 12 runs pass, 11.6 s of simulation |
+| coverage, lines and branches | 99.2% and 98.4% | 99.2% and 98.4% |
+| mutants, default draw (bars 26 of 30, 14 of 20) | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| mutants, `--seed 2` | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| gatesim | 22 of 22 | 24 of 24 |
+
+Power of release 1.2 by the project's own script (`make power-baseline`, on
+the routed netlist with sign-off's typical parasitics, `runs/power_1_2.rst`):
+
+| window | power | flip-flops | clock buffers | macros | logic and pads |
+|---|---|---|---|---|---|
+| virus, the whole `+test=virus` run (sign-off: 86.939 mW) | 86.768 mW (-0.20%) | 46.2 mW | 16.9 mW | 19.4 mW | 4.3 mW |
+| idle stream, `+test=screen` from `FIGURE idle_from_ns` to `idle_to_ns` (64 samples at 1 MS/s) | 92.412 mW | 46.5 mW | 16.9 mW | 24.2 mW | 4.8 mW |
+
+The enable duty of each register bank of the `clk` domain, with its
+flip-flop count and power in both windows, is in `runs/power_1_2.rst` and
+`runs/power_1_2_banks.csv`. No new check failed on release 1.2, so
+`signoff/pending` stays empty.
 
 The IR maps are `doc/figures/ir_vdd.png` and `doc/figures/ir_vss.png`, and
 `runs/ir_hotspots.rst` records the hot spots, the local fixes and the supply
@@ -147,7 +182,8 @@ and `signoff/pending` is empty. Closed:
   (`runs/clock_tree.rst`).
 - 84 groups of spare cells for metal-only fixes (`doc/floorplan.rst`).
 - Release 1.2: the overrun interrupt on 13 spare cells, with no cell added,
-  removed, resized or moved and only Metal1 to Metal4 and Via1 to Via3
+  resized or moved (four tie cells lose their nets and stay in place) and
+  only Metal1 to Metal4 and Via1 to Via3
   changed (`runs/eco_1_2.rst`), its own bench run (`runs/eco1_bench.rst`),
   the proof that `irq` equals `STATUS.match` while the bit is 0, and every
   target of the ECO against release 1.1 met.
@@ -187,11 +223,14 @@ Left out or not done:
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
 - Release 1.2 leaves the gate that read `STATUS.match` from the irq pad's
   buffer in place with its output open, and four tie cells of the two used
-  flip-flops with their outputs open. The bench does not aim a set and a
-  clear of `STATUS.overrun` at one cycle, which the pins cannot do, nor check
-  `STATUS.overrun` across the self-test (`runs/eco1_bench.rst`). `make equiv`
-  is not run on the ECO's netlist, which sign-off's `equiv` proves equal to
-  the reference netlist.
+  flip-flops with their outputs open. `make equiv` is not run on the ECO's
+  netlist, which sign-off's `equiv` proves equal to the reference netlist.
+- A set and a clear of `STATUS.overrun` in one cycle are shown at the pins
+  through `CTRL.clear`, whose frame is stepped by a quarter `clk` period
+  against a dropped sample: in the cycle of the overrun the flag stays set
+  and `OVERRUNS` reads 0. A write of 1 to `STATUS.overrun` leaves
+  `OVERRUNS` as it is, so its coincidence with an overrun cannot be told at
+  the pins from a write just before it, and is not checked.
 - Mutants that survive are listed by the sign-off run. The faults that no
   test at the pins can show, and the cases the bench does not aim at, are
   in `doc/verification.rst` under "Not covered".
@@ -211,11 +250,16 @@ the proof of the `irq` register (`make eco-proof`), the changed masks
 sinks (`make eco-skew`), the ECO's targets against release 1.1
 (`make eco-targets`), the scan shift of the ECO's netlist
 (`make eco-scan-shift`) and its hand-off read-back (`make eco-handoff`).
+The power of a named bench window (`make power-baseline`) is held to
+sign-off's `power_mw` on the virus window within 2%, and the clock gate
+model bench (`make test-cell-models`) checks the cell models that the power
+and virus-vector scripts build.
 Each is shown failing once on a planted bad input (`make test-checks
 test-equiv-fails test-fourstate-fails test-layout-checks
 test-scan-shift-fails test-ir-map-fails test-supply-currents-fails
 test-handoff-fails test-handoff-timing-fails test-virus-vectors-fails
-test-eco-proof-fails test-eco-targets-fails`), and the mask report failed on
+test-eco-proof-fails test-eco-targets-fails test-power-window-fails
+test-cell-models`), and the mask report failed on
 the first ECO layout, whose front-end fill had moved (`runs/eco_1_2.rst`).
 
 ## Layout of the repository
@@ -252,7 +296,7 @@ make ci
 It runs the model tests, the function group of sign-off (lock, design,
 bench, coverage, mutants), the same group of `atrato-eco1` without mutants
 on the patched copies with the proof of the `irq` register and its planted
-fault, the four-state reset check, the planted faults of
+fault, the clock gate model bench, the four-state reset check, the planted faults of
 the IR map and of the supply current report, the flow through
 global placement with the floorplan, scan and constraint checks, the
 equivalence of the placed netlist with the RTL, and the early sign-off of
@@ -271,3 +315,8 @@ minutes each), and `make virus-vectors` and `make eco-virus-vectors` the
 virus vectors of each final netlist (about 8 minutes each). `make
 update-views` and `make update-eco-views` copy the built LEF, timing models
 and pinout into `views/` and `views/release_1_2/` after a layout change.
+After `make signoff`, `make mutants-second-draw` runs the mutant check of
+both levels on the draw of `--seed 2` (about 10 minutes), and `make
+power-baseline` measures the power of the virus and idle-stream windows of
+release 1.2 and the enable duty of its register banks (about 25 minutes);
+`make update-power-record` copies the bank table into `runs/`.
