@@ -231,6 +231,9 @@ Left out or not done:
   and `OVERRUNS` reads 0. A write of 1 to `STATUS.overrun` leaves
   `OVERRUNS` as it is, so its coincidence with an overrun cannot be told at
   the pins from a write just before it, and is not checked.
+- The power script of `make power-baseline` counts no glitches, as
+  sign-off's own check does not, and the enable duty of the register banks
+  is counted on the RTL, not on the netlist (`runs/power_1_2.rst`).
 - Mutants that survive are listed by the sign-off run. The faults that no
   test at the pins can show, and the cases the bench does not aim at, are
   in `doc/verification.rst` under "Not covered".
