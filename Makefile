@@ -145,7 +145,7 @@ gds: final $(SEAL_RING)
 	python3 flow/fill.py $(MERGED_GDS) $(FINAL_GDS) > $(BUILD)/fill.log 2>&1 || { tail $(BUILD)/fill.log; exit 1; }
 	@tail -3 $(BUILD)/fill.log
 
-# SIGN-OFF of release 1.1 and of the release 1.2 ECO on it (eco.mk)
+# SIGN-OFF
 # The command's verdict and the own checks are all reported before make fails on any of them.
 signoff: gds
 	@status=0; \
@@ -155,17 +155,13 @@ signoff: gds
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift || status=1; \
 	$(MAKE) --no-print-directory test-scan-shift-fails || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-# SECOND MUTANT DRAW of both levels, the bench's margin over the bars before the draw moves
+# SECOND MUTANT DRAW, the bench's margin over the bars on another draw
 .PHONY: mutants-second-draw
 
-mutants-second-draw: eco-sources
-	@status=0; \
-	signoff run signoff/atrato.toml --only mutants --seed 2 -j 8 --out build/signoff/atrato-seed2 || status=1; \
-	signoff run signoff/atrato_eco1.toml --only mutants --seed 2 -j 8 --out build/signoff/atrato-eco1-seed2 || status=1; \
-	exit $$status
+mutants-second-draw:
+	signoff run signoff/atrato.toml --only mutants --seed 2 -j 8 --out build/signoff/atrato-seed2
 
 # CLOCK SKEW at every corner, on sign-off's parasitics where a run left them, else on our own extraction
 LAYOUT_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -277,5 +273,5 @@ include doc.mk
 include handoff.mk
 include virus.mk
 include currents.mk
-include eco.mk
+include formal.mk
 include power.mk

@@ -2,9 +2,9 @@
 SIGNOFF_CONFIG = signoff/atrato.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-eco-function ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails
+.PHONY: ci ci-model ci-function ci-proof ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails
 
-ci: ci-model ci-function ci-eco-function test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails ci-layout ci-early
+ci: ci-model ci-function ci-proof test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails ci-layout ci-early
 
 ci-model:
 	python3 -m pytest -q model
@@ -12,11 +12,10 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
 
-# The release 1.2 change: its patches applied to copies, the bench on the patched RTL and the proof of irq
-ci-eco-function: eco-sources
-	signoff run signoff/atrato_eco1.toml --only lock,design,bench,coverage -j $(CI_CORES) --out build/signoff/ci-eco1
-	$(MAKE) --no-print-directory eco-proof
-	$(MAKE) --no-print-directory test-eco-proof-fails
+# The proof of the irq register and its fault
+ci-proof:
+	$(MAKE) --no-print-directory irq-proof
+	$(MAKE) --no-print-directory test-irq-proof-fails
 
 ci-layout:
 	$(MAKE) --no-print-directory gpl

@@ -68,7 +68,8 @@
       "+test=flat",
       "+test=overflow",
       "+test=spi",
-      "+test=resets"
+      "+test=resets",
+      "+test=irq_overrun"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,8 +16,12 @@ top_supply_layer = "TopMetal2"
 density = true
 
 [power]
-# the power virus: queries preloaded, pruning off, every lane busy
+# the power virus: queries preloaded, pruning off, every lane busy; the window
+# is the part of the run in which every lane is busy (configuration, window
+# fill and drain left out)
 workload = "test=virus"
+from_ns = "virus_busy_from_ns"
+to_ns = "virus_busy_to_ns"
 
 [timing]
 # crossings, asynchronous inputs and status outputs, one core period

@@ -360,7 +360,7 @@ module atrato_tb;
         end
         case (test_name)
             "virus", "match", "select", "screen", "drain", "mbist", "mbist_fault", "flat", "overflow", "spi",
-            "resets": ;
+            "resets", "irq_overrun": ;
             default: begin
                 fail({"unknown test ", test_name});
                 end_test();
@@ -454,6 +454,14 @@ module atrato_tb;
         #1;
         if (test_name == "resets") begin
             test_resets();
+            end_test();
+        end
+    end
+
+    initial begin
+        #1;
+        if (test_name == "irq_overrun") begin
+            test_irq_overrun();
             end_test();
         end
     end

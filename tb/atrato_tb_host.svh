@@ -17,6 +17,7 @@
     localparam logic [7:0] RUN     = 8'h01;
     localparam logic [7:0] PRUNE   = 8'h02;
     localparam logic [7:0] BANK    = 8'h04;
+    localparam logic [7:0] IRQ_OVERRUN = 8'h08;
     localparam logic [7:0] CLEAR   = 8'h80;
     localparam logic [7:0] IDLE    = 8'h01;
     localparam logic [7:0] MATCH   = 8'h02;

@@ -1,210 +1,0 @@
-include = "signoff/atrato_eco1.limits.toml"
-name = "atrato-eco1"
-design = "$eco/design.json"
-
-[vars]
-eco = "build/eco"
-results = "build/flow/results/ihp-sg13g2/atrato/eco1"
-start = "build/flow/results/ihp-sg13g2/atrato/base"
-handoff = "$eco/handoff"
-
-# The reference of the change is the patched RTL synthesized with the frozen script; the layout is the ECO's.
-[files]
-synth = "$eco/synth/atrato_chip.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
-# METAL-ONLY CHANGE
-# The routed database of release 1.1 is the start. Only Metal1 to Metal4 and Via1 to Via3 may change.
-[frozen]
-start = "$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_r02_c03_dfrbp_1", "spare_r02_c03_buf_1", "spare_r02_c02_dfrbp_1", "spare_r02_c02_buf_1"]
-reason = "The two spare flip-flops that take CTRL.irq_overrun (group r02_c03) and the irq register (group r02_c02) join the clk tree, each behind its group's spare buffer as a leaf of its own, fed from a branch net beside it. Every leaf near them already drives the fanout limit of 8."
-
-# CORNERS, with the pad library beside the cells
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-rc = "max"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-rc = "nom"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-rc = "min"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# MEMORIES
-# The bench's own models of the kit macros preload the virus run's queries and plant MBIST faults.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-model = ["tb/sram_models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
-
-# BOND PADS
-# The pad ring's bond pads are metal only, on Metal2 to TopMetal2, and carry the chip's ports.
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib = "signoff/views/bondpad_70x70.lib"
-model = ["signoff/views/bondpad_70x70.v"]
-
-# PAD RING CELLS
-# The corners and I/O fillers are not in the netlist, so their views are named here.
-[[macro]]
-name = "sg13g2_Corner"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler10000"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# OUTPUT PADS
-[[timing.macro_pin]]
-name = ["u_pad_res_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
-reason = "The board's 10 pF load lies above the output pad's Liberty limit of 2.1 pF, which no pad of the kit meets. The pad's delay tables reach 15 pF, so the load is timed within them."
-
-# RESERVED PINS
-[[allow]]
-what = "constant_output"
-names = ["bist_fail[8]", "bist_fail[9]"]
-reason = "The previous part's pinout has ten fail pins and the six-lane chip has eight macros, so the last two pins keep their place and are driven low."
-
-# SCAN
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Lockup latches where a scan chain passes from one clock tree to another. Each is open while the earlier clock is low and holds the data for the later one."
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "The flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement. With scan_en and test_mode low the scan inputs are unused and the output muxes pass the functional results."
-
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_spi.armed"]
-reason = "armed takes the reset pin directly, because the synchronized reset would swallow the first edges of the first frame. Within a frame its input equals its output, so a release there cannot upset it, and between frames spi_sck is still."
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "The chip reset pin is asserted asynchronously and released through a reset synchronizer in each clock domain."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_en"]
-to = ["u_core.u_mbist.u_enable_sync.meta"]
-reason = "The BIST enable pin is a static level from the tester, taken into the clk domain by a two-flop synchronizer."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_reporter.u_fifo.read_gray", "u_core.u_reporter.u_fifo.write_gray", "u_core.u_sample_fifo.u_fifo.read_gray", "u_core.u_sample_fifo.u_fifo.write_gray", "u_core.u_sample_fifo.overrun_toggle", "u_core.u_spi.rx_toggle", "u_core.u_spi.tx_toggle"]
-reason = "Gray-coded FIFO pointers between clk and if_clk, and toggles that announce an SPI byte or an overrun, each through a two-flop synchronizer."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_sample_fifo.u_fifo.storage"]
-to = ["u_core.u_normalizer.new_sample"]
-reason = "Sample FIFO words, written in if_clk and read in clk only behind the synchronized write pointer."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_reporter.u_fifo.storage"]
-to = ["u_core.u_reporter.res_data", "u_core.u_reporter.shift"]
-reason = "Result FIFO words, written in clk and read in if_clk only behind the synchronized write pointer."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.rx_hold", "u_core.u_spi.rx_first"]
-to = ["u_core.u_spi.rx_byte", "u_core.u_spi.rx_start"]
-reason = "The received byte and its first-of-frame flag, held in spi_sck and taken into clk when the synchronized rx_toggle changes."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.tx_hold"]
-to = ["u_core.u_spi.shift_out"]
-reason = "The read byte, held in clk and loaded into the spi_sck shift register only while the synchronized tx_toggle marks it pending."
-
-# DECKS
-# The kit's extra rules are left out, as at a release of over 10,000 cells. On the layout of commit dcf303b four of
-# their six parts found nothing, and the other two had not ended after 40 minutes.
-[decks]
-extra_rules = false
-
-# HAND-OFF VIEWS of release 1.2
-# make eco-views writes them to build/eco/handoff; release 1.1's stay under atrato's [[rebuilt]].
-[[rebuilt]]
-committed = "views/release_1_2/atrato_chip.lef"
-built = "$handoff/atrato_chip.lef"
-
-[[rebuilt]]
-committed = "views/release_1_2/atrato_chip_slow_1p08V_125C.lib"
-built = "$handoff/atrato_chip_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-committed = "views/release_1_2/atrato_chip_fast_1p32V_m40C.lib"
-built = "$handoff/atrato_chip_fast_1p32V_m40C.lib"
-
-[[rebuilt]]
-committed = "views/release_1_2/atrato_pinout.csv"
-built = "$handoff/atrato_pinout.csv"
