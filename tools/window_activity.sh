@@ -82,8 +82,13 @@ done
 [ -s "$saif" ] || fail "no SAIF $saif ($work/netlist.log)"
 duration=$(sed -n 's/^ *(DURATION \([0-9]*\))$/\1/p' "$saif" | head -1)
 [ -n "$duration" ] && [ "$duration" -gt 0 ] || fail "SAIF $saif gives no duration"
-[ "$to_ns" = end ] || [ "$duration" = "$(( (to_ns - from_ns) * 1000 ))" ] \
-    || fail "SAIF $saif spans $duration ps, not $from_ns to $to_ns ns"
+# The simulator ends a timed-out run at its last event, so the SAIF may stop short of the window's end, by less than
+# half a clk period, in which no net changes.
+if [ "$to_ns" != end ]; then
+    short=$(( (to_ns - from_ns) * 1000 - duration ))
+    half=$(python3 -c "import sys; print(int(float(sys.argv[1]) * 500))" "$period")
+    [ "$short" -ge 0 ] && [ "$short" -lt "$half" ] || fail "SAIF $saif spans $duration ps, not $from_ns to $to_ns ns"
+fi
 [ "$(tail -1 "$saif")" = ")" ] || fail "SAIF $saif is cut short"
 
 # WINDOW FILE, written last
