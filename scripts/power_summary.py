@@ -25,6 +25,7 @@ def main():
             name, cell, kind = line.rstrip("\n").split("\t")
             classes[name.replace("\\", "")] = kind
     totals = dict.fromkeys(CLASSES, 0.0)
+    macros = {}
     counted = 0
     with open(f"{arguments.folder}/instances.rpt") as handle:
         for line in handle:
@@ -39,16 +40,22 @@ def main():
             if name not in classes:
                 fail(f"{name} has power but no class")
             totals[classes[name]] += total * 1e3
+            if classes[name] == "macros":
+                macros[name] = total * 1e3
             counted += 1
     if counted != len(classes):
         fail(f"{counted} instances have power, {len(classes)} have a class")
     window = dict(line.split(maxsplit=1) for line in open(arguments.window).read().splitlines())
     power = sum(totals.values())
     summary = {"run": window["run"], "from_ns": int(window["from_ns"]), "to_ns": int(window["to_ns"]),
-               "power_mw": power, "classes_mw": totals}
+               "power_mw": power, "classes_mw": totals, "macros_mw": dict(sorted(macros.items()))}
     print(f"power: {power:.3f} mW, '{window['run']}' from {window['from_ns']} to {window['to_ns']} ns")
     for kind in CLASSES:
         print(f"  {kind:14} {totals[kind]:9.3f} mW {100 * totals[kind] / power:5.1f} %")
+    if not macros:
+        fail("no macro instance has power")
+    for name, value in sorted(macros.items()):
+        print(f"    {name:52} {value:7.3f} mW")
     if arguments.signoff:
         report = json.load(open(arguments.signoff))
         reference = report["figures"].get("power_mw")
