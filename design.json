@@ -1,6 +1,7 @@
 {
   "top": "atrato_chip",
   "files": [
+    "rtl/atrato_clock_gate.sv",
     "rtl/atrato_sync.sv",
     "rtl/atrato_reset_sync.sv",
     "rtl/atrato_sram_bist.sv",

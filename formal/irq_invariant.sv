@@ -21,7 +21,7 @@ module irq_invariant (
     logic irq_level;
 
     atrato_regfile dut (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .scan_en(1'b0), .rst_n(rst_n),
         .rx_valid(rx_valid), .rx_start(rx_start), .rx_byte(rx_byte), .tx_load(), .tx_byte(),
         .ctrl_run(), .ctrl_prune(), .ctrl_bank(), .ctrl_clear(), .floor_value(), .thresholds(),
         .host_open(), .host_addr(), .host_wdata(), .host_write_query(), .host_write_env(),

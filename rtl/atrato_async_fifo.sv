@@ -1,11 +1,15 @@
 // Asynchronous FIFO with Gray-coded pointers and a show-ahead read port.
 module atrato_async_fifo #(
     parameter int WIDTH = 8,
-    parameter int DEPTH_LOG2 = 2
+    parameter int DEPTH_LOG2 = 2,
+    parameter bit GATED_STORAGE = 1'b0    // one clock gate per word, open on its write
 ) (
     // WRITE SIDE
     input  logic             write_clk,
     input  logic             write_rst_n,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic             scan_en,        // read with GATED_STORAGE
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic             write_enable,   // ignored while full
     input  logic [WIDTH-1:0] write_data,
     output logic             write_full,
@@ -47,11 +51,29 @@ module atrato_async_fifo #(
         end
     end
 
+    // STORAGE
     // The words have no reset. A word is read only after its pointer has passed
     // the synchronizer, and it stays unchanged until the read pointer comes back.
-    always_ff @(posedge write_clk) begin
-        if (write_push) begin
-            storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+    if (GATED_STORAGE) begin : g_gated_storage
+        for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+            logic entry_clk;
+
+            atrato_clock_gate u_gate_entry (
+                .clk       (write_clk),
+                .enable    (write_push && (write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry))),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                storage[entry] <= write_data;
+            end
+        end
+    end else begin : g_storage
+        always_ff @(posedge write_clk) begin
+            if (write_push) begin
+                storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+            end
         end
     end
 

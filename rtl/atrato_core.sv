@@ -56,10 +56,16 @@ module atrato_core #(
     logic                       mbist_exit;
     logic                       idle;
     logic                       flush;
+    logic                       ctrl_clear_next;
+    logic                       mbist_exit_next;
+    logic                       flush_next;
 
     // MBIST exit empties the datapath as CTRL.clear does, because a pass or
     // sweep cut by the self-test can never finish.
     assign flush = ctrl_clear || mbist_exit;
+
+    // Units register flush_next for the clock gates of their cleared banks.
+    assign flush_next = ctrl_clear_next || mbist_exit_next;
 
     // MBIST BUS
     logic       bist_mode;
@@ -70,6 +76,7 @@ module atrato_core #(
     logic       bist_wbit;
     logic       bist_expect;
     logic       bist_clear;
+    logic       bist_stage_open;
     logic [NUM_LANES+1:0] bist_fail_in;
 
     // SAMPLE INPUT
@@ -111,8 +118,10 @@ module atrato_core #(
 
     atrato_normalizer u_normalizer (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .restart         (flush),
+        .restart_next    (flush_next),
         .halt            (mbist_active),
         .run             (ctrl_run),
         .bank            (ctrl_bank),
@@ -143,10 +152,12 @@ module atrato_core #(
         .bist_wbit       (bist_wbit),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
         .bist_fail       (bist_fail_in[2*PAIRS])
     );
 
     // DTW BUS
+    logic        dtw_open;
     logic        dtw_read;
     logic [7:0]  dtw_read_addr;
     logic        dtw_valid;
@@ -176,8 +187,10 @@ module atrato_core #(
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
         atrato_pair u_pair (
             .clk              (clk),
+            .scan_en          (scan_en),
             .rst_n            (core_rst_n),
             .clear            (flush),
+            .clear_next       (flush_next),
             .pass_read        (pass_read),
             .pass_read_index  (pass_read_index),
             .pass_read_bank   (pass_read_bank),
@@ -186,6 +199,7 @@ module atrato_core #(
             .pass_first       (pass_first),
             .pass_last        (pass_last),
             .pass_bank        (pass_bank),
+            .dtw_open         (dtw_open),
             .dtw_read         (dtw_read),
             .dtw_read_addr    (dtw_read_addr),
             .dtw_valid        (dtw_valid),
@@ -217,6 +231,7 @@ module atrato_core #(
             .bist_wbit        (bist_wbit),
             .bist_expect      (bist_expect),
             .bist_clear       (bist_clear),
+            .bist_stage_open  (bist_stage_open),
             .bist_fail_query  (bist_fail_in[p]),
             .bist_fail_env    (bist_fail_in[PAIRS + p])
         );
@@ -234,9 +249,11 @@ module atrato_core #(
         .NUM_LANES (NUM_LANES)
     ) u_queue (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .clear           (flush),
         .run             (ctrl_run),
+        .pass_read       (pass_read),
         .pass_valid      (pass_valid),
         .pass_index      (pass_index),
         .pass_z          (pass_z),
@@ -248,6 +265,7 @@ module atrato_core #(
         .verdict_valid   (verdict_valid_pair[0]),
         .verdict_mask    (verdict_mask),
         .verdict_bound   (verdict_bound),
+        .dtw_open        (dtw_open),
         .dtw_read        (dtw_read),
         .dtw_read_addr   (dtw_read_addr),
         .dtw_valid       (dtw_valid),
@@ -270,6 +288,7 @@ module atrato_core #(
         .bist_wbit       (bist_wbit),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
         .bist_fail       (bist_fail_in[2*PAIRS+1])
     );
 
@@ -282,8 +301,10 @@ module atrato_core #(
         .NUM_LANES (NUM_LANES)
     ) u_reporter (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .clear           (flush),
+        .clear_next      (flush_next),
         .result_valid    (dtw_done_pair[0]),
         .result_distance (dtw_distance),
         .result_mask     (done_mask),
@@ -328,6 +349,7 @@ module atrato_core #(
         .NUM_LANES (NUM_LANES)
     ) u_regfile (
         .clk              (clk),
+        .scan_en          (scan_en),
         .rst_n            (core_rst_n),
         .rx_valid         (rx_valid),
         .rx_start         (rx_start),
@@ -338,6 +360,7 @@ module atrato_core #(
         .ctrl_prune       (ctrl_prune),
         .ctrl_bank        (ctrl_bank),
         .ctrl_clear       (ctrl_clear),
+        .ctrl_clear_next  (ctrl_clear_next),
         .floor_value      (floor_value),
         .thresholds       (thresholds),
         .host_open        (host_open),
@@ -366,24 +389,27 @@ module atrato_core #(
     atrato_mbist #(
         .NUM_LANES (NUM_LANES)
     ) u_mbist (
-        .clk           (clk),
-        .rst_n         (core_rst_n),
-        .bist_en       (bist_en),
-        .idle          (idle),
-        .mbist_request (mbist_request),
-        .mbist_active  (mbist_active),
-        .mbist_exit    (mbist_exit),
-        .bist_mode     (bist_mode),
-        .bist_port_b   (bist_port_b),
-        .bist_we       (bist_we),
-        .bist_re       (bist_re),
-        .bist_addr     (bist_addr),
-        .bist_wbit     (bist_wbit),
-        .bist_expect   (bist_expect),
-        .bist_clear    (bist_clear),
-        .bist_fail_in  (bist_fail_in),
-        .bist_done     (bist_done),
-        .bist_fail     (bist_fail)
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_n           (core_rst_n),
+        .bist_en         (bist_en),
+        .idle            (idle),
+        .mbist_request   (mbist_request),
+        .mbist_active    (mbist_active),
+        .mbist_exit      (mbist_exit),
+        .mbist_exit_next (mbist_exit_next),
+        .bist_mode       (bist_mode),
+        .bist_port_b     (bist_port_b),
+        .bist_we         (bist_we),
+        .bist_re         (bist_re),
+        .bist_addr       (bist_addr),
+        .bist_wbit       (bist_wbit),
+        .bist_expect     (bist_expect),
+        .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
+        .bist_fail_in    (bist_fail_in),
+        .bist_done       (bist_done),
+        .bist_fail       (bist_fail)
     );
 
 endmodule

@@ -1,10 +1,12 @@
 // DTW lane that sweeps the 13-cell band of one candidate against one query.
 module atrato_dtw_lane (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        clear,
 
     // CELL INPUT
+    input  logic        in_open,          // candidate in flight, rises before the first in_valid
     input  logic        in_valid,
     input  logic [15:0] in_c,
     input  logic [15:0] in_q,
@@ -61,6 +63,55 @@ module atrato_dtw_lane (
 
     logic [4:0]  final_pipe;
 
+    // LANE GATES
+    // The gates open with the pair's flight flag, which rises before the
+    // first cell, and hold until the final cell's distance is taken. Each
+    // stage has a gate of its own, to keep every gated branch of the clock
+    // tree small.
+    logic lane_open;
+    logic stage1_clk;
+    logic stage2_clk;
+    logic stage3_clk;
+    logic stage4_clk;
+    logic recurrence_clk;
+
+    assign lane_open = in_open || (final_pipe != '0);
+
+    atrato_clock_gate u_gate_stage1 (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (stage1_clk)
+    );
+
+    atrato_clock_gate u_gate_stage2 (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (stage2_clk)
+    );
+
+    atrato_clock_gate u_gate_stage3 (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (stage3_clk)
+    );
+
+    atrato_clock_gate u_gate_stage4 (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (stage4_clk)
+    );
+
+    atrato_clock_gate u_gate_recurrence (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (recurrence_clk)
+    );
+
     // DIFFERENCE
     logic [16:0] c_minus_q;
     logic [15:0] q_minus_c;
@@ -68,7 +119,7 @@ module atrato_dtw_lane (
     assign c_minus_q = {in_c[15], in_c} - {in_q[15], in_q};
     assign q_minus_c = in_q - in_c;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage1_clk) begin
         abs_diff    <= c_minus_q[16] ? q_minus_c[15:0] : c_minus_q[15:0];
         first_row_1 <= in_first_row;
         k_zero_1    <= (in_k == 4'd0);
@@ -83,7 +134,7 @@ module atrato_dtw_lane (
     logic [17:0] square;
     logic [13:0] unused_square_fraction;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage2_clk) begin
         prod_high   <= abs_diff[15:8] * abs_diff[15:8];
         prod_cross  <= abs_diff[15:8] * abs_diff[7:0];
         prod_low    <= abs_diff[7:0] * abs_diff[7:0];
@@ -103,7 +154,7 @@ module atrato_dtw_lane (
 
     assign above = k_last_2 ? INF : row_buffer[BUFFER_DEPTH - 1];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage3_clk) begin
         cost <= square;
         if (first_row_2) begin
             prev_min <= k_centre_2 ? 24'd0 : INF;
@@ -119,10 +170,13 @@ module atrato_dtw_lane (
 
     assign base_sum = {7'd0, cost} + {1'b0, prev_min};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage4_clk) begin
         cost_loop     <= cost;
         prev_min_loop <= prev_min;
         use_left      <= use_left_3;
+    end
+
+    always_ff @(posedge recurrence_clk) begin
         if (!in_range_3 || base_sum[24]) begin
             base <= INF;
         end else begin
@@ -140,7 +194,7 @@ module atrato_dtw_lane (
     assign left_sum  = {7'd0, cost_loop} + {1'b0, distance};
     assign take_left = use_left && (distance < prev_min_loop);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge recurrence_clk) begin
         if (!take_left) begin
             distance <= base;
         end else if (left_sum[24]) begin
@@ -150,10 +204,30 @@ module atrato_dtw_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
-        row_buffer[1] <= distance;
+    // ROW BUFFER
+    // One gate per two entries, g_row[n] holding entries n and n + 1.
+    logic [23:0] row_next [1:BUFFER_DEPTH];
+
+    always_comb begin
+        row_next[1] = distance;
         for (int entry = 2; entry <= BUFFER_DEPTH; entry++) begin
-            row_buffer[entry] <= row_buffer[entry - 1];
+            row_next[entry] = row_buffer[entry - 1];
+        end
+    end
+
+    for (genvar first = 1; first < BUFFER_DEPTH; first += 2) begin : g_row
+        logic row_clk;
+
+        atrato_clock_gate u_gate_row (
+            .clk       (clk),
+            .enable    (lane_open),
+            .scan_en   (scan_en),
+            .gated_clk (row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+            row_buffer[first]     <= row_next[first];
+            row_buffer[first + 1] <= row_next[first + 1];
         end
     end
 
@@ -171,10 +245,19 @@ module atrato_dtw_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (final_pipe[4]) begin
-            out_distance <= distance;
-        end
+    // A clear shuts the result gate from the next cycle by emptying final_pipe,
+    // so a result in the cycle of the clear is still taken.
+    logic result_clk;
+
+    atrato_clock_gate u_gate_distance (
+        .clk       (clk),
+        .enable    (final_pipe[4]),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        out_distance <= distance;
     end
 
 endmodule

@@ -1,9 +1,11 @@
 // Sequential inverse square root of the window variance numerator.
 module atrato_isqrt (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        clear,
 
+    input  logic        start_window,    // start may rise in this cycle
     input  logic        start,
     input  logic [35:0] variance,    // V, at least 2
     output logic        done,        // one-cycle pulse, results held until the next start
@@ -27,6 +29,9 @@ module atrato_isqrt (
     logic [19:0] root_rest;
     logic [19:0] root_trial;
     logic [18:0] divide_rest;
+    logic        datapath_open;
+    logic        work_clk;
+    logic        root_clk;
 
     // ROOT STEP
     // Before every step but the last the remainder is at most 2 * root < 2^18,
@@ -82,8 +87,27 @@ module atrato_isqrt (
         end
     end
 
-    // DATAPATH
-    always_ff @(posedge clk) begin
+    // DATAPATH GATES
+    // The datapath changes only on a start or outside ST_IDLE, also in the
+    // cycle of a clear. The operand and the root have gates of their own.
+    assign datapath_open = start_window || (state != ST_IDLE);
+
+    atrato_clock_gate u_gate_work (
+        .clk       (clk),
+        .enable    (datapath_open),
+        .scan_en   (scan_en),
+        .gated_clk (work_clk)
+    );
+
+    atrato_clock_gate u_gate_root (
+        .clk       (clk),
+        .enable    (datapath_open),
+        .scan_en   (scan_en),
+        .gated_clk (root_clk)
+    );
+
+    // OPERAND
+    always_ff @(posedge work_clk) begin
         case (state)
             ST_IDLE: begin
                 if (start) begin
@@ -95,13 +119,26 @@ module atrato_isqrt (
                 if (work[35:34] == 2'b00) begin
                     work  <= {work[33:0], 2'b00};
                     scale <= scale + 5'd1;
-                end else begin
+                end
+            end
+            ST_ROOT: begin
+                work <= {work[33:0], 2'b00};
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // ROOT AND RECIPROCAL
+    always_ff @(posedge root_clk) begin
+        case (state)
+            ST_NORMALIZE: begin
+                if (work[35:34] != 2'b00) begin
                     rest <= '0;
                     root <= '0;
                 end
             end
             ST_ROOT: begin
-                work <= {work[33:0], 2'b00};
                 if (root_rest >= root_trial) begin
                     rest <= 18'(root_rest - root_trial);
                     root <= {root[16:0], 1'b1};

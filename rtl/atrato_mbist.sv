@@ -4,6 +4,7 @@ module atrato_mbist #(
     localparam int NUM_MACROS = NUM_LANES + 2
 ) (
     input  logic                  clk,
+    input  logic                  scan_en,
     input  logic                  rst_n,
     input  logic                  bist_en,          // chip pin, unsynchronized
     input  logic                  idle,
@@ -12,6 +13,7 @@ module atrato_mbist #(
     output logic                  mbist_request,    // pulse: clear CTRL.run
     output logic                  mbist_active,
     output logic                  mbist_exit,       // pulse: restart the fill phase
+    output logic                  mbist_exit_next,  // mbist_exit one cycle ahead
 
     // SEQUENCER BUS
     output logic                  bist_mode,
@@ -22,6 +24,7 @@ module atrato_mbist #(
     output logic                  bist_wbit,
     output logic                  bist_expect,
     output logic                  bist_clear,
+    output logic                  bist_stage_open,  // stages at the macros may load
     input  logic [NUM_MACROS-1:0] bist_fail_in,
 
     // PIN REGISTERS
@@ -45,6 +48,7 @@ module atrato_mbist #(
 
     localparam int SETTLE_CYCLES = 8;
     localparam int DRAIN_CYCLES = 8;
+    localparam int STAGE_HOLD_CYCLES = 4;
     localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
     state_t     state;
@@ -62,6 +66,10 @@ module atrato_mbist #(
     logic       write_value;
     logic       element_end;
     logic       next_element_down;
+    logic       stopping;
+    logic       mode_start;
+    logic [2:0] stage_hold;
+    logic       bus_clk;
 
     atrato_sync u_enable_sync (
         .clk   (clk),
@@ -80,6 +88,40 @@ module atrato_mbist #(
     assign write_value       = (element == 3'd1) || (element == 3'd3);
     assign element_end       = element_down ? (address == 8'h00) : (address == 8'hff);
 
+    // A falling bist_en ends the test from any state. Accesses stop first,
+    // and bist_mode falls one cycle later.
+    assign stopping   = (state != S_IDLE) && (state != S_EXIT_STOP) && (state != S_EXIT_MODE_OFF) && !enable_sync;
+    assign mode_start = (state == S_WAIT_IDLE) && idle && (wait_count == 4'(SETTLE_CYCLES - 1));
+
+    assign mbist_exit_next = (state == S_EXIT_MODE_OFF);
+
+    // STAGE WINDOW
+    // The stages at the macros follow the bus through a three-cycle read
+    // pipeline, so the window stays open a few cycles after the last exit
+    // strobe and after reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_hold      <= 3'(STAGE_HOLD_CYCLES);
+            bist_stage_open <= 1'b1;
+        end else begin
+            if (mbist_active) begin
+                stage_hold <= 3'(STAGE_HOLD_CYCLES);
+            end else if (stage_hold != '0) begin
+                stage_hold <= stage_hold - 3'd1;
+            end
+            bist_stage_open <= mbist_active || (stage_hold != '0);
+        end
+    end
+
+    // BUS AND PIN REGISTER GATE
+    // Every change below happens outside S_IDLE, where mbist_active is high.
+    atrato_clock_gate u_gate_bus (
+        .clk       (clk),
+        .enable    (mbist_active || bist_stage_open),
+        .scan_en   (scan_en),
+        .gated_clk (bus_clk)
+    );
+
     // SEQUENCER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,16 +135,9 @@ module atrato_mbist #(
             mbist_request <= 1'b0;
             mbist_active  <= 1'b0;
             mbist_exit    <= 1'b0;
-            bist_mode     <= 1'b0;
-            bist_port_b   <= 1'b0;
             bist_we       <= 1'b0;
             bist_re       <= 1'b0;
-            bist_addr     <= '0;
-            bist_wbit     <= 1'b0;
-            bist_expect   <= 1'b0;
             bist_clear    <= 1'b0;
-            bist_done     <= 1'b0;
-            bist_fail     <= '0;
         end else begin
             enable_seen   <= enable_sync;
             mbist_request <= 1'b0;
@@ -111,14 +146,7 @@ module atrato_mbist #(
             bist_we       <= 1'b0;
             bist_re       <= 1'b0;
 
-            if ((state == S_MARCH) || (state == S_PASS_GAP) || (state == S_LAST_ACCESS) ||
-                (state == S_MODE_OFF) || (state == S_DRAIN)) begin
-                bist_fail <= bist_fail | bist_fail_in;
-            end
-
-            // A falling bist_en ends the test from any state. Accesses stop first,
-            // and bist_mode falls one cycle later.
-            if ((state != S_IDLE) && (state != S_EXIT_STOP) && (state != S_EXIT_MODE_OFF) && !enable_sync) begin
+            if (stopping) begin
                 state <= S_EXIT_STOP;
             end else begin
                 case (state)
@@ -136,9 +164,8 @@ module atrato_mbist #(
                     S_WAIT_IDLE: begin
                         if (!idle) begin
                             wait_count <= '0;
-                        end else if (wait_count == 4'(SETTLE_CYCLES - 1)) begin
+                        end else if (mode_start) begin
                             state      <= S_MODE_ON;
-                            bist_mode  <= 1'b1;
                             bist_clear <= 1'b1;
                         end else begin
                             wait_count <= wait_count + 4'd1;
@@ -154,11 +181,8 @@ module atrato_mbist #(
                     end
 
                     S_MARCH: begin
-                        bist_we     <= op_write;
-                        bist_re     <= !op_write;
-                        bist_addr   <= address;
-                        bist_wbit   <= write_value;
-                        bist_expect <= read_value;
+                        bist_we <= op_write;
+                        bist_re <= !op_write;
                         if (element_two_ops && !phase) begin
                             phase <= 1'b1;
                         end else if (!element_end) begin
@@ -179,9 +203,8 @@ module atrato_mbist #(
                     // Port B is selected only after the last access of port A has
                     // left the bus, and one cycle before its first access.
                     S_PASS_GAP: begin
-                        pass        <= 1'b1;
-                        bist_port_b <= 1'b1;
-                        state       <= S_MARCH;
+                        pass  <= 1'b1;
+                        state <= S_MARCH;
                     end
 
                     S_LAST_ACCESS: begin
@@ -189,15 +212,13 @@ module atrato_mbist #(
                     end
 
                     S_MODE_OFF: begin
-                        bist_mode  <= 1'b0;
                         wait_count <= '0;
                         state      <= S_DRAIN;
                     end
 
                     S_DRAIN: begin
                         if (wait_count == 4'(DRAIN_CYCLES - 1)) begin
-                            state     <= S_DONE;
-                            bist_done <= 1'b1;
+                            state <= S_DONE;
                         end else begin
                             wait_count <= wait_count + 4'd1;
                         end
@@ -212,17 +233,71 @@ module atrato_mbist #(
 
                     S_EXIT_MODE_OFF: begin
                         state        <= S_IDLE;
-                        bist_mode    <= 1'b0;
-                        bist_port_b  <= 1'b0;
                         bist_clear   <= 1'b1;
-                        bist_done    <= 1'b0;
-                        bist_fail    <= '0;
                         mbist_active <= 1'b0;
                         mbist_exit   <= 1'b1;
                     end
 
                     default: begin
                         state <= S_IDLE;
+                    end
+                endcase
+            end
+        end
+    end
+
+    // BUS AND PIN REGISTERS
+    always_ff @(posedge bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mode   <= 1'b0;
+            bist_port_b <= 1'b0;
+            bist_addr   <= '0;
+            bist_wbit   <= 1'b0;
+            bist_expect <= 1'b0;
+            bist_done   <= 1'b0;
+            bist_fail   <= '0;
+        end else begin
+            if ((state == S_MARCH) || (state == S_PASS_GAP) || (state == S_LAST_ACCESS) ||
+                (state == S_MODE_OFF) || (state == S_DRAIN)) begin
+                bist_fail <= bist_fail | bist_fail_in;
+            end
+
+            if (!stopping) begin
+                case (state)
+                    S_WAIT_IDLE: begin
+                        if (mode_start) begin
+                            bist_mode <= 1'b1;
+                        end
+                    end
+
+                    S_MARCH: begin
+                        bist_addr   <= address;
+                        bist_wbit   <= write_value;
+                        bist_expect <= read_value;
+                    end
+
+                    S_PASS_GAP: begin
+                        bist_port_b <= 1'b1;
+                    end
+
+                    S_MODE_OFF: begin
+                        bist_mode <= 1'b0;
+                    end
+
+                    S_DRAIN: begin
+                        if (wait_count == 4'(DRAIN_CYCLES - 1)) begin
+                            bist_done <= 1'b1;
+                        end
+                    end
+
+                    S_EXIT_MODE_OFF: begin
+                        bist_mode   <= 1'b0;
+                        bist_port_b <= 1'b0;
+                        bist_done   <= 1'b0;
+                        bist_fail   <= '0;
+                    end
+
+                    default: begin
                     end
                 endcase
             end

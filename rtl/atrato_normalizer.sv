@@ -1,10 +1,12 @@
 // Sliding-window z-normalizer and screening pass sequencer.
 module atrato_normalizer (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     // CONTROL
     input  logic        restart,
+    input  logic        restart_next,   // restart one cycle ahead
     input  logic        halt,
     input  logic        run,
     input  logic        bank,
@@ -43,6 +45,7 @@ module atrato_normalizer (
     input  logic        bist_wbit,
     input  logic        bist_expect,
     input  logic        bist_clear,
+    input  logic        bist_stage_open,
     output logic        bist_fail
 );
 
@@ -61,6 +64,16 @@ module atrato_normalizer (
     state_t             state;
     logic               abort;
     logic               take;
+
+    // GATED CLOCKS
+    logic               restart_q;
+    logic               intake_clk;
+    logic               window_open;
+    logic               sums_clk;
+    logic               accumulator_clk;
+    logic               multiplier_clk;
+    logic               scaling_clk;
+    logic               pass_end_clk;
 
     // SAMPLE AND SUMS
     logic signed [11:0] new_sample;
@@ -143,6 +156,66 @@ module atrato_normalizer (
     // so that the queue sees it end and the traffic drains before MBIST.
     assign abort = restart || halt;
 
+    // CLOCK GATES
+    // The intake registers load on a sample's arrival, which the FIFO cannot
+    // announce a cycle early, so their gate is open whenever a sample may be
+    // taken. The window registers follow the sample from the write to its
+    // pass start, and clear on every restart. restart_q is 1 in reset, so that
+    // the sums take their reset value in simulation before rst_n rises. The
+    // window registers are split over five gates with the same enable, to keep
+    // every gated branch of the clock tree small.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_q <= 1'b1;
+        end else begin
+            restart_q <= restart_next;
+        end
+    end
+
+    atrato_clock_gate u_gate_intake (
+        .clk       (clk),
+        .enable    ((state == ST_IDLE) || (state == ST_WRITE)),
+        .scan_en   (scan_en),
+        .gated_clk (intake_clk)
+    );
+
+    assign window_open = (state != ST_IDLE) || restart_q;
+
+    atrato_clock_gate u_gate_sums (
+        .clk       (clk),
+        .enable    (window_open),
+        .scan_en   (scan_en),
+        .gated_clk (sums_clk)
+    );
+
+    atrato_clock_gate u_gate_accumulator (
+        .clk       (clk),
+        .enable    (window_open),
+        .scan_en   (scan_en),
+        .gated_clk (accumulator_clk)
+    );
+
+    atrato_clock_gate u_gate_multiplier (
+        .clk       (clk),
+        .enable    (window_open),
+        .scan_en   (scan_en),
+        .gated_clk (multiplier_clk)
+    );
+
+    atrato_clock_gate u_gate_scaling (
+        .clk       (clk),
+        .enable    (window_open),
+        .scan_en   (scan_en),
+        .gated_clk (scaling_clk)
+    );
+
+    atrato_clock_gate u_gate_pass_end (
+        .clk       (clk),
+        .enable    (window_open),
+        .scan_en   (scan_en),
+        .gated_clk (pass_end_clk)
+    );
+
     // SAMPLE INTAKE
     // A sample is taken only once the previous window has its pass slot, so the
     // FIFO holds back a stream faster than one pass per 130 cycles. Samples
@@ -165,7 +238,7 @@ module atrato_normalizer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge intake_clk) begin
         if (take) begin
             new_sample <= sample_data;
             leave_zero <= fill;
@@ -244,7 +317,7 @@ module atrato_normalizer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge intake_clk) begin
         if (take) begin
             history_a_addr  <= {!sample_index[7], sample_index[6:0]};
         end else if (state == ST_WRITE) begin
@@ -259,7 +332,7 @@ module atrato_normalizer (
     assign sample_total  = 13'(new_sample) + 13'(old_sample);
     assign sum_magnitude = sum[18] ? 19'(-sum) : 19'(sum);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sums_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum         <= '0;
             sum_squares <= '0;
@@ -279,33 +352,47 @@ module atrato_normalizer (
     // SHIFT-ADD MULTIPLIER
     // S2 moves by (new - old) * (new + old), and V is 128 * S2 - S1^2. Both run
     // one multiplier bit per cycle and stop when no bits are left.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge accumulator_clk) begin
         case (state)
             ST_UPDATE: begin
-                acc          <= {7'd0, sum_squares};
+                acc <= {7'd0, sum_squares};
+            end
+            ST_SQUARES: begin
+                if (multiplier == '0) begin
+                    acc <= {acc[29:0], 7'd0};
+                end else if (multiplier[0]) begin
+                    acc <= subtract ? acc - multiplicand : acc + multiplicand;
+                end
+            end
+            ST_VARIANCE: begin
+                if ((multiplier != '0) && multiplier[0]) begin
+                    acc <= acc - multiplicand;
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    always_ff @(posedge multiplier_clk) begin
+        case (state)
+            ST_UPDATE: begin
                 multiplier   <= {7'd0, 12'(sample_diff[12] ? -sample_diff : sample_diff)};
                 multiplicand <= {24'd0, sample_total[12] ? -sample_total : sample_total};
                 subtract     <= sample_diff[12] ^ sample_total[12];
             end
             ST_SQUARES: begin
                 if (multiplier == '0) begin
-                    acc          <= {acc[29:0], 7'd0};
                     multiplier   <= sum_magnitude;
                     multiplicand <= {18'd0, sum_magnitude};
                     subtract     <= 1'b1;
                 end else begin
-                    if (multiplier[0]) begin
-                        acc <= subtract ? acc - multiplicand : acc + multiplicand;
-                    end
                     multiplier   <= multiplier >> 1;
                     multiplicand <= multiplicand << 1;
                 end
             end
             ST_VARIANCE: begin
                 if (multiplier != '0) begin
-                    if (multiplier[0]) begin
-                        acc <= acc - multiplicand;
-                    end
                     multiplier   <= multiplier >> 1;
                     multiplicand <= multiplicand << 1;
                 end
@@ -322,7 +409,7 @@ module atrato_normalizer (
 
     // The 37-bit compare with the floor takes most of a cycle, so it is
     // registered and judged in a state of its own.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge accumulator_clk) begin
         flat_q <= variance_flat;
         if (state == ST_FLAT_TEST) begin
             window_flat <= flat_q;
@@ -330,14 +417,16 @@ module atrato_normalizer (
     end
 
     atrato_isqrt u_isqrt (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .clear    (abort),
-        .start    (root_start),
-        .variance (acc[35:0]),
-        .done     (root_done),
-        .scale    (root_scale),
-        .recip    (root_recip)
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .rst_n        (rst_n),
+        .clear        (abort),
+        .start_window (state == ST_FLAT_TEST),
+        .start        (root_start),
+        .variance     (acc[35:0]),
+        .done         (root_done),
+        .scale        (root_scale),
+        .recip        (root_recip)
     );
 
     // PASS START
@@ -366,13 +455,18 @@ module atrato_normalizer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scaling_clk) begin
         if (pass_start) begin
             start_sum   <= sum;
             start_recip <= root_recip;
             start_shift <= 5'd23 - root_scale;
-            start_bank  <= bank;
-            start_end   <= sample_index - 32'd1;
+        end
+    end
+
+    always_ff @(posedge pass_end_clk) begin
+        if (pass_start) begin
+            start_bank <= bank;
+            start_end  <= sample_index - 32'd1;
         end
     end
 
@@ -404,25 +498,27 @@ module atrato_normalizer (
     end
 
     atrato_sram_256x16_2p u_history_ram (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .a_en        (history_a_en),
-        .a_we        (history_a_we),
-        .a_addr      (history_a_addr),
-        .a_wdata     (history_a_wdata),
-        .a_rdata     (history_a_rdata),
-        .b_en        (history_b_en),
-        .b_addr      (history_b_addr),
-        .b_rdata     (history_b_rdata),
-        .bist_mode   (bist_mode),
-        .bist_port_b (bist_port_b),
-        .bist_we     (bist_we),
-        .bist_re     (bist_re),
-        .bist_addr   (bist_addr),
-        .bist_wbit   (bist_wbit),
-        .bist_expect (bist_expect),
-        .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail)
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_n           (rst_n),
+        .a_en            (history_a_en),
+        .a_we            (history_a_we),
+        .a_addr          (history_a_addr),
+        .a_wdata         (history_a_wdata),
+        .a_rdata         (history_a_rdata),
+        .b_en            (history_b_en),
+        .b_addr          (history_b_addr),
+        .b_rdata         (history_b_rdata),
+        .bist_mode       (bist_mode),
+        .bist_port_b     (bist_port_b),
+        .bist_we         (bist_we),
+        .bist_re         (bist_re),
+        .bist_addr       (bist_addr),
+        .bist_wbit       (bist_wbit),
+        .bist_expect     (bist_expect),
+        .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
+        .bist_fail       (bist_fail)
     );
 
     // Z PIPELINE CONTROL

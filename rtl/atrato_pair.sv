@@ -1,8 +1,10 @@
 // Lane pair with its envelope and query SRAMs, two screening lanes and two DTW lanes.
 module atrato_pair (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         rst_n,
     input  logic         clear,
+    input  logic         clear_next,      // clear one cycle ahead
 
     // PASS BUS
     input  logic         pass_read,
@@ -15,6 +17,7 @@ module atrato_pair (
     input  logic         pass_bank,
 
     // DTW BUS
+    input  logic         dtw_open,        // candidate in flight, stage 1 to dtw_valid
     input  logic         dtw_read,
     input  logic [7:0]   dtw_read_addr,
     input  logic         dtw_valid,
@@ -56,6 +59,7 @@ module atrato_pair (
     input  logic         bist_wbit,
     input  logic         bist_expect,
     input  logic         bist_clear,
+    input  logic         bist_stage_open,
     output logic         bist_fail_query,
     output logic         bist_fail_env
 );
@@ -90,15 +94,64 @@ module atrato_pair (
         end
     end
 
-    always_ff @(posedge clk) begin
-        pass_z_q        <= pass_z;
+    // EARLY FLAGS
+    // pass_read leads pass_valid by two cycles at the normalizer, so its
+    // second copy here is high in every cycle that pass_valid is. The queue's
+    // flight flag is high from stage 1 of the first cell through dtw_valid of
+    // the last, so its copy covers every cycle the bus registers below load.
+    logic [1:0] pass_read_pipe;
+    logic       dtw_open_q;
+    logic       host_open_q;
+    logic       clear_q;                  // equals clear
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_read_pipe <= '0;
+            dtw_open_q     <= 1'b0;
+            host_open_q    <= 1'b0;
+            clear_q        <= 1'b0;
+        end else begin
+            pass_read_pipe <= {pass_read_pipe[0], pass_read};
+            dtw_open_q     <= dtw_open;
+            host_open_q    <= host_open;
+            clear_q        <= clear_next;
+        end
+    end
+
+    // PASS BUS GATE
+    logic pass_clk;
+
+    atrato_clock_gate u_gate_pass (
+        .clk       (clk),
+        .enable    (pass_read_pipe[1]),
+        .scan_en   (scan_en),
+        .gated_clk (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+        pass_z_q <= pass_z;
+        if (pass_valid && pass_last) begin
+            verdict_bank <= pass_bank;
+        end
+    end
+
+    // DTW BUS GATE
+    // A host strobe comes only after host_open has been high for a cycle, so
+    // host_open_q covers the host's loads of the query address.
+    logic dtw_bus_clk;
+
+    atrato_clock_gate u_gate_dtw_bus (
+        .clk       (clk),
+        .enable    (dtw_open_q || host_open_q),
+        .scan_en   (scan_en),
+        .gated_clk (dtw_bus_clk)
+    );
+
+    always_ff @(posedge dtw_bus_clk) begin
         dtw_c_q         <= dtw_c;
         dtw_k_q         <= dtw_k;
         dtw_first_row_q <= dtw_first_row;
         dtw_in_range_q  <= dtw_in_range;
-        if (pass_valid && pass_last) begin
-            verdict_bank <= pass_bank;
-        end
     end
 
     // SRAM ACCESS REGISTERS
@@ -134,49 +187,56 @@ module atrato_pair (
         end
     end
 
+    // Nothing here knows a cycle ahead when a pass starts to read, so the
+    // envelope address stays on the free clock.
     always_ff @(posedge clk) begin
-        env_addr    <= host_open ? host_addr : {pass_read_bank, pass_read_index};
-        query_addr  <= host_open ? host_addr : dtw_read_addr;
-        env_wdata   <= host_wdata;
-        query_wdata <= host_wdata[31:0];
+        env_addr <= host_open ? host_addr : {pass_read_bank, pass_read_index};
+    end
+
+    always_ff @(posedge dtw_bus_clk) begin
+        query_addr <= host_open ? host_addr : dtw_read_addr;
     end
 
     atrato_sram_256x64 u_env_ram (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .en          (env_en),
-        .we          (env_we),
-        .addr        (env_addr),
-        .wdata       (env_wdata),
-        .rdata       (env_rdata),
-        .bist_mode   (bist_mode),
-        .bist_port_b (bist_port_b),
-        .bist_we     (bist_we),
-        .bist_re     (bist_re),
-        .bist_addr   (bist_addr),
-        .bist_wbit   (bist_wbit),
-        .bist_expect (bist_expect),
-        .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail_env)
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_n           (rst_n),
+        .en              (env_en),
+        .we              (env_we),
+        .addr            (env_addr),
+        .wdata           (env_wdata),
+        .rdata           (env_rdata),
+        .bist_mode       (bist_mode),
+        .bist_port_b     (bist_port_b),
+        .bist_we         (bist_we),
+        .bist_re         (bist_re),
+        .bist_addr       (bist_addr),
+        .bist_wbit       (bist_wbit),
+        .bist_expect     (bist_expect),
+        .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
+        .bist_fail       (bist_fail_env)
     );
 
     atrato_sram_256x32 u_query_ram (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .en          (query_en),
-        .we          (query_we),
-        .addr        (query_addr),
-        .wdata       (query_wdata),
-        .rdata       (query_rdata),
-        .bist_mode   (bist_mode),
-        .bist_port_b (bist_port_b),
-        .bist_we     (bist_we),
-        .bist_re     (bist_re),
-        .bist_addr   (bist_addr),
-        .bist_wbit   (bist_wbit),
-        .bist_expect (bist_expect),
-        .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail_query)
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_n           (rst_n),
+        .en              (query_en),
+        .we              (query_we),
+        .addr            (query_addr),
+        .wdata           (query_wdata),
+        .rdata           (query_rdata),
+        .bist_mode       (bist_mode),
+        .bist_port_b     (bist_port_b),
+        .bist_we         (bist_we),
+        .bist_re         (bist_re),
+        .bist_addr       (bist_addr),
+        .bist_wbit       (bist_wbit),
+        .bist_expect     (bist_expect),
+        .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
+        .bist_fail       (bist_fail_query)
     );
 
     // HOST READ DATA
@@ -195,12 +255,45 @@ module atrato_pair (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_query_pipe[2]) begin
-            host_rdata <= {32'd0, query_rdata};
-        end else if (read_env_pipe[2]) begin
-            host_rdata <= env_rdata;
-        end
+    logic reply_clk;
+
+    atrato_clock_gate u_gate_reply (
+        .clk       (clk),
+        .enable    (read_query_pipe[2] || read_env_pipe[2]),
+        .scan_en   (scan_en),
+        .gated_clk (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk) begin
+        host_rdata <= read_query_pipe[2] ? {32'd0, query_rdata} : env_rdata;
+    end
+
+    // HOST WRITE DATA
+    // A host strobe comes only after host_open has been high for a cycle, so
+    // host_open_q covers the loads of the write data.
+    logic env_data_clk;
+    logic query_data_clk;
+
+    atrato_clock_gate u_gate_env_data (
+        .clk       (clk),
+        .enable    (host_open_q),
+        .scan_en   (scan_en),
+        .gated_clk (env_data_clk)
+    );
+
+    atrato_clock_gate u_gate_query_data (
+        .clk       (clk),
+        .enable    (host_open_q),
+        .scan_en   (scan_en),
+        .gated_clk (query_data_clk)
+    );
+
+    always_ff @(posedge env_data_clk) begin
+        env_wdata <= host_wdata;
+    end
+
+    always_ff @(posedge query_data_clk) begin
+        query_wdata <= host_wdata[31:0];
     end
 
     // LANES
@@ -212,8 +305,11 @@ module atrato_pair (
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         atrato_screen_lane u_screen (
             .clk       (clk),
+            .scan_en   (scan_en),
             .rst_n     (rst_n),
             .clear     (clear),
+            .clear_q   (clear_q),
+            .in_open   (pass_read_pipe[1]),
             .in_valid  (pass_valid_q),
             .in_first  (pass_first_q),
             .in_last   (pass_last_q),
@@ -226,8 +322,10 @@ module atrato_pair (
 
         atrato_dtw_lane u_dtw (
             .clk          (clk),
+            .scan_en      (scan_en),
             .rst_n        (rst_n),
             .clear        (clear),
+            .in_open      (dtw_open_q),
             .in_valid     (dtw_valid_q),
             .in_c         (dtw_c_q),
             .in_q         (query_rdata[16 * lane +: 16]),
@@ -266,10 +364,18 @@ module atrato_pair (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (screen_valid[0]) begin
-            verdict_bound <= {screen_bound[1], screen_bound[0]};
-        end
+    // VERDICT BOUND
+    logic bound_clk;
+
+    atrato_clock_gate u_gate_bound (
+        .clk       (clk),
+        .enable    (screen_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+        verdict_bound <= {screen_bound[1], screen_bound[0]};
     end
 
     // DTW RESULT
@@ -279,5 +385,21 @@ module atrato_pair (
     assign unused_lane1_valid = screen_valid[1] || dtw_result_valid[1];
     assign dtw_done           = dtw_result_valid[0];
     assign dtw_distance = {dtw_result[1], dtw_result[0]};
+
+    // GATE CHECKS
+    // Each early flag from another unit must be high in every cycle that its
+    // bus loads a register behind a gate here.
+    logic host_strobe;
+
+    assign host_strobe = host_open && (host_write_query || host_write_env || host_read_query || host_read_env);
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            pass_read_ahead : assert (!pass_valid || pass_read_pipe[1]);
+            dtw_open_ahead  : assert (!(dtw_valid || dtw_read) || dtw_open_q);
+            host_open_ahead : assert (!host_strobe || host_open_q);
+            clear_ahead     : assert (clear_q == clear);
+        end
+    end
 
 endmodule

@@ -3,11 +3,13 @@ module atrato_queue #(
     parameter int NUM_LANES = 6
 ) (
     input  logic                      clk,
+    input  logic                      scan_en,
     input  logic                      rst_n,
     input  logic                      clear,
     input  logic                      run,              // CTRL.run
 
     // PASS BUS
+    input  logic                      pass_read,        // leads pass_valid by two cycles
     input  logic                      pass_valid,
     input  logic [6:0]                pass_index,
     input  logic [15:0]               pass_z,
@@ -23,6 +25,7 @@ module atrato_queue #(
     input  logic [NUM_LANES*24-1:0]   verdict_bound,
 
     // DTW BUS
+    output logic                      dtw_open,         // candidate in flight, stage 1 to dtw_valid
     output logic                      dtw_read,
     output logic [7:0]                dtw_read_addr,
     output logic                      dtw_valid,
@@ -49,6 +52,7 @@ module atrato_queue #(
     input  logic                      bist_wbit,
     input  logic                      bist_expect,
     input  logic                      bist_clear,
+    input  logic                      bist_stage_open,
     output logic                      bist_fail
 );
 
@@ -111,10 +115,15 @@ module atrato_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        pass_index_q    <= pass_index;
-        pass_z_q        <= pass_z;
-        verdict_bound_q <= verdict_bound;
+    // pass_read's second copy is high in every cycle that pass_valid is.
+    logic [1:0] pass_read_pipe;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_read_pipe <= '0;
+        end else begin
+            pass_read_pipe <= {pass_read_pipe[0], pass_read};
+        end
     end
 
     // PASS TRACKING
@@ -228,8 +237,51 @@ module atrato_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // KEY GATES
+    // verdict_pending is high from the pass's end to the cycle after the
+    // verdict arrives here, which covers the bound's load and the group
+    // minimum after it, and the key follows a cycle later. The bound has a
+    // gate per two lanes, the minimum and the key one each.
+    logic key_open;
+    logic minimum_clk;
+    logic key_clk;
+
+    assign key_open = verdict_pending || event_verdict_1;
+
+    for (genvar first = 0; first < NUM_LANES; first += 2) begin : g_bound
+        logic bound_clk;
+
+        atrato_clock_gate u_gate_bound (
+            .clk       (clk),
+            .enable    (key_open),
+            .scan_en   (scan_en),
+            .gated_clk (bound_clk)
+        );
+
+        always_ff @(posedge bound_clk) begin
+            verdict_bound_q[24 * first +: 48] <= verdict_bound[24 * first +: 48];
+        end
+    end
+
+    atrato_clock_gate u_gate_minimum (
+        .clk       (clk),
+        .enable    (key_open),
+        .scan_en   (scan_en),
+        .gated_clk (minimum_clk)
+    );
+
+    atrato_clock_gate u_gate_key (
+        .clk       (clk),
+        .enable    (key_open),
+        .scan_en   (scan_en),
+        .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge minimum_clk) begin
         group_min <= group_min_next;
+    end
+
+    always_ff @(posedge key_clk) begin
         event_key <= key_next;
     end
 
@@ -260,12 +312,58 @@ module atrato_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        write_index[0] <= pass_index_q;
-        write_z[0]     <= pass_z_q;
+    // WRITE GATES
+    // The input registers have a gate of their own, the delay line one per
+    // two stages.
+    logic write_open;
+    logic write_input_clk;
+
+    always_comb begin
+        write_open = pass_read_pipe[1] || pass_valid_q;
+        for (int stage = 0; stage < VERDICT_LATENCY; stage++) begin
+            write_open = write_open || write_valid[stage];
+        end
+    end
+
+    atrato_clock_gate u_gate_write_input (
+        .clk       (clk),
+        .enable    (write_open),
+        .scan_en   (scan_en),
+        .gated_clk (write_input_clk)
+    );
+
+    always_ff @(posedge write_input_clk) begin
+        pass_index_q <= pass_index;
+        pass_z_q     <= pass_z;
+    end
+
+    logic [6:0]  write_index_next [VERDICT_LATENCY];
+    logic [15:0] write_z_next     [VERDICT_LATENCY];
+
+    always_comb begin
+        write_index_next[0] = pass_index_q;
+        write_z_next[0]     = pass_z_q;
         for (int stage = 1; stage < VERDICT_LATENCY; stage++) begin
-            write_index[stage] <= write_index[stage - 1];
-            write_z[stage]     <= write_z[stage - 1];
+            write_index_next[stage] = write_index[stage - 1];
+            write_z_next[stage]     = write_z[stage - 1];
+        end
+    end
+
+    for (genvar first = 0; first < VERDICT_LATENCY; first += 2) begin : g_write
+        logic write_clk;
+
+        atrato_clock_gate u_gate_write (
+            .clk       (clk),
+            .enable    (write_open),
+            .scan_en   (scan_en),
+            .gated_clk (write_clk)
+        );
+
+        always_ff @(posedge write_clk) begin
+            write_index[first]     <= write_index_next[first];
+            write_z[first]         <= write_z_next[first];
+            write_index[first + 1] <= write_index_next[first + 1];
+            write_z[first + 1]     <= write_z_next[first + 1];
         end
     end
 
@@ -450,17 +548,6 @@ module atrato_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pick && pick_found) begin
-            slot_bank[pick_slot] <= pass_bank;
-            slot_end[pick_slot]  <= pass_end;
-        end
-        if (event_verdict && filling) begin
-            slot_mask[fill_slot] <= event_mask;
-            slot_key[fill_slot]  <= event_key;
-        end
-    end
-
     // QUEUE SRAM WRITE PORT
     logic        queue_a_en;
     logic [7:0]  queue_a_addr;
@@ -481,7 +568,16 @@ module atrato_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic write_port_clk;
+
+    atrato_clock_gate u_gate_write_port (
+        .clk       (clk),
+        .enable    (write_here),
+        .scan_en   (scan_en),
+        .gated_clk (write_port_clk)
+    );
+
+    always_ff @(posedge write_port_clk) begin
         queue_a_addr  <= {pick ? pick_slot : write_slot, write_index[VERDICT_LATENCY-1]};
         queue_a_wdata <= write_z[VERDICT_LATENCY-1];
     end
@@ -529,6 +625,7 @@ module atrato_queue #(
             final_3       <= 1'b0;
             queue_b_en    <= 1'b0;
             load_c        <= '0;
+            dtw_open      <= 1'b0;
             dtw_read      <= 1'b0;
             dtw_valid     <= 1'b0;
             dtw_first_row <= 1'b0;
@@ -551,6 +648,7 @@ module atrato_queue #(
             final_3       <= 1'b0;
             queue_b_en    <= 1'b0;
             load_c        <= '0;
+            dtw_open      <= 1'b0;
             dtw_read      <= 1'b0;
             dtw_valid     <= 1'b0;
             dtw_first_row <= 1'b0;
@@ -584,6 +682,7 @@ module atrato_queue #(
             in_range_3    <= in_range_2;
             final_3       <= final_2;
 
+            dtw_open      <= sweeping || cell_1 || cell_2 || cell_3;
             dtw_valid     <= cell_3;
             dtw_first_row <= first_row_3;
             dtw_in_range  <= in_range_3;
@@ -591,10 +690,33 @@ module atrato_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // SEQUENCER GATE
+    // dtw_open is high while a cell is in stages 1 to 4, and sweeping
+    // covers the cycle before stage 1.
+    logic sequencer_clk;
+    logic read_port_clk;
+
+    atrato_clock_gate u_gate_sequencer (
+        .clk       (clk),
+        .enable    (sweeping || dtw_open),
+        .scan_en   (scan_en),
+        .gated_clk (sequencer_clk)
+    );
+
+    atrato_clock_gate u_gate_read_port (
+        .clk       (clk),
+        .enable    (sweeping && (column == 4'd0)),
+        .scan_en   (scan_en),
+        .gated_clk (read_port_clk)
+    );
+
+    always_ff @(posedge read_port_clk) begin
+        queue_b_addr <= {sweep_slot, row};
+    end
+
+    always_ff @(posedge sequencer_clk) begin
         column_1      <= column;
         read_addr_1   <= {slot_bank[sweep_slot], 7'(band_sum - 8'd6)};
-        queue_b_addr  <= {sweep_slot, row};
         column_2      <= column_1;
         dtw_read_addr <= read_addr_1;
         column_3      <= column_2;
@@ -605,29 +727,68 @@ module atrato_queue #(
     end
 
     atrato_sram_256x16_2p u_queue_ram (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .a_en        (queue_a_en),
-        .a_we        (1'b1),
-        .a_addr      (queue_a_addr),
-        .a_wdata     (queue_a_wdata),
-        .a_rdata     (unused_queue_a_rdata),
-        .b_en        (queue_b_en),
-        .b_addr      (queue_b_addr),
-        .b_rdata     (queue_b_rdata),
-        .bist_mode   (bist_mode),
-        .bist_port_b (bist_port_b),
-        .bist_we     (bist_we),
-        .bist_re     (bist_re),
-        .bist_addr   (bist_addr),
-        .bist_wbit   (bist_wbit),
-        .bist_expect (bist_expect),
-        .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail)
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_n           (rst_n),
+        .a_en            (queue_a_en),
+        .a_we            (1'b1),
+        .a_addr          (queue_a_addr),
+        .a_wdata         (queue_a_wdata),
+        .a_rdata         (unused_queue_a_rdata),
+        .b_en            (queue_b_en),
+        .b_addr          (queue_b_addr),
+        .b_rdata         (queue_b_rdata),
+        .bist_mode       (bist_mode),
+        .bist_port_b     (bist_port_b),
+        .bist_we         (bist_we),
+        .bist_re         (bist_re),
+        .bist_addr       (bist_addr),
+        .bist_wbit       (bist_wbit),
+        .bist_expect     (bist_expect),
+        .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
+        .bist_fail       (bist_fail)
+    );
+
+    // CANDIDATE GATES
+    // Slots load at a pass's pick or verdict, done metadata at the final cell.
+    // Each slot and the done metadata have a gate of their own.
+    logic candidate_open;
+    logic done_clk;
+
+    assign candidate_open = write_first[VERDICT_LATENCY-1] || event_verdict || final_3;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        logic slot_clk;
+
+        atrato_clock_gate u_gate_slot (
+            .clk       (clk),
+            .enable    (candidate_open),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            if (pick && pick_found && (pick_slot == 1'(slot))) begin
+                slot_bank[slot] <= pass_bank;
+                slot_end[slot]  <= pass_end;
+            end
+            if (event_verdict && filling && (fill_slot == 1'(slot))) begin
+                slot_mask[slot] <= event_mask;
+                slot_key[slot]  <= event_key;
+            end
+        end
+    end
+
+    atrato_clock_gate u_gate_done (
+        .clk       (clk),
+        .enable    (candidate_open),
+        .scan_en   (scan_en),
+        .gated_clk (done_clk)
     );
 
     // DONE METADATA
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge done_clk or negedge rst_n) begin
         if (!rst_n) begin
             done_mask <= '0;
             done_bank <= 1'b0;
@@ -673,6 +834,7 @@ module atrato_queue #(
                 slot_after_verdict : assert (!verdict_pending && !event_verdict_1 && !event_verdict);
             end
             skip_after_verdict : assert (!(event_skip_0 && event_verdict_0));
+            pass_read_ahead    : assert (!pass_valid || pass_read_pipe[1]);
         end
     end
 

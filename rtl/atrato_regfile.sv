@@ -3,6 +3,7 @@ module atrato_regfile #(
     parameter int NUM_LANES = 6
 ) (
     input  logic                         clk,
+    input  logic                         scan_en,
     input  logic                         rst_n,
 
     // SPI BYTES
@@ -17,6 +18,7 @@ module atrato_regfile #(
     output logic                         ctrl_prune,
     output logic                         ctrl_bank,
     output logic                         ctrl_clear,
+    output logic                         ctrl_clear_next,    // ctrl_clear one cycle ahead
     output logic [31:0]                  floor_value,
     output logic [2*NUM_LANES*24-1:0]    thresholds,
 
@@ -47,7 +49,6 @@ module atrato_regfile #(
 
     localparam int NUM_PAIRS = NUM_LANES / 2;
     localparam int PAIR_BITS = $clog2(NUM_PAIRS);
-    localparam int INDEX_BITS = $clog2(2 * NUM_LANES);
     localparam int READ_LATENCY = 4;
     localparam logic [7:0] COMMAND_WRITE = 8'h02;
     localparam logic [7:0] COMMAND_READ = 8'h03;
@@ -58,6 +59,11 @@ module atrato_regfile #(
     logic [15:0]            frame_addr;
     logic                   req_write;
     logic                   req_read;
+    logic                   frame_memory;
+    logic                   floor_write;
+    logic                   thresh_write;
+    logic                   host_request;       // request to a memory address
+    logic                   reset_open;
     logic [15:0]            req_addr;
     logic [7:0]             req_data;
 
@@ -72,7 +78,6 @@ module atrato_regfile #(
     logic                   mem_access;
     logic                   mem_refused;
     logic                   is_thresh;
-    logic [INDEX_BITS-1:0]  thresh_index;
     logic [1:0]             thresh_byte;
     logic                   run_refused;
 
@@ -82,7 +87,6 @@ module atrato_regfile #(
     logic                   status_match_next;
     logic                   status_overrun_next;
     logic                   ctrl_write;
-    logic                   ctrl_clear_next;
     logic                   ctrl_irq_overrun;
     logic                   ctrl_irq_overrun_next;
     logic                   irq_next;
@@ -113,7 +117,26 @@ module atrato_regfile #(
     logic [READ_LATENCY:0]  read_pipe;
     logic [63:0]            read_word;
 
+    logic                   host_clk;
+    logic [2:0]             write_byte;
+
+    // GATE RESET
+    // Every gate of this file is open in reset, so that the registers behind
+    // it take their reset value in a two-state simulation, where rst_n may
+    // start low without an edge. The gates still pass the first clock after
+    // reset, when req_addr and req_data still hold 0.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_open <= 1'b1;
+        end else begin
+            reset_open <= 1'b0;
+        end
+    end
+
     // FRAME DECODE
+    assign frame_memory = ((frame_addr[15:14] == 2'b01) && (32'(frame_addr[13:10]) < NUM_PAIRS))
+                          || (frame_addr[15] && (32'(frame_addr[14:11]) < NUM_PAIRS));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_command <= '0;
@@ -123,9 +146,15 @@ module atrato_regfile #(
             req_read      <= 1'b0;
             req_addr      <= '0;
             req_data      <= '0;
+            floor_write   <= 1'b0;
+            thresh_write  <= 1'b0;
+            host_request  <= 1'b0;
         end else begin
-            req_write <= 1'b0;
-            req_read  <= 1'b0;
+            req_write    <= 1'b0;
+            req_read     <= 1'b0;
+            floor_write  <= 1'b0;
+            thresh_write <= 1'b0;
+            host_request <= 1'b0;
             if (rx_valid && rx_start) begin
                 frame_command <= rx_byte;
                 frame_step    <= 2'd1;
@@ -138,23 +167,28 @@ module atrato_regfile #(
                     2'd2: begin
                         frame_step <= 2'd3;
                         if (frame_command == COMMAND_READ) begin
-                            req_read   <= 1'b1;
-                            req_addr   <= {frame_addr[15:8], rx_byte};
-                            frame_addr <= {frame_addr[15:8], rx_byte} + 16'd1;
+                            req_read     <= 1'b1;
+                            req_addr     <= {frame_addr[15:8], rx_byte};
+                            frame_addr   <= {frame_addr[15:8], rx_byte} + 16'd1;
+                            host_request <= frame_memory;
                         end else begin
                             frame_addr[7:0] <= rx_byte;
                         end
                     end
                     2'd3: begin
                         if (frame_command == COMMAND_READ) begin
-                            req_read   <= 1'b1;
-                            req_addr   <= frame_addr;
-                            frame_addr <= frame_addr + 16'd1;
+                            req_read     <= 1'b1;
+                            req_addr     <= frame_addr;
+                            frame_addr   <= frame_addr + 16'd1;
+                            host_request <= frame_memory;
                         end else if (frame_command == COMMAND_WRITE) begin
-                            req_write  <= 1'b1;
-                            req_addr   <= frame_addr;
-                            req_data   <= rx_byte;
-                            frame_addr <= frame_addr + 16'd1;
+                            req_write    <= 1'b1;
+                            req_addr     <= frame_addr;
+                            req_data     <= rx_byte;
+                            frame_addr   <= frame_addr + 16'd1;
+                            host_request <= frame_memory;
+                            floor_write  <= (frame_addr[15:2] == 14'h0001);
+                            thresh_write <= (frame_addr[15:7] == 9'b0000_0001_0);
                         end
                     end
                     default: begin
@@ -167,7 +201,6 @@ module atrato_regfile #(
     // ADDRESS DECODE
     assign is_register   = (req_addr[15:8] == 8'h00);
     assign is_thresh     = (req_addr[15:7] == 9'b0000_0001_0) && (32'(req_addr[5:2]) < NUM_LANES);
-    assign thresh_index  = INDEX_BITS'(req_addr[6] ? NUM_LANES + 32'(req_addr[5:2]) : 32'(req_addr[5:2]));
     assign thresh_byte   = req_addr[1:0];
     assign query_pair    = req_addr[13:10];
     assign env_pair      = req_addr[14:11];
@@ -183,11 +216,10 @@ module atrato_regfile #(
     // CONTROL REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ctrl_run    <= 1'b0;
-            ctrl_prune  <= 1'b1;
-            ctrl_bank   <= 1'b0;
-            ctrl_clear  <= 1'b0;
-            floor_value <= 32'd1;
+            ctrl_run   <= 1'b0;
+            ctrl_prune <= 1'b1;
+            ctrl_bank  <= 1'b0;
+            ctrl_clear <= 1'b0;
         end else begin
             ctrl_clear <= 1'b0;
             if (req_write && (req_addr == 16'h0000)) begin
@@ -201,26 +233,53 @@ module atrato_regfile #(
             if (mbist_request) begin
                 ctrl_run <= 1'b0;
             end
-            for (int part = 0; part < 4; part++) begin
-                if (req_write && (req_addr[15:2] == 14'h0001) && (req_addr[1:0] == 2'(part))) begin
-                    floor_value[8*part +: 8] <= req_data;
-                end
+        end
+    end
+
+    // FLOOR
+    // Only bit 0 resets to 1, so it alone needs reset_open at the first clock
+    // after reset.
+    localparam logic [31:0] FLOOR_RESET = 32'd1;
+
+    for (genvar part = 0; part < 4; part++) begin : g_floor
+        logic floor_clk;
+
+        atrato_clock_gate u_gate_floor (
+            .clk       (clk),
+            .enable    (reset_open || (floor_write && (req_addr[1:0] == 2'(part)))),
+            .scan_en   (scan_en),
+            .gated_clk (floor_clk)
+        );
+
+        always_ff @(posedge floor_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                floor_value[8*part +: 8] <= FLOOR_RESET[8*part +: 8];
+            end else begin
+                floor_value[8*part +: 8] <= req_data | ({8{reset_open}} & FLOOR_RESET[8*part +: 8]);
             end
         end
     end
 
     // THRESHOLDS
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 2 * NUM_LANES; i++) begin
-                threshold[i] <= '0;
-            end
-        end else if (req_write && is_thresh) begin
-            for (int entry = 0; entry < 2 * NUM_LANES; entry++) begin
-                for (int part = 0; part < 3; part++) begin
-                    if ((32'(thresh_index) == entry) && (thresh_byte == 2'(part))) begin
-                        threshold[entry][8*part +: 8] <= req_data;
-                    end
+    // One gate per byte, selected by bank, lane and byte in req_addr[6:0].
+    for (genvar entry = 0; entry < 2 * NUM_LANES; entry++) begin : g_threshold
+        for (genvar part = 0; part < 3; part++) begin : g_byte
+            localparam logic [6:0] OFFSET = {1'(entry / NUM_LANES), 4'(entry % NUM_LANES), 2'(part)};
+
+            logic byte_clk;
+
+            atrato_clock_gate u_gate_threshold (
+                .clk       (clk),
+                .enable    (reset_open || (thresh_write && (req_addr[6:0] == OFFSET))),
+                .scan_en   (scan_en),
+                .gated_clk (byte_clk)
+            );
+
+            always_ff @(posedge byte_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    threshold[entry][8*part +: 8] <= '0;
+                end else begin
+                    threshold[entry][8*part +: 8] <= req_data;
                 end
             end
         end
@@ -385,8 +444,8 @@ module atrato_regfile #(
 
     // Thresholds are read into a register of their own and their byte is picked
     // a stage later, because the threshold registers lie beside the lanes that
-    // use them. The select is one-hot on the lane field, to keep the index
-    // adder of the write side out of the read path.
+    // use them. The select is one-hot on the lane field, so that no index
+    // adder sits in the read path.
     always_comb begin
         thresh_word = '0;
         for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -402,8 +461,6 @@ module atrato_regfile #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_open        <= 1'b0;
-            host_addr        <= '0;
-            host_wdata       <= '0;
             host_write_query <= '0;
             host_write_env   <= '0;
             host_read_query  <= '0;
@@ -414,15 +471,7 @@ module atrato_regfile #(
             host_write_env   <= '0;
             host_read_query  <= '0;
             host_read_env    <= '0;
-            if (mem_access && host_open) begin
-                host_addr <= is_env ? req_addr[10:3] : req_addr[9:2];
-            end
             if (req_write && mem_access && host_open) begin
-                for (int part = 0; part < 8; part++) begin
-                    if (mem_byte == 3'(part)) begin
-                        host_wdata[8*part +: 8] <= req_data;
-                    end
-                end
                 if (mem_last_byte && is_query) begin
                     host_write_query[mem_pair] <= 1'b1;
                 end
@@ -437,6 +486,45 @@ module atrato_regfile #(
                 if (is_env) begin
                     host_read_env[mem_pair] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // HOST ADDRESS AND DATA
+    // Within a memory request req_addr[15] tells the envelope from the query,
+    // so the byte gates need none of the pair decode.
+    atrato_clock_gate u_gate_host (
+        .clk       (clk),
+        .enable    (reset_open || (host_request && host_open)),
+        .scan_en   (scan_en),
+        .gated_clk (host_clk)
+    );
+
+    always_ff @(posedge host_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_addr <= '0;
+        end else begin
+            host_addr <= is_env ? req_addr[10:3] : req_addr[9:2];
+        end
+    end
+
+    assign write_byte = req_addr[15] ? req_addr[2:0] : {1'b0, req_addr[1:0]};
+
+    for (genvar part = 0; part < 8; part++) begin : g_write_data
+        logic byte_clk;
+
+        atrato_clock_gate u_gate_write_data (
+            .clk       (clk),
+            .enable    (reset_open || (host_request && host_open && req_write && (write_byte == 3'(part)))),
+            .scan_en   (scan_en),
+            .gated_clk (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                host_wdata[8*part +: 8] <= '0;
+            end else begin
+                host_wdata[8*part +: 8] <= req_data;
             end
         end
     end
@@ -496,6 +584,15 @@ module atrato_regfile #(
     always_ff @(posedge clk) begin
         if (req_read) begin
             assert (read_pipe == '0);
+        end
+    end
+
+    // The gate enables are decoded from the frame a cycle ahead of the request.
+    always_ff @(posedge clk) begin
+        if (rst_n && !reset_open) begin
+            host_request_exact : assert (host_request == mem_access);
+            floor_write_exact  : assert (floor_write == (req_write && (req_addr[15:2] == 14'h0001)));
+            thresh_write_exact : assert (thresh_write == (req_write && (req_addr[15:7] == 9'b0000_0001_0)));
         end
     end
 

@@ -4,8 +4,10 @@ module atrato_reporter #(
 ) (
     // CORE CLOCK SIDE
     input  logic                      clk,
+    input  logic                      scan_en,
     input  logic                      rst_n,
     input  logic                      clear,
+    input  logic                      clear_next,    // clear one cycle ahead
     input  logic                      result_valid,
     input  logic [NUM_LANES*24-1:0]   result_distance,
     input  logic [NUM_LANES-1:0]      result_mask,
@@ -28,6 +30,8 @@ module atrato_reporter #(
 
     logic [NUM_LANES-1:0]  hit;
     logic [NUM_LANES-1:0]  pending;
+    logic                  record_pending;
+    logic                  clear_q;             // equals clear
     logic [NUM_LANES-1:0]  pending_first;
     logic [LANE_BITS-1:0]  pending_lane;
     logic [OWED_BITS-1:0]  pending_count;
@@ -98,9 +102,20 @@ module atrato_reporter #(
         end
     end
 
+    // The write enable opens the clock gate of a FIFO word, so it is built from a
+    // local copy of clear.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_q <= 1'b0;
+        end else begin
+            clear_q <= clear_next;
+        end
+    end
+
     // Record bits 58:56 are always zero and are not stored.
-    assign record       = {pending_lane, record_bank, selected_distance, record_end};
-    assign write_enable = (pending != '0) && !write_full && !clear;
+    assign record         = {pending_lane, record_bank, selected_distance, record_end};
+    assign record_pending = (pending != '0);
+    assign write_enable   = record_pending && !write_full && !clear_q;
 
     // PENDING RECORDS
     // Records still held when the next candidate's results arrive are dropped,
@@ -128,15 +143,17 @@ module atrato_reporter #(
         end
     end
 
-    assign busy = (pending != '0) || !write_empty;
+    assign busy = record_pending || !write_empty;
 
     // RESULT FIFO
     atrato_async_fifo #(
-        .WIDTH      (61),
-        .DEPTH_LOG2 (3)
+        .WIDTH         (61),
+        .DEPTH_LOG2    (3),
+        .GATED_STORAGE (1'b1)
     ) u_fifo (
         .write_clk    (clk),
         .write_rst_n  (rst_n),
+        .scan_en      (scan_en),
         .write_enable (write_enable),
         .write_data   (record),
         .write_full   (write_full),
@@ -176,6 +193,13 @@ module atrato_reporter #(
             shift <= {8'h00, shift[55:8]};
         end else if (!read_empty) begin
             shift <= read_record[63:8];
+        end
+    end
+
+    // GATE CHECKS
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            clear_ahead : assert (clear_q == clear);
         end
     end
 

@@ -52,6 +52,7 @@ module atrato_sample_fifo (
     ) u_fifo (
         .write_clk    (if_clk),
         .write_rst_n  (if_rst_n),
+        .scan_en      (1'b0),
         .write_enable (capture_valid),
         .write_data   (capture_data),
         .write_full   (write_full),

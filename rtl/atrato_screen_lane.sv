@@ -1,9 +1,12 @@
 // Keogh lower bound of one query over one screening pass.
 module atrato_screen_lane (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        clear,
+    input  logic        clear_q,    // copy of clear from a flop in the pair
 
+    input  logic        in_open,    // high a cycle ahead of in_valid
     input  logic        in_valid,
     input  logic        in_first,
     input  logic        in_last,
@@ -37,6 +40,37 @@ module atrato_screen_lane (
 
     logic [24:0] sum;
 
+    // LANE GATES
+    // Open from a cycle before the first element until out_valid has fallen,
+    // one gate per pipeline stage.
+    logic lane_open;
+    logic distance_clk;
+    logic square_clk;
+    logic term_clk;
+
+    assign lane_open = in_open || in_valid || (valid_pipe != '0) || out_valid;
+
+    atrato_clock_gate u_gate_distance (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (distance_clk)
+    );
+
+    atrato_clock_gate u_gate_square (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (square_clk)
+    );
+
+    atrato_clock_gate u_gate_term (
+        .clk       (clk),
+        .enable    (lane_open),
+        .scan_en   (scan_en),
+        .gated_clk (term_clk)
+    );
+
     // DISTANCE OUTSIDE THE ENVELOPE
     // Both differences are at most 65535, so 17-bit signed arithmetic is exact.
     // Which one is larger comes from a parallel sum rather than from comparing
@@ -47,12 +81,12 @@ module atrato_screen_lane (
     assign larger  = ($signed(balance) < 0) ? below : above;
     assign distance = larger[16] ? 16'd0 : larger[15:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge distance_clk) begin
         distance_q <= distance;
     end
 
     // SQUARER, two stages
-    always_ff @(posedge clk) begin
+    always_ff @(posedge square_clk) begin
         square_hh_q <= {8'd0, distance_q[15:8]} * {8'd0, distance_q[15:8]};
         square_hl_q <= {8'd0, distance_q[15:8]} * {8'd0, distance_q[7:0]};
         square_ll_q <= {8'd0, distance_q[7:0]} * {8'd0, distance_q[7:0]};
@@ -60,7 +94,7 @@ module atrato_screen_lane (
 
     assign term = 18'(({square_hh_q, 16'h0000} + {7'd0, square_hl_q, 9'd0} + {16'h0000, square_ll_q}) >> 14);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge term_clk) begin
         term_q <= term;
     end
 
@@ -90,18 +124,34 @@ module atrato_screen_lane (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_bound <= '0;
             out_valid <= 1'b0;
         end else if (clear) begin
-            out_bound <= '0;
             out_valid <= 1'b0;
         end else begin
             out_valid <= last_pipe[LATENCY-2];
-            if (first_pipe[LATENCY-2]) begin
-                out_bound <= {6'd0, term_q};
-            end else if (valid_pipe[LATENCY-2]) begin
-                out_bound <= sum[24] ? BOUND_MAX : sum[23:0];
-            end
+        end
+    end
+
+    // A first element is also valid, so every cycle the bound gate opens
+    // loads one of the three values.
+    logic bound_clk;
+
+    atrato_clock_gate u_gate_bound (
+        .clk       (clk),
+        .enable    (clear_q || valid_pipe[LATENCY-2]),
+        .scan_en   (scan_en),
+        .gated_clk (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_bound <= '0;
+        end else if (clear) begin
+            out_bound <= '0;
+        end else if (first_pipe[LATENCY-2]) begin
+            out_bound <= {6'd0, term_q};
+        end else begin
+            out_bound <= sum[24] ? BOUND_MAX : sum[23:0];
         end
     end
 

@@ -1,6 +1,7 @@
 // Two-port 256x16 SRAM macro with registered read data and MBIST on both ports.
 module atrato_sram_256x16_2p (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     // PORT A, read and write, driven from registers
@@ -24,6 +25,7 @@ module atrato_sram_256x16_2p (
     input  logic        bist_wbit,
     input  logic        bist_expect,
     input  logic        bist_clear,
+    input  logic        bist_stage_open,
     output logic        bist_fail
 );
 
@@ -47,6 +49,7 @@ module atrato_sram_256x16_2p (
     // MBIST STAGES, one per port
     atrato_sram_bist #(.WIDTH(16)) u_bist_a (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .bist_mode       (bist_mode),
         .bist_port_b     (bist_port_b),
@@ -56,6 +59,7 @@ module atrato_sram_256x16_2p (
         .bist_wbit       (bist_wbit),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
         .this_port_b     (1'b0),
         .macro_bist_en   (a_bist_en),
         .macro_bist_men  (a_bist_men),
@@ -69,6 +73,7 @@ module atrato_sram_256x16_2p (
 
     atrato_sram_bist #(.WIDTH(16)) u_bist_b (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .bist_mode       (bist_mode),
         .bist_port_b     (bist_port_b),
@@ -78,6 +83,7 @@ module atrato_sram_256x16_2p (
         .bist_wbit       (bist_wbit),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
         .this_port_b     (1'b1),
         .macro_bist_en   (b_bist_en),
         .macro_bist_men  (b_bist_men),
@@ -132,8 +138,39 @@ module atrato_sram_256x16_2p (
     );
 
     // READ REGISTERS at the macro pins
+    // Each port holds its output between accesses, so its register loads
+    // only in the cycle after one and still equals the macro output. The
+    // access flags have no reset, so that a reset right after an access
+    // still lets the register take the new output.
+    logic a_access_done;
+    logic b_access_done;
+    logic a_read_clk;
+    logic b_read_clk;
+
     always_ff @(posedge clk) begin
+        a_access_done <= a_en || a_bist_men;
+        b_access_done <= b_en || b_bist_men;
+    end
+
+    atrato_clock_gate u_gate_read_a (
+        .clk       (clk),
+        .enable    (a_access_done),
+        .scan_en   (scan_en),
+        .gated_clk (a_read_clk)
+    );
+
+    atrato_clock_gate u_gate_read_b (
+        .clk       (clk),
+        .enable    (b_access_done),
+        .scan_en   (scan_en),
+        .gated_clk (b_read_clk)
+    );
+
+    always_ff @(posedge a_read_clk) begin
         a_rdata <= a_dout;
+    end
+
+    always_ff @(posedge b_read_clk) begin
         b_rdata <= b_dout;
     end
 

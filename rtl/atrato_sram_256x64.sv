@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM macro with registered read data and its MBIST stage.
 module atrato_sram_256x64 (
     input  logic          clk,
+    input  logic          scan_en,
     input  logic          rst_n,
 
     // FUNCTIONAL PORT, driven from registers
@@ -19,6 +20,7 @@ module atrato_sram_256x64 (
     input  logic          bist_wbit,
     input  logic          bist_expect,
     input  logic          bist_clear,
+    input  logic          bist_stage_open,
     output logic          bist_fail
 );
 
@@ -32,6 +34,7 @@ module atrato_sram_256x64 (
 
     atrato_sram_bist #(.WIDTH(64)) u_bist (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .bist_mode       (bist_mode),
         .bist_port_b     (bist_port_b),
@@ -41,6 +44,7 @@ module atrato_sram_256x64 (
         .bist_wbit       (bist_wbit),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
+        .bist_stage_open (bist_stage_open),
         .this_port_b     (1'b0),
         .macro_bist_en   (macro_bist_en),
         .macro_bist_men  (macro_bist_men),
@@ -75,7 +79,25 @@ module atrato_sram_256x64 (
     );
 
     // READ REGISTER at the macro pins
+    // The macro holds its output between accesses, so the register loads
+    // only in the cycle after one and still equals the macro output. The
+    // access flag has no reset, so that a reset right after an access still
+    // lets the register take the new output.
+    logic access_done;
+    logic read_clk;
+
     always_ff @(posedge clk) begin
+        access_done <= en || macro_bist_men;
+    end
+
+    atrato_clock_gate u_gate_read (
+        .clk       (clk),
+        .enable    (access_done),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         rdata <= dout;
     end
 

@@ -3,6 +3,7 @@ module atrato_sram_bist #(
     parameter int WIDTH = 32
 ) (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             rst_n,
 
     // SEQUENCER BUS
@@ -14,6 +15,7 @@ module atrato_sram_bist #(
     input  logic             bist_wbit,
     input  logic             bist_expect,
     input  logic             bist_clear,
+    input  logic             bist_stage_open,
     input  logic             this_port_b,    // which port this stage serves
 
     // MACRO BIST PINS
@@ -39,20 +41,46 @@ module atrato_sram_bist #(
     logic       check_q;
     logic       expect_q;
 
-    // ACCESS STAGE
+    // STAGE GATE
+    // The sequencer's window is far away, so it is registered here first.
+    logic stage_open_q;
+    logic stage_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mode_q   <= 1'b0;
+            stage_open_q <= 1'b1;
+        end else begin
+            stage_open_q <= bist_stage_open;
+        end
+    end
+
+    atrato_clock_gate u_gate_stage (
+        .clk       (clk),
+        .enable    (stage_open_q),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+
+    // ACCESS STAGE
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_q <= 1'b0;
+            addr_q <= '0;
+            wbit_q <= 1'b0;
+        end else begin
+            mode_q <= bist_mode;
+            addr_q <= bist_addr;
+            wbit_q <= bist_wbit;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_q <= 1'b0;
             write_q  <= 1'b0;
-            addr_q   <= '0;
-            wbit_q   <= 1'b0;
         end else begin
-            mode_q   <= bist_mode;
             access_q <= bist_mode && (bist_port_b == this_port_b) && (bist_we || bist_re);
             write_q  <= bist_we;
-            addr_q   <= bist_addr;
-            wbit_q   <= bist_wbit;
         end
     end
 
@@ -67,21 +95,37 @@ module atrato_sram_bist #(
     // A read issued at cycle t reaches the registered read data at t+3.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_pipe  <= '0;
+            check_pipe <= '0;
+            check_q    <= 1'b0;
+        end else begin
+            check_pipe <= {check_pipe[0], bist_mode && (bist_port_b == this_port_b) && bist_re && !bist_we};
+            check_q    <= check_pipe[1];
+        end
+    end
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
             expect_pipe <= '0;
-            check_q     <= 1'b0;
             expect_q    <= 1'b0;
             fail        <= 1'b0;
         end else begin
-            check_pipe  <= {check_pipe[0], bist_mode && (bist_port_b == this_port_b) && bist_re && !bist_we};
             expect_pipe <= {expect_pipe[0], bist_expect};
-            check_q     <= check_pipe[1];
             expect_q    <= expect_pipe[1];
             if (bist_clear) begin
                 fail <= 1'b0;
             end else if (check_q && (rdata != {WIDTH{expect_q}})) begin
                 fail <= 1'b1;
             end
+        end
+    end
+
+    // GATE CHECK
+    // While the stage gate is closed the bus must be idle and every gated
+    // register must already hold what it would load.
+    always_ff @(posedge clk) begin
+        if (rst_n && !stage_open_q) begin
+            stage_closed_idle : assert (!bist_mode && !mode_q && !bist_we && !bist_re && !bist_clear && (check_pipe == '0) && !check_q);
+            stage_closed_held : assert ((bist_addr == addr_q) && (bist_wbit == wbit_q) && (expect_pipe == {2{bist_expect}}) && (expect_q == bist_expect));
         end
     end
 
