@@ -24,7 +24,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 FLOORPLAN_SCRIPTS = flow/util.tcl flow/pad_order.txt flow/die_area.tcl flow/pad_ring.tcl flow/scan_replace.tcl
 MACRO_SCRIPTS = flow/macro_place.tcl flow/util.tcl
 PDN_SCRIPTS = flow/pdn.tcl flow/after_pdn.tcl flow/pad_straps.tcl
-GLOBAL_PLACE_SCRIPTS = flow/util.tcl flow/fastroute.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+GLOBAL_PLACE_SCRIPTS = flow/util.tcl flow/fastroute.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/gate_place.tcl \
 	flow/check_global_place.tcl
 
 # restart,STAMP,INPUTS,RESULT[,SETTINGS]: removes RESULT when the contents of INPUTS, or the SETTINGS, changed since
@@ -152,6 +152,8 @@ signoff: gds
 	signoff run signoff/atrato.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-placement || status=1; \
 	$(MAKE) --no-print-directory check-clock-skew || status=1; \
+	$(MAKE) --no-print-directory check-gate-enables || status=1; \
+	$(MAKE) --no-print-directory test-gate-enables-fails || status=1; \
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift || status=1; \
 	$(MAKE) --no-print-directory test-scan-shift-fails || status=1; \
@@ -193,6 +195,37 @@ check-clock-skew:
 			$(LAYOUT_EXE) -no_init -threads 4 -exit scripts/clock_skew.tcl > $(SKEW_LOGS)/clock_skew_$$corner.log 2>&1 || status=1; \
 		grep "^clock skew" $(SKEW_LOGS)/clock_skew_$$corner.log || { echo "clock skew: FAIL no result in $(SKEW_LOGS)/clock_skew_$$corner.log"; status=1; }; \
 	done; exit $$status
+
+# CLOCK GATE ENABLES: setup and hold of every gate's enable at each corner, on sign-off's parasitics
+GATE_SLACK_DEF ?= $(FINAL_DEF)
+GATE_SLACK_SDC ?= constraints/func.sdc
+
+.PHONY: check-gate-enables test-gate-enables-fails
+
+check-gate-enables:
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+		case $$corner in \
+			slow_1p08V_125C) libs="$(LIBS_slow_1p08V_125C)";; \
+			typ_1p20V_25C) libs="$(LIBS_typ_1p20V_25C)";; \
+			fast_1p32V_m40C) libs="$(LIBS_fast_1p32V_m40C)";; \
+		esac; \
+		LEF_FILES="$(LAYOUT_LEFS)" LIBERTY_FILES="$$libs" LAYOUT_DEF=$(GATE_SLACK_DEF) TIMING_SDC=$(GATE_SLACK_SDC) \
+			SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER_NAME=$$corner \
+			$(LAYOUT_EXE) -no_init -threads 4 -exit scripts/gate_enable_slack.tcl > $(SKEW_LOGS)/gate_enables_$$corner.log 2>&1 \
+			|| status=1; \
+		grep -E "^gate enable slack: ($$corner,|FAIL)" $(SKEW_LOGS)/gate_enables_$$corner.log \
+			|| { echo "gate enable slack: FAIL no result in $(SKEW_LOGS)/gate_enables_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# A clock of 2 ns must break the enables' setup.
+test-gate-enables-fails:
+	@mkdir -p $(BUILD)/gate_fast_clock
+	@if $(MAKE) --no-print-directory check-gate-enables SKEW_CORNERS=slow_1p08V_125C \
+			GATE_SLACK_SDC=tests/cases/gate_enable_fast_clock.sdc SKEW_LOGS=$(BUILD)/gate_fast_clock > /dev/null 2>&1 \
+			|| ! grep -q "FAIL a clock gate's enable misses its check" $(BUILD)/gate_fast_clock/gate_enables_slow_1p08V_125C.log; then \
+		echo "gate enable slack: passed a 2 ns clock"; exit 1; fi
+	@echo "gate enable slack: fails as it must with a 2 ns clock"
 
 # PLACED TIMING at slow, before the tree, with placement parasitics and ideal clocks, one session a mode
 placed-timing:
@@ -275,3 +308,4 @@ include virus.mk
 include currents.mk
 include formal.mk
 include power.mk
+include lockstep.mk

@@ -73,7 +73,7 @@ $(BANKS)/idle_duty.txt: $(BANKS)/banks.json tools/enable_duty.sh
 
 $(POWER)/enable_duty.json: $(BANKS)/virus_duty.txt $(BANKS)/idle_duty.txt $(POWER)/virus/summary.json \
 		$(POWER)/idle/summary.json
-	python3 scripts/enable_banks.py table $(BANKS)/banks.json $@ \
+	python3 scripts/enable_banks.py table $(BANKS)/banks.json $@ --netlist $(POWER_NETLIST) \
 		--window virus --duty $(BANKS)/virus_duty.txt --power $(POWER)/virus/instances.rpt \
 		--window idle --duty $(BANKS)/idle_duty.txt --power $(POWER)/idle/instances.rpt
 

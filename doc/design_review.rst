@@ -414,3 +414,54 @@ any RTL change, so that the bench that 2.0 freezes already holds them.
        the window, clock pins included.
      - ``make test-cell-models`` (in CI); ``make power-baseline`` and its
        run record
+
+Review of the release 1.2 power baseline
+----------------------------------------
+
+The power baseline of release 1.2 (the project's own script on the routed
+netlist, the virus run and an idle stream, and the load duty of every
+register bank) was read against the plan of release 2.0. Three findings
+changed the plan.
+
+.. list-table:: Review of the release 1.2 power baseline
+   :header-rows: 1
+   :widths: 5 40 9 24 22
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - Power and IR drop were signed off on a diluted virus. The whole virus
+       run is busy with every lane for only 54% of its length, and an idle
+       stream with every window pruned draws 92.4 mW against the run's
+       86.8 mW average, so IR drop was judged at a load below the heaviest,
+       and a gated design would meet a virus target mostly in phases where
+       no lane works.
+     - serious
+     - The power workload is the virus run's busy window. Releases 1.1 and
+       1.2 are measured once on it and corrected in their notes, and the
+       targets of 2.0 are set on it.
+     - sign-off power and IR drop on the busy window; run record
+       "Busy-window power and IR drop of releases 1.1 and 1.2"
+   * - 40
+     - A gate list taken from the RTL's enables would miss most of the
+       power. 5,043 of the 7,804 ``clk`` flip-flops of release 1.2 load in
+       every cycle (the DTW lanes' 2,893 draw 16.5 mW with no candidate),
+       and only 1,870 sit in enable banks of 8 or more.
+     - serious
+     - Gates follow the units' activity (a candidate in flight or
+       draining, a window screened, a sample arriving, the self-test
+       running), with enables added where the RTL had none.
+     - the gate table of release 2.0 and the idle-stream target (power
+       record of release 2.0)
+   * - 41
+     - Macro power is given only as a class, so it is not known whether
+       idle lanes' query RAMs, the queue RAM or the self-test ports are
+       selected in cycles that use nothing.
+     - minor
+     - Each macro instance's power in both windows, before and after; a
+       macro is selected only in cycles that read or write it.
+     - the macro table of the power summary, in the records of release
+       1.2 and 2.0

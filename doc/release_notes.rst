@@ -8,6 +8,72 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Correction: power and IR drop of releases 1.1 and 1.2
+----------------------------------------------------
+
+Releases 1.0, 1.1 and 1.2 signed off power and static IR drop on the
+average of the whole virus run. Only 54% of that run is busy with every
+lane working; configuration, window fill and drain make up the rest, so the
+signed-off 86.9 mW was a diluted figure, lower even than an idle stream with
+every window pruned (92.4 mW). The power workload is now the virus run's
+busy window, from its ``FIGURE virus_busy_from_ns`` to
+``virus_busy_to_ns``. Measured once on that window (run record "Busy-window
+power and IR drop of releases 1.1 and 1.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - as signed off (whole run)
+     - busy window, release 1.1
+     - busy window, release 1.2
+   * - power, sign-off
+     - 86.9 mW
+     - 107.652 mW
+     - not run (taken from release 1.1)
+   * - power, project's script
+     - 86.8 mW
+     - 107.195 mW
+     - 107.224 mW
+   * - static IR drop, VDD
+     - 0.45% (5.44 mV)
+     - 0.550% (6.60 mV)
+     - taken from release 1.1
+   * - static IR drop, VSS
+     - 0.35% (4.18 mV)
+     - 0.430% (5.16 mV)
+     - taken from release 1.1
+
+The IR limit of 1.6% a rail is met on the busy window too. The drop of
+release 1.2 is taken from the release 1.1 layout, because its ECO left the
+grid, the placement and the base layers as they were and changed 59 nets on
+Metal1 to Metal4 beside the register file; on the whole run sign-off gave
+the two layouts the same drop within 0.001 mV, and the script gives them
+power within 0.03 mW. The busy window draws more than the idle stream
+(107.2 against 92.4 mW), so the virus on that window is the heavier load.
+
+Building releases 1.0 to 1.2
+----------------------------
+
+Main now holds one level again, with the release 1.2 change in its RTL and
+bench, and the ECO flow of release 1.2 has left it. The releases are built
+from their own commits, each in a clean checkout with ``build`` linked to an
+empty folder:
+
+- Release 1.2: commit 89c26a9, ``make signoff`` (release 1.1, then the
+  ECO), ``make eco-handoff`` and ``make eco-virus-vectors``.
+- Release 1.1: commit 36dc1dd, ``make signoff``, ``make handoff`` and
+  ``make virus-vectors``.
+- Release 1.0: commit bde3c17, the same commands.
+
+Such a checkout no longer matches today's locked files, which its sign-off
+run's ``lock`` group compares it with (not run again since): the
+limits (``signoff/atrato.limits.toml``) now take power and IR drop on the
+busy window, and the bench (``tb/`` with its SRAM models, and the case data
+in ``tests/cases/``) now holds the release 1.2 patch and the checks added
+before release 2.0. Release 1.2's own limits (``atrato_eco1.limits.toml``)
+are no longer locked.
+
 Release 1.2
 -----------
 

@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 FLIP_FLOPS = {"$dff", "$adff", "$dffe", "$adffe", "$sdff", "$sdffe", "$sdffce"}
+CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 MIN_BANK = 8
 
 
@@ -68,6 +69,35 @@ def banks(work):
     names = net_names(module)
     groups = collections.defaultdict(list)
     clocks = collections.Counter()
+    gates = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] in CLOCK_GATES:
+            connections = cell["connections"]
+            gates[connections["GCLK"][0]] = {"gate": name, "clock": connections["CLK"][0],
+                                             "enable": connections["GATE"][0], "bits": []}
+    for cell in module["cells"].values():
+        if cell["type"] == "$mem_v2":
+            width = int(cell["parameters"]["WIDTH"], 2)
+            abits = int(cell["parameters"]["ABITS"], 2)
+            memory = cell["parameters"]["MEMID"].lstrip("\\")
+            enables = cell["parameters"]["RD_CLK_ENABLE"][::-1]
+            for port, clock in enumerate(cell["connections"]["RD_CLK"]):
+                if enables[port] != "1":
+                    continue
+                for index in range(width):
+                    name = f"{memory}$read{port}[{index}]"
+                    if clock in gates:
+                        gates[clock]["bits"].append([name])
+                    else:
+                        groups[(clock, ("mem",), memory)].append([name])
+            for port, clock in enumerate(cell["connections"]["WR_CLK"]):
+                address = cell["connections"]["WR_ADDR"][port * abits:(port + 1) * abits]
+                entry = int("".join(str(b) for b in reversed(address)), 2) if all(b in ("0", "1") for b in address) else port
+                for index in range(width):
+                    if clock in gates:
+                        gates[clock]["bits"].append([f"{memory}[{entry}][{index}]"])
+                    else:
+                        groups[(clock, ("mem",), memory)].append([f"{memory}[{entry}][{index}]"])
     for cell in module["cells"].values():
         kind = cell["type"]
         if kind not in FLIP_FLOPS:
@@ -86,11 +116,18 @@ def banks(work):
         for bit in connections["Q"]:
             if not isinstance(bit, int) or bit not in names:
                 fail(f"a flip-flop of type {kind} has an unnamed output")
+            if clock in gates:
+                gates[clock]["bits"].append(register_bits(names, bit) or [names[bit][0][0]])
+                continue
             groups[(clock, tuple(sorted(terms)))].append(register_bits(names, bit) or [names[bit][0][0]])
             clocks[clock] += 1
     if not clocks:
         fail("the elaborated design has no flip-flops")
-    clock = clocks.most_common(1)[0][0]
+    # With clock gates, the busiest clock is the one that feeds them.
+    gate_clocks = {gate["clock"] for gate in gates.values()}
+    if len(gate_clocks) > 1:
+        fail("the clock gates are fed from more than one clock")
+    clock = gate_clocks.pop() if gate_clocks else clocks.most_common(1)[0][0]
     result = []
     # Flip-flops with no load condition are listed by the module instance that holds them.
     for key in [key for key in groups if key[0] == clock and not key[1]]:
@@ -105,12 +142,20 @@ def banks(work):
         result.append({"unit": ".".join(unit) or "(top)", "registers": registers, "bits": sorted(bits),
                        "flip_flops": len(bits), "enabled": bool(terms),
                        "terms": [{"net": reference(names, bit), "active": value} for bit, value in terms]})
-    return {"clock": reference(names, clock), "banks": result}
+    gated = []
+    for gate in sorted(gates.values(), key=lambda gate: gate["gate"]):
+        if not gate["bits"]:
+            fail(f"the clock gate {gate['gate']} drives no flip-flop")
+        registers = sorted({re.sub(r"\[\d+\]$", "", aliases[0]) for aliases in gate["bits"]})
+        gated.append({"gate": gate["gate"], "unit": gate["gate"].rsplit(".", 2)[0], "registers": registers,
+                      "bits": sorted(gate["bits"]), "flip_flops": len(gate["bits"]), "enabled": True,
+                      "terms": [{"net": reference(names, gate["enable"]), "active": 1}]})
+    return {"clock": reference(names, clock), "banks": result, "gates": gated}
 
 
 def write_probe(table, path):
     """A second top module that counts, at each falling clock edge in the window, the banks that may load."""
-    enabled = [bank for bank in table["banks"] if bank["enabled"] and bank["flip_flops"] >= MIN_BANK]
+    enabled = table.get("gates", []) + [bank for bank in table["banks"] if bank["enabled"] and bank["flip_flops"] >= MIN_BANK]
     lines = ["`timescale 1ns / 1ps", "", "module atrato_enable_probe;", "",
              "    real from_ns = -1.0;", "    real to_ns = -1.0;", "    longint cycles = 0;",
              f"    longint loads [{len(enabled)}];", "",
@@ -177,7 +222,7 @@ def claims(data, power):
     """The instances found by name, and the count of bits of each register that were not."""
     claimed = {}
     bases = {base(bit) for bit in power}
-    for bank in data["banks"]:
+    for bank in data.get("gates", []) + data["banks"]:
         for aliases in bank["bits"]:
             match = next((alias for alias in aliases if alias in power), None)
             if match:
@@ -209,21 +254,90 @@ def bank_power(bank, power, claimed, bases):
     return total, found
 
 
+def read_instances(path):
+    """Power of every instance of a power_window.tcl report, by its name."""
+    power = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 5:
+                try:
+                    power[words[4].replace("\\", "")] = float(words[3])
+                except ValueError:
+                    continue
+    return power
+
+
+def clock_subtrees(netlist, gates):
+    """Each clock gate's instances in the netlist: itself, the buffers and inverters of its branch, and the clock
+    pins' cells that the branch reaches."""
+    text = open(netlist).read()
+    loads = collections.defaultdict(list)
+    drives = {}
+    kinds = {}
+    pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for kind, name, body in pattern.findall(text):
+        name = name.lstrip("\\")
+        kinds[name] = kind
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)", body):
+            net = net.lstrip("\\")
+            if pin in ("X", "Y", "GCLK", "Q", "Q_N", "p2c"):
+                drives[(name, pin)] = net
+            else:
+                loads[net].append((name, pin))
+    if not kinds:
+        fail(f"no cell instance in {netlist}")
+    subtrees = {}
+    for gate in gates:
+        if kinds.get(gate) is None:
+            fail(f"the clock gate {gate} is not in {netlist}")
+        members = [gate]
+        sinks = 0
+        pending = [drives.get((gate, "GCLK"))]
+        while pending:
+            net = pending.pop()
+            for name, pin in loads.get(net, []):
+                kind = kinds[name]
+                if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)_", kind):
+                    members.append(name)
+                    pending.append(drives.get((name, "X"), drives.get((name, "Y"))))
+                else:
+                    members.append(name)
+                    sinks += 1
+        subtrees[gate] = (members, sinks)
+    return subtrees
+
+
 def table(arguments):
     data = json.load(open(arguments.banks))
-    enabled = [bank for bank in data["banks"] if bank["enabled"] and bank["flip_flops"] >= MIN_BANK]
+    gates = data.get("gates", [])
+    enabled = gates + [bank for bank in data["banks"] if bank["enabled"] and bank["flip_flops"] >= MIN_BANK]
+    if gates and not arguments.netlist:
+        fail("the design has clock gates, so the table needs the netlist (--netlist)")
+    subtrees = clock_subtrees(arguments.netlist, [gate["gate"] for gate in gates]) if gates else {}
     windows = []
     for name, log, power in zip(arguments.window, arguments.duty, arguments.power):
-        windows.append((name, *read_duty(log), read_power(power)))
+        windows.append((name, *read_duty(log), read_power(power), read_instances(power)))
     rows = []
-    for name, cycles, loads, power in windows:
+    for name, cycles, loads, power, instances in windows:
         claimed, bases = claims(data, power)
         for index, bank in enumerate(enabled):
             if index not in loads:
                 fail(f"bank {index} has no count in the {name} window")
             if len(rows) <= index:
                 rows.append({"unit": bank["unit"], "registers": bank["registers"], "flip_flops": bank["flip_flops"]})
+                if "gate" in bank:
+                    rows[index]["gate"] = bank["gate"]
             total, found = bank_power(bank, power, claimed, bases)
+            if "gate" in bank:
+                # The gate's whole branch in the netlist: the gate, its clock buffers and the cells it clocks.
+                members, sinks = subtrees[bank["gate"]]
+                missing = [member for member in members if member not in instances]
+                if missing:
+                    fail(f"{len(missing)} cells of the branch of {bank['gate']} have no power in the {name} window, "
+                         f"such as {missing[0]}")
+                total = sum(instances[member] for member in members)
+                found = sinks
             rows[index][f"{name}_duty"] = loads[index] / cycles
             rows[index][f"{name}_mw"] = total * 1e3
             rows[index]["placed"] = found
@@ -232,7 +346,7 @@ def table(arguments):
         if bank["enabled"]:
             continue
         row = {"unit": bank["unit"], "registers": bank["registers"], "flip_flops": bank["flip_flops"]}
-        for name, cycles, loads, power in windows:
+        for name, cycles, loads, power, instances in windows:
             claimed, bases = claims(data, power)
             total, found = bank_power(bank, power, claimed, bases)
             row[f"{name}_duty"] = 1.0
@@ -240,9 +354,12 @@ def table(arguments):
             row["placed"] = found
         plain.append(row)
     small = [bank for bank in data["banks"] if bank["enabled"] and bank["flip_flops"] < MIN_BANK]
+    behind_gates = sum(gate["flip_flops"] for gate in gates)
+    everything = behind_gates + sum(bank["flip_flops"] for bank in data["banks"])
     summary = {"clock": data["clock"], "windows": [{"name": name, "cycles": cycles} for name, cycles, *_ in windows],
                "banks": rows, "free": plain, "small_banks": len(small),
-               "small_bank_flip_flops": sum(bank["flip_flops"] for bank in small)}
+               "small_bank_flip_flops": sum(bank["flip_flops"] for bank in small),
+               "gates": len(gates), "flip_flops": everything, "gated_flip_flops": behind_gates}
     with open(arguments.output, "w") as handle:
         json.dump(summary, handle, indent=1)
     names = [name for name, *_ in windows]
@@ -250,15 +367,22 @@ def table(arguments):
         writer = csv.writer(handle)
         writer.writerow(["load", "unit", "registers", "flip_flops", "placed"]
                         + [f"{name}_duty" for name in names] + [f"{name}_mw" for name in names])
-        for kind, entries in (("condition", rows), ("every cycle", plain)):
+        gated = [row for row in rows if "gate" in row]
+        conditions = [row for row in rows if "gate" not in row]
+        for kind, entries in (("gate", gated), ("condition", conditions), ("every cycle", plain)):
             for row in entries:
                 short = [register.split(".")[-1] for register in row["registers"]]
                 label = " ".join(short[:3]) + (f" and {len(short) - 3} more" if len(short) > 3 else "")
+                if "gate" in row:
+                    label = row["gate"].split(".")[-2] + ": " + label
                 writer.writerow([kind, row["unit"], label, row["flip_flops"], row["placed"]]
                                 + [f"{row[f'{name}_duty']:.4f}" for name in names]
                                 + [f"{row[f'{name}_mw']:.3f}" for name in names])
-    print(f"enable banks: {len(rows)} banks of {MIN_BANK} or more flip-flops, "
-          f"{sum(row['flip_flops'] for row in rows)} flip-flops, {arguments.output}")
+    if gates:
+        print(f"enable banks: {len(gates)} clock gates drive {behind_gates} of {everything} flip-flops "
+              f"({100 * behind_gates / everything:.1f} %)")
+    print(f"enable banks: {len(rows) - len(gates)} banks of {MIN_BANK} or more flip-flops on the free clock, "
+          f"{sum(row['flip_flops'] for row in rows if 'gate' not in row)} flip-flops, {arguments.output}")
 
 
 def main():
@@ -273,6 +397,7 @@ def main():
     merge.add_argument("--window", action="append", required=True)
     merge.add_argument("--duty", action="append", required=True)
     merge.add_argument("--power", action="append", required=True)
+    merge.add_argument("--netlist", help="the routed netlist, for the branch of each clock gate")
     arguments = parser.parse_args()
     if arguments.command == "probe":
         elaborate(arguments.design, arguments.work)
