@@ -2,9 +2,9 @@
 SIGNOFF_CONFIG = signoff/atrato.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-proof ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails
+.PHONY: ci ci-model ci-function ci-proof ci-lockstep ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails
 
-ci: ci-model ci-function ci-proof test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails ci-layout ci-early
+ci: ci-model ci-function ci-proof ci-lockstep test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails ci-layout ci-early
 
 ci-model:
 	python3 -m pytest -q model
@@ -16,6 +16,11 @@ ci-function:
 ci-proof:
 	$(MAKE) --no-print-directory irq-proof
 	$(MAKE) --no-print-directory test-irq-proof-fails
+
+# Release 1.2 and this RTL side by side in every bench run, and the seeded gating faults
+ci-lockstep:
+	$(MAKE) --no-print-directory lockstep
+	$(MAKE) --no-print-directory test-lockstep-fails
 
 ci-layout:
 	$(MAKE) --no-print-directory gpl
