@@ -24,6 +24,12 @@ def fail(message):
 # SOURCES
 
 def git_text(revision, path):
+    """A file of the reference, from its folder or from a git revision."""
+    if os.path.isdir(revision):
+        full = os.path.join(revision, path)
+        if not os.path.isfile(full):
+            fail(f"no {full}")
+        return open(full).read()
     result = subprocess.run(["git", "show", f"{revision}:{path}"], capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"no {path} at {revision}: {result.stderr.strip()}")
@@ -535,7 +541,7 @@ def macro_models(config, macros):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True, help="git revision of the release 1.2 RTL")
+    parser.add_argument("--reference", required=True, help="folder or git revision of the release 1.2 RTL")
     parser.add_argument("--root", default=".", help="folder of the release 2.0 design.json and RTL")
     parser.add_argument("--rules", required=True)
     parser.add_argument("--config", default="signoff/atrato.toml", help="sign-off configuration with macro models")

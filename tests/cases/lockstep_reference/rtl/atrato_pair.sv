@@ -1,0 +1,283 @@
+// Lane pair with its envelope and query SRAMs, two screening lanes and two DTW lanes.
+module atrato_pair (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         clear,
+
+    // PASS BUS
+    input  logic         pass_read,
+    input  logic [6:0]   pass_read_index,
+    input  logic         pass_read_bank,
+    input  logic         pass_valid,
+    input  logic         pass_first,
+    input  logic         pass_last,
+    input  logic [15:0]  pass_z,
+    input  logic         pass_bank,
+
+    // DTW BUS
+    input  logic         dtw_read,
+    input  logic [7:0]   dtw_read_addr,
+    input  logic         dtw_valid,
+    input  logic [15:0]  dtw_c,
+    input  logic [3:0]   dtw_k,
+    input  logic         dtw_first_row,
+    input  logic         dtw_in_range,
+    input  logic         dtw_final,
+
+    // THRESHOLDS
+    input  logic [95:0]  thresholds,      // {T[1][1], T[1][0], T[0][1], T[0][0]}
+    input  logic         prune,
+
+    // SCREEN VERDICT
+    output logic         verdict_valid,
+    output logic [1:0]   verdict_mask,
+    output logic [47:0]  verdict_bound,
+
+    // DTW RESULT
+    output logic         dtw_done,
+    output logic [47:0]  dtw_distance,
+
+    // HOST ACCESS
+    input  logic         host_open,
+    input  logic [7:0]   host_addr,
+    input  logic [63:0]  host_wdata,
+    input  logic         host_write_query,
+    input  logic         host_write_env,
+    input  logic         host_read_query,
+    input  logic         host_read_env,
+    output logic [63:0]  host_rdata,
+
+    // MBIST
+    input  logic         bist_mode,
+    input  logic         bist_port_b,
+    input  logic         bist_we,
+    input  logic         bist_re,
+    input  logic [7:0]   bist_addr,
+    input  logic         bist_wbit,
+    input  logic         bist_expect,
+    input  logic         bist_clear,
+    output logic         bist_fail_query,
+    output logic         bist_fail_env
+);
+
+    // INPUT REGISTERS
+    logic        pass_valid_q;
+    logic        pass_first_q;
+    logic        pass_last_q;
+    logic [15:0] pass_z_q;
+    logic        verdict_bank;            // bank of the pass being screened
+
+    logic        dtw_valid_q;
+    logic [15:0] dtw_c_q;
+    logic [3:0]  dtw_k_q;
+    logic        dtw_first_row_q;
+    logic        dtw_in_range_q;
+    logic        dtw_final_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_valid_q <= 1'b0;
+            pass_first_q <= 1'b0;
+            pass_last_q  <= 1'b0;
+            dtw_valid_q  <= 1'b0;
+            dtw_final_q  <= 1'b0;
+        end else begin
+            pass_valid_q <= pass_valid;
+            pass_first_q <= pass_valid && pass_first;
+            pass_last_q  <= pass_valid && pass_last;
+            dtw_valid_q  <= dtw_valid;
+            dtw_final_q  <= dtw_valid && dtw_final;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pass_z_q        <= pass_z;
+        dtw_c_q         <= dtw_c;
+        dtw_k_q         <= dtw_k;
+        dtw_first_row_q <= dtw_first_row;
+        dtw_in_range_q  <= dtw_in_range;
+        if (pass_valid && pass_last) begin
+            verdict_bank <= pass_bank;
+        end
+    end
+
+    // SRAM ACCESS REGISTERS
+    // The lanes never read while host_open is set, so the host simply takes
+    // over the address and enable registers beside each macro.
+    logic        env_en;
+    logic        env_we;
+    logic [7:0]  env_addr;
+    logic [63:0] env_wdata;
+    logic [63:0] env_rdata;
+    logic        query_en;
+    logic        query_we;
+    logic [7:0]  query_addr;
+    logic [31:0] query_wdata;
+    logic [31:0] query_rdata;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            env_en   <= 1'b0;
+            env_we   <= 1'b0;
+            query_en <= 1'b0;
+            query_we <= 1'b0;
+        end else if (host_open) begin
+            env_en   <= host_read_env || host_write_env;
+            env_we   <= host_write_env;
+            query_en <= host_read_query || host_write_query;
+            query_we <= host_write_query;
+        end else begin
+            env_en   <= pass_read;
+            env_we   <= 1'b0;
+            query_en <= dtw_read;
+            query_we <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        env_addr    <= host_open ? host_addr : {pass_read_bank, pass_read_index};
+        query_addr  <= host_open ? host_addr : dtw_read_addr;
+        env_wdata   <= host_wdata;
+        query_wdata <= host_wdata[31:0];
+    end
+
+    atrato_sram_256x64 u_env_ram (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .en          (env_en),
+        .we          (env_we),
+        .addr        (env_addr),
+        .wdata       (env_wdata),
+        .rdata       (env_rdata),
+        .bist_mode   (bist_mode),
+        .bist_port_b (bist_port_b),
+        .bist_we     (bist_we),
+        .bist_re     (bist_re),
+        .bist_addr   (bist_addr),
+        .bist_wbit   (bist_wbit),
+        .bist_expect (bist_expect),
+        .bist_clear  (bist_clear),
+        .bist_fail   (bist_fail_env)
+    );
+
+    atrato_sram_256x32 u_query_ram (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .en          (query_en),
+        .we          (query_we),
+        .addr        (query_addr),
+        .wdata       (query_wdata),
+        .rdata       (query_rdata),
+        .bist_mode   (bist_mode),
+        .bist_port_b (bist_port_b),
+        .bist_we     (bist_we),
+        .bist_re     (bist_re),
+        .bist_addr   (bist_addr),
+        .bist_wbit   (bist_wbit),
+        .bist_expect (bist_expect),
+        .bist_clear  (bist_clear),
+        .bist_fail   (bist_fail_query)
+    );
+
+    // HOST READ DATA
+    // A read pulse at cycle t is in the SRAM read register at t+3, so the
+    // reply register is loaded then and holds until the next read.
+    logic [2:0] read_query_pipe;
+    logic [2:0] read_env_pipe;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_query_pipe <= '0;
+            read_env_pipe   <= '0;
+        end else begin
+            read_query_pipe <= {read_query_pipe[1:0], host_open && host_read_query};
+            read_env_pipe   <= {read_env_pipe[1:0], host_open && host_read_env};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_query_pipe[2]) begin
+            host_rdata <= {32'd0, query_rdata};
+        end else if (read_env_pipe[2]) begin
+            host_rdata <= env_rdata;
+        end
+    end
+
+    // LANES
+    logic [1:0]  screen_valid;
+    logic [23:0] screen_bound [2];
+    logic [1:0]  dtw_result_valid;
+    logic [23:0] dtw_result [2];
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+        atrato_screen_lane u_screen (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .clear     (clear),
+            .in_valid  (pass_valid_q),
+            .in_first  (pass_first_q),
+            .in_last   (pass_last_q),
+            .in_z      (pass_z_q),
+            .in_upper  (env_rdata[32 * lane +: 16]),
+            .in_lower  (env_rdata[32 * lane + 16 +: 16]),
+            .out_valid (screen_valid[lane]),
+            .out_bound (screen_bound[lane])
+        );
+
+        atrato_dtw_lane u_dtw (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .clear        (clear),
+            .in_valid     (dtw_valid_q),
+            .in_c         (dtw_c_q),
+            .in_q         (query_rdata[16 * lane +: 16]),
+            .in_k         (dtw_k_q),
+            .in_first_row (dtw_first_row_q),
+            .in_in_range  (dtw_in_range_q),
+            .in_final     (dtw_final_q),
+            .out_valid    (dtw_result_valid[lane]),
+            .out_distance (dtw_result[lane])
+        );
+    end
+
+    // SCREEN VERDICT
+    logic [23:0] threshold [2];
+    logic [1:0]  survives;
+
+    always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            threshold[lane] = thresholds[24 * (2 * verdict_bank + lane) +: 24];
+            survives[lane]  = !prune || (screen_bound[lane] <= threshold[lane]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            verdict_valid <= 1'b0;
+            verdict_mask  <= '0;
+        end else if (clear) begin
+            verdict_valid <= 1'b0;
+            verdict_mask  <= '0;
+        end else begin
+            verdict_valid <= screen_valid[0];
+            if (screen_valid[0]) begin
+                verdict_mask <= survives;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (screen_valid[0]) begin
+            verdict_bound <= {screen_bound[1], screen_bound[0]};
+        end
+    end
+
+    // DTW RESULT
+    // Both lanes of a pair run in lockstep, so lane 0 alone gives the strobes.
+    logic unused_lane1_valid;
+
+    assign unused_lane1_valid = screen_valid[1] || dtw_result_valid[1];
+    assign dtw_done           = dtw_result_valid[0];
+    assign dtw_distance = {dtw_result[1], dtw_result[0]};
+
+endmodule
