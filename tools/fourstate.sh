@@ -7,10 +7,12 @@ kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 srams="$kit/sg13g2_sram/verilog"
 mkdir -p "$build"
 
-# CELL MODELS from Liberty, because the kit's cell models use unnamed primitives
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
-    read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
-    write_verilog -noattr $build/cells.v"
+# CELL MODELS from Liberty, because the kit's cell models use unnamed primitives, and from the kit's Verilog models
+# for the cells that Liberty gives only as a state table (the clock gates)
+python3 scripts/cell_models.py --liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    --liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --verilog $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    --primitives $kit/sg13g2_stdcell/verilog/sg13g2_udp.v "$build/cells.v" > /dev/null \
+    || { echo "four-state check: no cell models"; exit 1; }
 
 # FILE LIST
 {
