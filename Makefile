@@ -157,6 +157,8 @@ signoff: gds
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift || status=1; \
 	$(MAKE) --no-print-directory test-scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory check-netlist-runs || status=1; \
+	$(MAKE) --no-print-directory test-netlist-runs-fails || status=1; \
 	exit $$status
 
 # SECOND MUTANT DRAW, the bench's margin over the bars on another draw
@@ -269,6 +271,32 @@ test-scan-shift-fails:
 	@python3 scripts/scan_chains.py $(FINAL_NETLIST) --lengths $(SCAN_BUILD)/lengths.f > $(SCAN_BUILD)/lengths.log
 	$(call scan_fault,swap,3 4,runs through sg13g2_IOPadIn u_pad_smp_data_4)
 	$(call scan_fault,skip,6,scan flops in no chain)
+
+# NETLIST RUNS in four states, every register unknown until the reset acts: the self-test run with stuck macros on
+# the synthesized and the final netlist
+NETLIST_RUN = +test=mbist_fault +sram_fault=env2
+NETLIST_RUNS = $(BUILD)/netlist_runs
+
+.PHONY: check-netlist-runs test-netlist-runs-fails
+
+check-netlist-runs:
+	@status=0; \
+	for netlist in $(NETLIST) $(FINAL_NETLIST); do \
+		name=$$(basename $$(dirname $$netlist)); \
+		tools/netlist_run.sh $$netlist "$(NETLIST_RUN)" $(NETLIST_RUNS)/$$name || status=1; \
+	done; exit $$status
+
+# The final netlist with the BIST enable of pair 2's envelope RAM tied low must fail.
+test-netlist-runs-fails:
+	@mkdir -p $(NETLIST_RUNS)
+	@awk '/u_core\.g_pair\[2\]\.u_pair\.u_env_ram\.u_macro / {found = 1} \
+		found && /\.A_BIST_EN\(/ {sub(/\.A_BIST_EN\([^)]*\)/, ".A_BIST_EN(1'"'"'b0)"); found = 0} {print}' \
+		$(FINAL_NETLIST) > $(NETLIST_RUNS)/no_bist_env2.v
+	@if cmp -s $(FINAL_NETLIST) $(NETLIST_RUNS)/no_bist_env2.v; then echo "netlist run: the fault was not planted"; exit 1; fi
+	@if tools/netlist_run.sh $(NETLIST_RUNS)/no_bist_env2.v "$(NETLIST_RUN)" $(NETLIST_RUNS)/no_bist_env2 \
+			> $(NETLIST_RUNS)/no_bist_env2.log 2>&1; then \
+		echo "netlist run: passed a netlist whose envelope RAM of pair 2 never enters its self-test"; exit 1; fi
+	@echo "netlist run: fails as it must on a netlist whose envelope RAM of pair 2 never enters its self-test"
 
 # Both checks must fail on these cases.
 test-layout-checks:
