@@ -47,6 +47,27 @@ dict for {net pins} $macro_nets {
 }
 utl::info FLW 931 "$delays buffers on the macro clock branches"
 
+# LOCKUP LATCHES
+# A lockup latch of the scan chains on clk is a lone sink at a leaf of the tree. In the first gated layout one
+# reached its clock pin 0.30 ns before every other sink, which took the skew at slow from 0.37 to 0.68 ns. It gets
+# the same delay buffers as the macro pins.
+set lockups 0
+foreach pin [all_registers -clock $core_clock -clock_pins] {
+    if {![string match scan_lockup_* [get_full_name [get_cells -of_objects $pin]]]} continue
+    for {set round 0} {$round < 12} {incr round} {
+        if {$median - [clock_arrival $pin] < 0.1} break
+        set delay [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -buffer_name lockup_clock_delay \
+            -net_name lockup_clock]
+        set_dont_touch $delay
+        incr lockups
+        estimate_parasitics -placement
+        sta::find_timing_cmd 0
+    }
+    utl::info FLW 933 [format "%s: %.3f ns against a register median of %.3f ns" [get_full_name $pin] \
+        [clock_arrival $pin] $median]
+}
+utl::info FLW 934 "$lockups buffers on the lockup latch clock pins"
+
 # TREE LATENCIES
 # In shift mode one scan clock drives all three trees, and a shorter if_clk or spi_sck tree then breaks hold on
 # the paths into clk and the skew of the port registers. Buffers at the root of each shorter tree bring its
