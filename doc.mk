@@ -20,3 +20,9 @@ SRAM_LEFS = $(filter $(SRAM_LEF_DIR)/%,$(PICTURE_LEFS))
 
 ir-maps:
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT) $(IR_LAYOUT) $(IR_MAP_DIR) $(addprefix --lef ,$(SRAM_LEFS))
+
+# CLOCK GATES: each gate (red), the flip-flops behind gates (blue) and the free ones (grey)
+.PHONY: gate-picture
+
+gate-picture: $(RESULTS)/6_final.def
+	python3 scripts/gate_picture.py $< doc/figures/clock_gates.png $(addprefix --lef ,$(SRAM_LEFS))
