@@ -25,7 +25,7 @@ module atrato_async_fifo #(
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
 
-    logic [WIDTH-1:0]    storage [DEPTH];
+    logic [0:DEPTH-1][WIDTH-1:0] storage;    // packed, since gated words load on clocks of their own
     logic [DEPTH_LOG2:0] write_binary;
     logic [DEPTH_LOG2:0] write_binary_next;
     logic [DEPTH_LOG2:0] write_gray;

@@ -59,7 +59,7 @@ module atrato_dtw_lane (
 
     // Stage 5: D and the row buffer
     logic [23:0] distance;
-    logic [23:0] row_buffer [1:BUFFER_DEPTH];
+    logic [1:BUFFER_DEPTH][23:0] row_buffer;    // packed, since its words load on clocks of their own
 
     logic [4:0]  final_pipe;
 

@@ -288,8 +288,8 @@ module atrato_queue #(
     // Z WRITE DELAY
     logic        write_valid [VERDICT_LATENCY];
     logic        write_first [VERDICT_LATENCY];
-    logic [6:0]  write_index [VERDICT_LATENCY];
-    logic [15:0] write_z     [VERDICT_LATENCY];
+    logic [0:VERDICT_LATENCY-1][6:0]  write_index;    // packed, since its stages load on clocks of their own
+    logic [0:VERDICT_LATENCY-1][15:0] write_z;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -369,10 +369,10 @@ module atrato_queue #(
 
     // SLOTS
     slot_state_t          slot_state [2];
-    logic [NUM_LANES-1:0] slot_mask  [2];
-    logic [23:0]          slot_key   [2];
-    logic                 slot_bank  [2];
-    logic [31:0]          slot_end   [2];
+    logic [0:1][NUM_LANES-1:0] slot_mask;    // packed, since each slot loads on a clock of its own
+    logic [0:1][23:0]          slot_key;
+    logic [0:1]                slot_bank;
+    logic [0:1][31:0]          slot_end;
     logic [2:0]           run_count;
 
     logic held;
