@@ -101,7 +101,7 @@ test-checks:
 # CLOCK TREE, ROUTING AND GDS
 CTS_SCRIPTS = flow/after_cts.tcl constraints/flow.sdc \
 	tools/clock_tree.mk
-GLOBAL_ROUTE_SCRIPTS = flow/before_global_route.tcl flow/macro_diodes.tcl flow/fastroute.tcl flow/util.tcl \
+GLOBAL_ROUTE_SCRIPTS = flow/before_global_route.tcl flow/macro_diodes.tcl flow/macro_edges.tcl flow/fastroute.tcl flow/util.tcl \
 	$(foreach fix,$(LOCAL_FIXES),flow/fix_$(fix).tcl) $(if $(LOCAL_FIXES),flow/ir_hot_bins.csv)
 FINAL_DEF = $(RESULTS)/6_final.def
 MERGED_GDS = $(RESULTS)/6_1_merged.gds
