@@ -182,6 +182,7 @@ module atrato_core #(
     logic [NUM_LANES-1:0]      verdict_mask;
     logic [NUM_LANES*24-1:0]   verdict_bound;
     logic [PAIRS-1:0]          dtw_done_pair;
+    logic [PAIRS-1:0]          dtw_done_next_pair;
     logic [NUM_LANES*24-1:0]   dtw_distance;
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
@@ -214,6 +215,7 @@ module atrato_core #(
             .verdict_mask     (verdict_mask[2*p +: 2]),
             .verdict_bound    (verdict_bound[48*p +: 48]),
             .dtw_done         (dtw_done_pair[p]),
+            .dtw_done_next    (dtw_done_next_pair[p]),
             .dtw_distance     (dtw_distance[48*p +: 48]),
             .host_open        (host_open),
             .host_addr        (host_addr),
@@ -306,6 +308,7 @@ module atrato_core #(
         .clear           (flush),
         .clear_next      (flush_next),
         .result_valid    (dtw_done_pair[0]),
+        .result_valid_next (dtw_done_next_pair[0]),
         .result_distance (dtw_distance),
         .result_mask     (done_mask),
         .result_bank     (done_bank),

@@ -17,6 +17,7 @@ module atrato_dtw_lane (
 
     // RESULT
     output logic        out_valid,
+    output logic        out_valid_next,    // out_valid one cycle ahead
     output logic [23:0] out_distance
 );
 
@@ -244,6 +245,8 @@ module atrato_dtw_lane (
             out_valid  <= final_pipe[4];
         end
     end
+
+    assign out_valid_next = !clear && final_pipe[4];
 
     // A clear shuts the result gate from the next cycle by emptying final_pipe,
     // so a result in the cycle of the clear is still taken.

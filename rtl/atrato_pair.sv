@@ -38,6 +38,7 @@ module atrato_pair (
 
     // DTW RESULT
     output logic         dtw_done,
+    output logic         dtw_done_next,    // dtw_done one cycle ahead
     output logic [47:0]  dtw_distance,
 
     // HOST ACCESS
@@ -300,6 +301,7 @@ module atrato_pair (
     logic [1:0]  screen_valid;
     logic [23:0] screen_bound [2];
     logic [1:0]  dtw_result_valid;
+    logic [1:0]  dtw_result_next;
     logic [23:0] dtw_result [2];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -334,6 +336,7 @@ module atrato_pair (
             .in_in_range  (dtw_in_range_q),
             .in_final     (dtw_final_q),
             .out_valid    (dtw_result_valid[lane]),
+            .out_valid_next (dtw_result_next[lane]),
             .out_distance (dtw_result[lane])
         );
     end
@@ -382,8 +385,9 @@ module atrato_pair (
     // Both lanes of a pair run in lockstep, so lane 0 alone gives the strobes.
     logic unused_lane1_valid;
 
-    assign unused_lane1_valid = screen_valid[1] || dtw_result_valid[1];
+    assign unused_lane1_valid = screen_valid[1] || dtw_result_valid[1] || dtw_result_next[1];
     assign dtw_done           = dtw_result_valid[0];
+    assign dtw_done_next      = dtw_result_next[0];
     assign dtw_distance = {dtw_result[1], dtw_result[0]};
 
     // GATE CHECKS

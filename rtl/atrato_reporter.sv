@@ -9,6 +9,7 @@ module atrato_reporter #(
     input  logic                      clear,
     input  logic                      clear_next,    // clear one cycle ahead
     input  logic                      result_valid,
+    input  logic                      result_valid_next,    // result_valid one cycle ahead
     input  logic [NUM_LANES*24-1:0]   result_distance,
     input  logic [NUM_LANES-1:0]      result_mask,
     input  logic                      result_bank,
@@ -37,7 +38,8 @@ module atrato_reporter #(
     logic [OWED_BITS-1:0]  pending_count;
     logic [OWED_BITS-1:0]  owed;
     logic [OWED_BITS-1:0]  owed_next;
-    logic [23:0]           distance [NUM_LANES];
+    logic [NUM_LANES-1:0][23:0] distance;    // packed, since its words load on clocks of their own
+    logic                  result_q;            // equals result_valid
     logic                  record_bank;
     logic [31:0]           record_end;
     logic [23:0]           selected_distance;
@@ -59,11 +61,46 @@ module atrato_reporter #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (result_valid) begin
-            for (int q = 0; q < NUM_LANES; q++) begin
-                distance[q] <= result_distance[24*q +: 24];
+    // RESULT REGISTERS
+    // They load only with a candidate's results, so their gates open on a local copy of result_valid, which
+    // the lanes announce a cycle ahead.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_q <= 1'b0;
+        end else begin
+            result_q <= result_valid_next;
+        end
+    end
+
+    for (genvar group = 0; group < NUM_LANES / 2; group++) begin : g_distance
+        logic distance_clk;
+
+        atrato_clock_gate u_gate_distance (
+            .clk       (clk),
+            .enable    (result_q),
+            .scan_en   (scan_en),
+            .gated_clk (distance_clk)
+        );
+
+        always_ff @(posedge distance_clk) begin
+            if (result_valid) begin
+                distance[2 * group]     <= result_distance[48 * group +: 24];
+                distance[2 * group + 1] <= result_distance[48 * group + 24 +: 24];
             end
+        end
+    end
+
+    logic record_clk;
+
+    atrato_clock_gate u_gate_record (
+        .clk       (clk),
+        .enable    (result_q),
+        .scan_en   (scan_en),
+        .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        if (result_valid) begin
             record_bank <= result_bank;
             record_end  <= result_end;
         end
@@ -200,6 +237,7 @@ module atrato_reporter #(
     always_ff @(posedge clk) begin
         if (rst_n) begin
             clear_ahead : assert (clear_q == clear);
+            result_ahead : assert (result_q == result_valid);
         end
     end
 
