@@ -31,16 +31,20 @@ A tie cell counts once for each pin it ties, because the floorplan gives every
 such pin a tie of its own. That matters here, since every flip-flop without a
 reset takes a tie on its ``RESET_B``.
 
-For the synthesized netlist, which is the same in releases 1.0 and 1.1,
-the floorplan counts 0.796 mm2 of cells, with flip-flops at their scan size,
-ties counted per pin and no buffers, and 0.543 mm2 of macros. The core
-therefore needs 1.339 / 0.52 = 2.575 mm2, which is 1,226.5 um of height at
-2,099.52 um, rounded up to 325 rows or 1,228.5 um.
-The core starts 370.44 um from each die edge, on the row grid, so the die is
-2,840 x 1,969 um. These are the figures of the sign-off run of release 1.1
-(clean checkout of commit 36dc1dd), which measured 51.9% utilization at the
-floorplan and 54.8% in the routed layout. The utilization check allows
-52 +/- 1% at the floorplan.
+For the synthesized netlist of release 2.0 the floorplan counts 0.780 mm2
+of cells, with flip-flops at their scan size, ties counted per pin and no
+buffers, and 0.543 mm2 of macros. The core therefore needs 1.323 / 0.52 =
+2.545 mm2, which is 1,212.1 um of height at 2,099.52 um, rounded up to 321
+rows or 1,213.4 um. The core starts 370.44 um from each die edge, on the row
+grid, so the die is 2,840 x 1,954 um (5,549,360 um2, within the outline of
+5,592,000 um2). The utilization check allows 52 +/- 1% at the floorplan.
+
+Release 2.0 replaces the hold multiplexers of most enabled registers by the
+clock gates that already open on their loads, so its cells count 0.016 mm2
+less than those of releases 1.0 to 1.2 (0.796 mm2, 325 rows, a die of
+2,840 x 1,969 um), although it adds 209 clock gates of 30.8 um2 each and 62
+flip-flops for their enables. The east and west edges hold their pads with
+the shorter die as before (section Pad ring).
 
 Macro placement
 ---------------
@@ -125,7 +129,7 @@ finds each signal pad through the net of its port.
 Neighbours of a supply pad are 10 um away, and the gap is closed with I/O
 fillers. Space left on a side is spread evenly over its gaps in whole
 microns. The flow stops if a side does not fit. West needs 1,100 um and east
-1,180 um of the 1,329 um between the corners.
+1,180 um of the 1,314 um between the corners (1,329 um before release 2.0).
 
 Power grid
 ----------
@@ -256,6 +260,19 @@ low, and no chain ends on the first stage of a synchronizer. The scan enable
 gets a tree of buffers by location, at most eight loads each, which is the
 fanout limit of the library.
 
+Clock gates
+-----------
+
+Release 2.0 has 213 clock gates of 8 to 64 flip-flops. After global
+placement each gate goes to the mean position of the clock pins it drives
+(``flow/gate_place.tcl``), so that its branch starts beside its bank, and
+the detailed placer legalizes it. The clock tree is built through the gates
+and balanced over all ``clk`` sinks, gated and free; a bank of at most 64
+flip-flops keeps each gated branch to the gate and one buffer level (run
+record "Clock tree of release 2.0"). ``doc/figures/clock_gates.png`` shows
+the gates in red, the flip-flops behind them in blue and the free ones in
+grey.
+
 Spare cells
 -----------
 
@@ -347,6 +364,13 @@ A fix uses the spares as follows:
   twin instead. The nets whose Metal1 or Metal2 runs over a used spare are
   routed again too, because the spares' outputs were open in release 1.1 and
   nothing had to reach them.
+
+No spare group holds a clock gate. A metal-only fix that needed one would
+have to take its clock from a leaf of the tree and cut a bank of registers
+from their leaf nets, which moves the tree's balance by more than a spare
+buffer can restore; the fixes planned for spares are logic changes, whose
+registers keep their clocks. Release 2.0 places the 84 groups anew and uses
+none of them.
 
 Spares used by release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

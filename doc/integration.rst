@@ -3,12 +3,16 @@ Atrato-DTW integration notes
 
 Atrato-DTW is a complete die in IHP SG13G2. It contains the matcher core
 with six lanes, 8 SRAM macros and a ring of 64 pads, and it is delivered as
-one flat layout with its seal ring and metal fill. The die is
-2,840 x 1,969 um.
+one flat layout with its seal ring and metal fill. The die of release 2.0 is
+2,840 x 1,954 um; releases 1.0 to 1.2 measure 2,840 x 1,969 um with the
+same pads in the same order.
 
-The measured figures in these notes come from the sign-off run of release
-1.1 (clean checkout of commit 36dc1dd), which ended in SIGNOFF PASS. A figure
-from the plan is called an estimate. The behaviour at the pins and the
+The supply, power, IR and shift figures in these notes come from the
+sign-off run of release 2.0 (build of commit ac9ce8e), which is not signed
+off (one gate-level run open, see the release notes); the other measured
+figures come from the sign-off run of release 1.1 (clean checkout of commit
+36dc1dd), which ended in SIGNOFF PASS, and hold for release 1.2, the
+signed-off release. A figure from the plan is called an estimate. The behaviour at the pins and the
 register map are given in "Atrato-DTW interface". This note covers what the
 board, the tester and the integrator of the die need.
 
@@ -78,8 +82,8 @@ Supplies
      - 1.2 V
      - 1.08 V at 125 C (slow), 1.32 V at -40 C (fast)
      - 6 + 6, two of each on the west, north and east edges
-     - 72.1 mA a rail, 8.93 to 16.66 mA a pad
-     - 90.1 mA a rail, 11.16 to 20.82 mA a pad
+     - 60.9 mA a rail, 9.60 to 17.69 mA a pad
+     - 76.2 mA a rail, 12.00 to 22.11 mA a pad
    * - IOVDD, IOVSS (pad ring)
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
@@ -87,11 +91,17 @@ Supplies
      - not analysed
      - not analysed
 
-The sign-off run computed 86.9 mW for the virus workload at the typical
-corner (1.2 V, 25 C). The SRAM macros draw 19.4 mW of it, the clock network
-16.9 mW and the pad cells 0.46 mW. The IR analysis leaves out the pads' own
-power, so each core rail carries 86.5 / 1.2 = 72.1 mA, and 1.25 times that is
-90.1 mA. The current of each pad comes from the branch currents of the same
+The figures are those of release 2.0. Its sign-off run computed 92.1 mW for
+the power workload, the busy window of the virus run in which every lane
+works, at the typical corner (1.2 V, 25 C). The SRAM macros draw 32.1 mW of
+it, the clock network 14.8 mW and the pad cells 0.71 mW. The IR analysis
+leaves out the pads' own power, so each core rail carries 91.4 / 1.2 = 60.9
+mA at that load, and 1.25 times that is 76.2 mA. An idle stream (every window
+pruned, no candidate) draws 55.1 mW by the project's own script, against
+92.4 mW in release 1.2, because the clock gates stop the DTW lanes and the
+banks that load rarely. Releases 1.1 and 1.2 signed off 86.9 mW on the
+whole virus run; on its busy window they draw 107.7 mW (release notes,
+Correction). The current of each pad comes from the branch currents of the same
 analysis (``make supply-currents``). It is an estimate, and its method and
 limits are given in run record "IR drop hot spots", section Supply currents.
 
@@ -104,52 +114,52 @@ limits are given in run record "IR drop hot spots", section Supply currents.
      - mA at 1.25 times
    * - ``u_pad_vdd_0``
      - west
-     - 9.74
-     - 12.17
+     - 10.02
+     - 12.53
    * - ``u_pad_vdd_1``
      - west
-     - 8.93
-     - 11.16
+     - 10.12
+     - 12.65
    * - ``u_pad_vdd_2``
      - north
-     - 14.19
-     - 17.74
+     - 14.79
+     - 18.49
    * - ``u_pad_vdd_3``
      - north
-     - 15.98
-     - 19.97
+     - 17.65
+     - 22.06
    * - ``u_pad_vdd_4``
      - east
-     - 11.98
-     - 14.97
+     - 11.19
+     - 13.99
    * - ``u_pad_vdd_5``
      - east
-     - 11.24
-     - 14.05
+     - 12.42
+     - 15.52
    * - ``u_pad_vss_0``
      - west
-     - 16.18
-     - 20.23
+     - 16.16
+     - 20.20
    * - ``u_pad_vss_1``
      - west
-     - 9.58
-     - 11.98
+     - 10.38
+     - 12.97
    * - ``u_pad_vss_2``
      - north
-     - 10.05
-     - 12.56
+     - 10.95
+     - 13.69
    * - ``u_pad_vss_3``
      - north
-     - 9.71
-     - 12.14
+     - 11.42
+     - 14.27
    * - ``u_pad_vss_4``
      - east
-     - 16.66
-     - 20.82
+     - 17.69
+     - 22.11
    * - ``u_pad_vss_5``
      - east
-     - 9.86
-     - 12.32
+     - 9.60
+     - 12.00
 
 The kit's documents give no current limit for the pad cells or the bond
 pads, so these figures are not judged. Every branch of the grid that the
@@ -162,10 +172,13 @@ the grid was sized from that estimate at floorplan. The measured power is
 No core supply pad sits on the south edge. The core is fed from the other
 three edges, and the south half of the core is the far end of the grid. The
 static IR drop limit is 2% of 1.2 V per rail at 1.25 times the virus power,
-which is 1.6% at the virus power. The sign-off run found 5.44 mV (0.45%) on
-VDD and 4.18 mV (0.35%) on VSS, or 0.57% and 0.44% at 1.25 times. The worst
-nodes lie in the logic around the memories of lane pair 2, south of the die
-centre (run record "IR drop hot spots").
+which is 1.6% at the virus power. The sign-off run of release 2.0 found
+5.52 mV (0.46%) on VDD and 4.27 mV (0.36%) on VSS on the busy window, or
+0.58% and 0.44% at 1.25 times. The worst VDD node lies at a clock buffer
+between the normalizer's history RAM and the query RAMs at the centre of
+the die, and the worst VSS node at a clock buffer south of the queue RAM
+(``doc/figures/ir_vdd.png``, ``ir_vss.png``; run record "Local straps of
+release 2.0").
 
 The I/O supply current depends on the board's loads and on how often the
 outputs switch, and it was not analysed. Every output is a 16 mA pad driving
@@ -374,6 +387,13 @@ Firmware written for release 1.1 runs unchanged on release 1.2 as long as
 it writes 0 to ``CTRL`` bit 3, because with the bit at 0 every pin of
 release 1.2 behaves cycle for cycle as in release 1.1.
 
+Release 2.0 needs nothing from firmware. Its clock gates open and close on
+the activity of their units (a sample arriving, a window screened, a
+candidate in flight, an SPI write, the self-test running), with no register
+or command of their own, and every pin behaves cycle for cycle as in release
+1.2, which the lockstep check of the verification notes compares register by
+register in every bench run. Firmware for release 1.2 runs unchanged.
+
 Test
 ----
 
@@ -466,7 +486,9 @@ To shift:
 
 - Set ``test_mode`` and ``scan_en`` high and keep ``rst_n`` high. In test
   mode the reset synchronizers are bypassed, and ``rst_n`` drives the resets
-  directly.
+  directly. In release 2.0 ``scan_en`` is the test enable of every clock
+  gate, so every flip-flop is clocked while it is high. The gates' latches
+  are inside the gate cells and are in no chain.
 - Apply the scan clock at up to 20 MHz to ``clk``, ``if_clk`` and
   ``spi_sck`` together.
 - Drive the scan inputs at most 20 ns after the rising scan clock edge and
@@ -474,8 +496,9 @@ To shift:
   ``smp_data[k]`` appears on ``res_data[k]`` after exactly the chain's
   length in scan clock cycles.
 
-The sign-off run timed shift mode at all three corners, with setup slack of
-+1.467 ns at the slow corner and hold slack of +0.075 ns at the fast corner.
+The sign-off run of release 2.0 timed shift mode at all three corners, with
+setup slack of +1.489 ns at the slow corner and hold slack of +0.078 ns at
+the fast corner.
 Its own scan check shifted a random stream through every chain of the final
 netlist and compared every bit at the scan outputs.
 

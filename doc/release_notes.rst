@@ -8,6 +8,170 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Release 2.0
+-----------
+
+Release 2.0 gates the ``clk`` domain to recover power, as a new set of all
+masks with the pinout and the function of release 1.2. It is not signed
+off: its sign-off run leaves one gate-level run open on a ``tool:`` row (see
+"What was run and what was not"), so release 1.2 stays the signed-off
+release. The figures below come from the build of commit ac9ce8e (a clean
+clone built from an empty folder with ``make signoff
+SIGNOFF_ARGS=--record``, run record "Full sign-off from a clean checkout").
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 1.2
+     - release 2.0
+   * - function at the pins
+     - as specified, with ``CTRL.irq_overrun``
+     - the same, cycle for cycle (lockstep check in every bench run);
+       firmware needs nothing new
+   * - clock gates
+     - none
+     - 213 gates of 8 to 64 flip-flops over 6,784 of the 7,848 ``clk``
+       flip-flops, open on their units' activity; ``scan_en`` opens every
+       gate
+   * - RTL
+     - the RTL of release 1.1 with the ECO's change as a patch
+     - one RTL with the change folded in, the gates, their enables (some
+       announced a cycle early by the unit that starts them), and packed
+       arrays where words load on clocks of their own
+   * - die
+     - 2,840 x 1,969 um
+     - 2,840 x 1,954 um: the gates remove most hold multiplexers, so the
+       core is 4 rows shorter at 52% utilization
+   * - pinout
+     - 64 pads
+     - the same pads in the same order; the west, north and east bond pads
+       move with the shorter die (``views/atrato_pinout.csv``)
+   * - layout
+     - release 1.1 with a metal-only ECO
+     - all layers new: gates at their banks' sinks, the tree built through
+       them, the spi_sck tree 1.0 ns short of clk's, delay buffers on the
+       lockup latches, Metal1 obstructions along the SRAM outlines, local
+       straps from 2.0's own map
+   * - power workload
+     - the whole virus run
+     - the virus run's busy window
+
+Targets, release 1.2 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - target
+     - limit
+     - release 1.2
+     - release 2.0
+   * - sign-off, every mode and corner
+     - SIGNOFF PASS
+     - pass (``atrato-eco1``)
+     - not signed off: ``gatesim`` open on a ``tool:`` row, every other
+       check passed
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns; 2.0 at least +0.75 / +1.0 ns
+     - +1.037 / +1.467 ns
+     - +1.119 / +1.489 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.233 / +3.349 ns
+     - +3.307 / +3.407 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.133 / +0.113 / +0.075 ns
+     - +0.238 / +0.146 / +0.078 ns
+   * - clock gate enables, every corner
+     - met
+     -
+     - worst setup +2.503 ns, worst hold +0.153 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns; 2.0 at most 0.45 ns at slow
+     - 0.336 / 0.188 / 0.126 ns
+     - 0.370 / 0.200 / 0.116 ns
+   * - power, virus busy window (project's script)
+     - 2.0 at least 12% lower
+     - 107.224 mW
+     - 91.688 mW (-14.5%)
+   * - power, idle stream (project's script)
+     - 2.0 at least 40% lower
+     - 92.412 mW
+     - 55.067 mW (-40.4%)
+   * - sign-off ``power_mw``, busy window
+     - within 2% of the script
+     - 107.652 mW (1.1 layout)
+     - 92.143 mW (script -0.49%)
+   * - static IR drop on the busy window, VDD / VSS
+     - 1.6%
+     - 0.550% / 0.430% (1.1 layout)
+     - 0.460% / 0.356%
+   * - cells, die
+     - 99,000; 5,592,000 um2
+     - 34,110 logic cells; 5,591,960 um2
+     - 31,823 logic cells; 5,549,360 um2
+   * - DRC counted, LVS
+     - clean
+     - 0, 26 of 26
+     - 0, 26 of 26
+   * - bench, coverage lines / branches
+     - pass, 90%
+     - 12 runs, 99.2 / 98.4%
+     - 12 runs, 99.3 / 98.2%
+   * - mutants over all / in control logic
+     - 85% / 70%
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+   * - gatesim
+     - pass
+     - 24 of 24
+     - 23 of 24 (open row)
+   * - scan
+     - 8 chains, flushed
+     - 7,875 flip-flops in 8 chains
+     - 7,938 flip-flops in 8 chains, shifted through the gates
+   * - hand-off read-back against sign-off
+     - 0.1 ns
+     - 0.000 ns in 18 of 18 figures
+     - not run on the 2.0 build
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of commit ac9ce8e ran ``make signoff SIGNOFF_ARGS=--record``:
+every check of the sign-off command passed but two. ``rebuilt`` failed on
+the committed timing models of the build before, which are now renewed
+from this one. ``gatesim`` is open: the run ``mbist_fault`` fails on the
+final netlist from the first random start, while every other run and start
+passes on both netlists. Our own simulations of the failing starts trace it
+to the netlist model, in which the SRAMs' BIST enable rises at time 0 before
+``rst_n`` acts, and to the locked SRAM models, which count that rise as a
+self-test; the release 1.2 netlist fails the same way from 5 of 40 random
+starts. ``make check-netlist-runs`` stands in and passes on both netlists.
+Every own check passed, among them the lockstep check against release 1.2,
+the clock gate enables, the skew, the scan shift and the supply currents.
+
+Because the open row keeps a ``--release`` run from passing, no release
+build was made from a clean checkout of the record commit, and ``make
+handoff`` (beyond the views that ``make signoff`` builds) and ``make
+virus-vectors`` were not run on the 2.0 build. Not run either, as in
+release 1.2: dynamic IR drop, fill coupling in the parasitics, scan capture
+and ATPG, and the kit's extra DRC rules.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean checkout builds the layout and its sign-off
+run; ``make power-baseline`` then measures both power windows and writes the
+gate table. The pending row stays until the gate-level run passes.
+
 Correction: power and IR drop of releases 1.1 and 1.2
 ----------------------------------------------------
 

@@ -330,10 +330,34 @@ signal                    meaning
 latency below 1,664 cycles works, because the queue holds the candidate's
 metadata until the next final cell is issued.
 
-The DTW lanes run on the free clock. A clock gate would save power only
-while no candidate is in flight, and under the power virus every lane is busy,
-so the design has no clock gate. Idle power is therefore higher than it
-could be.
+From release 2.0 the ``clk`` domain is gated. Every gate is the kit's
+latch-based gate with a test enable (``sg13g2_slgcp_1``) behind the module
+``atrato_clock_gate``, with ``scan_en`` on its test enable, and drives 8 to
+64 flip-flops. Its enable comes from a flip-flop of its own unit, or a short
+cone after one, and is high in every cycle in which one of its registers
+may change: the loads, every synchronous clear (``flush``), a pulse falling
+back and a pipeline draining to its last output. Pulse registers, state
+machines, their counters, ``CTRL.run`` and ``CTRL.clear`` stay on the free
+clock. The gates follow the units' activity:
+
+========================================= ===================================================================
+bank                                      gate open
+========================================= ===================================================================
+DTW lane stages and row buffer            a candidate in flight in the lane (announced by the queue a cycle
+                                          early and registered in each pair) until its last result
+screening lane stages and bound           a cycle before a window's first element until the verdict has
+                                          seen ``out_valid`` fall
+pair bus, reply, bound and write data     their loads: a DTW cell, a pass element, a host reply, a verdict,
+                                          an open host window
+SRAM read and access registers            a cycle after each access of the macro
+per-macro self-test stages                from two cycles before the self-test bus moves until four after
+                                          it is idle again
+self-test controller bus                  the self-test running, and five cycles after ``mbist_active`` falls
+normalizer and inverse square root        a sample arriving, the steps of its window, and ``flush``
+queue slots, keys and write delay line    a window taken, a verdict, a candidate's final cell
+result FIFO words                         a write of that word
+FLOOR, thresholds, host address and data  an SPI write to that byte, or a host request
+========================================= ===================================================================
 
 Reporter and result FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,8 +629,9 @@ selected by ``test_mode`` through a mux beside each result pad. The chains
 are stitched by placement after the first global placement. A chain stays in
 one clock domain or has a lockup latch where it changes domain, because the
 three clock trees have different insertion delays even with one
-``scan_clk``. The design has no clock gates, so no flop needs a test
-enable to shift.
+``scan_clk``. From release 2.0 ``scan_en`` is also the test enable of
+every clock gate, so every flop is clocked while it shifts. The gates'
+latches are inside the gate cells and are in no chain.
 
 Pads and port budgets
 ---------------------
@@ -804,6 +829,14 @@ the virus at 86.9 mW at typical, of which the macros draw 19.4 mW and the
 clock network 16.9 mW. That is 72.4 mA per rail at 1.2 V. The SRAMs thus
 draw far less than the estimate and the logic far more. The same run found a
 static drop of 0.45% on VDD and 0.35% on VSS, within the 1.6% limit.
+
+Only 54% of the virus run is busy with every lane; configuration, window
+fill and drain make up the rest. From release 2.0 the power workload is the
+busy window of the run (``FIGURE virus_busy_from_ns`` to
+``virus_busy_to_ns``), on which release 1.1 draws 107.7 mW and release 2.0,
+with its clock gates, 92.1 mW (0.46% drop on VDD). An idle stream, with
+every window pruned and no candidate, draws 92.4 mW in release 1.2 and
+55.1 mW in release 2.0.
 
 Hot spots that the virus run shows are cleared locally with straps, vias and
 by spreading clustered clock buffers, and worst IR and WNS are recorded

@@ -438,6 +438,120 @@ the patches of ``eco/`` applied (``make eco-sources``).
   and 7,726 of 7,867 registers' next states proved equal to the patched RTL
   (the rest on random cycles, with no difference).
 
+Release 2.0: clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 gates the ``clk`` domain and keeps the function of release 1.2
+at every pin. The bench of release 1.2, with the gate-boundary checks of the
+regression, is locked and runs unchanged: its twelve runs pass on the gated
+RTL, and sign-off runs them on both netlists.
+
+Lockstep with release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make lockstep`` (in CI) drives the RTL of release 1.2 (commit b6fb4e1,
+committed under ``tests/cases/lockstep_reference``) and ``rtl/`` side by
+side in every run of the bench. ``scripts/lockstep.py`` renames both copies,
+lists every register and memory word of each by Yosys, and stops if a
+register of 1.2 has no register of the same name and width in 2.0. A
+wrapper with the chip's ports takes the place of the chip in the bench and
+drives the pins from 2.0. Half a period after every rising ``clk`` edge it
+compares:
+
+- every register that release 1.2 holds (enable banks, counters, state
+  machines, register file, FIFO and queue state), and the pins;
+- a datapath register that release 1.2 loads in every cycle only where its
+  unit consumes it, by the rules of ``tests/cases/lockstep_rules.tsv`` (for
+  example a DTW stage for the cells up to the final one of a candidate, a
+  screening stage with its valid, SRAM read data two cycles after a read);
+- the SRAM contents at the end of each run.
+
+It names the first register and cycle that differ. The rules allow one
+difference: entries 1 to 8 of the DTW lanes' row buffer, a delay line whose
+values reach the recurrence only through entries 9 and 10, which are
+compared where they are read. A rule line that cannot be read, a rule that
+names no register, and a rule whose condition holds in no run all fail the
+check.
+
+On the released RTL of 2.0 all twelve runs pass with no difference in the
+764 registers and memory words compared (61 s with four runs at a time).
+``make test-lockstep-fails`` (in CI) seeds three faults into copies of
+``rtl/``, and the check fails on each and names the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first difference
+   * - ``flush`` left out of the normalizer's window gate
+     - ``u_core.u_normalizer.sum``, cycle 12,132 of ``select``
+   * - a screening gate without its drain (closed with the last element)
+     - ``...g_lane[0].u_screen.square_hh_q``, run ``select``
+   * - a self-test stage gate that closes with ``mbist_active``
+     - ``...u_env_ram.u_bist.mode_q``, cycle 163,900 of ``mbist``
+
+It also stops on a register of 1.2 that 2.0 lacks. The check starts every
+register at 0 and samples once a cycle without delays, so X propagation and
+glitches on the gated clocks are not checked by it, and it sees only what
+the twelve runs drive. Its consumed conditions were written from the 1.2
+design; one that is too narrow would hide a difference. The 42 registers
+that are new in 2.0 (gate enables and their copies) are not compared.
+
+Gate-level simulation
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's ``gatesim`` runs the twelve runs on both netlists from three
+random starts and from all ones, with the kit's model of the gate. On the
+layouts of release 2.0 the run ``mbist_fault`` failed on the final netlist
+from one random start (the first in the build of commit ac9ce8e, the third
+in earlier trial layouts), while every other run and start passed. In our own simulations of the failing start
+the SRAM models' BIST enable rises at time 0, before ``rst_n`` has acted:
+the flattened netlist loads a flip-flop with an asynchronous reset at time
+0 when its random reset synchronizer starts released, and a random
+``bist_mode`` then reaches ``A_BIST_EN``. The locked SRAM models count that
+rise as a self-test, apply their fault schedule one test early, and the
+third self-test reads other failure bits. Over 40 random starts of one
+netlist the run failed exactly when both start values were 1 (16 of 40);
+the release 1.2 netlist fails the same way on 5 of 40. The RTL from random
+starts, with every reset acting from time 0, passes every run.
+
+``make check-netlist-runs`` stands in for that run: the self-test run with
+stuck macros on the synthesized and the final netlist in four states, every
+register unknown until the reset acts. It passes on both netlists and fails
+on a netlist whose envelope RAM of pair 2 never enters its self-test
+(``make test-netlist-runs-fails``).
+
+Mutants of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's default draw on the gated RTL catches 27 of 30 mutants over the
+whole design (one more proved to change no output) and 18 of 20 in the
+control logic (three more proved), against bars of 26 and 14. The bench is
+locked, so no survivor gained a test. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test at the pins shows it
+   * - bit 2 of the request data register stuck at 1 on a read frame
+     - A read frame takes no data byte; the register is loaded again by the
+       data byte of the next write before any write uses it.
+   * - bit 14 of the REC_DROPS saturation constant inverted
+     - The count would have to pass 49,151 drops, about 100 ms of traffic
+       with every lane sweeping (section Not covered).
+   * - the pass valid register of pair 1 never reset
+     - It holds a stale value only until the first ``clk`` edge after
+       ``rst_n`` falls, and its loads are reset registers (section Not
+       covered).
+   * - the queue's DTW read enable never reset
+     - As above, for the query SRAM's read enable.
+   * - the port B access flag of the history RAM's self-test stage stuck
+       at 1
+     - During the self-test port B repeats every port A write and reads
+       while idle, which leaves the memory unchanged, and its read data is
+       compared only in the port B phase.
+
 Not covered
 -----------
 

@@ -50,3 +50,8 @@ atrato-eco1,ECO sign-off,1.037,0.0,0.075,,0,,eco_1_2.rst
 release_1_2,sign-off (both levels --release),1.037,0.0,0.075,,0,,signoff_final.rst
 regression_1_2,sign-off (both levels --release) of the hardened bench,1.037,0.0,0.075,,0,,signoff_final.rst
 power_1_2,power of named windows on the 1.2 layout,,,,,,,power_1_2.rst
+busy_1_1,sign-off power and ir of the 1.1 layout on the busy virus window,,,,,,,power_busy_window_1_x.rst
+base_2_0,gated layout without local straps (commit 98cef1e),0.991,0.0,0.062,,,,ir_fixes_2_0.rst
+straps_2_0,gated layout with local straps on the held placement,0.968,0.0,0.061,,,,ir_fixes_2_0.rst
+release_2_0,sign-off --record of the build of commit ac9ce8e,1.119,0.0,0.078,101,0,1404382,signoff_final.rst
+power_2_0,power of named windows on the 2.0 layout,,,,,,,power_2_0.rst

@@ -1,6 +1,66 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 2.0 build
+-----------------
+
+We cloned the repository at commit ac9ce8e into an empty folder beside the
+locked files, linked ``build`` to an empty cache folder and ran ``make
+signoff SIGNOFF_ARGS=--record`` (8 threads), then ``make power-baseline``,
+``make update-power-record``, ``make figures``, ``make gate-picture``,
+``make ir-maps`` and ``make supply-currents``. The routed DEF has the
+SHA-256 ``95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2``.
+The record, the views and the pictures were committed from this build (commit
+5486a77 and later). The sign-off verdicts::
+
+    FAIL  rebuilt      2 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  slack        60 of 60 items passed, 494 s
+    PASS  coverage     3 of 3 items passed, 510 s
+    PASS  clocks       21 of 21 items passed, 742 s
+    OPEN  gatesim      23 of 24 items passed, 780 s
+    PASS  power        5 of 5 items passed, 827 s
+    PASS  rtl          7 of 7 items passed, 885 s
+    PASS  ir           2 of 2 items passed, 1048 s
+    PASS  mutants      2 of 2 items passed, 1529 s
+    PASS  drc          3 of 3 items passed, 1632 s
+    PASS  lvs          26 of 26 items passed, 1742 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL atrato (not signed off): 28 passed; failed: rebuilt; open: gatesim;
+
+``rebuilt`` failed because the committed timing models were those of the
+build of commit 03cd7df, before the reporter's gates; the views are now
+those of this build. ``gatesim`` is open on its ``tool:`` row
+(``signoff/pending``)::
+
+    fail final/test=mbist_fault,sram_fault=env2 fails from seed1: BENCH FAIL bist_fail of self-test 3,
+         stuck bits in 0x055 and 5: read 0x62, expected 0x75 (at 157106.2 ns, clk cycle 20947)
+
+The own checks all passed::
+
+    utilization at floorplan 51.99% (1324490 of 2547516 um2)
+    placement targets: met
+    clock skew: clk at slow_1p08V_125C, 7771 sinks, arrival 3.363 to 3.733 ns, skew 0.370 ns (limit 0.600)
+    clock skew: clk at typ_1p20V_25C, 7771 sinks, arrival 2.145 to 2.345 ns, skew 0.200 ns (limit 0.600)
+    clock skew: clk at fast_1p32V_m40C, 7771 sinks, arrival 1.457 to 1.573 ns, skew 0.116 ns (limit 0.600)
+    gate enable slack: slow_1p08V_125C, 213 gates, worst setup +2.503 ns, worst hold +0.562 ns
+    gate enable slack: fast_1p32V_m40C, 213 gates, worst setup +5.502 ns, worst hold +0.153 ns
+    gate enable slack: fails as it must with a 2 ns clock
+    scan chains: 7938 flops in 8 chains
+    scan shift: PASS in 4 s
+    netlist run: PASS '+test=mbist_fault +sram_fault=env2' on build/flow/synth/atrato_chip.v in 3 s
+    netlist run: PASS '+test=mbist_fault +sram_fault=env2' on build/flow/results/ihp-sg13g2/atrato/base/6_final.v in 7 s
+    netlist run: fails as it must on a netlist whose envelope RAM of pair 2 never enters its self-test
+    TopMetal2 spacing: PASS
+    supply currents: every compared figure within its limit
+
+Not run on this build: a ``--release`` run (it cannot pass with the open
+row), ``make handoff`` beyond the views that ``make signoff`` builds, and
+``make virus-vectors``. No second build from a clean checkout of the record
+commit was made.
+
 Regression of release 1.2
 -------------------------
 
