@@ -552,6 +552,23 @@ locked, so no survivor gained a test. The survivors:
        while idle, which leaves the memory unchanged, and its read data is
        compared only in the port B phase.
 
+On the draw of ``--seed 2`` (``make mutants-second-draw``) the bench catches
+27 of 30 (two more proved to change no output) and 14 of 20 in the control
+logic, which is the bar. Of its nine survivors, three only keep a gate open
+longer and change no register that a pin can see: lane 1's screening
+``out_valid`` inverted and lane 1's ``clear`` inverted in its valid pipeline
+(lane 1's strobes feed only its own gate, since lane 0 gives the pair's
+strobes), and the query RAM's access flag stuck at 1, which opens the read
+register's gate in every cycle and reloads it with the macro's unchanged
+output. The prover did not set them aside. Four are lost resets of
+registers that are loaded from reset logic in the first ``clk`` cycle
+(``rx_toggle``, a self-test stage's mode, the queue's drop pulse, pair 0's
+query write enable; section Second draw and Not covered). The other two are
+the self-test address loaded outside the March state, which changes only
+cycles without a BIST access, and the in-range bit of the DTW bus set by a
+clear, which reaches only a lane datapath that takes the band edge in the
+first row of the next sweep.
+
 Not covered
 -----------
 
