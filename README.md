@@ -19,8 +19,8 @@ Release 2.0 gates the `clk` domain, as a new set of all masks with the
 pinout and the function of release 1.2. 213 clock gates, the kit's
 latch-based gate with a test enable, open on the activity of their units
 and drive 6,784 of the 7,848 `clk` flip-flops; `scan_en` opens every one of
-them. The die is 2,840 x 1,954 um. Its sign-off ends in SIGNOFF OPEN, not
-PASS: one gate-level run fails from one random start, which our own
+them. The die is 2,840 x 1,954 um. Its sign-off does not pass: one
+gate-level run fails from one random start, which our own
 simulations trace to the netlist model and the locked SRAM models rather
 than to the design, and it stands as a `tool:` row in `signoff/pending`
 (section "What is closed and what is open"). **Release 1.2 therefore stays
@@ -36,9 +36,9 @@ Every figure below comes from one build: a clean clone of commit ac9ce8e
 built from an empty folder with `make signoff SIGNOFF_ARGS=--record`
 (`build/signoff/atrato`), then `make power-baseline`. The routed layout, the
 records and the views of this README come from it (`runs/signoff_final.rst`).
-Its sign-off run ended in SIGNOFF FAIL on two items: `rebuilt`, because the
+Its sign-off run ended in SIGNOFF FAIL: `rebuilt` failed, because the
 committed views were those of the build before it (they are now renewed
-from this build), and the gate-level run that stands open in
+from this build), and the gate-level run stands open on its row in
 `signoff/pending`. Every other check passed, and so did every own check.
 
 | target | limit | release 2.0 |
