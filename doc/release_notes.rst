@@ -158,10 +158,14 @@ starts. ``make check-netlist-runs`` stands in and passes on both netlists.
 Every own check passed, among them the lockstep check against release 1.2,
 the clock gate enables, the skew, the scan shift and the supply currents.
 
-Because the open row keeps a ``--release`` run from passing, no release
-build was made from a clean checkout of the record commit, and ``make
-handoff`` (beyond the views that ``make signoff`` builds) and ``make
-virus-vectors`` were not run on the 2.0 build. Not run either, as in
+A second build from a clean clone of commit c4bc923 (the first build's
+record and views committed, no flow change) gave the same routed DEF
+(SHA-256 ``95183642...81b4bb2``) and ended in SIGNOFF OPEN, with 30 checks
+passed, ``rebuilt`` 4 of 4 and ``record`` 21 of 21, and every own check
+passing. Because the open row keeps a ``--release`` run from passing, none
+was made, and ``make handoff`` (beyond the views that ``make signoff``
+builds) and ``make virus-vectors`` were not run to completion on a 2.0
+build. Not run either, as in
 release 1.2: dynamic IR drop, fill coupling in the parasitics, scan capture
 and ATPG, and the kit's extra DRC rules.
 

@@ -55,3 +55,4 @@ base_2_0,gated layout without local straps (commit 98cef1e),0.991,0.0,0.062,,,,i
 straps_2_0,gated layout with local straps on the held placement,0.968,0.0,0.061,,,,ir_fixes_2_0.rst
 release_2_0,sign-off --record of the build of commit ac9ce8e,1.119,0.0,0.078,101,0,1404382,signoff_final.rst
 power_2_0,power of named windows on the 2.0 layout,,,,,,,power_2_0.rst
+release_2_0_rebuild,sign-off of a clean clone of commit c4bc923 (SIGNOFF OPEN),1.119,0.0,0.078,101,0,1404382,signoff_final.rst

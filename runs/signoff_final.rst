@@ -56,10 +56,20 @@ The own checks all passed::
     TopMetal2 spacing: PASS
     supply currents: every compared figure within its limit
 
-Not run on this build: a ``--release`` run (it cannot pass with the open
-row), ``make handoff`` beyond the views that ``make signoff`` builds, and
-``make virus-vectors``. No second build from a clean checkout of the record
-commit was made.
+A second build from a clean clone of commit c4bc923, which holds the record
+and views of the first and no flow change, ran ``make signoff`` from an
+empty folder (exit 0, 46 minutes beside other work). Its routed DEF has the
+same SHA-256, and its sign-off run gave the same figures::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    OPEN  gatesim      23 of 24 items passed, 753 s
+    PASS  lvs          26 of 26 items passed, 1746 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN atrato (not signed off): 30 passed; open: gatesim; not applicable: frozen, levels, faults
+
+Not run: a ``--release`` run (it cannot pass with the open row); ``make
+handoff`` and ``make virus-vectors`` were not run to completion before this
+record.
 
 Regression of release 1.2
 -------------------------

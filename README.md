@@ -40,6 +40,13 @@ Its sign-off run ended in SIGNOFF FAIL: `rebuilt` failed, because the
 committed views were those of the build before it (they are now renewed
 from this build), and the gate-level run stands open on its row in
 `signoff/pending`. Every other check passed, and so did every own check.
+A second build, a clean clone of commit c4bc923 (the records and views of
+the first build committed, no flow change) built from an empty folder with
+`make signoff`, gave the same routed DEF (SHA-256
+`95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2`) and the
+same figures, and ended in SIGNOFF OPEN: 30 checks passed, among them
+`rebuilt` (4 of 4) and `record` (21 of 21), with `gatesim` open on its row;
+`make signoff` exited 0 with every own check passing.
 
 | target | limit | release 2.0 |
 |---|---|---|
@@ -132,10 +139,12 @@ corners, except:
 - `rebuilt`: the committed views were those of the build before; they are
   now renewed from this build.
 
-With the row open, a sign-off run ends in SIGNOFF OPEN at best and a
-`--release` run cannot pass, so no release build of 2.0 was made: `make
-handoff` and `make virus-vectors` were not run on this build, and the views
-in `views/` come from its `make handoff-views` step. Every target of
+With the row open, a sign-off run ends in SIGNOFF OPEN, as the second
+build of commit c4bc923 did, and a `--release` run cannot pass, so no
+`--release` run was made. `make handoff` and `make virus-vectors` were not
+run to completion on a 2.0 build before this record; the views in `views/`
+come from the `make handoff-views` step of `make signoff`, which `rebuilt`
+holds equal to the committed ones. Every target of
 release 2.0 against release 1.2 is met (tables above).
 
 Closed:
@@ -170,9 +179,8 @@ Closed:
 
 Left out or not done:
 
-- No release build of 2.0 from a clean checkout of its record commit, no
-  `--release` run, and no `make handoff` or `make virus-vectors` on the 2.0
-  build (see above).
+- No `--release` run, and no completed `make handoff` or `make
+  virus-vectors` on a 2.0 build (see above).
 - The gate-level run above, open as a `tool:` row.
 - Surviving mutants of the default draw and of `--seed 2` are answered in
   `doc/verification.rst`; the bench is locked, so none gained a test.
