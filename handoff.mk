@@ -25,7 +25,8 @@ HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/atrato_pinou
 HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
 	$(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))
 
-.PHONY: handoff handoff-views update-views check-handoff test-handoff-fails test-handoff-timing-fails
+.PHONY: handoff handoff-views update-views check-handoff test-handoff-fails test-handoff-timing-fails \
+	test-handoff-model-fails
 
 handoff: $(HANDOFF_FILES)
 	@$(MAKE) --no-print-directory check-handoff
@@ -106,7 +107,7 @@ die_um = $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit;
 HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(HANDOFF_CORNERS)))
 SIGNOFF_AGREEMENT_NS = 0.1
 HANDOFF_CHECKS = check-handoff-gds check-handoff-abstract check-handoff-lvs-netlist \
-	$(addprefix check-handoff-timing-,$(HANDOFF_TIMING))
+	$(addprefix check-handoff-timing-,$(HANDOFF_TIMING)) $(addprefix check-handoff-model-,$(MODEL_CORNERS))
 
 .PHONY: check-handoff-files $(HANDOFF_CHECKS)
 
@@ -151,6 +152,30 @@ $(addprefix check-handoff-timing-,$(HANDOFF_TIMING)): check-handoff-timing-%: ch
 			echo "handoff timing: FAIL $$mode at $$corner, names that match nothing in $$log"; exit 1; fi; \
 		[ $$status -eq 0 ] && grep -q "^handoff timing: $$mode at $$corner" $$log \
 		|| { echo "handoff timing: FAIL $$mode at $$corner, see $$log"; exit 1; }
+
+# Each timing model is read as one cell under the constraints it was written with, and every port's worst setup and
+# hold slack is held to the flat design's (final netlist and SPEF of its corner), in a session of its own for each
+# corner and part. The ports that set_max_delay -ignore_clock_latency bounds in constraints/func.sdc are not compared,
+# since a timing model keeps no exception.
+MODEL_UNCOMPARED_PORTS = rst_n bist_en irq bist_done bist_fail[*]
+
+$(addprefix check-handoff-model-,$(MODEL_CORNERS)): check-handoff-model-%: check-handoff-files $(HANDOFF_WORK)/model_func.sdc
+	@log=$(HANDOFF_WORK)/read_model_$*; slacks=$(HANDOFF_WORK)/model_port_slacks_$*.csv; \
+		wrapper=$(HANDOFF_WORK)/model_top_$*.v; rm -f $$slacks $$wrapper; \
+		PART=flat LIBERTY_FILES="$(call handoff_libs,$*) $(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))" \
+		NETLIST_FILE=$(HANDOFF)/$(TOP).v TOP=$(TOP) SPEF_FILE=$(HANDOFF)/$(TOP)_$*.spef \
+		TIMING_SDC=$(HANDOFF_WORK)/model_func.sdc CORNER_NAME=$* PORT_SLACKS=$$slacks WRAPPER=$$wrapper \
+		sta -no_init -no_splash -threads 1 -exit scripts/handoff_read_model.tcl > $$log.flat.log 2>&1; \
+		status=$$?; grep "^handoff model" $$log.flat.log; \
+		[ $$status -eq 0 ] && grep -q "^handoff model: flat design at $*" $$log.flat.log \
+		|| { echo "handoff model: FAIL flat design at $*, see $$log.flat.log"; exit 1; }; \
+		PART=model MODEL_LIBERTY=$(HANDOFF)/$(TOP)_$*.lib TOP=$(TOP) TIMING_SDC=$(HANDOFF_WORK)/model_func.sdc \
+		CORNER_NAME=$* PORT_SLACKS=$$slacks WRAPPER=$$wrapper AGREEMENT_NS=$(SIGNOFF_AGREEMENT_NS) \
+		UNCOMPARED_PORTS="$(MODEL_UNCOMPARED_PORTS)" \
+		sta -no_init -no_splash -threads 1 -exit scripts/handoff_read_model.tcl > $$log.model.log 2>&1; \
+		status=$$?; grep "^handoff model" $$log.model.log; \
+		[ $$status -eq 0 ] && grep -q "^handoff model: PASS" $$log.model.log \
+		|| { echo "handoff model: FAIL $* model, see $$log.model.log"; exit 1; }
 
 # FAULTS
 # handoff_fault,CASE,FILE,BREAK,CHECK,TEXT: a copy of the hand-off whose FILE is broken by the shell command BREAK,
@@ -204,3 +229,8 @@ NO_FIGURE = $(HANDOFF_FAULTS)/missing_figure_signoff
 test-handoff-timing-fails: $(HANDOFF_FILES)
 	$(call handoff_fault,heavy_nets,$(TYPICAL_SPEF),python3 tests/cases/handoff_heavy_net.py $$source $$target '*' 2,$(TYPICAL_TIMING),differs from sign-off)
 	$(call handoff_fault,missing_figure,atrato_func.sdc,cp $$source $$target && mkdir -p $(NO_FIGURE) && sed 's/setup_slack_func_slow_1p08V_125C_ns/setup_slack_func_slow_withdrawn/' $(SIGNOFF_OUT)/report.json > $(NO_FIGURE)/report.json,$(FUNC_TIMING) SIGNOFF_OUT=$(NO_FIGURE),no figure setup_slack_func_slow_1p08V_125C_ns)
+
+# A fast model written with the slow corner's delays, as a session with several corners loaded writes it, must part
+# from the flat design at the fast corner.
+test-handoff-model-fails: $(HANDOFF_FILES)
+	$(call handoff_fault,slow_delays_in_fast_model,$(TOP)_fast_1p32V_m40C.lib,cp $(HANDOFF)/$(TOP)_slow_1p08V_125C.lib $$target,check-handoff-model-fast_1p32V_m40C,part from the flat design)
