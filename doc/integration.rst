@@ -527,7 +527,8 @@ Hand-off views
 design of the current build, without running the flow again, and reads each
 one back in the tool that a user would load it into. ``make virus-vectors``
 adds the virus activity to the same folder. For release 1.1 both ran on the
-build of the clean checkout of commit 36dc1dd, and the manifest names that
+build of the clean checkout of commit 36dc1dd, and for release 2.0 on the
+build of the clean checkout of commit c4bc923; each manifest names its
 commit with no uncommitted change.
 
 .. list-table::
@@ -592,9 +593,9 @@ every corner, with the libraries that sign-off reads (the platform's
 standard cells, the kit's pads and memories), on-chip variation with common
 path pessimism removal, propagated clocks and the couplings of the SPEF
 grounded. It fails if any worst setup or hold slack lies more than 0.1 ns
-from the sign-off run's figure. For release 1.1 every figure equals
+from the sign-off run's figure. For release 2.0 every figure equals
 sign-off's, so an integrator who times the chip from the hand-off views
-should see these:
+should see these (release 1.1 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -603,11 +604,22 @@ should see these:
      - setup WNS, slow / typical / fast
      - hold WNS, slow / typical / fast
    * - ``func`` and ``mbist``
-     - +1.038 / +3.232 / +3.348 ns
-     - +0.131 / +0.112 / +0.075 ns
+     - +1.119 / +3.307 / +3.407 ns (+1.038 / +3.232 / +3.348)
+     - +0.238 / +0.146 / +0.078 ns (+0.131 / +0.112 / +0.075)
    * - ``shift``
-     - +1.467 / +3.843 / +5.011 ns
-     - +0.131 / +0.112 / +0.075 ns
+     - +1.489 / +3.756 / +5.029 ns (+1.467 / +3.843 / +5.011)
+     - +0.238 / +0.146 / +0.078 ns (+0.131 / +0.112 / +0.075)
+
+Each timing model is written in a session that loads its corner alone, and
+the read-back holds it to the flat design at that corner: the worst setup
+and hold slack of the paths from each input and to each output, with the
+model as one cell and with the netlist and SPEF, under the constraints the
+model was written with, within 0.1 ns. The ports bounded by
+``set_max_delay -ignore_clock_latency`` (``rst_n``, ``bist_en``, ``irq``,
+``bist_done``, ``bist_fail``) are left out of that comparison, since a model
+keeps no exception; time them from the netlist and SPEF. For release 2.0
+the 50 compared slacks of each model agree within 0.018 ns at slow and
+0.005 ns at fast.
 
 With the kit's newer standard cells (revision 0.1.4) in place of the
 platform's (0.1.3), the slow corner reads about 0.37 ns less setup and

@@ -76,7 +76,7 @@ Targets, release 1.2 against release 2.0
      - SIGNOFF PASS
      - pass (``atrato-eco1``)
      - not signed off: ``gatesim`` open on a ``tool:`` row, every other
-       check passed
+       check passed; the ``--release`` run failed on that row alone
    * - setup at slow, ``func`` and ``mbist`` / ``shift``
      - 7.5 ns; 2.0 at least +0.75 / +1.0 ns
      - +1.037 / +1.467 ns
@@ -162,10 +162,13 @@ A second build from a clean clone of commit c4bc923 (the first build's
 record and views committed, no flow change) gave the same routed DEF
 (SHA-256 ``95183642...81b4bb2``) and ended in SIGNOFF OPEN, with 30 checks
 passed, ``rebuilt`` 4 of 4 and ``record`` 21 of 21, and every own check
-passing. Because the open row keeps a ``--release`` run from passing, none
-was made, and ``make handoff`` (beyond the views that ``make signoff``
-builds) and ``make virus-vectors`` were not run to completion on a 2.0
-build. Not run either, as in
+passing. On that build ``make handoff`` read every view back, with each
+timing figure equal to sign-off's, and ``make virus-vectors`` passed with
+the busy window of sign-off. A ``--release`` run on it failed on the open
+gate-level run alone (30 checks passed): the same start failed in the same
+way when the row was tried again. The timing models of that build agree
+with the flat design within 0.018 ns at slow and 0.005 ns at fast, port by
+port (the read-back added in commit 6eb4327). Not run, as in
 release 1.2: dynamic IR drop, fill coupling in the parasitics, scan capture
 and ATPG, and the kit's extra DRC rules.
 

@@ -204,14 +204,54 @@ apart (924 pins) and still fails on any other driver without parasitics.
 On the record build of release 1.1 all eighteen figures again equal
 sign-off's.
 
+Timing models against the flat design
+-------------------------------------
+
+A timing model written in a session that holds several corners can carry
+the slow corner's delays in its fast view, which hides hold misses at the
+level above. The hand-off writes each model in a session of its own, and
+since commit 6eb4327 ``make handoff`` also reads each model back port by
+port (``scripts/handoff_read_model.tcl``, ``make
+check-handoff-model-CORNER``). A first session loads the final netlist with
+the corner's SPEF and the constraints that the model was written with
+(``func`` without the board driver), and writes the worst setup and hold
+slack of the paths from each input and to each output. A second session
+loads the model as one cell under the same constraints and holds every
+port's slacks to those within 0.1 ns. The ports that ``set_max_delay
+-ignore_clock_latency`` bounds (``rst_n``, ``bist_en``, ``irq``,
+``bist_done``, ``bist_fail``) are listed and not compared, because a model
+keeps no exception. On the views of the release 2.0 build of commit
+c4bc923, with the scripts of commit 6eb4327:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - port slacks compared
+     - largest difference
+   * - ``atrato_chip_slow_1p08V_125C.lib`` at slow
+     - 50 (25 ports, setup and hold)
+     - +0.018 ns
+   * - ``atrato_chip_fast_1p32V_m40C.lib`` at fast
+     - 50
+     - +0.005 ns
+
+The clock-to-output of ``res_data[0]`` at the smallest load of its table
+is 2.56 ns in the fast model and 6.25 ns in the slow one. ``make test-handoff-model-fails`` puts the slow model in
+place of the fast one, as a session with both corners loaded would write it,
+and the check fails by up to 5.25 ns (``res_data[0]`` hold +7.465 ns in the
+model against +2.910 ns flat).
+
 Not checked
 -----------
 
 - The metal fill is drawn into the GDS only, so neither extraction counts it.
-- The timing models are built from the new SPEF and libraries. They were
-  read back as before (44 pins, 86 arc sets each) but not compared with
-  sign-off's timing. The committed copies in ``views/`` were renewed from the
-  record build of release 1.1, and sign-off's rebuilt check holds them.
+- The timing models are compared port by port with the flat design only
+  since commit 6eb4327, and only at their own two corners in ``func``; the
+  ports bounded by ``set_max_delay -ignore_clock_latency`` are not compared.
+  Until release 2.0 they were read back (44 pins, 86 arc sets each) but not
+  compared with sign-off's timing. Sign-off's rebuilt check holds the
+  committed copies in ``views/`` to the ones each build writes.
 - The SPEF is extracted from the final DEF, and the netlist and timing
   models from the layout database. Both come from the same routed run, but
   nothing checks that they agree net for net beyond the read-back's

@@ -56,3 +56,6 @@ straps_2_0,gated layout with local straps on the held placement,0.968,0.0,0.061,
 release_2_0,sign-off --record of the build of commit ac9ce8e,1.119,0.0,0.078,101,0,1404382,signoff_final.rst
 power_2_0,power of named windows on the 2.0 layout,,,,,,,power_2_0.rst
 release_2_0_rebuild,sign-off of a clean clone of commit c4bc923 (SIGNOFF OPEN),1.119,0.0,0.078,101,0,1404382,signoff_final.rst
+release_2_0_release_run,--release run on the build of commit c4bc923 (SIGNOFF FAIL on gatesim alone),1.119,0.0,0.078,101,0,1404382,signoff_final.rst
+handoff_models_2_0,timing models against the flat design on the build of commit c4bc923 (slow +0.018 fast +0.005 ns),,,,,,,handoff_timing.rst
+release_2_0_third_build,clean clone of commit 6eb4327: make signoff (SIGNOFF OPEN) handoff virus-vectors,1.119,0.0,0.078,101,0,1404382,signoff_final.rst

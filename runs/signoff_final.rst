@@ -67,9 +67,56 @@ same SHA-256, and its sign-off run gave the same figures::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF OPEN atrato (not signed off): 30 passed; open: gatesim; not applicable: frozen, levels, faults
 
-Not run: a ``--release`` run (it cannot pass with the open row); ``make
-handoff`` and ``make virus-vectors`` were not run to completion before this
-record.
+On the same build, ``make handoff`` read every view back (GDS, abstract,
+LVS netlist, and the hand-off netlist, SPEF and SDC in every mode at every
+corner, each figure equal to sign-off's to the picosecond) and wrote its
+manifest, which names commit c4bc923 with no uncommitted change; ``make
+virus-vectors`` passed in 551 s and found the busy window at 173,892 to
+443,804 ns, as sign-off did. The gate-level row was then tried again, first
+with ``--only gatesim`` and then in a whole ``--release`` run (8 threads,
+29 minutes), with the same version of the sign-off command. The same start
+failed in the same way, and nothing else::
+
+    FAIL  gatesim      23 of 24 items passed, 729 s
+            fail final/test=mbist_fault,sram_fault=env2: fails from seed1: BENCH FAIL bist_fail of self-test 3,
+                 stuck bits in 0x055 and 5: read 0x62, expected 0x75 (at 157106.2 ns, clk cycle 20947)
+    PASS  mutants      2 of 2 items passed, 1432 s
+    PASS  lvs          26 of 26 items passed, 1741 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL atrato (not signed off): 30 passed; failed: gatesim; not applicable: frozen, levels, faults
+
+A ``--release`` run counts an open row as a failure, so release 2.0 has no
+passing release run, and release 1.2 stays the signed-off release. The
+timing models of this build were then read back port by port with the
+scripts of commit 6eb4327 (run record "Hand-off timing against sign-off",
+section Timing models against the flat design): every compared port slack
+within 0.018 ns of the flat design at slow and 0.005 ns at fast.
+
+A third build, a clean clone of commit 6eb4327 (the port-by-port read-back
+of the timing models added to ``make handoff``, no flow change), ran ``make
+gds``, then ``make signoff`` once the release run above had ended, then
+``make handoff``, ``make test-handoff-model-fails`` and ``make
+virus-vectors``, from an empty folder. The routed DEF has the same SHA-256
+``95183642...81b4bb2``; the sign-off run ended as the second's did::
+
+    OPEN  gatesim      23 of 24 items passed, 667 s
+    SIGNOFF OPEN atrato (not signed off): 30 passed; open: gatesim; not applicable: frozen, levels, faults
+
+``make signoff`` exited 0 with every own check giving the figures above.
+``make handoff`` read every view back, each timing figure equal to
+sign-off's, wrote a manifest naming commit 6eb4327 with no uncommitted
+change, and held the timing models to the flat design::
+
+    handoff model: atrato_chip_slow_1p08V_125C.lib at slow_1p08V_125C, 50 port slacks compared with the flat design,
+         largest difference +0.018 ns (bound 0.100 ns); not compared: bist_done bist_en bist_fail[0..9] irq rst_n
+    handoff model: atrato_chip_fast_1p32V_m40C.lib at fast_1p32V_m40C, 50 port slacks compared with the flat design,
+         largest difference +0.005 ns (bound 0.100 ns); not compared: bist_done bist_en bist_fail[0..9] irq rst_n
+
+``make test-handoff-model-fails`` failed the fast model replaced by the slow
+one, as it must. ``make virus-vectors`` passed in 548 s with the busy
+window of sign-off (173,892 to 443,804 ns), and its SAIF file equals the
+second build's byte for byte. The clone had no uncommitted change at the
+end.
 
 Regression of release 1.2
 -------------------------

@@ -46,7 +46,12 @@ the first build committed, no flow change) built from an empty folder with
 `95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2`) and the
 same figures, and ended in SIGNOFF OPEN: 30 checks passed, among them
 `rebuilt` (4 of 4) and `record` (21 of 21), with `gatesim` open on its row;
-`make signoff` exited 0 with every own check passing.
+`make signoff` exited 0 with every own check passing. On it `make handoff`
+and `make virus-vectors` passed, and a `--release` run failed on the
+gate-level row alone. A third build, a clean clone of commit 6eb4327 (the
+timing models held to the flat design in `make handoff`), gave the same DEF,
+SIGNOFF OPEN with the same figures, and passed `make handoff` with the new
+read-back and `make virus-vectors`.
 
 | target | limit | release 2.0 |
 |---|---|---|
@@ -135,17 +140,20 @@ corners, except:
   run on the synthesized and final netlists in four states, every register
   unknown until the reset acts, passes (verification notes, section
   Gate-level simulation). A bench that counted only rises after time 0
-  would settle it, but the bench is locked.
+  would settle it, but the bench is locked. Tried again on the build of
+  commit c4bc923, alone and in a `--release` run: the same start fails the
+  same way.
 - `rebuilt`: the committed views were those of the build before; they are
   now renewed from this build.
 
-With the row open, a sign-off run ends in SIGNOFF OPEN, as the second
-build of commit c4bc923 did, and a `--release` run cannot pass, so no
-`--release` run was made. `make handoff` and `make virus-vectors` were not
-run to completion on a 2.0 build before this record; the views in `views/`
-come from the `make handoff-views` step of `make signoff`, which `rebuilt`
-holds equal to the committed ones. Every target of
-release 2.0 against release 1.2 is met (tables above).
+With the row open, a sign-off run ends in SIGNOFF OPEN, as the builds of
+commits c4bc923 and 6eb4327 did, and a `--release` run fails: the one made
+on the build of commit c4bc923 passed 30 checks and failed `gatesim` alone
+(`runs/signoff_final.rst`). `make handoff` and `make virus-vectors` passed
+on both builds, the views equal to the committed ones in `views/`, every
+hand-off timing figure equal to sign-off's, and each timing model within
+0.018 ns of the flat design port by port. Every target of release 2.0
+against release 1.2 is met (tables above).
 
 Closed:
 
@@ -170,6 +178,10 @@ Closed:
   along the SRAM outlines (M1.e), the local Metal5 straps placed again from
   2.0's own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
   derived again from the synthesized area (`doc/floorplan.rst`).
+- The hand-off of 2.0: `make handoff` and `make virus-vectors` on clean
+  builds of commits c4bc923 and 6eb4327, each timing model written in a
+  session of its own corner and held to the flat design port by port
+  (`runs/handoff_timing.rst`).
 - 84 groups of spare cells as in release 1.1. No group holds a clock gate:
   a metal-only fix that needed one would have to take its clock from a leaf
   of the tree and cut a bank of registers from their leaf nets, which moves
@@ -179,9 +191,9 @@ Closed:
 
 Left out or not done:
 
-- No `--release` run, and no completed `make handoff` or `make
-  virus-vectors` on a 2.0 build (see above).
-- The gate-level run above, open as a `tool:` row.
+- No passing `--release` run: the one made on the build of commit c4bc923
+  failed on the gate-level run above alone, which stays open as a `tool:`
+  row.
 - Surviving mutants of the default draw and of `--seed 2` are answered in
   `doc/verification.rst`; the bench is locked, so none gained a test.
 - The lockstep check starts every register at 0, samples once a cycle
@@ -205,7 +217,9 @@ Left out or not done:
   the gate and bank duty is counted on the RTL.
 - The hand-off SPEF comes from one nominal rule set with its capacitance
   scaled for the slow and fast corners, and the timing models leave out the
-  exceptions that name `-through` or `-to` points.
+  exceptions that name `-through` or `-to` points. The models are held to
+  the flat design port by port in `func` at their own corners only, and the
+  ports that `set_max_delay -ignore_clock_latency` bounds are not compared.
 - The clock skew check and the placed timing read the kit's standard-cell
   Liberty (revision 0.1.4), while the layout and sign-off use the
   platform's (revision 0.1.3).
@@ -225,14 +239,15 @@ spacing (`make check-topmetal2`), the scan shift through every chain of the
 final netlist (`make check-scan-shift`), the self-test run of both netlists
 in four states (`make check-netlist-runs`), the IR maps (`make ir-maps`),
 the supply currents (`make supply-currents`), the read-back of the hand-off
-views (`make handoff`), and the power of named bench windows (`make
+views with the timing models held to the flat design port by port (`make
+handoff`), and the power of named bench windows (`make
 power-baseline`, held to sign-off's `power_mw` within 2%), with the clock
 gate model bench (`make test-cell-models`). Each is shown failing once on a
 planted bad input (`make test-checks test-equiv-fails test-fourstate-fails
 test-lockstep-fails test-irq-proof-fails test-layout-checks
 test-scan-shift-fails test-gate-enables-fails test-netlist-runs-fails
 test-ir-map-fails test-supply-currents-fails test-handoff-fails
-test-handoff-timing-fails test-virus-vectors-fails test-power-window-fails
+test-handoff-timing-fails test-handoff-model-fails test-virus-vectors-fails test-power-window-fails
 test-cell-models`).
 
 ## Layout of the repository
