@@ -151,10 +151,11 @@ the committed timing models of the build before, which are now renewed
 from this one. ``gatesim`` is open: the run ``mbist_fault`` fails on the
 final netlist from the first random start, while every other run and start
 passes on both netlists. Our own simulations of the failing starts trace it
-to the netlist model, in which the SRAMs' BIST enable rises at time 0 before
-``rst_n`` acts, and to the locked SRAM models, which count that rise as a
-self-test; the release 1.2 netlist fails the same way from 5 of 40 random
-starts. ``make check-netlist-runs`` stands in and passes on both netlists.
+to the sign-off command's netlist model, in which a flip-flop with an
+asynchronous reset takes its D input on a power-on event with no clock edge,
+so that the SRAMs' BIST enable rises at time 0 before ``rst_n`` acts, and to
+the locked SRAM models, which count that rise as a self-test; the release
+1.2 netlist fails the same way from 5 of 40 random starts. ``make check-netlist-runs`` stands in and passes on both netlists.
 Every own check passed, among them the lockstep check against release 1.2,
 the clock gate enables, the skew, the scan shift and the supply currents.
 
@@ -180,7 +181,7 @@ run; ``make power-baseline`` then measures both power windows and writes the
 gate table. The pending row stays until the gate-level run passes.
 
 Correction: power and IR drop of releases 1.1 and 1.2
-----------------------------------------------------
+-----------------------------------------------------
 
 Releases 1.0, 1.1 and 1.2 signed off power and static IR drop on the
 average of the whole virus run. Only 54% of that run is busy with every

@@ -504,16 +504,25 @@ Sign-off's ``gatesim`` runs the twelve runs on both netlists from three
 random starts and from all ones, with the kit's model of the gate. On the
 layouts of release 2.0 the run ``mbist_fault`` failed on the final netlist
 from one random start (the first in the build of commit ac9ce8e, the third
-in earlier trial layouts), while every other run and start passed. In our own simulations of the failing start
-the SRAM models' BIST enable rises at time 0, before ``rst_n`` has acted:
-the flattened netlist loads a flip-flop with an asynchronous reset at time
-0 when its random reset synchronizer starts released, and a random
-``bist_mode`` then reaches ``A_BIST_EN``. The locked SRAM models count that
-rise as a self-test, apply their fault schedule one test early, and the
-third self-test reads other failure bits. Over 40 random starts of one
-netlist the run failed exactly when both start values were 1 (16 of 40);
-the release 1.2 netlist fails the same way on 5 of 40. The RTL from random
-starts, with every reset acting from time 0, passes every run.
+in earlier trial layouts), while every other run and start passed. The
+sign-off command writes its own flattened model of the netlist. In it, each
+of the 1,727 flip-flops with an asynchronous reset or set triggers on a
+power-on event as well as on its clock and its reset, and on that event a
+flip-flop whose reset input is released takes its D input, with no clock
+edge. In our own simulations of the failing start the SRAM models' BIST
+enable rises at time 0, before ``rst_n`` has acted: the random start leaves
+the core reset synchronizer released and ``bist_mode`` at 1, so the
+self-test stages' mode registers, which drive ``A_BIST_EN``, load 1 on the
+power-on event, and the reset clears them afterwards. The locked SRAM
+models count that rise as a self-test, apply their fault schedule one test
+early, and the third self-test reads other failure bits. A flip-flop loads
+only on its clock edge, so the macros of the chip see no such rise. Over 40
+random starts of one netlist the run failed exactly when both start values
+were 1 (16 of 40); the release 1.2 netlist fails the same way on 5 of 40.
+The RTL from random starts, with every reset acting from time 0, passes
+every run. The same start failed the same way each time the row was tried
+again, with version 1.6d of the command, on the builds of commits c4bc923
+and 6eb4327.
 
 ``make check-netlist-runs`` stands in for that run: the self-test run with
 stuck macros on the synthesized and the final netlist in four states, every

@@ -131,18 +131,23 @@ corners, except:
 - `gatesim`: the run `mbist_fault` fails on the final netlist from the first
   random start (self-test 3 reads other failure bits), while every other run
   and start passes on both netlists. It stands in `signoff/pending` as a
-  `tool:` row. Our own simulations of the failing starts show the SRAMs'
-  `A_BIST_EN` rising at time 0, before `rst_n` acts, in the netlist model
-  when the core reset synchronizer starts released and `bist_mode` starts
-  at 1; the locked SRAM models count that rise as a self-test. The release
-  1.2 netlist fails the same way from 5 of 40 random starts, and the RTL
-  from random starts passes. `make check-netlist-runs` stands in: the same
-  run on the synthesized and final netlists in four states, every register
-  unknown until the reset acts, passes (verification notes, section
-  Gate-level simulation). A bench that counted only rises after time 0
-  would settle it, but the bench is locked. Tried again on the build of
-  commit c4bc923, alone and in a `--release` run: the same start fails the
-  same way.
+  `tool:` row. In the command's own netlist model each of the 1,727
+  flip-flops with an asynchronous reset or set also triggers on a power-on
+  event, on which a flip-flop whose reset input is released takes its D
+  input with no clock edge. When the random start leaves the core reset
+  synchronizer released and `bist_mode` at 1, the self-test stages' mode
+  registers, which drive the SRAMs' `A_BIST_EN`, load 1 at time 0 before
+  `rst_n` acts, and the locked SRAM models count that rise as a self-test.
+  A flip-flop loads only on its clock edge, so no such rise reaches the
+  macros of the chip. The release 1.2 netlist fails the same way from 5 of
+  40 random starts, and the RTL from random starts passes. `make
+  check-netlist-runs` stands in: the same run on the synthesized and final
+  netlists in four states, every register unknown until the reset acts,
+  passes (verification notes, section Gate-level simulation). A bench that
+  counted only rises after the reset would settle it, but the bench is
+  locked. Tried again with the same version of the command (1.6d) on the
+  builds of commits c4bc923 (alone and in a `--release` run) and 6eb4327:
+  the same start fails the same way.
 - `rebuilt`: the committed views were those of the build before; they are
   now renewed from this build.
 
