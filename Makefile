@@ -172,7 +172,10 @@ LAYOUT_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
 	$(foreach macro,$(LAYOUT_MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
-corner_libs = $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_$(2).lib \
+# Libraries at each corner as sign-off and the layout read them: the standard cells from the platform (revision 0.1.3),
+# the pads and memories from the kit. The kit's own standard cells (0.1.4) read 0.37 ns less setup at slow.
+PLATFORM_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+corner_libs = $(PLATFORM_CELLS)_$(1).lib $(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_$(2).lib \
 	$(foreach macro,$(LAYOUT_MACROS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_$(3).lib)
 LIBS_slow_1p08V_125C = $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
 LIBS_typ_1p20V_25C = $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)

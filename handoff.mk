@@ -11,11 +11,8 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MODEL_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 
-# LIBRARIES as sign-off reads them
-# Sign-off and the layout take the standard cells from the platform (revision 0.1.3), the pads and memories from the
-# kit. The kit's own standard cells (0.1.4) read 0.37 ns less setup at slow, so the views must not mix the two.
-PLATFORM_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-handoff_libs = $(PLATFORM_CELLS)_$(1).lib $(filter-out %/sg13g2_stdcell_$(1).lib,$(LIBS_$(1)))
+# LIBRARIES as sign-off reads them (LIBS_CORNER, with the platform's standard cells)
+handoff_libs = $(LIBS_$(1))
 
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_LIBERTY = $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
