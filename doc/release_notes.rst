@@ -92,11 +92,11 @@ Targets, release 1.2 against release 2.0
    * - clock gate enables, every corner
      - met
      -
-     - worst setup +2.503 ns, worst hold +0.153 ns
+     - worst setup +2.724 ns, worst hold +0.241 ns
    * - core clock skew at slow / typical / fast
      - 0.6 ns; 2.0 at most 0.45 ns at slow
      - 0.336 / 0.188 / 0.126 ns
-     - 0.370 / 0.200 / 0.116 ns
+     - 0.375 / 0.205 / 0.116 ns
    * - power, virus busy window (project's script)
      - 2.0 at least 12% lower
      - 107.224 mW
@@ -140,7 +140,16 @@ Targets, release 1.2 against release 2.0
    * - hand-off read-back against sign-off
      - 0.1 ns
      - 0.000 ns in 18 of 18 figures
-     - not run on the 2.0 build
+     - 0.000 ns in 18 of 18 figures (build of commit c4bc923); timing
+       models within 0.018 ns of the flat design, port by port
+
+The skew and clock gate enable figures of release 2.0 come from ``make
+check-clock-skew`` and ``make check-gate-enables`` as of commit 4741a87,
+which read sign-off's standard-cell Liberty (the platform's revision
+0.1.3), run on the build of commit 6eb4327 (the same routed DEF as the
+other builds). Those of release 1.2 were read with the kit's revision
+0.1.4, with which release 2.0 read 0.370 / 0.200 / 0.116 ns of skew and
++2.503 ns of setup and +0.153 ns of hold at worst on the enables.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ How the tree came to its shape
    * - layout
      - gates, largest bank
      - latency at slow, builder
-     - skew at slow (``make check-clock-skew``)
+     - skew at slow (``make check-clock-skew``, kit Liberty 0.1.4)
      - shift setup at slow
    * - release 1.1 (no gates)
      - 0
@@ -76,7 +76,10 @@ Final tree
 Sign-off's mean clock arrival at the registers is 3.183 ns at slow. The skew
 over all 7,771 ``clk`` sinks, gated and free, registers and macro pins, is
 0.370 ns at slow, 0.200 ns at typical and 0.116 ns at fast, within the
-specification's 0.6 ns and the 0.45 ns target of release 2.0 at slow.
+specification's 0.6 ns and the 0.45 ns target of release 2.0 at slow. These
+figures and those of the table above were read with the kit's standard-cell
+Liberty (revision 0.1.4); for the figures with sign-off's, see "Own checks
+on sign-off's Liberty" below.
 
 Clock gate enables
 ------------------
@@ -95,3 +98,45 @@ Sign-off's timing loads the gate's setup and hold arcs on ``GATE`` and
 timed cell arcs of its report), and its slack check covers them with every
 other check; none of them is among the worst paths it prints, so the
 per-gate figures above come from the project's own report.
+
+Own checks on sign-off's Liberty
+--------------------------------
+
+Until commit 4741a87 the skew check, the gate enable check and the placed
+timing read the kit's standard-cell Liberty (revision 0.1.4), while the
+layout, sign-off and the hand-off read the platform's (revision 0.1.3).
+From that commit they read the same files as sign-off. Run on the build of
+commit 6eb4327 (clean clone, the same routed DEF as the build of commit
+ac9ce8e, sign-off's parasitics at each corner)::
+
+    clock skew: clk at slow_1p08V_125C, 7771 sinks, arrival 3.236 to 3.611 ns, skew 0.375 ns (limit 0.600)
+    clock skew: clk at typ_1p20V_25C, 7771 sinks, arrival 2.046 to 2.251 ns, skew 0.205 ns (limit 0.600)
+    clock skew: clk at fast_1p32V_m40C, 7771 sinks, arrival 1.378 to 1.494 ns, skew 0.116 ns (limit 0.600)
+    gate enable slack: slow_1p08V_125C, 213 gates, worst setup +2.724 ns, worst hold +0.726 ns
+    gate enable slack: typ_1p20V_25C, 213 gates, worst setup +4.625 ns, worst hold +0.408 ns
+    gate enable slack: fast_1p32V_m40C, 213 gates, worst setup +5.629 ns, worst hold +0.241 ns
+    gate enable slack: fails as it must with a 2 ns clock
+    placed timing: func WNS 0.268 ns TNS 0.000 ns
+    placed timing: mbist WNS 0.268 ns TNS 0.000 ns
+    placed timing: shift WNS 0.987 ns TNS 0.000 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kit Liberty 0.1.4
+     - sign-off's Liberty 0.1.3
+   * - skew at slow / typical / fast
+     - 0.370 / 0.200 / 0.116 ns
+     - 0.375 / 0.205 / 0.116 ns
+   * - gate enables, worst setup at slow
+     - +2.503 ns
+     - +2.724 ns
+   * - gate enables, worst hold at fast
+     - +0.153 ns
+     - +0.241 ns
+
+Skew stays within the 0.45 ns target at slow and the specification's 0.6 ns
+at every corner, and every enable check is met. The latest sink at slow and
+typical is the same register as before, and the gates with the worst
+enable slack are the same.

@@ -32,7 +32,8 @@ floor and the integrator are in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below comes from one build: a clean clone of commit ac9ce8e
+Every figure below but the skew and the clock gate enables comes from one
+build: a clean clone of commit ac9ce8e
 built from an empty folder with `make signoff SIGNOFF_ARGS=--record`
 (`build/signoff/atrato`), then `make power-baseline`. The routed layout, the
 records and the views of this README come from it (`runs/signoff_final.rst`).
@@ -51,15 +52,19 @@ and `make virus-vectors` passed, and a `--release` run failed on the
 gate-level row alone. A third build, a clean clone of commit 6eb4327 (the
 timing models held to the flat design in `make handoff`), gave the same DEF,
 SIGNOFF OPEN with the same figures, and passed `make handoff` with the new
-read-back and `make virus-vectors`.
+read-back and `make virus-vectors`. On that build the skew and gate enable checks
+were run again as of commit 4741a87, which makes them read sign-off's
+standard-cell Liberty (the platform's revision 0.1.3) in place of the kit's
+revision 0.1.4; the two rows come from that run (run record "Clock tree of
+release 2.0").
 
 | target | limit | release 2.0 |
 |---|---|---|
 | core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +1.119 ns, shift +1.489 ns, TNS 0 |
 | setup at typical and fast | 7.5 ns | func and mbist +3.307 and +3.407 ns, shift +3.756 and +5.029 ns |
 | hold at slow, typical and fast | 0 | +0.238, +0.146 and +0.078 ns |
-| clock gate enables, setup and hold, every corner (`make check-gate-enables`) | met | 213 gates; worst setup +2.503 ns (slow), worst hold +0.153 ns (fast) |
-| core clock skew, registers and macro pins (`make check-clock-skew`) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.370 ns slow, 0.200 ns typical, 0.116 ns fast, 7,771 sinks, gated and free |
+| clock gate enables, setup and hold, every corner (`make check-gate-enables`, sign-off's Liberty, build of commit 6eb4327) | met | 213 gates; worst setup +2.724 ns (slow), worst hold +0.241 ns (fast) |
+| core clock skew, registers and macro pins (`make check-clock-skew`, sign-off's Liberty, build of commit 6eb4327) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.375 ns slow, 0.205 ns typical, 0.116 ns fast, 7,771 sinks, gated and free |
 | static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.460% (5.52 mV), VSS 0.356% (4.27 mV) |
 | power, busy window of the virus run, typical | (computed) | 92.143 mW by sign-off; 91.688 mW by the project's script (-0.49%) |
 | power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 55.067 mW by the project's script |
@@ -225,9 +230,6 @@ Left out or not done:
   exceptions that name `-through` or `-to` points. The models are held to
   the flat design port by port in `func` at their own corners only, and the
   ports that `set_max_delay -ignore_clock_latency` bounds are not compared.
-- The clock skew check and the placed timing read the kit's standard-cell
-  Liberty (revision 0.1.4), while the layout and sign-off use the
-  platform's (revision 0.1.3).
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
 - The faults that no test at the pins can show, and the cases the bench
   does not aim at, are in `doc/verification.rst` under "Not covered".
