@@ -521,8 +521,8 @@ random starts of one netlist the run failed exactly when both start values
 were 1 (16 of 40); the release 1.2 netlist fails the same way on 5 of 40.
 The RTL from random starts, with every reset acting from time 0, passes
 every run. The same start failed the same way each time the row was tried
-again, with version 1.6d of the command, on the builds of commits c4bc923
-and 6eb4327.
+again, with version 1.6d of the command, on the builds of commits c4bc923,
+6eb4327 and f56c1f4.
 
 ``make check-netlist-runs`` stands in for that run: the self-test run with
 stuck macros on the synthesized and the final netlist in four states, every

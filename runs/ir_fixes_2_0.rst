@@ -68,5 +68,62 @@ the seed alone, 0.1 to 0.2 ns from a density step). The straps are kept:
 the chip's worst drop falls, and the limit of 1.6% is met by a margin of
 more than three times either way.
 
+The straps on the final RTL
+---------------------------
+
+The hot bins come from the layout of commit 98cef1e, whose RTL differs from
+the final one in the reporter's gates and the packed arrays. To see whether
+they still stand where the final design needs them, the build of commit
+f56c1f4 (a clean clone; its ``make signoff`` gave the routed DEF of release
+2.0, SHA-256 ``95183642...81b4bb2``) was copied and built again with ``make
+gds LOCAL_FIXES=``, which restarted at global routing from the same clock
+tree without the straps (DEF SHA-256 ``fec06afe...0c7fb``), then read with
+``signoff run signoff/atrato.toml --only power,ir`` and ``--only
+parasitics,slack,clocks``, each with its own ``--out``::
+
+    drop/VDD 0.5005 % (at most 1.6), 6.01 mV at _33353_ (1437.63, 472.833)
+    drop/VSS 0.35042 % (at most 1.6), 4.21 mV at _25484_ (1209.23, 975.487)
+    figures: period_ns=7.5 setup_slack_ns=1.1395 hold_slack_ns=0.085743
+
+Its map, read by ``flow/ir_hot_bins.py`` with the same margin, has two VDD
+bins, on the row at y 472.5 um from x 1400 to 1500 um; both are among the
+28 committed ones, and the straps at y 457.38 and 464.94 um run beside that
+row. Its VSS bins lie within 0.35 mV of a peak of 4.21 mV all over the core
+(182 bins, 59 of them among the committed 131), so they mark no single
+spot. The released layout, with the committed straps, against the same
+layout without them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final RTL without local straps
+     - final RTL with local straps (released)
+   * - VDD drop, busy window
+     - 0.501% (6.01 mV) at (1438, 473) um
+     - 0.460% (5.52 mV) at (984, 979) um
+   * - VSS drop, busy window
+     - 0.350% (4.21 mV)
+     - 0.356% (4.27 mV)
+   * - setup at slow, ``func`` and ``mbist``
+     - +1.140 ns
+     - +1.119 ns
+   * - setup at slow, ``shift``
+     - +1.465 ns
+     - +1.489 ns
+   * - hold, worst of all modes and corners
+     - +0.086 ns
+     - +0.078 ns
+   * - sign-off power, busy window
+     - 92.144 mW
+     - 92.143 mW
+
+On the final RTL the straps take the VDD peak down by 0.49 mV and move it
+away from the straps' row, and the VSS peak rises by 0.06 mV; setup and
+hold move within the router's noise. The straps stay as they are. Deriving
+them again from this map would change only the VSS straps, whose bins mark
+no spot, for at most the 0.06 mV that VSS lost, with both rails more than
+three times inside the limit of 1.6%.
+
 Not run: a strap set on the VDD bins alone, which might have kept the VSS
 peak where it was; decap cells and dynamic drop, as in release 1.1.

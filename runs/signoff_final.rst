@@ -118,6 +118,36 @@ window of sign-off (173,892 to 443,804 ns), and its SAIF file equals the
 second build's byte for byte. The clone had no uncommitted change at the
 end.
 
+A fourth build, a clean clone of commit f56c1f4 (the skew, clock gate
+enable and placed timing checks reading sign-off's standard-cell Liberty
+since commit 4741a87, no flow change), ran ``make gds``, ``make signoff``,
+``make handoff``, ``make test-handoff-model-fails`` and ``make
+virus-vectors`` from an empty folder (``make gds`` 12 minutes, ``make
+signoff`` 30 minutes on 8 threads, beside a drc run of its own on 6
+threads). The routed DEF has the same SHA-256 ``95183642...81b4bb2``, and
+the sign-off run ended as the second's and third's did, with the same
+figures::
+
+    OPEN  gatesim      23 of 24 items passed, 644 s
+    SIGNOFF OPEN atrato (not signed off): 30 passed; open: gatesim; not applicable: frozen, levels, faults
+
+The own checks of ``make signoff`` passed, the skew and gate enables now on
+sign-off's Liberty::
+
+    clock skew: clk at slow_1p08V_125C, 7771 sinks, arrival 3.236 to 3.611 ns, skew 0.375 ns (limit 0.600)
+    clock skew: clk at typ_1p20V_25C, 7771 sinks, arrival 2.046 to 2.251 ns, skew 0.205 ns (limit 0.600)
+    clock skew: clk at fast_1p32V_m40C, 7771 sinks, arrival 1.378 to 1.494 ns, skew 0.116 ns (limit 0.600)
+    gate enable slack: slow_1p08V_125C, 213 gates, worst setup +2.724 ns, worst hold +0.726 ns
+    gate enable slack: fast_1p32V_m40C, 213 gates, worst setup +5.629 ns, worst hold +0.241 ns
+    netlist run: PASS '+test=mbist_fault +sram_fault=env2' on build/flow/results/ihp-sg13g2/atrato/base/6_final.v in 7 s
+
+``make handoff`` read every view back with the manifest naming commit
+f56c1f4, and the timing models again within 0.018 ns at slow and 0.005 ns
+at fast; ``make test-handoff-model-fails`` failed as it must; ``make
+virus-vectors`` passed in 547 s with sign-off's busy window, and its SAIF
+file equals the third build's byte for byte. The clone had no uncommitted
+change at the end.
+
 Regression of release 1.2
 -------------------------
 

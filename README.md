@@ -52,19 +52,22 @@ and `make virus-vectors` passed, and a `--release` run failed on the
 gate-level row alone. A third build, a clean clone of commit 6eb4327 (the
 timing models held to the flat design in `make handoff`), gave the same DEF,
 SIGNOFF OPEN with the same figures, and passed `make handoff` with the new
-read-back and `make virus-vectors`. On that build the skew and gate enable checks
-were run again as of commit 4741a87, which makes them read sign-off's
+read-back and `make virus-vectors`. A fourth build, a clean clone of commit
+f56c1f4, in which the skew and clock gate enable checks read sign-off's
 standard-cell Liberty (the platform's revision 0.1.3) in place of the kit's
-revision 0.1.4; the two rows come from that run (run record "Clock tree of
-release 2.0").
+revision 0.1.4 (since commit 4741a87), ran `make signoff`, `make handoff`
+and `make virus-vectors` from an empty folder: the same DEF, SIGNOFF OPEN
+with 30 checks passed and the same figures, every own check passing, and
+the same virus SAIF byte for byte. The skew and clock gate enable rows come
+from it (run record "Clock tree of release 2.0").
 
 | target | limit | release 2.0 |
 |---|---|---|
 | core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +1.119 ns, shift +1.489 ns, TNS 0 |
 | setup at typical and fast | 7.5 ns | func and mbist +3.307 and +3.407 ns, shift +3.756 and +5.029 ns |
 | hold at slow, typical and fast | 0 | +0.238, +0.146 and +0.078 ns |
-| clock gate enables, setup and hold, every corner (`make check-gate-enables`, sign-off's Liberty, build of commit 6eb4327) | met | 213 gates; worst setup +2.724 ns (slow), worst hold +0.241 ns (fast) |
-| core clock skew, registers and macro pins (`make check-clock-skew`, sign-off's Liberty, build of commit 6eb4327) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.375 ns slow, 0.205 ns typical, 0.116 ns fast, 7,771 sinks, gated and free |
+| clock gate enables, setup and hold, every corner (`make check-gate-enables`, sign-off's Liberty, build of commit f56c1f4) | met | 213 gates; worst setup +2.724 ns (slow), worst hold +0.241 ns (fast) |
+| core clock skew, registers and macro pins (`make check-clock-skew`, sign-off's Liberty, build of commit f56c1f4) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.375 ns slow, 0.205 ns typical, 0.116 ns fast, 7,771 sinks, gated and free |
 | static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.460% (5.52 mV), VSS 0.356% (4.27 mV) |
 | power, busy window of the virus run, typical | (computed) | 92.143 mW by sign-off; 91.688 mW by the project's script (-0.49%) |
 | power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 55.067 mW by the project's script |
@@ -151,16 +154,16 @@ corners, except:
   passes (verification notes, section Gate-level simulation). A bench that
   counted only rises after the reset would settle it, but the bench is
   locked. Tried again with the same version of the command (1.6d) on the
-  builds of commits c4bc923 (alone and in a `--release` run) and 6eb4327:
-  the same start fails the same way.
+  builds of commits c4bc923 (alone and in a `--release` run), 6eb4327 and
+  f56c1f4: the same start fails the same way.
 - `rebuilt`: the committed views were those of the build before; they are
   now renewed from this build.
 
 With the row open, a sign-off run ends in SIGNOFF OPEN, as the builds of
-commits c4bc923 and 6eb4327 did, and a `--release` run fails: the one made
+commits c4bc923, 6eb4327 and f56c1f4 did, and a `--release` run fails: the one made
 on the build of commit c4bc923 passed 30 checks and failed `gatesim` alone
 (`runs/signoff_final.rst`). `make handoff` and `make virus-vectors` passed
-on both builds, the views equal to the committed ones in `views/`, every
+on all three builds, the views equal to the committed ones in `views/`, every
 hand-off timing figure equal to sign-off's, and each timing model within
 0.018 ns of the flat design port by port. Every target of release 2.0
 against release 1.2 is met (tables above).
@@ -189,7 +192,7 @@ Closed:
   2.0's own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
   derived again from the synthesized area (`doc/floorplan.rst`).
 - The hand-off of 2.0: `make handoff` and `make virus-vectors` on clean
-  builds of commits c4bc923 and 6eb4327, each timing model written in a
+  builds of commits c4bc923, 6eb4327 and f56c1f4, each timing model written in a
   session of its own corner and held to the flat design port by port
   (`runs/handoff_timing.rst`).
 - 84 groups of spare cells as in release 1.1. No group holds a clock gate:
@@ -218,11 +221,14 @@ Left out or not done:
   electromigration is only a DC estimate of the supply currents against the
   kit's limits (`make supply-currents`, every compared figure within its
   limit). The kit gives no current limit for its pads.
-- The local straps took the VDD peak down by 0.22 mV and moved the VSS peak
-  up by 0.20 mV on the held placement; a set on the VDD bins alone was not
-  tried (`runs/ir_fixes_2_0.rst`). The hot bins come from the layout of
-  commit 98cef1e, whose RTL differs from the final one in the reporter's
-  gates and the packed arrays.
+- The local straps were placed from the hot bins of the layout of commit
+  98cef1e, whose RTL differs from the final one in the reporter's gates and
+  the packed arrays. On the final RTL (the build of commit f56c1f4 routed
+  again without them) they take the VDD peak down by 0.49 mV and raise the
+  VSS peak by 0.06 mV; that layout's VDD hot bins are among the committed
+  ones and its VSS bins mark no single spot, so the straps were not placed
+  again. A set on the VDD bins alone was not tried
+  (`runs/ir_fixes_2_0.rst`).
 - The power script counts no glitches, as sign-off's own check does not, and
   the gate and bank duty is counted on the RTL.
 - The hand-off SPEF comes from one nominal rule set with its capacitance
