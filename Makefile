@@ -161,6 +161,12 @@ signoff: gds
 	$(MAKE) --no-print-directory test-netlist-runs-fails || status=1; \
 	exit $$status
 
+# EXTRA DRC RULES of the kit, which make signoff leaves out as a release does (over an hour on this die)
+.PHONY: drc-extra
+
+drc-extra: gds
+	signoff run signoff/atrato_extra_drc.toml --only drc -j 6 --out build/signoff/atrato-extra-drc
+
 # SECOND MUTANT DRAW, the bench's margin over the bars on another draw
 .PHONY: mutants-second-draw
 

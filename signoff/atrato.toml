@@ -173,10 +173,8 @@ to = ["u_core.u_spi.shift_out"]
 reason = "The read byte, held in clk and loaded into the spi_sck shift register only while the synchronized tx_toggle marks it pending."
 
 # DECKS
-# The kit's extra rules are left out, as at a release of over 10,000 cells. On the layout of commit dcf303b four of
-# their six parts found nothing, and the other two had not ended after 40 minutes.
-[decks]
-extra_rules = false
+# The kit's extra rules are left out here, as at a release of over 10,000 cells: they take over an hour on this die.
+# make drc-extra runs them alone, by signoff/atrato_extra_drc.toml.
 
 # HAND-OFF VIEWS
 # make handoff writes them to build/handoff.
