@@ -73,10 +73,10 @@ The straps on the final RTL
 
 The hot bins come from the layout of commit 98cef1e, whose RTL differs from
 the final one in the reporter's gates and the packed arrays. To see whether
-they still stand where the final design needs them, the build of commit
-f56c1f4 (a clean clone; its ``make signoff`` gave the routed DEF of release
-2.0, SHA-256 ``95183642...81b4bb2``) was copied and built again with ``make
-gds LOCAL_FIXES=``, which restarted at global routing from the same clock
+they still stand where the final design needs them, the build folder of
+commit 6eb4327 (a clean clone whose ``make signoff`` gave the routed DEF of
+release 2.0, SHA-256 ``95183642...81b4bb2``) was copied beside a clone of
+commit f56c1f4 and built again there with ``make gds LOCAL_FIXES=``, which restarted at global routing from the same clock
 tree without the straps (DEF SHA-256 ``fec06afe...0c7fb``), then read with
 ``signoff run signoff/atrato.toml --only power,ir`` and ``--only
 parasitics,slack,clocks``, each with its own ``--out``::
@@ -125,5 +125,55 @@ them again from this map would change only the VSS straps, whose bins mark
 no spot, for at most the 0.06 mV that VSS lost, with both rails more than
 three times inside the limit of 1.6%.
 
-Not run: a strap set on the VDD bins alone, which might have kept the VSS
-peak where it was; decap cells and dynamic drop, as in release 1.1.
+The VDD bins alone
+------------------
+
+The build folder of commit f56c1f4 (the fourth clean build, the same routed
+DEF) was copied once more and routed with only the 28 VDD rows
+of ``flow/ir_hot_bins.csv`` (a scratch copy of the file, not committed),
+again from the clock tree. The straps script then laid the same six VDD
+straps as the released set and no VSS strap (48 via stacks)::
+
+    [INFO FLW-0984] 28 of 28 hot bins lie on rails, 13 of them between a rail end and its last strap; 6 local Metal5 straps with 48 via stacks down to the rails
+    drop/VDD 0.457 % (at most 1.6), 5.48 mV at _31184_ (1764.81, 502.46)
+    drop/VSS 0.3445 % (at most 1.6), 4.13 mV at _48906_ (1375.57, 793.552)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - no local straps
+     - VDD straps alone
+     - released set (VDD and VSS)
+   * - VDD drop, busy window
+     - 6.01 mV
+     - 5.48 mV
+     - 5.52 mV
+   * - VSS drop, busy window
+     - 4.21 mV
+     - 4.13 mV
+     - 4.27 mV
+   * - setup at slow, ``func`` / ``shift``
+     - +1.140 / +1.465 ns
+     - +1.108 / +1.439 ns
+     - +1.119 / +1.489 ns
+   * - hold, worst
+     - +0.086 ns
+     - +0.061 ns
+     - +0.078 ns
+   * - sign-off power, busy window
+     - 92.144 mW
+     - 92.134 mW
+     - 92.143 mW
+
+The VSS straps do not lower the VSS peak on the final RTL: without them
+both peaks are lower, by 0.04 and 0.14 mV, while setup in ``shift`` is
+0.05 ns and hold 0.017 ns lower. Each of these differences is of the size
+that the router alone moves between two layouts of one placement (the VSS
+peak moved by 0.20 mV and ``shift`` setup by 0.28 ns in the first strap
+run above), and both rails stay more than three times inside the limit of
+1.6%. The released set stays, since taking the other would give release
+2.0 new masks and renew every figure of its sign-off for a change of this
+size.
+
+Not run: decap cells and dynamic drop, as in release 1.1.

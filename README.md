@@ -223,11 +223,13 @@ Left out or not done:
   limit). The kit gives no current limit for its pads.
 - The local straps were placed from the hot bins of the layout of commit
   98cef1e, whose RTL differs from the final one in the reporter's gates and
-  the packed arrays. On the final RTL (the build of commit f56c1f4 routed
-  again without them) they take the VDD peak down by 0.49 mV and raise the
+  the packed arrays. On the final RTL (the released layout routed again
+  from its clock tree without them) they take the VDD peak down by 0.49 mV and raise the
   VSS peak by 0.06 mV; that layout's VDD hot bins are among the committed
   ones and its VSS bins mark no single spot, so the straps were not placed
-  again. A set on the VDD bins alone was not tried
+  again. The VDD straps alone gave 0.04 mV less on VDD and 0.14 mV less on
+  VSS, with 0.05 ns less setup in `shift` and 0.017 ns less hold, all of
+  the size that routing alone moves; the released set was kept
   (`runs/ir_fixes_2_0.rst`).
 - The power script counts no glitches, as sign-off's own check does not, and
   the gate and bank duty is counted on the RTL.
