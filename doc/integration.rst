@@ -681,8 +681,9 @@ Not analysed
   of one nominal rule set, as the sign-off command's own extraction does.
 - Path exceptions with ``-through`` or ``-to`` in the timing models, which
   leave them out.
-- The kit's extra DRC rules, which a release of over 10,000 cells leaves
-  out, and the 828 Pad.fR markers where a bond pad meets its I/O cell, which
-  the sign-off command notes and does not count.
+- The kit's extra DRC rules in the sign-off run, which a release of over
+  10,000 cells leaves out; ``make drc-extra`` ran them on release 2.0 with
+  no marker (863 rules). The 828 Pad.fR markers where a bond pad meets its
+  I/O cell, which the sign-off command notes and does not count.
 - Scan capture, as listed under What test does not cover.
 - The I/O supply current.

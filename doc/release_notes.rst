@@ -178,9 +178,18 @@ the busy window of sign-off. A ``--release`` run on it failed on the open
 gate-level run alone (30 checks passed): the same start failed in the same
 way when the row was tried again. The timing models of that build agree
 with the flat design within 0.018 ns at slow and 0.005 ns at fast, port by
-port (the read-back added in commit 6eb4327). Not run, as in
-release 1.2: dynamic IR drop, fill coupling in the parasitics, scan capture
-and ATPG, and the kit's extra DRC rules.
+port (the read-back added in commit 6eb4327). Third and fourth builds,
+clean clones of commits 6eb4327 and f56c1f4, gave the same DEF and the same
+verdict, and passed ``make handoff`` and ``make virus-vectors``; the fourth
+ran the skew and gate enable checks on sign-off's Liberty. The local straps
+were measured on the final RTL by routing the layout again from its clock
+tree without them (VDD 6.01 mV, VSS 4.21 mV) and with the VDD straps alone
+(5.48 and 4.13 mV, against 5.52 and 4.27 mV released, with 0.05 ns less
+setup in ``shift``); the released set was kept (run record "Local straps of
+release 2.0"). ``make drc-extra`` ran the kit's extra DRC rules, which a
+release of over 10,000 cells leaves out of sign-off, on the fourth build:
+863 rules, no marker. Not run, as in release 1.2: dynamic IR drop, fill
+coupling in the parasitics, scan capture and ATPG.
 
 Building release 2.0
 ~~~~~~~~~~~~~~~~~~~~

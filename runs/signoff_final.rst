@@ -148,6 +148,28 @@ virus-vectors`` passed in 547 s with sign-off's busy window, and its SAIF
 file equals the third build's byte for byte. The clone had no uncommitted
 change at the end.
 
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` leaves the kit's extra rules out, as a release of over
+10,000 cells does. ``make drc-extra`` (since commit 67843d1) runs them with
+the main rules by ``signoff/atrato_extra_drc.toml``, the level ``atrato``
+with ``decks.extra_rules`` and six times the time-outs, into an out folder
+of its own. In the fourth build's folder, with the clone checked out at
+commit 67843d1 (the flow had nothing to redo; the routed DEF and the GDS
+unchanged, GDS SHA-256 ``45c20000...3c47dc8``), on 6 threads beside
+nothing else of weight, in 76 minutes::
+
+    signoff 1.6d: atrato (block, ihp-sg13g2); logs in .../signoff/atrato-extra-drc
+    PASS  drc          3 of 3 items passed, 4290 s
+            note: not counted: 828 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The deck item reads ``ran 863 KLayout rules, density`` (591 without the
+extra ones), with no marker. Its longest part took 66 minutes. An earlier
+run of the same settings from a scratch copy of the configuration, on the
+third build (commit 6eb4327, the same DEF), gave the same result in 73
+minutes.
+
 Regression of release 1.2
 -------------------------
 

@@ -213,9 +213,11 @@ Left out or not done:
   without delays, compares datapath registers only where the hand-written
   rules say they are consumed, and does not compare the registers that are
   new in 2.0.
-- The kit's extra DRC rules are not run (`[decks] extra_rules = false`). The
-  828 Pad.fR markers where a bond pad meets its I/O cell are noted by the
-  sign-off command and not counted.
+- `make signoff` leaves the kit's extra DRC rules out, as a release of over
+  10,000 cells does; `make drc-extra` runs them alone (76 minutes) and
+  passed on the fourth build, 863 rules with no marker
+  (`runs/signoff_final.rst`). The 828 Pad.fR markers where a bond pad meets
+  its I/O cell are noted by the sign-off command and not counted.
 - Scan capture is neither simulated nor timed, and there are no ATPG
   patterns. Dynamic IR drop is not analysed, decaps are not placed, and
   electromigration is only a DC estimate of the supply currents against the
