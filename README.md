@@ -78,7 +78,7 @@ from it (run record "Clock tree of release 2.0").
 | die, core | die at most 5,592,000 um2 | 2,840 x 1,954 um (5,549,360 um2), core 2,099.5 x 1,213.4 um, 64 pads |
 | global route overflow | none | 101 tracks over the adjusted capacity on 77 edges, every one with free tracks |
 | router violations, antennas | 0 | 0, pass |
-| DRC | clean | 0 markers counted (main rules and density) |
+| DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`, fourth build) 0 of 863 rules |
 | LVS | clean | 26 of 26 items pass |
 | bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.2%; mutants 27 of 30 and 18 of 20 in control (`--seed 2`: 27 of 30 and 14 of 20) |
 | gate-level simulation | pass | 23 of 24: `mbist_fault` fails on the final netlist from one random start, open as a `tool:` row (below); `make check-netlist-runs` passes on both netlists |
