@@ -231,3 +231,48 @@ test-handoff-timing-fails: $(HANDOFF_FILES)
 # from the flat design at the fast corner.
 test-handoff-model-fails: $(HANDOFF_FILES)
 	$(call handoff_fault,slow_delays_in_fast_model,$(TOP)_fast_1p32V_m40C.lib,cp $(HANDOFF)/$(TOP)_slow_1p08V_125C.lib $$target,check-handoff-model-fast_1p32V_m40C,part from the flat design)
+
+# CAPACITANCE MARGIN
+# The metal fill is in the GDS only, so the extraction leaves out its coupling. Each case (mode.corner) is timed from
+# the hand-off netlist, SDC and SPEF with every capacitance of the SPEF multiplied by each factor (scripts/spef_scale.py),
+# under sign-off's timer settings; the factor 1 repeats sign-off's figures. It reports and holds nothing to a target.
+CAP_FACTORS = 1 1.1 1.2
+CAP_CASES = func.slow_1p08V_125C shift.slow_1p08V_125C func.fast_1p32V_m40C
+CAP_WORK = $(HANDOFF_WORK)/capacitance
+
+.PHONY: capacitance-margin test-spef-scale-fails
+
+capacitance-margin: $(addprefix capacitance-margin-,$(CAP_CASES))
+
+$(addprefix capacitance-margin-,$(CAP_CASES)): capacitance-margin-%: check-handoff-files
+	@mode=$(basename $*); corner=$(subst .,,$(suffix $*)); mkdir -p $(CAP_WORK); counts=; \
+	for factor in $(CAP_FACTORS); do \
+		spef=$(CAP_WORK)/$(TOP)_$${corner}_$$factor.spef; log=$(CAP_WORK)/$${mode}_$${corner}_$$factor.log; \
+		python3 scripts/spef_scale.py $(HANDOFF)/$(TOP)_$$corner.spef $$spef $$factor > $$log 2>&1 \
+			|| { cat $$log; exit 1; }; \
+		LIBERTY_FILES="$(call handoff_libs,$(subst .,,$(suffix $*))) $(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))" \
+		NETLIST_FILE=$(HANDOFF)/$(TOP).v TOP=$(TOP) SPEF_FILE=$$spef TIMING_SDC=$(HANDOFF)/atrato_$$mode.sdc \
+		CORNER_NAME=$$corner MODE_NAME=$$mode FACTOR=$$factor \
+		sta -no_init -no_splash -threads 1 -exit scripts/capacitance_margin.tcl >> $$log 2>&1; \
+		status=$$?; rm -f $$spef; grep "^capacitance margin" $$log; \
+		if grep -i "not found" $$log | head -5 | grep .; then \
+			echo "capacitance margin: FAIL names that match nothing in $$log"; exit 1; fi; \
+		[ $$status -eq 0 ] && grep -q "^capacitance margin: $$mode at $$corner" $$log \
+			|| { echo "capacitance margin: FAIL see $$log"; exit 1; }; \
+		counts="$$counts $$(sed -n 's/.*, \([0-9]*\) drivers unannotated$$/\1/p' $$log)"; \
+	done; \
+	[ $$(echo $$counts | tr ' ' '\n' | sort -u | wc -l) -eq 1 ] \
+		|| { echo "capacitance margin: FAIL drivers without parasitics differ between the factors:$$counts"; exit 1; }
+
+# The scaling must multiply a small hand-written SPEF as it should, and stop on a capacitance it cannot read.
+test-spef-scale-fails:
+	@mkdir -p $(CAP_WORK)
+	@python3 scripts/spef_scale.py tests/cases/spef_small.spef $(CAP_WORK)/small_1.2.spef 1.2 > /dev/null
+	@grep -q "^\*D_NET \*1 0.0036$$" $(CAP_WORK)/small_1.2.spef && grep -q "^3 u1:Y \*2:1 0.0012$$" $(CAP_WORK)/small_1.2.spef \
+		&& grep -q "^1 u1:Y u2:A 12.5$$" $(CAP_WORK)/small_1.2.spef \
+		|| { echo "spef scale: the small SPEF came out wrong"; exit 1; }
+	@sed 's/^2 u2:A 0.001$$/2 u2:A 0.0O1/' tests/cases/spef_small.spef > $(CAP_WORK)/bad_capacitance.spef
+	@if python3 scripts/spef_scale.py $(CAP_WORK)/bad_capacitance.spef $(CAP_WORK)/bad_1.2.spef 1.2 \
+			> $(CAP_WORK)/bad.log 2>&1 || ! grep -q "FAIL.*no capacitance" $(CAP_WORK)/bad.log; then \
+		echo "spef scale: read a capacitance of 0.0O1"; exit 1; fi
+	@echo "spef scale: scales a small SPEF and fails as it must on a capacitance it cannot read"
