@@ -1,0 +1,76 @@
+Capacitance margin for the metal fill
+=====================================
+
+The metal fill is added to the GDS alone (``flow/fill.py``), after the
+database is written, so sign-off's extraction and the hand-off SPEF leave
+out its coupling. The fill keeps 0.45 um from the metal of its own layer
+and fills each 100 um tile to at most 40%, so it adds capacitance mostly
+to the wires beside and between it. Its coupling was not extracted. To
+bound what it can cost, ``make capacitance-margin`` times the flat design
+from the hand-off netlist, SDC and SPEF with every ground and coupling
+capacitance of the SPEF multiplied by 1, 1.1 and 1.2
+(``scripts/spef_scale.py``), under sign-off's timer settings (on-chip
+variation, clock reconvergence pessimism removal, recovery and removal,
+gated clock checks). Resistance is left as it is.
+
+Run
+---
+
+On the fourth build of release 2.0 (clean clone of commit f56c1f4, the
+routed DEF of every 2.0 build), with the clone checked out at commit
+f3bbd24 and its hand-off views in place, in 3.5 minutes::
+
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 1.119 ns, hold WNS 0.238 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.051 ns, hold WNS 0.255 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.896 ns, hold WNS 0.273 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.489 ns, hold WNS 0.238 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.456 ns, hold WNS 0.255 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.384 ns, hold WNS 0.238 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.407 ns, hold WNS 0.078 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.390 ns, hold WNS 0.095 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.374 ns, hold WNS 0.100 ns, 968 drivers unannotated
+
+The factor 1 gives sign-off's figures to the picosecond (setup +1.119 and
++1.489 ns at slow, hold +0.078 ns at fast). The 968 drivers without
+parasitics are the pad ring's and the spare cells' open outputs, the same
+at every factor.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - extracted
+     - capacitance +10%
+     - capacitance +20%
+     - target of release 2.0
+   * - setup at slow, ``func`` and ``mbist``
+     - +1.119 ns
+     - +1.051 ns
+     - +0.896 ns
+     - at least +0.75 ns
+   * - setup at slow, ``shift``
+     - +1.489 ns
+     - +1.456 ns
+     - +1.384 ns
+     - at least +1.0 ns
+   * - hold at fast, ``func``
+     - +0.078 ns
+     - +0.095 ns
+     - +0.100 ns
+     - met (0)
+
+With every capacitance a fifth higher, more than the fill can add to most
+nets, setup at slow still meets the targets of release 2.0 in every mode,
+and hold at fast gains. This is a bound by scaling, not an extraction of
+the fill: a net that runs between fill on both sides at the 0.45 um
+spacing can gain more than a fifth, and no such net was sought. ``mbist``,
+whose worst setup and hold equal ``func``'s in sign-off at every corner,
+was not timed here, nor was the typical corner.
+
+``make test-spef-scale-fails`` (in ``make ci``) scales a small hand-written
+SPEF (``tests/cases/spef_small.spef``) and checks the totals, the coupling
+and the untouched resistance, and fails on a copy with an unreadable
+capacitance.

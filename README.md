@@ -241,6 +241,10 @@ Left out or not done:
   the flat design port by port in `func` at their own corners only, and the
   ports that `set_max_delay -ignore_clock_latency` bounds are not compared.
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
+  It was not extracted. With every capacitance of the SPEF 10% and 20%
+  higher (`make capacitance-margin`, a bound by scaling), setup at slow in
+  `func` is +1.051 and +0.896 ns and hold at fast +0.095 and +0.100 ns
+  (`runs/capacitance_margin.rst`).
 - The faults that no test at the pins can show, and the cases the bench
   does not aim at, are in `doc/verification.rst` under "Not covered".
 
@@ -257,7 +261,8 @@ final netlist (`make check-scan-shift`), the self-test run of both netlists
 in four states (`make check-netlist-runs`), the IR maps (`make ir-maps`),
 the supply currents (`make supply-currents`), the read-back of the hand-off
 views with the timing models held to the flat design port by port (`make
-handoff`), and the power of named bench windows (`make
+handoff`), the timing with scaled capacitance (`make capacitance-margin`,
+a report with no target), and the power of named bench windows (`make
 power-baseline`, held to sign-off's `power_mw` within 2%), with the clock
 gate model bench (`make test-cell-models`). Each is shown failing once on a
 planted bad input (`make test-checks test-equiv-fails test-fourstate-fails
@@ -265,7 +270,7 @@ test-lockstep-fails test-irq-proof-fails test-layout-checks
 test-scan-shift-fails test-gate-enables-fails test-netlist-runs-fails
 test-ir-map-fails test-supply-currents-fails test-handoff-fails
 test-handoff-timing-fails test-handoff-model-fails test-virus-vectors-fails test-power-window-fails
-test-cell-models`).
+test-cell-models test-spef-scale-fails`).
 
 ## Layout of the repository
 
@@ -314,7 +319,9 @@ with the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
 `make handoff` builds the hand-off views into `build/handoff/`, `make
 virus-vectors` the virus vectors of the final netlist, `make
 mutants-second-draw` the mutant check on the draw of `--seed 2`, `make
-drc-extra` the kit's extra DRC rules (over an hour), and `make
+drc-extra` the kit's extra DRC rules (over an hour), `make
+capacitance-margin` the timing with every capacitance 10% and 20% higher,
+and `make
 power-baseline` the power of the busy virus window and of the idle stream
 by the project's own script with the duty of every clock gate and register
 bank (`make update-power-record` copies the table into `runs/`). `make
