@@ -253,7 +253,7 @@ $(addprefix capacitance-margin-,$(CAP_CASES)): capacitance-margin-%: check-hando
 		LIBERTY_FILES="$(call handoff_libs,$(subst .,,$(suffix $*))) $(HANDOFF)/$(notdir $(BONDPAD_LIBERTY))" \
 		NETLIST_FILE=$(HANDOFF)/$(TOP).v TOP=$(TOP) SPEF_FILE=$$spef TIMING_SDC=$(HANDOFF)/atrato_$$mode.sdc \
 		CORNER_NAME=$$corner MODE_NAME=$$mode FACTOR=$$factor \
-		sta -no_init -no_splash -threads 1 -exit scripts/capacitance_margin.tcl >> $$log 2>&1; \
+		$(LAYOUT_EXE) -no_init -threads 1 -exit scripts/capacitance_margin.tcl >> $$log 2>&1; \
 		status=$$?; rm -f $$spef; grep "^capacitance margin" $$log; \
 		if grep -i "not found" $$log | head -5 | grep .; then \
 			echo "capacitance margin: FAIL names that match nothing in $$log"; exit 1; fi; \

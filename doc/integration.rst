@@ -677,7 +677,7 @@ Not analysed
   were not compared with any limit.
 - Coupling to the metal fill. The fill is in the GDS only, so the SPEF
   leaves it out. As a bound, with every capacitance of the SPEF 20% higher
-  setup at slow is +0.896 ns in ``func`` and +1.384 ns in ``shift``, and
+  setup at slow is +0.894 ns in ``func`` and +1.384 ns in ``shift``, and
   hold at fast +0.100 ns (``make capacitance-margin``, run record
   "Capacitance margin for the metal fill").
 - Process spread of the parasitics. The SPEF corners scale the capacitance

@@ -17,23 +17,30 @@ Run
 ---
 
 On the fourth build of release 2.0 (clean clone of commit f56c1f4, the
-routed DEF of every 2.0 build), with the clone checked out at commit
-f3bbd24 and its hand-off views in place, in 3.5 minutes::
+routed DEF of every 2.0 build), with the clone checked out at the commit
+that runs the script in the layout tool's timer, its hand-off views in
+place, in 3 minutes::
 
-    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 1.119 ns, hold WNS 0.238 ns, 968 drivers unannotated
-    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.051 ns, hold WNS 0.255 ns, 968 drivers unannotated
-    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.896 ns, hold WNS 0.273 ns, 968 drivers unannotated
-    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.489 ns, hold WNS 0.238 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 1.113 ns, hold WNS 0.238 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.050 ns, hold WNS 0.255 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.894 ns, hold WNS 0.273 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.488 ns, hold WNS 0.238 ns, 968 drivers unannotated
     capacitance margin: shift at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.456 ns, hold WNS 0.255 ns, 968 drivers unannotated
-    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.384 ns, hold WNS 0.238 ns, 968 drivers unannotated
-    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.407 ns, hold WNS 0.078 ns, 968 drivers unannotated
-    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.390 ns, hold WNS 0.095 ns, 968 drivers unannotated
-    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.374 ns, hold WNS 0.100 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.384 ns, hold WNS 0.237 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.386 ns, hold WNS 0.078 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.370 ns, hold WNS 0.095 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.354 ns, hold WNS 0.100 ns, 968 drivers unannotated
 
-The factor 1 gives sign-off's figures to the picosecond (setup +1.119 and
-+1.489 ns at slow, hold +0.078 ns at fast). The 968 drivers without
-parasitics are the pad ring's and the spare cells' open outputs, the same
-at every factor.
+With the factor 1 the layout tool's timer reads within 0.006 ns of
+sign-off's setup at slow (+1.113 against +1.119 ns in ``func``, +1.488
+against +1.489 ns in ``shift``), within 0.021 ns at fast (+3.386 against
++3.407 ns), and sign-off's hold (+0.238 and +0.078 ns). The same script in
+OpenSTA (``make capacitance-margin`` as of commit f3bbd24, run first) gave
+sign-off's figures to the picosecond at the factor 1, and at 1.1 and 1.2
+the same setup at slow and hold within 0.002 ns; setup at fast read 0.020
+ns more in OpenSTA at every factor. The 968 drivers
+without parasitics are the pad ring's and the spare cells' open outputs,
+the same at every factor.
 
 Result
 ------
@@ -47,12 +54,12 @@ Result
      - capacitance +20%
      - target of release 2.0
    * - setup at slow, ``func`` and ``mbist``
-     - +1.119 ns
-     - +1.051 ns
-     - +0.896 ns
+     - +1.113 ns
+     - +1.050 ns
+     - +0.894 ns
      - at least +0.75 ns
    * - setup at slow, ``shift``
-     - +1.489 ns
+     - +1.488 ns
      - +1.456 ns
      - +1.384 ns
      - at least +1.0 ns

@@ -63,4 +63,4 @@ release_2_0_fourth_build,clean clone of commit f56c1f4: make signoff (SIGNOFF OP
 straps_final_rtl_without,final RTL routed again without local straps (copy of the build of commit 6eb4327; VDD 0.501% VSS 0.350%),1.140,0.0,0.086,,,,ir_fixes_2_0.rst
 straps_final_rtl_vdd_only,final RTL routed again with the VDD straps alone (build of commit f56c1f4; VDD 0.457% VSS 0.345%; not taken),1.108,0.0,0.061,,,,ir_fixes_2_0.rst
 drc_extra_2_0,make drc-extra (kit's extra DRC rules) on the fourth build (commit 67843d1 over f56c1f4's folder): 863 rules,,,,,0,,signoff_final.rst
-capacitance_margin_2_0,make capacitance-margin on the fourth build (commit f3bbd24 over f56c1f4's folder): capacitance x1.2,0.896,,0.100,,,,capacitance_margin.rst
+capacitance_margin_2_0,make capacitance-margin on the fourth build (f56c1f4's folder): capacitance x1.2,0.894,,0.100,,,,capacitance_margin.rst

@@ -243,7 +243,7 @@ Left out or not done:
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
   It was not extracted. With every capacitance of the SPEF 10% and 20%
   higher (`make capacitance-margin`, a bound by scaling), setup at slow in
-  `func` is +1.051 and +0.896 ns and hold at fast +0.095 and +0.100 ns
+  `func` is +1.050 and +0.894 ns and hold at fast +0.095 and +0.100 ns
   (`runs/capacitance_margin.rst`).
 - The faults that no test at the pins can show, and the cases the bench
   does not aim at, are in `doc/verification.rst` under "Not covered".
