@@ -195,6 +195,10 @@ Closed:
   builds of commits c4bc923, 6eb4327 and f56c1f4, each timing model written in a
   session of its own corner and held to the flat design port by port
   (`runs/handoff_timing.rst`).
+- The kit's extra DRC rules on the routed chip (`make drc-extra`, 863
+  rules, no marker) and the own timing checks on sign-off's standard-cell
+  Liberty, on the fourth build (`runs/signoff_final.rst`, run record "Clock
+  tree of release 2.0").
 - 84 groups of spare cells as in release 1.1. No group holds a clock gate:
   a metal-only fix that needed one would have to take its clock from a leaf
   of the tree and cut a bank of registers from their leaf nets, which moves
