@@ -2,9 +2,10 @@
 SIGNOFF_CONFIG = signoff/atrato.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-proof ci-lockstep ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails
+.PHONY: ci ci-model ci-function ci-proof ci-lockstep ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails \
+	test-fault-schedule-fails
 
-ci: ci-model ci-function ci-proof ci-lockstep test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails test-spef-scale-fails ci-layout ci-early
+ci: ci-model ci-function test-fault-schedule-fails ci-proof ci-lockstep test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails test-spef-scale-fails ci-layout ci-early
 
 ci-model:
 	python3 -m pytest -q model
@@ -41,6 +42,10 @@ test-fourstate-fails:
 	@if tools/fourstate.sh $(BUILD)/fourstate_bad +no_reset > /dev/null 2>&1; then \
 		echo "four-state check passed a chip without reset"; exit 1; \
 	else echo "four-state check: fails as it must without reset"; fi
+
+# A self-test whose scheduled stuck bits are left out must fail the self-test run.
+test-fault-schedule-fails:
+	tools/schedule_fault.sh $(BUILD)/schedule_fault
 
 # The IR map must stop on a cut, empty or missing result.
 test-ir-map-fails:

@@ -12,7 +12,7 @@ module atrato_tb;
     logic        if_running = 1'b1;     // if_clk stops low when cleared
     longint      clk_count = 0;
 
-    logic        rst_n = 1'b1;          // falls at the first reset, an edge even in four states
+    logic        rst_n = 1'b1;          // falls at time 0, an edge even in four states
     logic [11:0] smp_data = '0;
     logic        smp_valid = 1'b0;
     logic        spi_sck = 1'b0;
@@ -32,6 +32,11 @@ module atrato_tb;
         void'($value$plusargs("period_ns=%f", clk_period));
         forever #(clk_period / 2.0) clk = ~clk;
     end
+
+    // POWER-ON RESET
+    // rst_n is low from time 0 until the first test's chip_reset releases it, so
+    // nothing the chip does from its start values before a reset reaches a check.
+    initial rst_n = 1'b0;
 
     real         if_period = IF_PERIOD;
 

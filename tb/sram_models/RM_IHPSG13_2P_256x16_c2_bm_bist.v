@@ -43,6 +43,11 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
         stuck = (address == 8'h5a) ? (value | stuck_mask) : value;
     endfunction
 
+    // POWER-ON
+    // The bench holds rst_n low from time 0, so the chip's reset has acted once
+    // time 0 is over. Pin edges within time 0 come only from the order in which a
+    // netlist model settles from its start values, so they change nothing here.
+
     // PORT A, functional or BIST
     wire [7:0]  a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
     wire [15:0] a_din  = A_BIST_EN ? A_BIST_DIN : A_DIN;
@@ -54,12 +59,12 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     reg  [15:0] a_read;
 
     always @(posedge a_clk) begin
-        if (a_men && a_wen) begin
+        if ($realtime > 0.0 && a_men && a_wen) begin
             memory[a_addr] <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
             if (a_ren) begin
                 a_read <= stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
             end
-        end else if (a_men && a_ren) begin
+        end else if ($realtime > 0.0 && a_men && a_ren) begin
             a_read <= stuck(a_addr, memory[a_addr]);
         end
     end
@@ -77,12 +82,12 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     reg  [15:0] b_read;
 
     always @(posedge b_clk) begin
-        if (b_men && b_wen) begin
+        if ($realtime > 0.0 && b_men && b_wen) begin
             memory[b_addr] <= (memory[b_addr] & ~b_bm) | (b_din & b_bm);
             if (b_ren) begin
                 b_read <= stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm));
             end
-        end else if (b_men && b_ren) begin
+        end else if ($realtime > 0.0 && b_men && b_ren) begin
             b_read <= stuck(b_addr, memory[b_addr]);
         end
     end
@@ -92,7 +97,8 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     // SCHEDULED FAULTS
     // Where the run's test has tests/cases/TEST_faults.hex, its word t holds the
     // bist_fail bits of the macros whose bit 3 of word 0x5A sticks during the
-    // run's self-test t, counted by rises of A_BIST_EN, on top of +sram_fault.
+    // run's self-test t, counted by rises of A_BIST_EN after time 0, on top of
+    // +sram_fault.
     reg  [9:0] schedule [0:15];
     reg  [7:0] lane_count [0:0];
     integer    self_tests = 0;
@@ -100,10 +106,12 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     reg        fault_always = 1'b0;
 
     always @(posedge A_BIST_EN) begin
-        if (fault_bit >= 0 && self_tests < 16) begin
-            stuck_mask[3] = fault_always || schedule[self_tests][fault_bit];
+        if ($realtime > 0.0) begin
+            if (fault_bit >= 0 && self_tests < 16) begin
+                stuck_mask[3] = fault_always || schedule[self_tests][fault_bit];
+            end
+            self_tests = self_tests + 1;
         end
-        self_tests = self_tests + 1;
     end
 
     function automatic integer bist_bit(input string name, input integer pairs);
