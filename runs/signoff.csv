@@ -18,22 +18,3 @@ atrato,setup_slack_ns,1.11944
 atrato,synth_cells,32745
 atrato,timed_endpoints,40186
 atrato,wire_length_um,2.52894e+06
-atrato-eco1,bench_dtw_cycles_per_candidate,1664
-atrato-eco1,bench_idle_from_ns,503828
-atrato-eco1,bench_idle_to_ns,567822
-atrato-eco1,bench_sample_overruns,0
-atrato-eco1,bench_virus_busy_from_ns,173892
-atrato-eco1,bench_virus_busy_to_ns,443804
-atrato-eco1,cell_area_um2,869357
-atrato-eco1,core_area_um2,2.57926e+06
-atrato-eco1,die_area_um2,5.59196e+06
-atrato-eco1,excepted_endpoints,3903
-atrato-eco1,exceptions,23
-atrato-eco1,hold_slack_ns,0.075419
-atrato-eco1,max_delays_ns,7.5
-atrato-eco1,period_ns,7.5
-atrato-eco1,power_mw,86.9386
-atrato-eco1,setup_slack_ns,1.03734
-atrato-eco1,synth_cells,36222
-atrato-eco1,timed_endpoints,39176
-atrato-eco1,wire_length_um,2.42133e+06
