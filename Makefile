@@ -164,8 +164,15 @@ signoff: gds
 # EXTRA DRC RULES of the kit, which make signoff leaves out as a release does (over an hour on this die)
 .PHONY: drc-extra
 
+# The copy keeps the level's name and takes six times the time-outs, since the extra rules run for over an hour.
+EXTRA_DRC_CONFIG = $(BUILD)/atrato_extra_drc.toml
+
 drc-extra: gds
-	signoff run signoff/atrato_extra_drc.toml --only drc -j 6 --out build/signoff/atrato-extra-drc
+	@sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+		-e 's|^include = "signoff/atrato.limits.toml"$$|&\nname = "atrato"\npatience = 6|' signoff/atrato.toml > $(EXTRA_DRC_CONFIG)
+	@grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG) && grep -q '^patience = 6$$' $(EXTRA_DRC_CONFIG) \
+		|| { echo "drc-extra: signoff/atrato.toml no longer holds the lines that the copy changes"; exit 1; }
+	signoff run $(EXTRA_DRC_CONFIG) --only drc -j 6 --out build/signoff/atrato-extra-drc
 
 # SECOND MUTANT DRAW, the bench's margin over the bars on another draw
 .PHONY: mutants-second-draw

@@ -174,7 +174,9 @@ reason = "The read byte, held in clk and loaded into the spi_sck shift register 
 
 # DECKS
 # The kit's extra rules are left out here, as at a release of over 10,000 cells: they take over an hour on this die.
-# make drc-extra runs them alone, by signoff/atrato_extra_drc.toml.
+# make drc-extra runs them alone, from a copy of this file with them switched on.
+[decks]
+extra_rules = false
 
 # HAND-OFF VIEWS
 # make handoff writes them to build/handoff.
