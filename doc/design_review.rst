@@ -465,3 +465,50 @@ changed the plan.
        macro is selected only in cycles that read or write it.
      - the macro table of the power summary, in the records of release
        1.2 and 2.0
+
+Review of release 2.0
+---------------------
+
+Release 2.0 as built (README, pending list, the run records of power, clock
+tree, IR drop and sign-off, the clock gate module, the layout and clock gate
+pictures) was read against its plan, with the netlist model that sign-off's
+gate-level check writes for the open row. Two findings remained.
+
+.. list-table:: Review of release 2.0
+   :header-rows: 1
+   :widths: 5 40 9 24 22
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - The bench depends on what the chip does before its reset. It
+       started with ``rst_n`` high, and its SRAM models counted every rise
+       of ``A_BIST_EN`` from time 0 as a self-test. In sign-off's netlist
+       model a flip-flop with an asynchronous reset loads D at power-on when
+       its reset is released, so from some random starts the self-test
+       stages raise the enable at time 0 and the fault schedule runs one
+       test early: ``mbist_fault`` fails on the final netlist of 2.0 at
+       self-test 3. The row stated only the model's half of the cause.
+     - serious
+     - ``rst_n`` is low from time 0, and the SRAM models change no state
+       for pin edges within time 0, so a self-test counts only from the
+       chip's first reset. The ``tool:`` row goes.
+     - sign-off's gatesim of release 2.0; the runs from 40 random starts
+       and all ones of the 2.0 and 1.2 netlists; ``make
+       test-fault-schedule-fails`` (verification notes, section
+       Gate-level simulation)
+   * - 43
+     - Global routing of 2.0 overflows by 101 tracks on 77 edges, where the
+       plan asked for none before detailed routing. The README gave the
+       figure without calling it unmet, and no run record said where or
+       why.
+     - minor
+     - Recorded by layer and region with a congestion picture and what
+       detailed routing made of it, and listed as unmet. The cure belongs
+       to the next layout, since a change now would leave every record of
+       2.0 to be redone.
+     - run record "Global route overflow of release 2.0"; README, open
+       list

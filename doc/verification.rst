@@ -44,10 +44,12 @@ The testbench drives the pins only. It runs ``clk`` at the period given by
 ``+period_ns`` (7.5 ns), ``if_clk`` at 30.3 ns and ``spi_sck`` at 50 ns while
 a frame runs, and it sends one sample every 33 ``if_clk`` cycles (1 MS/s)
 except where a run says otherwise. Every run has a watchdog and ends with
-BENCH PASS or BENCH FAIL. ``rst_n`` starts high and falls at the first
-reset, because a four-state simulator sees no edge on a pin that is low
-from time 0, and the registers of the ``spi_sck`` domain would then stay
-unknown.
+BENCH PASS or BENCH FAIL. ``rst_n`` is declared high and falls at time 0,
+so that a four-state simulator sees an edge (the registers of the
+``spi_sck`` domain would otherwise stay unknown), and it stays low until the
+first test's reset releases it. The chip is therefore in reset from time 0,
+and nothing it does from its start values before a reset can reach a
+check.
 
 A receiver frames records on the result bus by counting bytes from reset.
 Every record is checked as it arrives: bits 58:56 are 0, lanes of one
@@ -68,7 +70,10 @@ test has such a file, and ``+sram_fault=NAME`` (query<p>, env<p>, history
 or queue) sticks bit 3 of word 0x5A of that macro. Where the run's test has
 a file tests/cases/TEST_faults.hex, its word t gives the ``bist_fail`` bits
 of the macros whose same bit sticks during self-test t of the run, counted
-by the rises of the macro's BIST enable. A macro finds which
+by the rises of the macro's BIST enable after time 0. Pin edges within time
+0 change no state of a model (no count, write or read): they come only from
+the order in which a netlist model settles from its start values, before
+``rst_n`` has acted. A macro finds which
 memory it is from its instance path, so the same files serve the
 synthesized netlist.
 
@@ -443,8 +448,10 @@ Release 2.0: clock gates
 
 Release 2.0 gates the ``clk`` domain and keeps the function of release 1.2
 at every pin. The bench of release 1.2, with the gate-boundary checks of the
-regression, is locked and runs unchanged: its twelve runs pass on the gated
-RTL, and sign-off runs them on both netlists.
+regression, was locked while the gates went in, and its twelve runs passed
+unchanged on the gated RTL. It then changed in one respect, the start of
+the gate-level runs (section Gate-level simulation), and the twelve runs
+pass with it on the RTL of release 2.0 and of release 1.2.
 
 Lockstep with release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -502,29 +509,85 @@ Gate-level simulation
 
 Sign-off's ``gatesim`` runs the twelve runs on both netlists from three
 random starts and from all ones, with the kit's model of the gate. On the
-layouts of release 2.0 the run ``mbist_fault`` failed on the final netlist
-from one random start (the first in the build of commit ac9ce8e, the third
-in earlier trial layouts), while every other run and start passed. The
-sign-off command writes its own flattened model of the netlist. In it, each
-of the 1,727 flip-flops with an asynchronous reset or set triggers on a
-power-on event as well as on its clock and its reset, and on that event a
-flip-flop whose reset input is released takes its D input, with no clock
-edge. In our own simulations of the failing start the SRAM models' BIST
-enable rises at time 0, before ``rst_n`` has acted: the random start leaves
-the core reset synchronizer released and ``bist_mode`` at 1, so the
-self-test stages' mode registers, which drive ``A_BIST_EN``, load 1 on the
-power-on event, and the reset clears them afterwards. The locked SRAM
-models count that rise as a self-test, apply their fault schedule one test
-early, and the third self-test reads other failure bits. A flip-flop loads
-only on its clock edge, so the macros of the chip see no such rise. Over 40
-random starts of one netlist the run failed exactly when both start values
-were 1 (16 of 40); the release 1.2 netlist fails the same way on 5 of 40.
-The RTL from random starts, with every reset acting from time 0, passes
-every run. The same start failed the same way each time the row was tried
-again, with version 1.6d of the command, on the builds of commits c4bc923,
-6eb4327 and f56c1f4.
+layouts of release 2.0 the run ``mbist_fault`` first failed on the final
+netlist from one random start (self-test 3 read other failure bits), while
+every other run and start passed. Two things met there:
 
-``make check-netlist-runs`` stands in for that run: the self-test run with
+- The sign-off command writes its own flattened model of the netlist. In
+  it, each of the 1,727 flip-flops with an asynchronous reset or set
+  triggers on a power-on event as well as on its clock and its reset, and
+  on that event a flip-flop whose reset input is released takes its D
+  input, with no clock edge. When the random start left the core reset
+  synchronizer released and ``bist_mode`` at 1, the self-test stages' mode
+  registers, which drive ``A_BIST_EN``, loaded 1 at time 0 and the reset
+  cleared them again.
+- The bench started with ``rst_n`` high, and its SRAM models counted every
+  rise of ``A_BIST_EN`` from time 0 as a self-test. They counted one that
+  the chip never ran and applied the fault schedule one test early.
+
+Sign-off fills the bench's own variables at random and asks a bench to
+judge no output before the reset has acted. The models' count of
+self-tests is such a judgement, so the bench was changed: ``rst_n`` is low
+from time 0 (section Testbench) and the models change no state for pin
+edges within time 0. We tried each half alone first, on the build of
+commit f56c1f4, with sign-off's gatesim and with
+``scripts/gatesim_starts.py``, which runs sign-off's own repeat file of a
+run (the ``.cmd`` beside its log) again from 40 more random starts and all
+ones:
+
+.. list-table:: ``mbist_fault`` on the final netlist of release 2.0
+   :header-rows: 1
+
+   * - bench
+     - sign-off's gatesim, seed 1
+     - 40 random starts and all ones
+   * - as locked (commit bdad6af)
+     - fails at self-test 3
+     - 35 of 41 pass
+   * - ``rst_n`` low from time 0 alone
+     - fails at self-test 3
+     - 35 of 41 pass
+   * - models that ignore time 0 alone
+     - passes (24 of 24)
+     - 41 of 41 pass
+   * - both, as released
+     - passes (24 of 24)
+     - 41 of 41 pass
+
+With the reset alone, the power-on event and the fall of ``rst_n`` land in
+the same time step, and the order in which the netlist model's processes
+run decides which acts first, so the enable still rises and falls within
+time 0. The models' change alone passes, but it leans on the first reset
+coming before the first clock edge. With both, the chip is in reset from
+time 0 and nothing it does before can reach a model.
+
+With the released bench, every run passes from the 40 random starts and
+all ones, through sign-off's repeat files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - gatesim
+     - 12 runs from 41 starts
+   * - synthesized, release 2.0
+     - 12 of 12
+     - 492 of 492
+   * - final, release 2.0
+     - 12 of 12
+     - 492 of 492
+   * - final, release 1.2 (commit 89c26a9, the ECO level)
+     - 12 of 12 (and 12 of 12 on its synthesized netlist)
+     - 492 of 492
+
+The release 1.2 runs use this bench and case files, with the netlists of
+the build of commit 89c26a9. A planted fault shows that the schedule still
+judges every self-test: ``make test-fault-schedule-fails`` (in CI) runs
+``mbist_fault`` on the RTL with models that leave out the stuck bits
+scheduled for self-test 3, and the run fails there (``bist_fail`` reads
+0x20 instead of 0x75).
+
+``make check-netlist-runs`` stays as an own check: the self-test run with
 stuck macros on the synthesized and the final netlist in four states, every
 register unknown until the reset acts. It passes on both netlists and fails
 on a netlist whose envelope RAM of pair 2 never enters its self-test
@@ -535,8 +598,12 @@ Mutants of release 2.0
 
 Sign-off's default draw on the gated RTL catches 27 of 30 mutants over the
 whole design (one more proved to change no output) and 18 of 20 in the
-control logic (three more proved), against bars of 26 and 14. The bench is
-locked, so no survivor gained a test. The survivors:
+control logic (three more proved), against bars of 26 and 14. With the
+changed bench (section Gate-level simulation) both draws were run again
+with the bench of commit 0723baf: the same mutants survive and the counts are unchanged, so
+there is no new catch. No survivor of either draw can be reached by a test
+at the pins within the bench's run time, so none gained a check. The
+survivors of the default draw:
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +643,18 @@ query write enable; section Second draw and Not covered). The other two are
 the self-test address loaded outside the March state, which changes only
 cycles without a BIST access, and the in-range bit of the DTW bus set by a
 clear, which reaches only a lane datapath that takes the band edge in the
-first row of the next sweep.
+first row of the next sweep. A self-test stage's mode register is loaded
+in reset because the stage's gate is open while the core is in reset.
+
+The queue's drop pulse is loaded at every ``clk`` edge from the drop
+decision, which comes from reset registers (the screening verdicts and the
+slot states), so a stale pulse is replaced at the first edge in reset. The
+event counters stay in reset until the core reset is released, two edges
+after ``rst_n`` rises, so CAND_DROPS never counts it. The note under
+Second draw that a test could reach it with ``rst_n`` in the cycle of a drop
+does not hold. The bench's twelve runs take about 34 s of the 40 s that
+sign-off allows, so the REC_DROPS saturation of the default draw, which
+needs about 100 ms of traffic, stays out of reach.
 
 Not covered
 -----------

@@ -64,3 +64,9 @@ straps_final_rtl_without,final RTL routed again without local straps (copy of th
 straps_final_rtl_vdd_only,final RTL routed again with the VDD straps alone (build of commit f56c1f4; VDD 0.457% VSS 0.345%; not taken),1.108,0.0,0.061,,,,ir_fixes_2_0.rst
 drc_extra_2_0,make drc-extra (kit's extra DRC rules) on the fourth build (commit 67843d1 over f56c1f4's folder): 863 rules,,,,,0,,signoff_final.rst
 capacitance_margin_2_0,make capacitance-margin on the fourth build (f56c1f4's folder): capacitance x1.2,0.894,,0.100,,,,capacitance_margin.rst
+gatesim_bench_as_locked,gatesim with the bench of commit bdad6af on the build of commit f56c1f4: 23 of 24; mbist_fault on the final netlist 35 of 41 starts,,,,,,,gatesim_starts.rst
+gatesim_reset_from_time_0,gatesim with rst_n low from time 0 alone (same build): 23 of 24; mbist_fault 35 of 41 starts,,,,,,,gatesim_starts.rst
+gatesim_models_ignore_time_0,gatesim with SRAM models that ignore time 0 alone (same build): 24 of 24; mbist_fault 41 of 41 starts,,,,,,,gatesim_starts.rst
+gatesim_bench_2_0,gatesim with the bench of commit 0723baf (same build): 24 of 24; 12 runs from 41 starts 492 of 492 on both netlists and on the final netlist of 1.2,,,,,,,gatesim_starts.rst
+global_route_2_0,global route overflow of the build of commit f56c1f4 by layer and region (36 tracks at one channel end),1.119,0.0,0.078,101,0,1404382,global_route_2_0.rst
+release_2_0_stopped_build,clean clone of commit 890f128: make signoff stopped in the kit's extra DRC rules (every other check passed; routed DEF as before),,,,,,,signoff_final.rst

@@ -170,6 +170,17 @@ run of the same settings from a scratch copy of the configuration, on the
 third build (commit 6eb4327, the same DEF), gave the same result in 73
 minutes.
 
+That configuration included ``signoff/atrato.toml``, and included files
+cannot override each other, so ``decks.extra_rules = false`` had been taken
+out of ``signoff/atrato.toml``. Since the kit's default is to run the extra
+rules, ``make signoff`` ran them from commit 67843d1 on, at the default
+time-outs. This showed on the build of commit 890f128, whose DRC was still
+in the longest extra part after 43 minutes when we stopped it. Commit
+fbb6c32 puts the setting back, and ``make drc-extra`` now runs a copy of
+``signoff/atrato.toml`` made in the build folder with the rules on, the
+level's name and six times the time-outs. The settings are those of the run
+above.
+
 Regression of release 1.2
 -------------------------
 
