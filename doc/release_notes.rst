@@ -12,12 +12,14 @@ Release 2.0
 -----------
 
 Release 2.0 gates the ``clk`` domain to recover power, as a new set of all
-masks with the pinout and the function of release 1.2. It is not signed
-off: its sign-off run leaves one gate-level run open on a ``tool:`` row (see
-"What was run and what was not"), so release 1.2 stays the signed-off
-release. The figures below come from the build of commit ac9ce8e (a clean
-clone built from an empty folder with ``make signoff
-SIGNOFF_ARGS=--record``, run record "Full sign-off from a clean checkout").
+masks with the pinout and the function of release 1.2. It is signed off:
+the build of commit fbb6c32, a clean clone built from an empty folder,
+ended in SIGNOFF PASS and passed a ``--release`` run (run record "Full
+sign-off from a clean checkout"). The layout is that of the first build,
+of commit ac9ce8e (``make signoff SIGNOFF_ARGS=--record``), and every later
+build gave the same routed DEF, so the figures below hold for all of them.
+The testbench changed in one respect for the gate-level runs (section "The
+bench change and releases 1.0 to 1.2").
 
 What changed
 ~~~~~~~~~~~~
@@ -60,6 +62,11 @@ What changed
    * - power workload
      - the whole virus run
      - the virus run's busy window
+   * - testbench
+     - ``rst_n`` high until the first reset; the SRAM models count
+       self-tests from time 0
+     - ``rst_n`` low from time 0; the SRAM models change no state for pin
+       edges within time 0
 
 Targets, release 1.2 against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,8 +82,7 @@ Targets, release 1.2 against release 2.0
    * - sign-off, every mode and corner
      - SIGNOFF PASS
      - pass (``atrato-eco1``)
-     - not signed off: ``gatesim`` open on a ``tool:`` row, every other
-       check passed; the ``--release`` run failed on that row alone
+     - pass, and a passing ``--release`` run (build of commit fbb6c32)
    * - setup at slow, ``func`` and ``mbist`` / ``shift``
      - 7.5 ns; 2.0 at least +0.75 / +1.0 ns
      - +1.037 / +1.467 ns
@@ -132,7 +138,12 @@ Targets, release 1.2 against release 2.0
    * - gatesim
      - pass
      - 24 of 24
-     - 23 of 24 (open row)
+     - 24 of 24; every run from 40 more random starts and all ones on both
+       netlists
+   * - global route overflow
+     - none
+     - not recorded
+     - unmet: 101 tracks on 77 edges, detailed routing clean
    * - scan
      - 8 chains, flushed
      - 7,875 flip-flops in 8 chains
@@ -154,49 +165,116 @@ other builds). Those of release 1.2 were read with the kit's revision
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build of commit ac9ce8e ran ``make signoff SIGNOFF_ARGS=--record``:
-every check of the sign-off command passed but two. ``rebuilt`` failed on
-the committed timing models of the build before, which are now renewed
-from this one. ``gatesim`` is open: the run ``mbist_fault`` fails on the
-final netlist from the first random start, while every other run and start
-passes on both netlists. Our own simulations of the failing starts trace it
-to the sign-off command's netlist model, in which a flip-flop with an
-asynchronous reset takes its D input on a power-on event with no clock edge,
-so that the SRAMs' BIST enable rises at time 0 before ``rst_n`` acts, and to
-the locked SRAM models, which count that rise as a self-test; the release
-1.2 netlist fails the same way from 5 of 40 random starts. ``make check-netlist-runs`` stands in and passes on both netlists.
-Every own check passed, among them the lockstep check against release 1.2,
-the clock gate enables, the skew, the scan shift and the supply currents.
+The build of commit ac9ce8e ran ``make signoff SIGNOFF_ARGS=--record`` and
+renewed the record and the views. Four more clean builds followed, of
+commits c4bc923, 6eb4327, f56c1f4 and fbb6c32, each from an empty folder,
+and all gave the routed DEF of the first (SHA-256 ``95183642...81b4bb2``).
+Until the bench change, every one of them left the gate-level run
+``mbist_fault`` open on a ``tool:`` row while every other check passed, and
+a ``--release`` run on the build of commit c4bc923 failed on that row alone.
+The build of commit fbb6c32, with the changed bench and the row gone,
+ended ``make signoff`` in SIGNOFF PASS (31 checks passed, ``rebuilt`` 4 of 4,
+``record`` 21 of 21, every own check passing), and a ``--release`` run on it
+in SIGNOFF PASS too. A build of commit 890f128 before it was stopped in DRC,
+because ``make signoff`` had run the kit's extra rules since commit 67843d1
+at the default time-outs; commit fbb6c32 leaves them out again (run record
+"Full sign-off from a clean checkout").
 
-A second build from a clean clone of commit c4bc923 (the first build's
-record and views committed, no flow change) gave the same routed DEF
-(SHA-256 ``95183642...81b4bb2``) and ended in SIGNOFF OPEN, with 30 checks
-passed, ``rebuilt`` 4 of 4 and ``record`` 21 of 21, and every own check
-passing. On that build ``make handoff`` read every view back, with each
-timing figure equal to sign-off's, and ``make virus-vectors`` passed with
-the busy window of sign-off. A ``--release`` run on it failed on the open
-gate-level run alone (30 checks passed): the same start failed in the same
-way when the row was tried again. The timing models of that build agree
-with the flat design within 0.018 ns at slow and 0.005 ns at fast, port by
-port (the read-back added in commit 6eb4327). Third and fourth builds,
-clean clones of commits 6eb4327 and f56c1f4, gave the same DEF and the same
-verdict, and passed ``make handoff`` and ``make virus-vectors``; the fourth
-ran the skew and gate enable checks on sign-off's Liberty. The local straps
+On these builds ``make handoff`` read every view back with each timing
+figure equal to sign-off's and the timing models within 0.018 ns at slow
+and 0.005 ns at fast of the flat design, port by port, and ``make
+virus-vectors`` passed with the busy window of sign-off. The local straps
 were measured on the final RTL by routing the layout again from its clock
 tree without them (VDD 6.01 mV, VSS 4.21 mV) and with the VDD straps alone
 (5.48 and 4.13 mV, against 5.52 and 4.27 mV released, with 0.05 ns less
 setup in ``shift``); the released set was kept (run record "Local straps of
 release 2.0"). ``make drc-extra`` ran the kit's extra DRC rules, which a
-release of over 10,000 cells leaves out of sign-off, on the fourth build:
-863 rules, no marker. Not run, as in release 1.2: dynamic IR drop, fill
-coupling in the parasitics, scan capture and ATPG.
+release of over 10,000 cells leaves out of sign-off, on the build of commit
+f56c1f4: 863 rules, no marker.
+
+Global routing ends 101 tracks over the adjusted capacity on 77 edges, where
+the plan asked for none before detailed routing. 36 of the tracks lie at the
+south end of the channel between the query SRAMs of pairs 0 and 1, where the
+channel's count stops while its wires still run vertically, and most of the
+rest are single Metal1 tracks over the logic. Detailed routing ended with no
+violation and without detours (run record "Global route overflow of release
+2.0"). This is unmet for release 2.0, and its cure belongs to the next
+layout.
+
+Not run, as in release 1.2: dynamic IR drop, fill coupling in the
+parasitics (bounded by scaling with ``make capacitance-margin``), scan
+capture and ATPG.
+
+The bench change and releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level run ``mbist_fault`` failed on the final netlist of 2.0 from
+sign-off's first random start. In the command's netlist model a flip-flop
+with an asynchronous reset loads D on a power-on event when its reset is
+released, so from some starts the self-test stages raised ``A_BIST_EN`` at
+time 0. The bench started with ``rst_n`` high and its SRAM models counted
+that rise as a self-test, so the fault schedule ran one test early. A
+bench must judge nothing before the reset has acted, so the bench changed:
+
+- ``rst_n`` is low from time 0 until the first test's reset releases it.
+- The SRAM models change no state (self-test count, write or read) for pin
+  edges within time 0.
+
+No check was removed or loosened, and the twelve runs stay. On the build of
+commit f56c1f4, sign-off's gatesim and the runs from 40 more random starts
+and all ones through sign-off's own repeat files (``scripts/gatesim_starts.py``,
+run record "Gate-level runs from every start") gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist and bench
+     - gatesim
+     - 41 starts
+   * - 2.0 final, bench before the change
+     - 23 of 24, ``mbist_fault`` fails from seed 1
+     - ``mbist_fault`` 35 of 41
+   * - 2.0 final, bench of 2.0
+     - 24 of 24 (both netlists)
+     - 492 of 492 (12 runs)
+   * - 2.0 synthesized, bench of 2.0
+     - (in the above)
+     - 492 of 492
+   * - 1.2 final, bench of 2.0
+     - 24 of 24 (both netlists)
+     - 492 of 492
+   * - 1.2 final, bench of the 1.2 regression (commit b98b336)
+     - 24 of 24 (both netlists)
+     - ``mbist_fault`` 36 of 41
+   * - 1.1 final, bench of the 1.2 regression (commit b98b336)
+     - 22 of 22 (both netlists)
+     - ``mbist_fault`` 36 of 41
+
+``make test-fault-schedule-fails`` shows that the schedule still judges
+every self-test: with models that leave out the stuck bits of self-test 3,
+the run fails there.
+
+For releases 1.0 to 1.2 this means: their gate-level runs passed from the
+command's own starts, as their sign-off runs record, but from other starts
+the bench fails on their netlists too, in the same way. We ran the bench of
+the 1.2 regression (commit b98b336), which starts and counts self-tests as
+the benches of 1.0 to 1.2 did, on the netlists of its build, whose routed
+DEFs equal those of releases 1.1 and 1.2: both fail from seeds 5, 8, 14, 17
+and 38. Release 1.0 was not run again; its
+bench starts in the same way. The fault lies in the bench's judgement
+before the reset. No pin of the chip sees it, because a flip-flop of the
+chip loads only on its clock edge and the board holds ``rst_n`` low while
+the supplies come up (integration notes, section "Reset and start-up").
+Their netlists and layouts need no change.
 
 Building release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` in a clean checkout builds the layout and its sign-off
-run; ``make power-baseline`` then measures both power windows and writes the
-gate table. The pending row stays until the gate-level run passes.
+run, and ``signoff run signoff/atrato.toml --release`` holds it to the
+release bars. ``make handoff`` and ``make virus-vectors`` then build the
+hand-off views and the virus vectors, and ``make power-baseline`` measures
+both power windows and writes the gate table.
 
 Correction: power and IR drop of releases 1.1 and 1.2
 -----------------------------------------------------

@@ -70,3 +70,5 @@ gatesim_models_ignore_time_0,gatesim with SRAM models that ignore time 0 alone (
 gatesim_bench_2_0,gatesim with the bench of commit 0723baf (same build): 24 of 24; 12 runs from 41 starts 492 of 492 on both netlists and on the final netlist of 1.2,,,,,,,gatesim_starts.rst
 global_route_2_0,global route overflow of the build of commit f56c1f4 by layer and region (36 tracks at one channel end),1.119,0.0,0.078,101,0,1404382,global_route_2_0.rst
 release_2_0_stopped_build,clean clone of commit 890f128: make signoff stopped in the kit's extra DRC rules (every other check passed; routed DEF as before),,,,,,,signoff_final.rst
+release_2_0_fifth_build,clean clone of commit fbb6c32: make signoff (SIGNOFF PASS) handoff virus-vectors,1.119,0.0,0.078,101,0,1404382,signoff_final.rst
+release_2_0_release_pass,--release run on the build of commit fbb6c32 (SIGNOFF PASS),1.119,0.0,0.078,101,0,1404382,signoff_final.rst

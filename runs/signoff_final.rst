@@ -1,6 +1,55 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 2.0, signed off
+-----------------------
+
+We cloned the repository at commit fbb6c32 into an empty folder beside the
+locked files, linked ``build`` to an empty cache folder and ran ``make gds
+handoff-views`` and ``make signoff`` (8 threads), then ``signoff run
+signoff/atrato.toml --release -j 8 --out build/signoff/atrato-release``,
+``make handoff``, ``make test-handoff-model-fails`` and ``make
+virus-vectors``. This is the first build with the bench of commit 0723baf
+(run record "Gate-level runs from every start") and an empty pending list.
+The routed DEF has the SHA-256 of every 2.0 build,
+``95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2``, so no
+figure moved and the record was not renewed.
+
+``make signoff``::
+
+    PASS  gatesim      24 of 24 items passed, 843 s
+    PASS  drc          3 of 3 items passed, 1157 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  lvs          26 of 26 items passed, 1423 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+
+Every own check of ``make signoff`` passed as in the builds before (placement
+targets, skew 0.375/0.205/0.116 ns, gate enables +2.724 ns setup and +0.241
+ns hold at worst, TopMetal2 spacing, scan shift of 7,938 flip-flops,
+``make check-netlist-runs`` on both netlists), and each planted fault failed
+as it must. The ``--release`` run::
+
+    PASS  gatesim      24 of 24 items passed, 659 s
+    PASS  drc          3 of 3 items passed, 1271 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+
+``make handoff`` read every view back, with all 18 hand-off timing figures
+equal to sign-off's and the timing models within 0.018 ns at slow and
+0.005 ns at fast of the flat design port by port, and its manifest names
+commit fbb6c32. ``make test-handoff-model-fails`` failed as it must, and
+``make virus-vectors`` passed with sign-off's busy window (173,892 to
+443,804 ns). Its SAIF equals that of the build of commit f56c1f4 byte for
+byte, so the bench's reset from time 0 moved no activity in the window. The
+clone had no uncommitted change at the end.
+
+A build of commit 890f128 before it, with the same bench, passed every
+check of ``make signoff`` up to DRC (gatesim 24 of 24, LVS 26 of 26,
+mutants 2 of 2), and was stopped after 43 minutes in the longest part of
+the kit's extra DRC rules (section "The kit's extra DRC rules" below).
+
 Release 2.0 build
 -----------------
 

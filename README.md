@@ -19,47 +19,28 @@ Release 2.0 gates the `clk` domain, as a new set of all masks with the
 pinout and the function of release 1.2. 213 clock gates, the kit's
 latch-based gate with a test enable, open on the activity of their units
 and drive 6,784 of the 7,848 `clk` flip-flops; `scan_en` opens every one of
-them. The die is 2,840 x 1,954 um. Its sign-off does not pass: one
-gate-level run fails from one random start, which our own
-simulations trace to the netlist model and the locked SRAM models rather
-than to the design, and it stands as a `tool:` row in `signoff/pending`
-(section "What is closed and what is open"). **Release 1.2 therefore stays
-the signed-off release**; it is built from commit 89c26a9, release 1.1 from
-36dc1dd and release 1.0 from bde3c17 (`doc/release_notes.rst`, which also
-corrects the power and IR drop of releases 1.1 and 1.2 to the busy window of
-the virus run). The integration notes for the board, the firmware, the test
+them. The die is 2,840 x 1,954 um. **Release 2.0 is signed off**: a clean
+build of commit fbb6c32 ended in SIGNOFF PASS and passed a `--release` run
+(section "What is closed and what is open"). Release 1.2 is built from
+commit 89c26a9, release 1.1 from 36dc1dd and release 1.0 from bde3c17
+(`doc/release_notes.rst`, which also corrects the power and IR drop of
+releases 1.1 and 1.2 to the busy window of the virus run). The integration notes for the board, the firmware, the test
 floor and the integrator are in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below but the skew and the clock gate enables comes from one
-build: a clean clone of commit ac9ce8e
-built from an empty folder with `make signoff SIGNOFF_ARGS=--record`
-(`build/signoff/atrato`), then `make power-baseline`. The routed layout, the
-records and the views of this README come from it (`runs/signoff_final.rst`).
-Its sign-off run ended in SIGNOFF FAIL: `rebuilt` failed, because the
-committed views were those of the build before it (they are now renewed
-from this build), and the gate-level run stands open on its row in
-`signoff/pending`. Every other check passed, and so did every own check.
-A second build, a clean clone of commit c4bc923 (the records and views of
-the first build committed, no flow change) built from an empty folder with
-`make signoff`, gave the same routed DEF (SHA-256
-`95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2`) and the
-same figures, and ended in SIGNOFF OPEN: 30 checks passed, among them
-`rebuilt` (4 of 4) and `record` (21 of 21), with `gatesim` open on its row;
-`make signoff` exited 0 with every own check passing. On it `make handoff`
-and `make virus-vectors` passed, and a `--release` run failed on the
-gate-level row alone. A third build, a clean clone of commit 6eb4327 (the
-timing models held to the flat design in `make handoff`), gave the same DEF,
-SIGNOFF OPEN with the same figures, and passed `make handoff` with the new
-read-back and `make virus-vectors`. A fourth build, a clean clone of commit
-f56c1f4, in which the skew and clock gate enable checks read sign-off's
-standard-cell Liberty (the platform's revision 0.1.3) in place of the kit's
-revision 0.1.4 (since commit 4741a87), ran `make signoff`, `make handoff`
-and `make virus-vectors` from an empty folder: the same DEF, SIGNOFF OPEN
-with 30 checks passed and the same figures, every own check passing, and
-the same virus SAIF byte for byte. The skew and clock gate enable rows come
-from it (run record "Clock tree of release 2.0").
+The layout and the figures below come from the build of commit ac9ce8e, a
+clean clone built from an empty folder with `make signoff
+SIGNOFF_ARGS=--record`, then `make power-baseline`. Four more clean builds,
+of commits c4bc923, 6eb4327, f56c1f4 and fbb6c32, gave the same routed DEF
+(SHA-256 `95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2`)
+and the same figures. The build of commit fbb6c32, with the changed bench
+and the kit's extra DRC rules left out of `make signoff` again, is the
+release build: SIGNOFF PASS, a passing `--release` run, `make handoff` and
+`make virus-vectors` (`runs/signoff_final.rst`).
+The skew and clock gate enable rows come from the build of commit f56c1f4,
+the first in which those checks read sign-off's standard-cell Liberty (the
+platform's revision 0.1.3, run record "Clock tree of release 2.0").
 
 | target | limit | release 2.0 |
 |---|---|---|
@@ -76,12 +57,12 @@ from it (run record "Clock tree of release 2.0").
 | cells | about 33,000; ceiling 99,000 | 32,745 at synthesis, 31,823 logic cells at sign-off, 213 clock gates among them, 1,176 spare cells |
 | utilization | 52% at start | 51.99% at floorplan, 55.3% routed |
 | die, core | die at most 5,592,000 um2 | 2,840 x 1,954 um (5,549,360 um2), core 2,099.5 x 1,213.4 um, 64 pads |
-| global route overflow | none | 101 tracks over the adjusted capacity on 77 edges, every one with free tracks |
+| global route overflow | none | **unmet**: 101 tracks over the adjusted capacity on 77 edges, 36 of them at the south end of the channel between the query SRAMs of pairs 0 and 1 (`runs/global_route_2_0.rst`) |
 | router violations, antennas | 0 | 0, pass |
 | DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`, fourth build) 0 of 863 rules |
 | LVS | clean | 26 of 26 items pass |
 | bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.2%; mutants 27 of 30 and 18 of 20 in control (`--seed 2`: 27 of 30 and 14 of 20) |
-| gate-level simulation | pass | 23 of 24: `mbist_fault` fails on the final netlist from one random start, open as a `tool:` row (below); `make check-netlist-runs` passes on both netlists |
+| gate-level simulation | pass | 24 of 24 (build of commit fbb6c32); every run passes from 40 more random starts and all ones on both netlists (`runs/gatesim_starts.rst`); `make check-netlist-runs` passes on both netlists |
 | lockstep with release 1.2 (`make lockstep`) | no difference | 12 of 12 runs, 764 registers and memory words, no difference outside the allowed row buffer entries |
 | equivalence, RTL against layout | proved | equiv and rtl pass, with `scan_en` and `test_mode` at 0; `make equiv` proves the placed netlist equal to the RTL |
 | scan | 8 chains, flushed | 7,938 flip-flops in chains of 992 and 993, shifted through the gates and flushed (`make check-scan-shift`) |
@@ -127,52 +108,43 @@ release 1.0 from commit bde3c17. Their figures, the targets of each release
 and how to build them are in `doc/release_notes.rst` and
 `runs/signoff_final.rst`. Their power and IR drop were signed off on the
 whole virus run; on its busy window they are 107.652 mW and VDD 0.550%, VSS
-0.430%, within the IR limit (the correction in the release notes).
+0.430%, within the IR limit (the correction in the release notes). Their
+gate-level runs passed from sign-off's starts, but their bench fails
+`mbist_fault` from some other starts on their netlists too, a fault of the
+bench's judgement before the reset that no pin of the chip sees (release
+notes, section "The bench change and releases 1.0 to 1.2").
 
 ## What is closed and what is open
 
-Release 2.0 is not signed off, and release 1.2 stays the signed-off
-release. In the build of commit ac9ce8e every check of the sign-off
-command passed in `func`, `mbist` and `shift` at the slow, typical and fast
-corners, except:
-
-- `gatesim`: the run `mbist_fault` fails on the final netlist from the first
-  random start (self-test 3 reads other failure bits), while every other run
-  and start passes on both netlists. It stands in `signoff/pending` as a
-  `tool:` row. In the command's own netlist model each of the 1,727
-  flip-flops with an asynchronous reset or set also triggers on a power-on
-  event, on which a flip-flop whose reset input is released takes its D
-  input with no clock edge. When the random start leaves the core reset
-  synchronizer released and `bist_mode` at 1, the self-test stages' mode
-  registers, which drive the SRAMs' `A_BIST_EN`, load 1 at time 0 before
-  `rst_n` acts, and the locked SRAM models count that rise as a self-test.
-  A flip-flop loads only on its clock edge, so no such rise reaches the
-  macros of the chip. The release 1.2 netlist fails the same way from 5 of
-  40 random starts, and the RTL from random starts passes. `make
-  check-netlist-runs` stands in: the same run on the synthesized and final
-  netlists in four states, every register unknown until the reset acts,
-  passes (verification notes, section Gate-level simulation). A bench that
-  counted only rises after the reset would settle it, but the bench is
-  locked. Tried again with the same version of the command (1.6d) on the
-  builds of commits c4bc923 (alone and in a `--release` run), 6eb4327 and
-  f56c1f4: the same start fails the same way.
-- `rebuilt`: the committed views were those of the build before; they are
-  now renewed from this build.
-
-With the row open, a sign-off run ends in SIGNOFF OPEN, as the builds of
-commits c4bc923, 6eb4327 and f56c1f4 did, and a `--release` run fails: the one made
-on the build of commit c4bc923 passed 30 checks and failed `gatesim` alone
-(`runs/signoff_final.rst`). `make handoff` and `make virus-vectors` passed
-on all three builds, the views equal to the committed ones in `views/`, every
-hand-off timing figure equal to sign-off's, and each timing model within
-0.018 ns of the flat design port by port. Every target of release 2.0
-against release 1.2 is met (tables above).
+Release 2.0 is signed off. The build of commit fbb6c32, a clean clone built
+from an empty folder, ran `make signoff`: SIGNOFF PASS with 31 checks
+passed (frozen, levels and faults not applicable), `rebuilt` 4 of 4 and
+`record` 21 of 21, and every own check passed. A `--release` run on the same
+build also ended in SIGNOFF PASS with 31 checks passed. `signoff/pending`
+is empty. `make
+handoff` and `make virus-vectors` passed on it, with the views equal to the
+committed ones in `views/`, every hand-off timing figure equal to
+sign-off's, and each timing model within 0.018 ns of the flat design port
+by port. Every target of release 2.0 against release 1.2 is met (tables
+above), but for the global route overflow below.
 
 Closed:
 
 - The lock: the limits with the busy-window power workload and the bench of
   release 1.2 with its patch folded in; one level again, the ECO level of
-  1.2 and its patches gone from main (they build from commit 89c26a9).
+  1.2 and its patches gone from main (they build from commit 89c26a9). The
+  bench is no longer locked.
+- The gate-level start: `rst_n` is low from time 0 and the bench's SRAM
+  models change no state for pin edges within time 0, so a self-test
+  counts only from the chip's first reset. Before, `mbist_fault` failed on
+  the final netlist from sign-off's first random start (35 of 41 starts
+  passed): the command's netlist model loads a flip-flop with an
+  asynchronous reset at power-on, so `A_BIST_EN` rose at time 0, and the
+  models counted it. Now every run passes from 41 starts on the synthesized
+  and final netlists of 2.0 and the final netlist of 1.2, and `make
+  test-fault-schedule-fails` (in CI) shows a self-test that misses its
+  scheduled failure failing (`runs/gatesim_starts.rst`). The `tool:` row
+  is gone.
 - The busy-window baseline of releases 1.1 and 1.2 and the correction in
   their release notes (run record "Busy-window power and IR drop of
   releases 1.1 and 1.2").
@@ -180,8 +152,8 @@ Closed:
   7,848 `clk` flip-flops (86.4%), each open in every cycle in which one of
   its registers may change (specification, section Units). Pulse
   registers, state machines and their counters, `CTRL.run` and
-  `CTRL.clear` stay free. The locked bench passes unchanged on the RTL and
-  on both netlists but for the open run above.
+  `CTRL.clear` stay free. The bench passes on the RTL and on both
+  netlists.
 - The lockstep check against release 1.2 (`make lockstep`, in CI), which
   fails on the three seeded faults of the plan review.
 - The flow with the gates: each placed at its bank's sinks, the tree built
@@ -192,7 +164,7 @@ Closed:
   2.0's own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
   derived again from the synthesized area (`doc/floorplan.rst`).
 - The hand-off of 2.0: `make handoff` and `make virus-vectors` on clean
-  builds of commits c4bc923, 6eb4327 and f56c1f4, each timing model written in a
+  builds of commits c4bc923, 6eb4327, f56c1f4 and fbb6c32, each timing model written in a
   session of its own corner and held to the flat design port by port
   (`runs/handoff_timing.rst`).
 - The kit's extra DRC rules on the routed chip (`make drc-extra`, 863
@@ -206,13 +178,21 @@ Closed:
   fixes planned for spares are logic changes whose registers keep their
   clocks.
 
-Left out or not done:
+Unmet, left out or not done:
 
-- No passing `--release` run: the one made on the build of commit c4bc923
-  failed on the gate-level run above alone, which stays open as a `tool:`
-  row.
+- Global routing ends 101 tracks over the adjusted capacity on 77 edges,
+  where the plan asked for none before detailed routing. 36 tracks lie at
+  the south end of the channel between the query SRAMs of pairs 0 and 1,
+  whose count stops while its wires still run vertically, and most of the
+  rest are single Metal1 tracks over the logic. Detailed routing ended with
+  no violation and no detour (`runs/global_route_2_0.rst`, with
+  `doc/figures/global_route_2_0.png`). The layout of 2.0 was not changed
+  for it, and its cure belongs to the next layout.
 - Surviving mutants of the default draw and of `--seed 2` are answered in
-  `doc/verification.rst`; the bench is locked, so none gained a test.
+  `doc/verification.rst`. Both draws were run again with the changed bench:
+  the same mutants survive (27 of 30 and 18 of 20; 27 of 30 and 14 of 20),
+  so there is no new catch. None can be reached by a test at the pins
+  within the bench's run time, so none gained a check.
 - The lockstep check starts every register at 0, samples once a cycle
   without delays, compares datapath registers only where the hand-written
   rules say they are consumed, and does not compare the registers that are
@@ -274,14 +254,14 @@ test-lockstep-fails test-irq-proof-fails test-layout-checks
 test-scan-shift-fails test-gate-enables-fails test-netlist-runs-fails
 test-ir-map-fails test-supply-currents-fails test-handoff-fails
 test-handoff-timing-fails test-handoff-model-fails test-virus-vectors-fails test-power-window-fails
-test-cell-models test-spef-scale-fails`).
+test-cell-models test-spef-scale-fails test-fault-schedule-fails`).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `atrato_chip`, core `atrato_core`, clock gate `atrato_clock_gate` |
-| tb/ | self-checking chip testbench and the bench's SRAM models (locked) |
+| tb/ | self-checking chip testbench and the bench's SRAM models |
 | model/ | bit-exact reference model, its tests and the case generator |
 | tests/cases/ | generated bench cases, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) |
 | formal/ | the proof of the `irq` register |
@@ -289,7 +269,7 @@ test-cell-models test-spef-scale-fails`).
 | flow/ | floorplan, pad ring, power grid, scan, clock gate placement and layout scripts |
 | scripts/ | own checks, the lockstep generator, the power scripts and the pictures |
 | tools/ | synthesis script, make include, tool scripts and versions (see tools/README.rst) |
-| signoff/ | sign-off configuration (`atrato.toml`; `atrato_extra_drc.toml` adds the kit's extra DRC rules for `make drc-extra`), locked limits and the pending list |
+| signoff/ | sign-off configuration (`atrato.toml`, of which `make drc-extra` runs a copy with the kit's extra DRC rules), locked limits and the pending list |
 | views/ | committed hand-off views of the current layout: die LEF, timing models at slow and fast, pinout (generated by `make update-views`); views/release_1_2/ those of release 1.2 |
 | doc/ | specification, interface, floorplan, verification, integration notes, design review, release notes |
 | runs/ | run table and run records |
@@ -308,8 +288,8 @@ make ci
 ```
 
 It runs the model tests, the function group of sign-off (lock, design,
-bench, coverage, mutants), the proof of the `irq` register and its planted
-fault, the lockstep check against release 1.2 and its seeded faults, the
+bench, coverage, mutants), the planted self-test that misses its scheduled
+stuck bits, the proof of the `irq` register and its planted fault, the lockstep check against release 1.2 and its seeded faults, the
 clock gate model bench, the four-state reset check, the planted faults of
 the IR map and of the supply current report, the flow through global
 placement with the floorplan, scan and constraint checks, the equivalence of
@@ -330,4 +310,6 @@ power-baseline` the power of the busy virus window and of the idle stream
 by the project's own script with the duty of every clock gate and register
 bank (`make update-power-record` copies the table into `runs/`). `make
 figures`, `make gate-picture` and `make ir-maps` draw the pictures of
-`doc/figures/`.
+`doc/figures/`, and `scripts/congestion_picture.py` that of the global
+route overflow. `scripts/gatesim_starts.py` runs sign-off's gate-level runs
+again from more random starts through the repeat files of a `gatesim` run.
