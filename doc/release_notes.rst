@@ -189,8 +189,8 @@ tree without them (VDD 6.01 mV, VSS 4.21 mV) and with the VDD straps alone
 (5.48 and 4.13 mV, against 5.52 and 4.27 mV released, with 0.05 ns less
 setup in ``shift``); the released set was kept (run record "Local straps of
 release 2.0"). ``make drc-extra`` ran the kit's extra DRC rules, which a
-release of over 10,000 cells leaves out of sign-off, on the build of commit
-f56c1f4: 863 rules, no marker.
+release of over 10,000 cells leaves out of sign-off, on the builds of
+commits f56c1f4 and fbb6c32: 863 rules, no marker.
 
 Global routing ends 101 tracks over the adjusted capacity on 77 edges, where
 the plan asked for none before detailed routing. 36 of the tracks lie at the

@@ -72,3 +72,4 @@ global_route_2_0,global route overflow of the build of commit f56c1f4 by layer a
 release_2_0_stopped_build,clean clone of commit 890f128: make signoff stopped in the kit's extra DRC rules (every other check passed; routed DEF as before),,,,,,,signoff_final.rst
 release_2_0_fifth_build,clean clone of commit fbb6c32: make signoff (SIGNOFF PASS) handoff virus-vectors,1.119,0.0,0.078,101,0,1404382,signoff_final.rst
 release_2_0_release_pass,--release run on the build of commit fbb6c32 (SIGNOFF PASS),1.119,0.0,0.078,101,0,1404382,signoff_final.rst
+drc_extra_2_0_release,make drc-extra (copy of signoff/atrato.toml with the extra rules) on the release build of commit fbb6c32: 863 rules,,,,,0,,signoff_final.rst

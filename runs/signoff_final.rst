@@ -228,7 +228,16 @@ in the longest extra part after 43 minutes when we stopped it. Commit
 fbb6c32 puts the setting back, and ``make drc-extra`` now runs a copy of
 ``signoff/atrato.toml`` made in the build folder with the rules on, the
 level's name and six times the time-outs. The settings are those of the run
-above.
+above. On the release build of commit fbb6c32, after its other runs, ``make
+drc-extra`` made the copy and passed in 80 minutes (76 in DRC, the rest the
+GDS merge and fill that ``make gds`` repeats)::
+
+    PASS  drc          3 of 3 items passed, 4536 s
+            note: not counted: 828 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The deck item again reads ``ran 863 KLayout rules, density``. Because
+``make drc-extra`` writes the GDS again through ``make gds``, it must not run
+beside another run that reads the GDS.
 
 Regression of release 1.2
 -------------------------

@@ -59,7 +59,7 @@ platform's revision 0.1.3, run record "Clock tree of release 2.0").
 | die, core | die at most 5,592,000 um2 | 2,840 x 1,954 um (5,549,360 um2), core 2,099.5 x 1,213.4 um, 64 pads |
 | global route overflow | none | **unmet**: 101 tracks over the adjusted capacity on 77 edges, 36 of them at the south end of the channel between the query SRAMs of pairs 0 and 1 (`runs/global_route_2_0.rst`) |
 | router violations, antennas | 0 | 0, pass |
-| DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`, fourth build) 0 of 863 rules |
+| DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`, fourth build and release build) no marker in 863 rules |
 | LVS | clean | 26 of 26 items pass |
 | bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.2%; mutants 27 of 30 and 18 of 20 in control (`--seed 2`: 27 of 30 and 14 of 20) |
 | gate-level simulation | pass | 24 of 24 (build of commit fbb6c32); every run passes from 40 more random starts and all ones on both netlists (`runs/gatesim_starts.rst`); `make check-netlist-runs` passes on both netlists |
@@ -168,8 +168,9 @@ Closed:
   session of its own corner and held to the flat design port by port
   (`runs/handoff_timing.rst`).
 - The kit's extra DRC rules on the routed chip (`make drc-extra`, 863
-  rules, no marker) and the own timing checks on sign-off's standard-cell
-  Liberty, on the fourth build (`runs/signoff_final.rst`, run record "Clock
+  rules, no marker, on the fourth build and again on the release build with
+  the configuration copy of commit fbb6c32) and the own timing checks on
+  sign-off's standard-cell Liberty, on the fourth build (`runs/signoff_final.rst`, run record "Clock
   tree of release 2.0").
 - 84 groups of spare cells as in release 1.1. No group holds a clock gate:
   a metal-only fix that needed one would have to take its clock from a leaf
