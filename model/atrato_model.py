@@ -9,6 +9,8 @@ BAND = 6
 COLUMNS = 2 * BAND + 1
 INF = (1 << 24) - 1
 SWEEP_CYCLES = WINDOW * COLUMNS
+EARLY_ELEMENTS = 124        # elements in a screen lane's bound at its pass's last element
+DIAGONAL_SHIFT = 7          # |c - q| >> 7 is 0 exactly where the cell cost is 0
 Z_MIN = -32768
 Z_MAX = 32767
 
@@ -102,6 +104,19 @@ def lower_bound(z, upper, lower):
         d = max(z[i] - upper[i], lower[i] - z[i], 0)
         total = min(INF, total + ((d * d) >> 14))
     return total
+
+
+def early_bound_batch(z, upper, lower, elements=EARLY_ELEMENTS):
+    """LB over the first elements of each row, as the screen lanes hold it at a pass's last element."""
+    z = np.asarray(z, dtype=np.int64)[:, :elements]
+    d = np.maximum(np.maximum(z - np.asarray(upper)[:elements], np.asarray(lower)[:elements] - z), 0)
+    return np.minimum(((d * d) >> 14).sum(axis=1), INF)
+
+
+def diagonal_distance_batch(z, query):
+    """Sum of |c_i - q_i| >> 7 over the window, the tie-break of the candidate queue."""
+    z = np.asarray(z, dtype=np.int64)
+    return (np.abs(z - np.asarray(query)) >> DIAGONAL_SHIFT).sum(axis=1)
 
 
 def lower_bound_batch(z, upper, lower):
@@ -265,6 +280,8 @@ class WindowResults:
         self.distance = np.full((2, count, NUM_LANES), INF, dtype=np.int64)
         self.mask = np.zeros((2, count), dtype=np.int64)
         self.key = np.full((2, count), INF, dtype=np.int64)
+        self.early = np.zeros((2, count), dtype=np.int64)
+        self.diagonal = np.zeros((2, count, NUM_LANES), dtype=np.int64)
         live = np.nonzero(~self.flat)[0]
         for bank in banks:
             for lane in range(NUM_LANES):
@@ -275,6 +292,12 @@ class WindowResults:
                     zl, queries.upper[bank, lane], queries.lower[bank, lane])
                 if dtw:
                     self.distance[bank, live, lane] = dtw_batch(zl, queries.query[bank, lane])
+                early = early_bound_batch(zl, queries.upper[bank, lane], queries.lower[bank, lane])
+                alive = (early <= queries.threshold[bank, lane]) | (not prune)
+                self.early[bank, live] |= alive.astype(np.int64) << lane
+            if len(self.z):
+                for lane in range(NUM_LANES):
+                    self.diagonal[bank, :, lane] = diagonal_distance_batch(self.z, queries.query[bank, lane])
             for n in live:
                 mask = 0
                 for lane in range(NUM_LANES):
@@ -311,25 +334,35 @@ class Selector:
     a mask of 0 for a window that failed or was not screened. Window n's
     verdict is at n * period core cycles, a sweep takes SWEEP_CYCLES, and a
     window is written into the queue at slot_offset cycles after the verdict
-    of the window before it.
+    of the window before it. A pass spans the pass_span cycles before its
+    verdict. With results, survivors of equal key are told apart by their
+    diagonal distance on the lowest lane that was alive at the end of the
+    pass before, counted only in a pass with the DTW lanes idle throughout.
     """
 
-    def __init__(self, period=133.32, slot_offset=20.0):
+    def __init__(self, period=133.32, slot_offset=20.0, results=None, pass_span=(140.0, 2.0), margin=14.0):
         self.period = period
         self.slot_offset = slot_offset
-        self.held = None          # (n, mask, key)
+        self.results = results
+        self.pass_span = pass_span
+        self.margin = margin
+        self.held = None          # dict: n, mask, key, bank, distance (None when unknown), lane
         self.run_first = None
         self.queued = []          # windows waiting, at most one
         self.sweep_end = None     # cycle at which the current sweep ends
         self.sweeping = None
         self.swept = []           # (n, start cycle)
+        self.swept_banks = {}
         self.drops = 0
         self.ambiguous = []
+        self.last_early = 0       # lanes alive at the end of the last pass
+        self.last_pass = None     # (n, found a slot) of the last pass
 
     def _start(self, window, cycle):
         self.sweeping = window
         self.sweep_end = cycle + SWEEP_CYCLES
-        self.swept.append((window[0], cycle))
+        self.swept.append((window["n"], cycle))
+        self.swept_banks[window["n"]] = window["bank"]
 
     def _advance(self, cycle):
         while self.sweep_end is not None and self.sweep_end <= cycle:
@@ -345,23 +378,60 @@ class Selector:
     def _slots_used(self):
         return (self.held is not None) + len(self.queued) + (self.sweeping is not None)
 
-    def verdict(self, n, mask, key):
+    def _sweeps_in(self, low, high):
+        for n, start in self.swept:
+            if start < high and start + SWEEP_CYCLES > low:
+                return True
+        return False
+
+    def _pass_distances(self, n, bank, cycle):
+        """(lane, distance of n, distance of the last pass's window, doubtful) of the pass of window n."""
+        if self.results is None or not self.last_early:
+            return None
+        early, late = self.pass_span
+        idle = not self._sweeps_in(cycle - early, cycle - late)
+        wide = not self._sweeps_in(cycle - early - self.margin, cycle - late + self.margin)
+        narrow = not self._sweeps_in(cycle - early + self.margin, cycle - late - self.margin)
+        doubtful = wide != narrow
+        if not idle:
+            return None, None, None, doubtful
+        lane = (self.last_early & -self.last_early).bit_length() - 1
+        r = self.results
+        own = int(r.diagonal[bank, r.index(n), lane])
+        previous = None
+        if self.last_pass is not None and self.last_pass[1]:
+            previous = int(r.diagonal[bank, r.index(self.last_pass[0]), lane])
+        return lane, own, previous, doubtful
+
+    def verdict(self, n, mask, key, bank=0, screened=False, early=0):
         cycle = n * self.period
         slot_cycle = cycle - self.period + self.slot_offset
         self._advance(slot_cycle)
         if self.sweep_end is not None and abs(self.sweep_end - slot_cycle) < self.period / 4:
             self.ambiguous.append((n, "slot close to the end of a sweep"))
         free = self._slots_used() < 2
+        distances = self._pass_distances(n, bank, cycle) if screened else None
         self._advance(cycle)
+        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None, "lane": None}
         if not self._busy():
-            self._idle_verdict(n, mask, key, cycle, free)
+            self._idle_verdict(window, cycle, free, distances)
         elif mask:
             if free:
-                self.queued.append((n, mask, key))
+                self.queued.append(window)
             else:
                 self.drops += 1
+        if screened:
+            self.last_early = early
+            self.last_pass = (n, free)
 
-    def _idle_verdict(self, n, mask, key, cycle, free):
+    def _idle_verdict(self, window, cycle, free, distances):
+        n, mask, key = window["n"], window["mask"], window["key"]
+        lane = own = previous = None
+        doubtful = False
+        if distances is not None:
+            lane, own, previous, doubtful = distances
+        if lane is not None and mask >> lane & 1:
+            window["distance"], window["lane"] = own, lane
         if not mask:
             if self.held is not None:
                 self._start(self.held, cycle)
@@ -370,19 +440,35 @@ class Selector:
         if not free:
             self.drops += 1
             return
-        if self.held is None:
-            self.held = (n, mask, key)
+        held = self.held
+        if held is None:
+            self.held = window
             self.run_first = n
-        elif self.held[1] == mask:
-            if n == self.run_first + BAND and key < self.held[2]:
+        elif held["mask"] == mask and held["bank"] == window["bank"]:
+            held_distance = None
+            fresh = (lane is not None and previous is not None and mask >> lane & 1
+                     and self.last_pass is not None and self.last_pass[0] == held["n"])
+            if fresh:
+                held_distance = previous
+            elif lane is not None and held["lane"] == lane:
+                held_distance = held["distance"]
+            better = key < held["key"]
+            if key == held["key"]:
+                if doubtful:
+                    self.ambiguous.append((n, "equal keys in a pass close to a sweep"))
+                if window["distance"] is not None and held_distance is not None:
+                    better = window["distance"] < held_distance
+            if n == self.run_first + BAND and better:
                 self.ambiguous.append((n, "replacement by the last window of a run"))
-            if key < self.held[2]:
-                self.held = (n, mask, key)
+            if better:
+                self.held = window
+            elif fresh:
+                held["distance"], held["lane"] = previous, lane
             self.drops += 1
         else:
             self._start(self.held, cycle)
             self.held = None
-            self.queued.append((n, mask, key))
+            self.queued.append(window)
             return
         if self.held is not None and n >= self.run_first + BAND:
             self._start(self.held, cycle)
@@ -397,13 +483,19 @@ class Selector:
         return [n for n, _ in self.swept]
 
 
-def select(results, bank, windows, period=133.32, slot_offset=20.0, screened=None):
-    """Swept windows for the given window numbers, with the selector's drops."""
-    selector = Selector(period, slot_offset)
+def select(results, bank, windows, period=133.32, slot_offset=20.0, screened=None, bank_of=None):
+    """Swept windows for the given window numbers, with the selector's drops.
+
+    bank_of, where given, gives the bank of each window's pass instead of bank;
+    selector.swept_banks holds the bank of each swept window.
+    """
+    selector = Selector(period, slot_offset, results)
     for end_sample in windows:
         n = results.index(end_sample)
-        on = screened is None or screened(end_sample)
-        mask = int(results.mask[bank, n]) if on and not results.flat[n] else 0
-        selector.verdict(end_sample, mask, int(results.key[bank, n]))
+        window_bank = bank if bank_of is None else bank_of(end_sample)
+        on = (screened is None or screened(end_sample)) and not results.flat[n]
+        mask = int(results.mask[window_bank, n]) if on else 0
+        selector.verdict(end_sample, mask, int(results.key[window_bank, n]), window_bank, on,
+                         int(results.early[window_bank, n]))
     swept = selector.finish()
     return swept, selector

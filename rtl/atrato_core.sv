@@ -181,6 +181,12 @@ module atrato_core #(
     logic [PAIRS-1:0]          verdict_valid_pair;
     logic [NUM_LANES-1:0]      verdict_mask;
     logic [NUM_LANES*24-1:0]   verdict_bound;
+    logic [NUM_LANES-1:0]      verdict_early;
+    logic [NUM_LANES-1:0]      diag_select;
+    logic                      diag_read;
+    logic [6:0]                diag_index;
+    logic [NUM_LANES-1:0]      diag_take;
+    logic [NUM_LANES*8-1:0]    diag_query;
     logic [PAIRS-1:0]          dtw_done_pair;
     logic [PAIRS-1:0]          dtw_done_next_pair;
     logic [NUM_LANES*24-1:0]   dtw_distance;
@@ -209,11 +215,17 @@ module atrato_core #(
             .dtw_first_row    (dtw_first_row),
             .dtw_in_range     (dtw_in_range),
             .dtw_final        (dtw_final),
+            .diag_select      (diag_select[2*p +: 2]),
+            .diag_read        (diag_read),
+            .diag_index       (diag_index),
+            .diag_take        (diag_take[2*p +: 2]),
+            .diag_query       (diag_query[16*p +: 16]),
             .thresholds       ({thresholds[NUM_LANES*24 + 48*p +: 48], thresholds[48*p +: 48]}),
             .prune            (ctrl_prune),
             .verdict_valid    (verdict_valid_pair[p]),
             .verdict_mask     (verdict_mask[2*p +: 2]),
             .verdict_bound    (verdict_bound[48*p +: 48]),
+            .verdict_early    (verdict_early[2*p +: 2]),
             .dtw_done         (dtw_done_pair[p]),
             .dtw_done_next    (dtw_done_next_pair[p]),
             .dtw_distance     (dtw_distance[48*p +: 48]),
@@ -255,6 +267,7 @@ module atrato_core #(
         .rst_n           (core_rst_n),
         .clear           (flush),
         .run             (ctrl_run),
+        .normalizer_busy (normalizer_busy),
         .pass_read       (pass_read),
         .pass_valid      (pass_valid),
         .pass_index      (pass_index),
@@ -267,6 +280,12 @@ module atrato_core #(
         .verdict_valid   (verdict_valid_pair[0]),
         .verdict_mask    (verdict_mask),
         .verdict_bound   (verdict_bound),
+        .verdict_early   (verdict_early),
+        .diag_select     (diag_select),
+        .diag_read       (diag_read),
+        .diag_index      (diag_index),
+        .diag_take       (diag_take),
+        .diag_query      (diag_query),
         .dtw_open        (dtw_open),
         .dtw_read        (dtw_read),
         .dtw_read_addr   (dtw_read_addr),

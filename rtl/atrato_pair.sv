@@ -27,6 +27,13 @@ module atrato_pair (
     input  logic         dtw_in_range,
     input  logic         dtw_final,
 
+    // DIAGONAL BUS
+    input  logic [1:0]   diag_select,
+    input  logic         diag_read,
+    input  logic [6:0]   diag_index,
+    input  logic [1:0]   diag_take,
+    output logic [15:0]  diag_query,
+
     // THRESHOLDS
     input  logic [95:0]  thresholds,      // {T[1][1], T[1][0], T[0][1], T[0][0]}
     input  logic         prune,
@@ -35,6 +42,7 @@ module atrato_pair (
     output logic         verdict_valid,
     output logic [1:0]   verdict_mask,
     output logic [47:0]  verdict_bound,
+    output logic [1:0]   verdict_early,   // lanes within their threshold at the pass's last element
 
     // DTW RESULT
     output logic         dtw_done,
@@ -168,6 +176,9 @@ module atrato_pair (
     logic [7:0]  query_addr;
     logic [31:0] query_wdata;
     logic [31:0] query_rdata;
+    logic        diag_request;
+
+    assign diag_request = diag_read && (diag_select != '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -183,7 +194,7 @@ module atrato_pair (
         end else begin
             env_en   <= pass_read;
             env_we   <= 1'b0;
-            query_en <= dtw_read;
+            query_en <= dtw_read || diag_request;
             query_we <= 1'b0;
         end
     end
@@ -194,8 +205,24 @@ module atrato_pair (
         env_addr <= host_open ? host_addr : {pass_read_bank, pass_read_index};
     end
 
-    always_ff @(posedge dtw_bus_clk) begin
-        query_addr <= host_open ? host_addr : dtw_read_addr;
+    // The queue asks for diagonal reads only while no sweep is in flight, so a DTW read wins where both meet.
+    logic query_addr_clk;
+
+    atrato_clock_gate u_gate_query_addr (
+        .clk       (clk),
+        .enable    (dtw_open_q || host_open_q || diag_request),
+        .scan_en   (scan_en),
+        .gated_clk (query_addr_clk)
+    );
+
+    always_ff @(posedge query_addr_clk) begin
+        if (host_open) begin
+            query_addr <= host_addr;
+        end else if (diag_request && !dtw_read) begin
+            query_addr <= {pass_bank, diag_index};
+        end else begin
+            query_addr <= dtw_read_addr;
+        end
     end
 
     atrato_sram_256x64 u_env_ram (
@@ -364,6 +391,28 @@ module atrato_pair (
             if (screen_valid[0]) begin
                 verdict_mask <= survives;
             end
+        end
+    end
+
+    // EARLY VERDICT
+    // At the pass's last element the bounds hold elements 0 to 123, in time for the next pass's start.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            verdict_early <= '0;
+        end else if (clear) begin
+            verdict_early <= '0;
+        end else if (pass_last_q) begin
+            verdict_early <= survives;
+        end
+    end
+
+    // DIAGONAL QUERY
+    always_comb begin
+        diag_query = '0;
+        if (diag_take[0]) begin
+            diag_query = query_rdata[15:0];
+        end else if (diag_take[1]) begin
+            diag_query = query_rdata[31:16];
         end
     end
 

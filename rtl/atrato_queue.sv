@@ -7,6 +7,7 @@ module atrato_queue #(
     input  logic                      rst_n,
     input  logic                      clear,
     input  logic                      run,              // CTRL.run
+    input  logic                      normalizer_busy,  // a pass in flight from its start
 
     // PASS BUS
     input  logic                      pass_read,        // leads pass_valid by two cycles
@@ -23,6 +24,14 @@ module atrato_queue #(
     input  logic                      verdict_valid,
     input  logic [NUM_LANES-1:0]      verdict_mask,
     input  logic [NUM_LANES*24-1:0]   verdict_bound,
+    input  logic [NUM_LANES-1:0]      verdict_early,    // lanes alive at the last element of the last pass
+
+    // DIAGONAL BUS
+    output logic [NUM_LANES-1:0]      diag_select,      // lane whose query is read, one-hot
+    output logic                      diag_read,
+    output logic [6:0]                diag_index,
+    output logic [NUM_LANES-1:0]      diag_take,        // lane whose query comes back, one-hot
+    input  logic [NUM_LANES*8-1:0]    diag_query,       // q of the selected lane from each pair, 0 elsewhere
 
     // DTW BUS
     output logic                      dtw_open,         // candidate in flight, stage 1 to dtw_valid
@@ -410,6 +419,8 @@ module atrato_queue #(
     // DRAIN
     // With CTRL.run cleared no later window may come to end a run (MBIST
     // discards every sample), so a held window starts once nothing is screened.
+    // A pass counts from its start in the normalizer, which reads CTRL.run a
+    // cycle before this unit sees it fall.
     logic run_q;
     logic writing;
     logic screening;
@@ -430,9 +441,175 @@ module atrato_queue #(
         end
     end
 
-    assign screening   = pass_open || pass_first_q || verdict_pending || writing || filling
+    assign screening   = normalizer_busy || pass_open || pass_first_q || verdict_pending || writing || filling
                       || event_verdict_0 || event_verdict_1 || event_verdict;
     assign drain_start = !run_q && held && !screening;
+
+    // DIAGONAL DISTANCE
+    // Equal keys are told apart by the sum of |c_i - q_i| >> 7 over the window, which is 0 exactly where every
+    // diagonal cell costs 0. It is taken on one lane, the lowest one alive at the last element of the pass
+    // before, for the pass's own window and for the window of the pass before, which port B reads back, and
+    // it counts only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0 and
+    // both sums run at stage 4, so the lane and the previous slot are carried along in copies that each
+    // hold until the next pass has passed that stage.
+    localparam int DIAGONAL_SHIFT = 7;
+
+    logic                 lanes_active;
+    logic                 pass_begin;
+    logic [NUM_LANES-1:0] diag_request_lane;
+    logic                 diag_read_open;
+    logic [2:0]           diag_read_lane;
+    logic                 diag_read_prev_ok;
+    logic                 diag_read_prev_slot;
+    logic                 diag_sum_open;
+    logic [2:0]           diag_sum_lane;
+    logic                 diag_sum_prev_ok;
+    logic                 diag_sum_prev_slot;
+    logic                 diag_clean;
+    logic                 diag_last;
+    logic                 diag_prev_read;
+    logic [15:0]          diag_query_next;
+    logic [15:0]          diag_query_q;
+    logic [15:0]          diag_own;
+    logic [15:0]          diag_prev;
+    logic [16:0]          own_difference;
+    logic [16:0]          prev_difference;
+    logic [8:0]           own_term;
+    logic [8:0]           prev_term;
+    logic                 result_known;
+    logic [2:0]           result_lane;
+    logic                 result_prev_ok;
+    logic                 result_prev_slot;
+
+    function automatic logic [2:0] lowest_lane(input logic [NUM_LANES-1:0] lanes);
+        lowest_lane = '0;
+        for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+            if (lanes[lane]) begin
+                lowest_lane = 3'(lane);
+            end
+        end
+    endfunction
+
+    // Both z values are 16-bit, so the magnitude is at most 65535 and its term at most 511.
+    function automatic logic [8:0] diagonal_term(input logic [16:0] difference);
+        logic [16:0] magnitude;
+        magnitude = difference[16] ? 17'(-difference) : difference;
+        return magnitude[DIAGONAL_SHIFT +: 9];
+    endfunction
+
+    assign lanes_active = sweeping || dtw_open;
+    assign pass_begin   = pass_read_pipe[0] && !pass_read_pipe[1];
+    assign diag_select  = diag_request_lane;
+    assign diag_take    = diag_read_open ? (NUM_LANES'(1) << diag_read_lane) : '0;
+    assign diag_read    = write_valid[0] && (diag_request_lane != '0);
+    assign diag_index   = write_index[0];
+    assign diag_last    = write_valid[VERDICT_LATENCY-2] && (write_index[VERDICT_LATENCY-2] == 7'd127);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diag_request_lane <= '0;
+            diag_read_open    <= 1'b0;
+            diag_sum_open     <= 1'b0;
+            diag_clean        <= 1'b0;
+            result_known      <= 1'b0;
+        end else if (clear) begin
+            diag_request_lane <= '0;
+            diag_read_open    <= 1'b0;
+            diag_sum_open     <= 1'b0;
+            diag_clean        <= 1'b0;
+            result_known      <= 1'b0;
+        end else begin
+            if (pass_begin) begin
+                diag_request_lane <= lanes_active ? '0 : (verdict_early & (~verdict_early + 1'b1));
+            end
+            if (write_first[0]) begin
+                diag_read_open <= (diag_request_lane != '0);
+            end
+            if (write_first[VERDICT_LATENCY-3]) begin
+                diag_sum_open <= diag_read_open;
+                diag_clean    <= diag_read_open && !lanes_active;
+            end else if (lanes_active) begin
+                diag_clean <= 1'b0;
+            end
+            if (diag_last) begin
+                result_known <= diag_clean && !lanes_active;
+            end
+        end
+    end
+
+    logic diag_tag_clk;
+
+    atrato_clock_gate u_gate_diag_tag (
+        .clk       (clk),
+        .enable    (write_first[0] || write_first[VERDICT_LATENCY-3] || diag_last),
+        .scan_en   (scan_en),
+        .gated_clk (diag_tag_clk)
+    );
+
+    always_ff @(posedge diag_tag_clk) begin
+        if (write_first[0]) begin
+            diag_read_lane      <= lowest_lane(diag_request_lane);
+            diag_read_prev_ok   <= write_ok;
+            diag_read_prev_slot <= write_slot;
+        end
+        if (write_first[VERDICT_LATENCY-3]) begin
+            diag_sum_lane      <= diag_read_lane;
+            diag_sum_prev_ok   <= diag_read_prev_ok;
+            diag_sum_prev_slot <= diag_read_prev_slot;
+        end
+        if (diag_last) begin
+            result_lane      <= diag_sum_lane;
+            result_prev_ok   <= diag_sum_prev_ok;
+            result_prev_slot <= diag_sum_prev_slot;
+        end
+    end
+
+    // Port B reads the previous window at stage 1, beside the sweep's reads.
+    assign diag_prev_read = write_valid[1] && diag_read_open && diag_read_prev_ok && !lanes_active;
+
+    logic diag_query_clk;
+    logic diag_sum_clk;
+
+    atrato_clock_gate u_gate_diag_query (
+        .clk       (clk),
+        .enable    (write_valid[VERDICT_LATENCY-3] && diag_read_open),
+        .scan_en   (scan_en),
+        .gated_clk (diag_query_clk)
+    );
+
+    atrato_clock_gate u_gate_diag_sum (
+        .clk       (clk),
+        .enable    (write_valid[VERDICT_LATENCY-2] && diag_sum_open),
+        .scan_en   (scan_en),
+        .gated_clk (diag_sum_clk)
+    );
+
+    always_comb begin
+        diag_query_next = '0;
+        for (int pair = 0; pair < NUM_LANES / 2; pair++) begin
+            diag_query_next = diag_query_next | diag_query[16 * pair +: 16];
+        end
+    end
+
+    always_ff @(posedge diag_query_clk) begin
+        diag_query_q <= diag_query_next;
+    end
+
+    assign own_difference  = {write_z[VERDICT_LATENCY-2][15], write_z[VERDICT_LATENCY-2]} - {diag_query_q[15], diag_query_q};
+    assign prev_difference = {queue_b_rdata[15], queue_b_rdata} - {diag_query_q[15], diag_query_q};
+    assign own_term        = diagonal_term(own_difference);
+    assign prev_term       = diagonal_term(prev_difference);
+
+    // 128 terms of at most 511 fit in 16 bits.
+    always_ff @(posedge diag_sum_clk) begin
+        if (write_first[VERDICT_LATENCY-2]) begin
+            diag_own  <= {7'd0, own_term};
+            diag_prev <= {7'd0, prev_term};
+        end else begin
+            diag_own  <= diag_own + {7'd0, own_term};
+            diag_prev <= diag_prev + {7'd0, prev_term};
+        end
+    end
 
     // POLICY
     slot_state_t state_next [2];
@@ -445,9 +622,30 @@ module atrato_queue #(
     logic [2:0]  run_next;
     logic        drop;
 
+    // TIE-BREAK
+    // The held window's distance is the one port B has just read back if it is the window of the pass
+    // before, else the one stored with it, on the same lane. Unknown on either side keeps the held window.
+    logic [0:1][15:0] slot_diag;
+    logic [0:1][2:0]  slot_diag_lane;
+    logic [1:0]       slot_diag_known;
+    logic             lane_in_mask;
+    logic             own_known;
+    logic             prev_fresh;
+    logic             held_known;
+    logic [15:0]      held_diag;
+    logic             closer;
+
+    assign lane_in_mask = event_mask[result_lane];
+    assign own_known    = result_known && lane_in_mask;
+    assign prev_fresh   = own_known && result_prev_ok && (result_prev_slot == held_slot);
+    assign held_known   = prev_fresh
+                       || (result_known && slot_diag_known[held_slot] && (slot_diag_lane[held_slot] == result_lane));
+    assign held_diag    = prev_fresh ? diag_prev : slot_diag[held_slot];
+    assign closer       = own_known && held_known && (diag_own < held_diag);
+
     assign survivor  = event_verdict && (event_mask != '0);
-    assign same_mask = (event_mask == slot_mask[held_slot]);
-    assign better    = (event_key < slot_key[held_slot]);
+    assign same_mask = (event_mask == slot_mask[held_slot]) && (slot_bank[fill_slot] == slot_bank[held_slot]);
+    assign better    = (event_key < slot_key[held_slot]) || ((event_key == slot_key[held_slot]) && closer);
 
     always_comb begin
         state_next  = slot_state;
@@ -602,6 +800,7 @@ module atrato_queue #(
     logic       first_row_3;
     logic       in_range_3;
     logic       final_3;
+    logic       sweep_read;
     logic [1:0] load_c;
     logic [7:0] band_sum;             // j + 6
 
@@ -624,6 +823,7 @@ module atrato_queue #(
             in_range_3    <= 1'b0;
             final_3       <= 1'b0;
             queue_b_en    <= 1'b0;
+            sweep_read    <= 1'b0;
             load_c        <= '0;
             dtw_open      <= 1'b0;
             dtw_read      <= 1'b0;
@@ -647,6 +847,7 @@ module atrato_queue #(
             in_range_3    <= 1'b0;
             final_3       <= 1'b0;
             queue_b_en    <= 1'b0;
+            sweep_read    <= 1'b0;
             load_c        <= '0;
             dtw_open      <= 1'b0;
             dtw_read      <= 1'b0;
@@ -668,13 +869,14 @@ module atrato_queue #(
             first_row_1   <= (row == 7'd0);
             in_range_1    <= (band_sum >= 8'd6) && (band_sum <= 8'd133);
             final_1       <= sweeping && (row == 7'd127) && (column == 4'd6);
-            queue_b_en    <= sweeping && (column == 4'd0);
+            queue_b_en    <= (sweeping && (column == 4'd0)) || diag_prev_read;
+            sweep_read    <= sweeping && (column == 4'd0);
 
             cell_2        <= cell_1;
             first_row_2   <= first_row_1;
             in_range_2    <= in_range_1;
             final_2       <= final_1;
-            load_c        <= {load_c[0], queue_b_en};
+            load_c        <= {load_c[0], sweep_read};
             dtw_read      <= cell_1 && in_range_1;
 
             cell_3        <= cell_2;
@@ -705,13 +907,13 @@ module atrato_queue #(
 
     atrato_clock_gate u_gate_read_port (
         .clk       (clk),
-        .enable    (sweeping && (column == 4'd0)),
+        .enable    ((sweeping && (column == 4'd0)) || diag_prev_read),
         .scan_en   (scan_en),
         .gated_clk (read_port_clk)
     );
 
     always_ff @(posedge read_port_clk) begin
-        queue_b_addr <= {sweep_slot, row};
+        queue_b_addr <= diag_prev_read ? {diag_read_prev_slot, write_index[1]} : {sweep_slot, row};
     end
 
     always_ff @(posedge sequencer_clk) begin
@@ -774,8 +976,16 @@ module atrato_queue #(
                 slot_end[slot]  <= pass_end;
             end
             if (event_verdict && filling && (fill_slot == 1'(slot))) begin
-                slot_mask[slot] <= event_mask;
-                slot_key[slot]  <= event_key;
+                slot_mask[slot]       <= event_mask;
+                slot_key[slot]        <= event_key;
+                slot_diag[slot]       <= diag_own;
+                slot_diag_lane[slot]  <= result_lane;
+                slot_diag_known[slot] <= own_known;
+            end
+            if (event_verdict && held && (held_slot == 1'(slot)) && prev_fresh) begin
+                slot_diag[slot]       <= diag_prev;
+                slot_diag_lane[slot]  <= result_lane;
+                slot_diag_known[slot] <= 1'b1;
             end
         end
     end

@@ -22,6 +22,7 @@ module atrato_spi (
     logic       sck_rst_n;
     logic       frame_rst_n;
     logic       arm_rst_n;
+    logic       out_rst_n;
     logic       in_frame;
     logic       armed;
     logic       frame_enable;
@@ -52,6 +53,7 @@ module atrato_spi (
 
     assign frame_rst_n = test_mode ? sck_rst_n : !spi_csn;
     assign arm_rst_n   = test_mode ? sck_rst_n : pin_rst_n;
+    assign out_rst_n   = frame_rst_n && arm_rst_n;
 
     // ARMING AFTER RESET
     // A reset released in the middle of a frame must not restart the bit counter
@@ -87,7 +89,6 @@ module atrato_spi (
             shift_in   <= '0;
             later_byte <= 1'b0;
             byte_count <= '0;
-            shift_out  <= '0;
         end else if (frame_enable) begin
             bit_count <= bit_count + 3'd1;
             shift_in  <= {shift_in[5:0], spi_mosi};
@@ -97,6 +98,14 @@ module atrato_spi (
             if (byte_end && (byte_count != 2'd3)) begin
                 byte_count <= byte_count + 2'd1;
             end
+        end
+    end
+
+    // The chip reset clears spi_miso at once, and the frame stays disarmed to its end.
+    always_ff @(posedge spi_sck or negedge out_rst_n) begin
+        if (!out_rst_n) begin
+            shift_out <= '0;
+        end else if (frame_enable) begin
             if (byte_end) begin
                 shift_out <= (tx_pending && (byte_count == 2'd3)) ? tx_hold : 8'h00;
             end else begin

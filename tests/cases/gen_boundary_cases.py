@@ -42,21 +42,26 @@ class TimedSelector(am.Selector):
     held window at once.
     """
 
-    def timed_verdict(self, n, mask, key, cycle, slot_cycle):
+    def timed_verdict(self, n, mask, key, cycle, slot_cycle, bank=0, screened=False, early=0):
         self._advance(slot_cycle)
         if mask and self.sweep_end is not None and abs(self.sweep_end - slot_cycle) < 40:
             self.ambiguous.append((n, "slot close to the end of a sweep"))
         free = self._slots_used() < 2
+        distances = self._pass_distances(n, bank, cycle) if screened else None
         self._advance(cycle)
         if mask and self.sweep_end is not None and abs(self.sweep_end - cycle) < 40:
             self.ambiguous.append((n, "verdict close to the end of a sweep"))
+        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None, "lane": None}
         if not self._busy():
-            self._idle_verdict(n, mask, key, cycle, free)
+            self._idle_verdict(window, cycle, free, distances)
         elif mask:
             if free:
-                self.queued.append((n, mask, key))
+                self.queued.append(window)
             else:
                 self.drops += 1
+        if screened:
+            self.last_early = early
+            self.last_pass = (n, free)
 
     def drain(self, cycle):
         self._advance(cycle)
@@ -150,13 +155,15 @@ def make_match_toggle(folder):
         latency = 150 + 10 * step
         drain_us = 3.0 + 0.5 * drain_step
         pause_us = 3.0 + 0.5 * pause_step
-        selector = TimedSelector()
+        selector = TimedSelector(results=r)
         extra = 0.0
         for n in range(am.WINDOW - 1, len(samples)):
             cycle = n * SAMPLE_CYCLES + extra + latency
             i = r.index(n)
-            mask = int(r.mask[bank_of(n), i]) if not r.flat[i] else 0
-            selector.timed_verdict(n, mask, int(r.key[bank_of(n), i]), cycle, cycle - SAMPLE_CYCLES + 20)
+            bank = bank_of(n)
+            mask = int(r.mask[bank, i]) if not r.flat[i] else 0
+            selector.timed_verdict(n, mask, int(r.key[bank, i]), cycle, cycle - SAMPLE_CYCLES + 20, bank,
+                                   not r.flat[i], int(r.early[bank, i]))
             if n == toggle:
                 selector.drain(n * SAMPLE_CYCLES + extra + drain_us * 1000 / 7.5)
             if n in (toggle, switch, back):
