@@ -468,6 +468,7 @@ module atrato_queue #(
     logic                 diag_clean;
     logic                 diag_last;
     logic                 diag_prev_read;
+    logic [15:0]          queue_b_rdata;
     logic [15:0]          diag_query_next;
     logic [15:0]          diag_query_q;
     logic [15:0]          diag_own;
@@ -752,7 +753,6 @@ module atrato_queue #(
     logic [15:0] queue_a_wdata;
     logic        queue_b_en;
     logic [7:0]  queue_b_addr;
-    logic [15:0] queue_b_rdata;
     logic [15:0] unused_queue_a_rdata;
     logic        write_here;
 
