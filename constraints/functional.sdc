@@ -42,12 +42,14 @@ set_output_delay {*}$if_edge -max 18.3 $result_ports
 set_output_delay {*}$if_edge -min 0.0 $result_ports
 
 # SPI (spi_sck)
-set spi_edge [list -clock spi_sck]
+# The delays of spi_mosi and spi_csn count from the falling edge of spi_sck, after which a mode 0 host changes them.
+set spi_input_edge [list -clock spi_sck -clock_fall]
 set spi_inputs [get_ports {spi_mosi spi_csn}]
-set_input_delay {*}$spi_edge -max 20.0 $spi_inputs
-set_input_delay {*}$spi_edge -min 0.0 $spi_inputs
-set_output_delay {*}$spi_edge -max 20.0 [get_ports spi_miso]
-set_output_delay {*}$spi_edge -min 0.0 [get_ports spi_miso]
+set_input_delay {*}$spi_input_edge -max 20.0 $spi_inputs
+set_input_delay {*}$spi_input_edge -min 0.0 $spi_inputs
+set spi_output_edge [list -clock spi_sck]
+set_output_delay {*}$spi_output_edge -max 20.0 [get_ports spi_miso]
+set_output_delay {*}$spi_output_edge -min 0.0 [get_ports spi_miso]
 
 # CLOCK CROSSINGS
 # clk to if_clk: result FIFO pointer and data, synchronized in two flops with the data held stable, so one
