@@ -71,12 +71,9 @@ utl::info FLW 934 "$lockups buffers on the lockup latch clock pins"
 # TREE LATENCIES
 # In shift mode one scan clock drives all three trees, and a shorter if_clk or spi_sck tree then breaks hold on
 # the paths into clk and the skew of the port registers. Buffers at the root of each shorter tree bring its
-# median register arrival to within a gap of clk's: 0.15 ns for if_clk. The spi_sck tree stays 1.0 ns short, because
-# its input pins are timed from the pad with a bound of one period in shift mode, and every nanosecond of its
-# latency comes back as hold delay on spi_mosi and spi_csn, about twice as slow at the slow corner. The gated clk
-# tree is about 0.8 ns deeper than that of release 1.2, which took that path to 0.28 ns of slack. The gap stays within
-# the port skew allowed in shift mode (1.5 ns), and the scan chains pass between the trees through lockup latches.
-set tree_gaps {if_clk 0.15 spi_sck 1.0}
+# median register arrival to within 0.15 ns of clk's, inside the port skew allowed in shift mode (1.5 ns). The scan
+# chains pass between the trees through lockup latches.
+set tree_gap 0.15
 proc median_arrival {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -93,7 +90,7 @@ foreach name {if_clk spi_sck} {
     set root [get_nets -of_objects [get_pins -of_objects $pad -filter "name == p2c"]]
     set root_buffers {}
     for {set round 0} {$round < 40} {incr round} {
-        if {[median_arrival [get_clocks $name]] > $median - [dict get $tree_gaps $name]} break
+        if {[median_arrival [get_clocks $name]] > $median - $tree_gap} break
         lappend root_buffers [insert_buffer -buffer_cell sg13g2_buf_2 -net $root -buffer_name ${name}_root_delay \
             -net_name ${name}_root]
         estimate_parasitics -placement
