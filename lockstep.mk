@@ -2,14 +2,29 @@
 # Every register of release 1.2 is compared half a period after each rising clk edge, a datapath register only
 # where tests/cases/lockstep_rules.tsv says it is consumed. The pins are compared too, and the macro contents at
 # the end of each run.
+# The release 1.2 side carries the repairs of tests/cases/lockstep_repairs.patch, since they change the pins in
+# some runs.
 LOCKSTEP = build/lockstep
-LOCKSTEP_REFERENCE ?= tests/cases/lockstep_reference
+LOCKSTEP_REPAIRS = tests/cases/lockstep_repairs.patch
+LOCKSTEP_REPAIRED = $(LOCKSTEP)/reference
+LOCKSTEP_REFERENCE ?= $(LOCKSTEP_REPAIRED)
 LOCKSTEP_RUN = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) LOCKSTEP_JOBS=4 tools/lockstep.sh
 
-.PHONY: lockstep test-lockstep-fails
+.PHONY: lockstep test-lockstep-fails lockstep-repaired
 
-lockstep:
+lockstep: lockstep-repaired
 	@$(LOCKSTEP_RUN) $(LOCKSTEP)/rtl
+
+# RELEASE 1.2 WITH THE REPAIRS, copied afresh for every check
+lockstep-repaired:
+	@rm -rf $(LOCKSTEP_REPAIRED) && mkdir -p $(LOCKSTEP) && cp -r tests/cases/lockstep_reference $(LOCKSTEP_REPAIRED)
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(LOCKSTEP_REPAIRED) \
+		-i $(abspath $(LOCKSTEP_REPAIRS)) > $(LOCKSTEP)/repairs.log 2>&1 \
+		|| { echo "lockstep: FAIL $(LOCKSTEP_REPAIRS) does not apply to tests/cases/lockstep_reference"; \
+		sed 's/^/lockstep: /' $(LOCKSTEP)/repairs.log; exit 1; }
+	@if diff -rq tests/cases/lockstep_reference $(LOCKSTEP_REPAIRED) > /dev/null; then \
+		echo "lockstep: FAIL $(LOCKSTEP_REPAIRS) changes nothing in tests/cases/lockstep_reference"; exit 1; fi
+	@echo "lockstep: reference is tests/cases/lockstep_reference with $(LOCKSTEP_REPAIRS)"
 
 # lockstep_fault,NAME,RUN,REGISTER: rtl/ with tests/cases/lockstep_NAME.patch must fail, and RUN must name REGISTER
 # as its first difference.
@@ -32,7 +47,7 @@ define lockstep_refused
 	@echo "lockstep $(1): $$(grep -F "$(2)" $(LOCKSTEP)/$(1).log | head -1)"
 endef
 
-test-lockstep-fails:
+test-lockstep-fails: lockstep-repaired
 	$(call lockstep_fault,flush,+test=select,u_core.u_normalizer.sum)
 	$(call lockstep_fault,drain,+test=select,u_core.g_pair[0].u_pair.g_lane[0].u_screen.square_hh_q)
 	$(call lockstep_fault,stretch,+test=mbist,u_core.g_pair[0].u_pair.u_env_ram.u_bist.mode_q)
