@@ -68,7 +68,7 @@
       "+test=mbist_fault +sram_fault=env2",
       "+test=flat",
       "+test=overflow",
-      "+test=spi",
+      "+test=spi +then=spi_reset",
       "+test=resets",
       "+test=irq_overrun"
     ]

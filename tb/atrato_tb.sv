@@ -356,28 +356,65 @@ module atrato_tb;
 
     // TEST SELECTION
     // Each test is its own process, which keeps the simulator's code for any
-    // one of them small.
+    // one of them small. The sign-off allows twelve runs, so +then=NAME runs
+    // test NAME in the same run after the first one. Only the tests that
+    // load their own memories over SPI can come second, because the macro
+    // models preload the files of the first.
     string test_name;
+    string then_name = "";
+    bit    first_done = 1'b0;
+
+    function automatic bit first_test(input string name);
+        case (name)
+            "virus", "match", "select", "screen", "drain", "mbist", "mbist_fault", "flat", "overflow", "spi",
+            "resets", "irq_overrun": return 1'b1;
+            default: return second_test(name);
+        endcase
+    endfunction
+
+    function automatic bit second_test(input string name);
+        case (name)
+            "spi_reset": return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    function automatic bit chosen(input string name);
+        return test_name == name || then_name == name;
+    endfunction
+
+    task automatic wait_turn(input string name);
+        if (test_name != name) wait (first_done);
+    endtask
+
+    task automatic test_done();
+        if (then_name != "" && !first_done) begin
+            first_done = 1'b1;
+        end else begin
+            end_test();
+        end
+    endtask
 
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "virus";
         end
-        case (test_name)
-            "virus", "match", "select", "screen", "drain", "mbist", "mbist_fault", "flat", "overflow", "spi",
-            "resets", "irq_overrun": ;
-            default: begin
-                fail({"unknown test ", test_name});
-                end_test();
-            end
-        endcase
+        void'($value$plusargs("then=%s", then_name));
+        if (!first_test(test_name)) begin
+            fail({"unknown test ", test_name});
+            end_test();
+        end
+        if (then_name != "" && (!second_test(then_name) || then_name == test_name)) begin
+            fail({"test ", then_name, " cannot follow another in a run"});
+            end_test();
+        end
     end
 
     initial begin
         #1;
         if (test_name == "virus") begin
             test_virus();
-            end_test();
+            test_done();
         end
     end
 
@@ -387,7 +424,7 @@ module atrato_tb;
             run_directed("match", RUN | PRUNE, 2, 3);
             test_match_fast();
             test_match_toggle();
-            end_test();
+            test_done();
         end
     end
 
@@ -395,7 +432,7 @@ module atrato_tb;
         #1;
         if (test_name == "select") begin
             run_directed("select", RUN | PRUNE, 3, 4, 1'b1);
-            end_test();
+            test_done();
         end
     end
 
@@ -403,7 +440,7 @@ module atrato_tb;
         #1;
         if (test_name == "screen") begin
             test_screen();
-            end_test();
+            test_done();
         end
     end
 
@@ -411,7 +448,7 @@ module atrato_tb;
         #1;
         if (test_name == "drain") begin
             test_drain();
-            end_test();
+            test_done();
         end
     end
 
@@ -419,7 +456,7 @@ module atrato_tb;
         #1;
         if (test_name == "mbist") begin
             test_mbist();
-            end_test();
+            test_done();
         end
     end
 
@@ -427,7 +464,7 @@ module atrato_tb;
         #1;
         if (test_name == "mbist_fault") begin
             test_mbist_fault();
-            end_test();
+            test_done();
         end
     end
 
@@ -435,7 +472,7 @@ module atrato_tb;
         #1;
         if (test_name == "flat") begin
             test_flat();
-            end_test();
+            test_done();
         end
     end
 
@@ -443,7 +480,7 @@ module atrato_tb;
         #1;
         if (test_name == "overflow") begin
             test_overflow();
-            end_test();
+            test_done();
         end
     end
 
@@ -451,7 +488,7 @@ module atrato_tb;
         #1;
         if (test_name == "spi") begin
             test_spi();
-            end_test();
+            test_done();
         end
     end
 
@@ -459,7 +496,7 @@ module atrato_tb;
         #1;
         if (test_name == "resets") begin
             test_resets();
-            end_test();
+            test_done();
         end
     end
 
@@ -467,7 +504,16 @@ module atrato_tb;
         #1;
         if (test_name == "irq_overrun") begin
             test_irq_overrun();
-            end_test();
+            test_done();
+        end
+    end
+
+    initial begin
+        #1;
+        if (chosen("spi_reset")) begin
+            wait_turn("spi_reset");
+            test_spi_reset();
+            test_done();
         end
     end
 

@@ -57,12 +57,19 @@
         $finish;
     endtask
 
+    // A later watchdog replaces the one before it, so that the second test of
+    // a run gets its own limit.
+    int watchdog_number = 0;
+
     task automatic start_watchdog(input real limit_us);
+        int number = ++watchdog_number;
         fork
             begin
                 #(limit_us * 1000.0);
-                fail($sformatf("watchdog: test still running after %0.0f us", limit_us));
-                end_test();
+                if (number == watchdog_number) begin
+                    fail($sformatf("watchdog: test still running after %0.0f us", limit_us));
+                    end_test();
+                end
             end
         join_none
     endtask

@@ -1407,3 +1407,44 @@
         check_reg(CTRL, 1, PRUNE, "CTRL after rst_n with CTRL.irq_overrun set");
         overrun_burst(1'b0, "after rst_n");
     endtask
+
+    // RST_N IN A READ FRAME
+    // FLOOR is all ones, and rst_n falls after the first data bit of a read of
+    // it. spi_csn stays low through the 300 ns of the reset and two bytes
+    // after it. spi_miso must be low from the fall of rst_n to the end of the
+    // frame, after every edge of spi_sck, and a read in the next frame gives
+    // the reset value.
+    task automatic test_spi_reset();
+        logic [7:0] rx[$];
+        int checks = 0;
+        int highs = 0;
+        start_watchdog(200.0);
+        chip_reset();
+        reg_write(FLOOR, {8'hFF, 8'hFF, 8'hFF, 8'hFF});
+        check_reg(FLOOR, 4, 32'hFFFFFFFF, "FLOOR written with all ones");
+        spi_edges = 0;
+        fork
+            begin
+                wait (spi_edges == 34);
+                #5;
+                fork
+                    pulse_reset(300.0);
+                join_none
+                #1;
+                while (spi_csn === 1'b0) begin
+                    checks++;
+                    if (spi_miso !== 1'b0) highs++;
+                    @(spi_sck or spi_csn);
+                    #1;
+                end
+            end
+        join_none
+        spi_frame({8'h03, 8'h00, 8'h04, 8'h00, 8'h00, 8'h00, 8'h00}, rx);
+        if (checks < 40) fail($sformatf("only %0d spi_miso checks after rst_n in a read frame", checks));
+        if (highs != 0) begin
+            fail($sformatf("spi_miso high at %0d of %0d checks from the fall of rst_n to the end of a read frame",
+                           highs, checks));
+        end
+        check_reg(FLOOR, 4, 1, "FLOOR read after rst_n in a read frame");
+        check_reg(ID, 1, 8'hD7, "ID read after rst_n in a read frame");
+    endtask
