@@ -63,7 +63,7 @@
       "+test=match",
       "+test=select",
       "+test=screen",
-      "+test=drain",
+      "+test=drain +then=drain_edge",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=env2",
       "+test=flat",

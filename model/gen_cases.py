@@ -399,6 +399,43 @@ def make_spi(folder):
     case.write(folder)
 
 
+# CTRL.run CLEARED AS THE NEXT PASS STARTS
+# Pruning off and every threshold at its top, so that window held survives
+# for every lane. The window after it is screened or not, as CTRL.run falls
+# before or after its pass starts. When it is screened its key must lose to
+# the held one's, so that exactly window held is swept either way. The same
+# stream serves the trials after self-tests, whose memories are zero.
+
+def make_drain_edge(folder):
+    held = am.WINDOW - 1
+    for seed in range(1600, 1800):
+        rng = np.random.default_rng(seed)
+        samples = noise(rng, held + 2, 1500)
+        loaded = am.QuerySet()
+        loaded.set_query(0, 0, window_z(samples, held))
+        zero = am.QuerySet()
+        for queries in (loaded, zero):
+            queries.threshold[0, :] = THRESH_MAX
+        cases = [Case("drain_edge", samples, loaded, prune=False), Case("drain_edge_bist", samples, zero, prune=False)]
+        if any(case.results.key[0, case.results.index(held + 1)] <= case.results.key[0, case.results.index(held)]
+               for case in cases):
+            continue
+        for case in cases:
+            r = case.results
+            outcomes = []
+            for screened in (lambda n: n == held, None):
+                swept, selector = am.select(r, 0, [held, held + 1], screened=screened)
+                assert not selector.ambiguous and swept == [held], swept
+                outcomes.append(selector.drops)
+            assert outcomes == [0, 1], outcomes
+            case.records = r.records(held, 0)
+            assert len(case.records) == am.NUM_LANES
+            case.params = [len(samples), held]
+            case.write(folder)
+        return
+    raise RuntimeError("no seed gives a screened window that loses to the held one")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -406,7 +443,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_hex(os.path.join(args.out, "lanes.hex"), [am.NUM_LANES], 2)
     for make in (make_virus, make_match, make_select, make_screen, make_drain, make_mbist, make_flat,
-                 make_overflow, make_resets, make_spi):
+                 make_overflow, make_resets, make_spi, make_drain_edge):
         make(args.out)
 
 

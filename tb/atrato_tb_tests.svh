@@ -1448,3 +1448,132 @@
         check_reg(FLOOR, 4, 1, "FLOOR read after rst_n in a read frame");
         check_reg(ID, 1, 8'hD7, "ID read after rst_n in a read frame");
     endtask
+
+    // A self-test leaves every macro at zero, so that a case loads only the
+    // words of its own lanes.
+    task automatic clear_memories();
+        @(posedge clk);
+        #1 bist_en = 1'b1;
+        wait_clk_until(1'b1, 6000, "bist_done", 1);
+        expect_equal(bist_fail, 0, "bist_fail of the self-test that clears the memories");
+        bist_en = 1'b0;
+        repeat (6) @(posedge clk);
+    endtask
+
+    // CTRL.run CLEARED AS THE NEXT PASS STARTS
+    // Window 127 survives with pruning off and is held, and sample 128 is
+    // taken on an if_clk edge 0.1 to 0.4 ns after a clk edge. CTRL.run falls d
+    // clk cycles after that edge, by the last bit of a CTRL write or by a
+    // rising bist_en. The next window then either gets no pass, or is
+    // screened, compared with the held window and dropped, so every trial
+    // makes exactly one candidate. Each trial starts with CTRL.clear.
+    localparam int WRITE_FIRST = 57;
+    localparam int WRITE_LAST = 81;
+    localparam int BIST_FIRST = 71;
+    localparam int BIST_LAST = 82;
+    localparam int SAMPLE_EDGE = 50;        // if_clk edges from the phase found to the sample
+
+    task automatic drain_trial(input int cycles, input bit self_test, output int outcome);
+        string source = "a CTRL write";
+        longint candidates;
+        longint drops;
+        int first;
+        if (self_test) source = "bist_en";
+        write8(CTRL, CLEAR);
+        start_feed(0, WINDOW - 1, 4);
+        wait_feed_done();
+        repeat (300) @(posedge clk);
+        write8(CTRL, RUN);
+        first = received.size();
+        last_end = '1;
+        last_lane = -1;
+        start_feed(WINDOW - 1, WINDOW);
+        wait_feed_done();
+        repeat (400) @(posedge clk);
+        do @(posedge if_clk); while ($realtime - clk_rise < 0.1 || $realtime - clk_rise >= 0.4);
+        fork
+            begin
+                repeat (SAMPLE_EDGE - 1) @(posedge if_clk);
+                #2 smp_data = stream[WINDOW];
+                smp_valid = 1'b1;
+                @(posedge if_clk);
+                #2 smp_valid = 1'b0;
+            end
+            if (self_test) begin
+                #(SAMPLE_EDGE * IF_PERIOD + cycles * clk_period);
+                bist_en = 1'b1;
+            end else begin
+                // the last rising spi_sck edge of a frame comes 31.5 periods after its start
+                #(SAMPLE_EDGE * IF_PERIOD + cycles * clk_period - 31.5 * SCK_PERIOD);
+                write8(CTRL, 8'h00);
+            end
+        join
+        if (self_test) begin
+            wait_clk_until(1'b1, 14000, "bist_done", 1);
+            expect_equal(bist_fail, 0, "bist_fail of a self-test as the next pass starts");
+            bist_en = 1'b0;
+            repeat (6) @(posedge clk);
+        end
+        wait_idle(40.0);
+        wait_quiet();
+        check_directed(first);
+        read_value(CANDIDATES, 2, candidates);
+        read_value(CAND_DROPS, 2, drops);
+        if (candidates != 1 || drops > 1) begin
+            fail($sformatf("CANDIDATES %0d and CAND_DROPS %0d with CTRL.run cleared %0d clk cycles after a sample by %s, expected 1 and 0 or 1",
+                           candidates, drops, cycles, source));
+        end
+        outcome = int'(candidates * 2 + drops);
+    endtask
+
+    // Outcomes are CANDIDATES * 2 + CAND_DROPS: 2 where the next window got no
+    // pass, 3 where it was screened and dropped. A window screened at d is
+    // screened at every later d too.
+    task automatic drain_sweep(input int first_cycle, input int last_cycle, input bit self_test,
+                               input bit bracket);
+        int outcomes[$];
+        int dropped = 0;
+        int skipped = 0;
+        string what = "CTRL.run written 0";
+        if (self_test) what = "bist_en";
+        for (int cycles = first_cycle; cycles <= last_cycle; cycles++) begin
+            int outcome;
+            drain_trial(cycles, self_test, outcome);
+            outcomes.push_back(outcome);
+            if (outcome == 2 && dropped > 0) begin
+                fail($sformatf("%s %0d clk cycles after a sample: no pass for the next window, but one at fewer cycles",
+                               what, cycles));
+            end
+            if (outcome == 2) skipped++;
+            if (outcome == 3) dropped++;
+        end
+        $display("%s as the next pass starts: %0d trials with the next window screened and dropped, %0d with no pass for it",
+                 what, dropped, skipped);
+        $write("%s as the next pass starts, CANDIDATES * 2 + CAND_DROPS from %0d clk cycles:", what, first_cycle);
+        foreach (outcomes[i]) $write(" %0d", outcomes[i]);
+        $display("");
+        if (bracket && (dropped == 0 || skipped == 0)) begin
+            fail($sformatf("the trials of %s did not bracket the start of the next pass", what));
+        end
+    endtask
+
+    task automatic test_drain_edge();
+        start_watchdog(6000.0);
+        chip_reset();
+        records_allowed = 1'b1;
+        table_check = 1'b1;
+        mask_check = 1'b1;
+        clear_memories();
+
+        // after self-tests, with every macro at zero
+        load_case("drain_edge_bist");
+        write_thresholds();
+        drain_sweep(BIST_FIRST, BIST_LAST, 1'b1, 1'b0);
+
+        // with window 127 an exact copy of query 0
+        load_case("drain_edge", 1'b1);
+        load_query(0, 0, WINDOW);
+        load_env(0, 0, WINDOW);
+        write_thresholds();
+        drain_sweep(WRITE_FIRST, WRITE_LAST, 1'b0, 1'b1);
+    endtask
