@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=match",
+      "+test=match +then=bank_run",
       "+test=select",
       "+test=screen",
       "+test=drain +then=drain_edge",

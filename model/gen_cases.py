@@ -399,6 +399,51 @@ def make_spi(folder):
     case.write(folder)
 
 
+# BANK SWITCH INSIDE A RUN
+# Window held survives on bank 0 alone, from a noisy copy whose threshold is
+# its own bound or distance, whichever is larger. Bank 1 holds the exact z of
+# the next window. With bank 1 selected between the two, both are swept.
+
+def make_bank_run(folder):
+    held = 150
+    for seed in range(1400, 1600):
+        rng = np.random.default_rng(seed)
+        samples = noise(rng, held + 4, 1500)
+        queries = am.QuerySet()
+        spread = int(rng.integers(20, 301))
+        z = np.array(window_z(samples, held))
+        queries.set_query(0, 0, np.clip(z + rng.integers(-spread, spread + 1, am.WINDOW), am.Z_MIN, am.Z_MAX))
+        queries.set_query(1, 0, window_z(samples, held + 1))
+        probe = am.WindowResults(samples, queries, banks=(0,))
+        bound = int(probe.bound[0, probe.index(held), 0])
+        if bound == 0:
+            continue
+        queries.threshold[0, 0] = max(bound, int(probe.distance[0, probe.index(held), 0]))
+        case = Case("bank_run", samples, queries, banks=(0, 1))
+        r = case.results
+        if survivors(r, 0, range(am.WINDOW - 1, held + 1)) != [held]:
+            continue
+        if survivors(r, 1, range(held + 1, len(samples))) != [held + 1]:
+            continue
+
+        def bank_of(n):
+            return 0 if n <= held else 1
+
+        expected = r.records(held, 0) + r.records(held + 1, 1)
+        assert len(expected) == 2 and r.mask[1, r.index(held + 1)] == r.mask[0, r.index(held)] == 1
+        swept, selector = am.select(r, 0, range(am.WINDOW - 1, len(samples)), bank_of=bank_of)
+        assert not selector.ambiguous, selector.ambiguous
+        records = []
+        for end_sample in swept:
+            records += r.records(end_sample, bank_of(end_sample))
+        assert swept == [held, held + 1] and records == expected, swept
+        case.records = records
+        case.params = [len(samples), held, selector.drops, len(swept)]
+        case.write(folder)
+        return
+    raise RuntimeError("no seed gives a bank switch inside a run")
+
+
 # CTRL.run CLEARED AS THE NEXT PASS STARTS
 # Pruning off and every threshold at its top, so that window held survives
 # for every lane. The window after it is screened or not, as CTRL.run falls
@@ -443,7 +488,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_hex(os.path.join(args.out, "lanes.hex"), [am.NUM_LANES], 2)
     for make in (make_virus, make_match, make_select, make_screen, make_drain, make_mbist, make_flat,
-                 make_overflow, make_resets, make_spi, make_drain_edge):
+                 make_overflow, make_resets, make_spi, make_drain_edge, make_bank_run):
         make(args.out)
 
 

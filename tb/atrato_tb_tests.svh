@@ -1577,3 +1577,39 @@
         write_thresholds();
         drain_sweep(WRITE_FIRST, WRITE_LAST, 1'b0, 1'b1);
     endtask
+
+    // BANK SWITCH INSIDE A RUN
+    // Window held survives on bank 0 and is held while the DTW lanes are
+    // idle. Bank 1 is selected in a pause of the feed, and the next window
+    // survives there for the same lane with a smaller key. Bounds of two
+    // banks are never compared, so the held window is swept and the next one
+    // is queued behind it, each reporting in its own bank.
+    task automatic test_bank_run();
+        int held;
+        int first;
+        start_watchdog(3000.0);
+        chip_reset();
+        records_allowed = 1'b1;
+        table_check = 1'b1;
+        mask_check = 1'b1;
+        clear_memories();
+        load_case("bank_run", 1'b1);
+        held = int'(params[1]);
+        load_query(0, 0, 2 * WINDOW);
+        load_env(0, 0, WINDOW);
+        load_env(0, WINDOW, WINDOW);
+        write_thresholds();
+        write8(CTRL, RUN | PRUNE);
+        first = received.size();
+        start_feed(0, held + 1);
+        pause_feed();
+        write8(CTRL, RUN | PRUNE | BANK);
+        start_feed(held + 1, stream_length);
+        wait_feed_done();
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[2], "CAND_DROPS against the model, bank switched inside a run");
+        check_reg(CANDIDATES, 2, params[3], "CANDIDATES against the model, bank switched inside a run");
+    endtask
