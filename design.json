@@ -62,7 +62,7 @@
       "+test=virus",
       "+test=match +then=bank_run",
       "+test=select",
-      "+test=screen",
+      "+test=screen +then=exact_copy",
       "+test=drain +then=drain_edge",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=env2",

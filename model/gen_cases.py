@@ -399,6 +399,67 @@ def make_spi(folder):
     case.write(folder)
 
 
+# EXACT COPY AMONG WINDOWS OF EQUAL BOUND
+# A smooth shape, so that the windows shifted by a few samples from its exact
+# copy fit the envelope and tie with its bound of 0. They are all swept with
+# D > 0 or dropped, and only the exact copy may make a record.
+
+EXACT_END = 282
+
+
+def smooth_shape(rng):
+    """f(t) of two sines on an offset, clipped to the sample range."""
+    a1, f1 = rng.uniform(300, 1800), rng.uniform(0.5, 3)
+    a2, f2 = rng.uniform(0, 400), rng.uniform(2, 6)
+    p1, p2 = rng.uniform(0, 2 * np.pi, 2)
+    mu = rng.uniform(-300, 300)
+
+    def f(t):
+        t = np.asarray(t, dtype=float)
+        value = mu + a1 * np.sin(p1 + 2 * np.pi * f1 * t / am.WINDOW) + a2 * np.sin(p2 + 2 * np.pi * f2 * t / am.WINDOW)
+        return [int(v) for v in np.clip(np.round(value), -2048, 2047)]
+
+    return f
+
+
+def make_exact_copy(folder):
+    # windows of bound 0 wanted before and after the exact copy
+    plans = {"exact_copy_before": (True, False), "exact_copy_after": (False, True), "exact_copy_both": (True, True)}
+    found = {}
+    for seed in range(1100, 1400):
+        rng = np.random.default_rng(seed)
+        f = smooth_shape(rng)
+        samples = noise(rng, 147, 1800) + f(range(-8, am.WINDOW + 8)) + noise(rng, 30, 1800)
+        queries = am.QuerySet()
+        queries.set_query(0, 0, am.normalize(f(range(am.WINDOW))))
+        windows = list(range(am.WINDOW - 1, len(samples)))
+        probe = am.WindowResults(samples, queries, banks=(0,), dtw=False)
+        alive = survivors(probe, 0, windows)
+        if EXACT_END not in alive or alive != list(range(alive[0], alive[-1] + 1)) or len(alive) > 6:
+            continue
+        sides = (alive[0] < EXACT_END, alive[-1] > EXACT_END)
+        name = next((name for name, wanted in plans.items() if wanted == sides and name not in found), None)
+        if name is None or any(probe.mask[0, probe.index(n)] != 1 for n in alive):
+            continue
+        case = Case(name, samples, queries)
+        r = case.results
+        if any(r.distance[0, r.index(n), 0] == 0 for n in alive if n != EXACT_END):
+            continue
+        swept, selector, records = swept_records(case, 0, windows)
+        expected = [am.make_record(0, 0, 0, EXACT_END)]
+        assert r.records(EXACT_END, 0) == expected
+        assert records == expected, (name, alive, swept)
+        case.records = records
+        case.params = [len(samples), EXACT_END, selector.drops, len(swept)]
+        found[name] = case
+        if len(found) == len(plans):
+            break
+    if len(found) != len(plans):
+        raise RuntimeError("no seed gives every plan of windows of equal bound")
+    for case in found.values():
+        case.write(folder)
+
+
 # BANK SWITCH INSIDE A RUN
 # Window held survives on bank 0 alone, from a noisy copy whose threshold is
 # its own bound or distance, whichever is larger. Bank 1 holds the exact z of
@@ -488,7 +549,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_hex(os.path.join(args.out, "lanes.hex"), [am.NUM_LANES], 2)
     for make in (make_virus, make_match, make_select, make_screen, make_drain, make_mbist, make_flat,
-                 make_overflow, make_resets, make_spi, make_drain_edge, make_bank_run):
+                 make_overflow, make_resets, make_spi, make_drain_edge, make_bank_run, make_exact_copy):
         make(args.out)
 
 

@@ -374,7 +374,7 @@ module atrato_tb;
 
     function automatic bit second_test(input string name);
         case (name)
-            "bank_run", "drain_edge", "spi_reset": return 1'b1;
+            "exact_copy", "bank_run", "drain_edge", "spi_reset": return 1'b1;
             default: return 1'b0;
         endcase
     endfunction
@@ -504,6 +504,15 @@ module atrato_tb;
         #1;
         if (test_name == "irq_overrun") begin
             test_irq_overrun();
+            test_done();
+        end
+    end
+
+    initial begin
+        #1;
+        if (chosen("exact_copy")) begin
+            wait_turn("exact_copy");
+            test_exact_copy();
             test_done();
         end
     end

@@ -1613,3 +1613,38 @@
         check_reg(CAND_DROPS, 2, params[2], "CAND_DROPS against the model, bank switched inside a run");
         check_reg(CANDIDATES, 2, params[3], "CANDIDATES against the model, bank switched inside a run");
     endtask
+
+    // EXACT COPY AMONG WINDOWS OF EQUAL BOUND
+    // Three streams of a smooth shape whose exact copy ends at sample 282,
+    // with a few shifted windows of the same bound 0 before it, after it or
+    // on both sides. Every threshold is 0, so only the exact copy may report,
+    // at its own end sample with D = 0.
+    task automatic test_exact_copy();
+        string streams[3] = '{"exact_copy_before", "exact_copy_after", "exact_copy_both"};
+        start_watchdog(4000.0);
+        chip_reset();
+        records_allowed = 1'b1;
+        table_check = 1'b1;
+        mask_check = 1'b1;
+        clear_memories();
+        foreach (streams[i]) begin
+            int first;
+            load_case(streams[i], 1'b1);
+            write8(CTRL, PRUNE | CLEAR);
+            load_query(0, 0, WINDOW);
+            load_env(0, 0, WINDOW);
+            write_thresholds();
+            write8(CTRL, RUN | PRUNE);
+            last_end = '1;
+            last_lane = -1;
+            first = received.size();
+            start_feed(0, stream_length);
+            wait_feed_done();
+            wait_idle(60.0);
+            wait_quiet();
+            check_directed(first);
+            check_accounting(first, 1'b0);
+            check_reg(CAND_DROPS, 2, params[2], {"CAND_DROPS against the model, case ", case_name});
+            check_reg(CANDIDATES, 2, params[3], {"CANDIDATES against the model, case ", case_name});
+        end
+    endtask
