@@ -1460,6 +1460,14 @@
         repeat (6) @(posedge clk);
     endtask
 
+    // The samples of the fill phase make no window, so they come faster.
+    task automatic fill_then_feed(input int last);
+        start_feed(0, WINDOW - 1, 4);
+        wait_feed_done();
+        start_feed(WINDOW - 1, last);
+        wait_feed_done();
+    endtask
+
     // CTRL.run CLEARED AS THE NEXT PASS STARTS
     // Window 127 survives with pruning off and is held, and sample 128 is
     // taken on an if_clk edge 0.1 to 0.4 ns after a clk edge. CTRL.run falls d
@@ -1470,7 +1478,7 @@
     localparam int WRITE_FIRST = 57;
     localparam int WRITE_LAST = 81;
     localparam int BIST_FIRST = 71;
-    localparam int BIST_LAST = 82;
+    localparam int BIST_LAST = 80;
     localparam int SAMPLE_EDGE = 50;        // if_clk edges from the phase found to the sample
 
     task automatic drain_trial(input int cycles, input bit self_test, output int outcome);
@@ -1601,7 +1609,7 @@
         write_thresholds();
         write8(CTRL, RUN | PRUNE);
         first = received.size();
-        start_feed(0, held + 1);
+        fill_then_feed(held + 1);
         pause_feed();
         write8(CTRL, RUN | PRUNE | BANK);
         start_feed(held + 1, stream_length);
@@ -1638,8 +1646,7 @@
             last_end = '1;
             last_lane = -1;
             first = received.size();
-            start_feed(0, stream_length);
-            wait_feed_done();
+            fill_then_feed(stream_length);
             wait_idle(60.0);
             wait_quiet();
             check_directed(first);
