@@ -357,9 +357,9 @@ module atrato_tb;
     // TEST SELECTION
     // Each test is its own process, which keeps the simulator's code for any
     // one of them small. The sign-off allows twelve runs, so +then=NAME runs
-    // test NAME in the same run after the first one. Only the tests that
-    // load their own memories over SPI can come second, because the macro
-    // models preload the files of the first.
+    // test NAME in the same run after the first one. Only tests that start
+    // with a reset and load the memories they use can come second, because
+    // the macro models preload the files of the first test.
     string test_name;
     string then_name = "";
     bit    first_done = 1'b0;
