@@ -26,10 +26,13 @@ foreach pin [all_registers -clock $core_clock -clock_pins] {
 set register_arrivals [lsort -real $register_arrivals]
 set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 
+# A branch that reaches two macros gets a delay chain for each, so that no buffer drives a wire from one macro to
+# the other.
 set macro_nets {}
 foreach pin [get_pins -of_objects $macros -filter "name =~ *_CLK"] {
     if {[clock_arrival $pin] eq ""} continue
-    dict lappend macro_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    set branch [list [get_full_name [get_nets -of_objects $pin]] [get_full_name [get_cells -of_objects $pin]]]
+    dict lappend macro_nets $branch $pin
 }
 set delays 0
 dict for {net pins} $macro_nets {
@@ -43,7 +46,8 @@ dict for {net pins} $macro_nets {
         estimate_parasitics -placement
         sta::find_timing_cmd 0
     }
-    utl::info FLW 930 [format "%s: %.3f ns against a register median of %.3f ns" $net [clock_arrival [lindex $pins 0]] $median]
+    utl::info FLW 930 [format "%s: %.3f ns against a register median of %.3f ns" [join $net " at "] \
+        [clock_arrival [lindex $pins 0]] $median]
 }
 utl::info FLW 931 "$delays buffers on the macro clock branches"
 

@@ -10,7 +10,8 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set middle_x [expr {($core_left + $core_right) / 2}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
-set channel 40.0
+# Channels of 40 um overflowed on their vertical layers, and macro_channels counts gaps up to 60 um as channels.
+set channel 56.0
 
 set roles {}
 foreach inst [$block getInsts] {
@@ -48,7 +49,7 @@ proc size_of {inst} {
 }
 
 # Locations snap to the site and row grid of the core, away from the centre so that no channel shrinks below
-# 40 um, and never past the core edge.
+# its width, and never past the core edge.
 proc put {inst x y orientation} {
     upvar 1 core_left core_left core_bottom core_bottom core_top core_top middle_x middle_x middle_y middle_y
     lassign [size_of $inst] width height

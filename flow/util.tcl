@@ -110,6 +110,10 @@ proc legalize_only {cells} {
 # both. Rectangles in database units.
 proc macro_channels {block} {
     set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    # Each channel runs on two gcell rows past the ends of its macros, so that its wires turn onto the horizontal
+    # layers within its count.
+    set overhang [expr {round(12.6 * $dbu)}]
     set boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "BLOCK"} { lappend boxes [$inst getBBox] }
@@ -120,8 +124,8 @@ proc macro_channels {block} {
             set gap [expr {[$east xMin] - [$west xMax]}]
             if {$gap <= 0 || $gap >= 60 * $dbu} continue
             if {[$west yMin] >= [$east yMax] || [$east yMin] >= [$west yMax]} continue
-            lappend channels [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] [$east xMin] \
-                [expr {max([$west yMax], [$east yMax])}]]
+            lappend channels [list [$west xMax] [expr {max([$core yMin], min([$west yMin], [$east yMin]) - $overhang)}] \
+                [$east xMin] [expr {min([$core yMax], max([$west yMax], [$east yMax]) + $overhang)}]]
         }
     }
     return $channels
