@@ -9,7 +9,7 @@ END UNITS
 MACRO atrato_chip
   FOREIGN atrato_chip 0 0 ;
   CLASS BLOCK ;
-  SIZE 2840 BY 1954 ;
+  SIZE 2840 BY 1969 ;
   PIN bist_done
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -17,7 +17,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1771 1814 1841 1884 ;
+        RECT  1771 1829 1841 1899 ;
     END
   END bist_done
   PIN bist_en
@@ -27,7 +27,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  999 1814 1069 1884 ;
+        RECT  999 1829 1069 1899 ;
     END
   END bist_en
   PIN bist_fail[0]
@@ -37,7 +37,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 732 2770 802 ;
+        RECT  2700 737 2770 807 ;
     END
   END bist_fail[0]
   PIN bist_fail[1]
@@ -47,7 +47,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 820 2770 890 ;
+        RECT  2700 826 2770 896 ;
     END
   END bist_fail[1]
   PIN bist_fail[2]
@@ -57,7 +57,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 908 2770 978 ;
+        RECT  2700 915 2770 985 ;
     END
   END bist_fail[2]
   PIN bist_fail[3]
@@ -67,7 +67,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 996 2770 1066 ;
+        RECT  2700 1004 2770 1074 ;
     END
   END bist_fail[3]
   PIN bist_fail[4]
@@ -77,7 +77,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 1084 2770 1154 ;
+        RECT  2700 1093 2770 1163 ;
     END
   END bist_fail[4]
   PIN bist_fail[5]
@@ -87,7 +87,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 1172 2770 1242 ;
+        RECT  2700 1182 2770 1252 ;
     END
   END bist_fail[5]
   PIN bist_fail[6]
@@ -97,7 +97,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 1260 2770 1330 ;
+        RECT  2700 1271 2770 1341 ;
     END
   END bist_fail[6]
   PIN bist_fail[7]
@@ -107,7 +107,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 1348 2770 1418 ;
+        RECT  2700 1360 2770 1430 ;
     END
   END bist_fail[7]
   PIN bist_fail[8]
@@ -117,7 +117,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2340 1814 2410 1884 ;
+        RECT  2340 1829 2410 1899 ;
     END
   END bist_fail[8]
   PIN bist_fail[9]
@@ -127,7 +127,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2157 1814 2227 1884 ;
+        RECT  2157 1829 2227 1899 ;
     END
   END bist_fail[9]
   PIN clk
@@ -137,7 +137,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1385 1814 1455 1884 ;
+        RECT  1385 1829 1455 1899 ;
     END
   END clk
   PIN if_clk
@@ -157,7 +157,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  613 1814 683 1884 ;
+        RECT  613 1829 683 1899 ;
     END
   END irq
   PIN res_data[0]
@@ -257,7 +257,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 762 140 832 ;
+        RECT  70 767 140 837 ;
     END
   END rst_n
   PIN scan_en
@@ -267,7 +267,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 952 140 1022 ;
+        RECT  70 959 140 1029 ;
     END
   END scan_en
   PIN smp_data[0]
@@ -407,7 +407,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1142 140 1212 ;
+        RECT  70 1151 140 1221 ;
     END
   END spi_csn
   PIN spi_miso
@@ -417,7 +417,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1332 140 1402 ;
+        RECT  70 1343 140 1413 ;
     END
   END spi_miso
   PIN spi_mosi
@@ -427,7 +427,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1237 140 1307 ;
+        RECT  70 1247 140 1317 ;
     END
   END spi_mosi
   PIN spi_sck
@@ -437,7 +437,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1047 140 1117 ;
+        RECT  70 1055 140 1125 ;
     END
   END spi_sck
   PIN test_mode
@@ -447,7 +447,7 @@ MACRO atrato_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 857 140 927 ;
+        RECT  70 863 140 933 ;
     END
   END test_mode
   PIN IOVDD
@@ -455,11 +455,11 @@ MACRO atrato_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 536 2770 606 ;
+        RECT  2700 539 2770 609 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  70 657 140 727 ;
+        RECT  70 661 140 731 ;
     END
     PORT
       LAYER TopMetal2 ;
@@ -475,11 +475,11 @@ MACRO atrato_chip
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 634 2770 704 ;
+        RECT  2700 638 2770 708 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  70 552 140 622 ;
+        RECT  70 555 140 625 ;
     END
     PORT
       LAYER TopMetal2 ;
@@ -495,27 +495,27 @@ MACRO atrato_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 1446 2770 1516 ;
+        RECT  2700 1459 2770 1529 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 340 2770 410 ;
+        RECT  2700 341 2770 411 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1578 1814 1648 1884 ;
+        RECT  1578 1829 1648 1899 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  806 1814 876 1884 ;
+        RECT  806 1829 876 1899 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1437 140 1507 ;
+        RECT  70 1449 140 1519 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  70 342 140 412 ;
+        RECT  70 343 140 413 ;
     END
   END VDD
   PIN VSS
@@ -523,44 +523,44 @@ MACRO atrato_chip
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 1544 2770 1614 ;
+        RECT  2700 1558 2770 1628 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2700 438 2770 508 ;
+        RECT  2700 440 2770 510 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1964 1814 2034 1884 ;
+        RECT  1964 1829 2034 1899 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1192 1814 1262 1884 ;
+        RECT  1192 1829 1262 1899 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1542 140 1612 ;
+        RECT  70 1555 140 1625 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  70 447 140 517 ;
+        RECT  70 449 140 519 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2840 1954 ;
+     RECT  0 0 2840 1969 ;
     LAYER Metal2 ;
-     RECT  0 0 2840 1954 ;
+     RECT  0 0 2840 1969 ;
     LAYER Metal3 ;
-     RECT  0 0 2840 1954 ;
+     RECT  0 0 2840 1969 ;
     LAYER Metal4 ;
-     RECT  0 0 2840 1954 ;
+     RECT  0 0 2840 1969 ;
     LAYER Metal5 ;
-     RECT  0 0 2840 1954 ;
+     RECT  0 0 2840 1969 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2840 1954 ;
+     RECT  0 0 2840 1969 ;
     LAYER TopMetal2 ;
-     RECT  70 70 2770 1884 ;
+     RECT  70 70 2770 1899 ;
   END
 END atrato_chip
 END LIBRARY
