@@ -35,9 +35,7 @@ export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = flow/pdn.tcl
 # Straps from the north supply pads to the core ring
 export POST_PDN_TCL = flow/after_pdn.tcl
-# Signals route from Metal2 up. Metal1 keeps the cell pins and rails, and the wires that global routing laid on
-# its small share overflowed there while Metal3 and Metal5 had room.
-export MIN_ROUTING_LAYER = Metal2
+export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export DONT_BUFFER_PORTS = 1
 # Repair would otherwise take input pads for buffers.

@@ -1,8 +1,11 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # LAYER CAPACITY
-# Metal2 holds the escapes of the cell pins, so the global router counts only part of its tracks, which leaves
-# the detailed router room to reach the pins.
+# Metal1 holds the cell pins and rails and Metal2 their escapes, so the global router counts only part of their
+# tracks, which leaves the detailed router room to reach the pins. Global routing takes no Metal1 track, because
+# the wires it laid on a small share of them overflowed while Metal3 and Metal5 had room; the detailed router
+# still routes on Metal1.
+set_global_routing_layer_adjustment Metal1 1.0
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
