@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=virus",
       "+test=match +then=bank_run",
-      "+test=select",
+      "+test=select +then=held_distance",
       "+test=screen +then=exact_copy",
       "+test=drain +then=drain_edge",
       "+test=mbist",

@@ -542,6 +542,71 @@ def make_drain_edge(folder):
     raise RuntimeError("no seed gives a screened window that loses to the held one")
 
 
+# STORED DISTANCE OF THE HELD WINDOW
+# A smooth shape plus a component that alternates every sample, so that the
+# diagonal distance rises at odd shifts while the envelope still covers every
+# shift with bound 0. The query is the shape a fraction of a sample off with a
+# wider alternation, so no window is an exact copy. Window held, the first of
+# three survivors of bound 0, beats the second on the distances that the
+# second's pass measures for both, and keeps its own from that pass. The third
+# beats that kept distance and is swept. Its own distance is above the first
+# term of its pass, the value that a kept distance would hold if it were
+# overwritten at the pick.
+
+HELD_LEAD = 10              # noise samples before the shape
+HELD_TAIL = 4
+
+
+def alternating(t, amplitude):
+    return amplitude * np.where(np.asarray(t) % 2 == 0, 1.0, -1.0)
+
+
+def make_held_distance(folder):
+    held = HELD_LEAD + am.WINDOW - 1
+    run = [held, held + 1, held + 2]
+    for seed in range(1800, 2000):
+        rng = np.random.default_rng(seed)
+        f = smooth_shape(rng)
+        flip = rng.uniform(60, 250)
+        wider = rng.uniform(40, 150)
+        offset = rng.uniform(-0.5, 0.5)
+        t = np.arange(-2, am.WINDOW)
+        shape = np.clip(np.round(np.array(f(t)) + alternating(t, flip)), -2048, 2047)
+        samples = noise(rng, HELD_LEAD, 1800) + [int(v) for v in shape] + noise(rng, HELD_TAIL, 1800)
+        i = np.arange(am.WINDOW)
+        query = np.clip(np.round(np.array(f(i + offset)) + alternating(i, flip + wider)), -2048, 2047)
+        queries = am.QuerySet()
+        queries.set_query(0, 0, am.normalize([int(v) for v in query]))
+        probe = am.WindowResults(samples, queries, banks=(0,))
+        rows = [probe.index(n) for n in run]
+        bounds = [int(probe.bound[0, k, 0]) for k in rows]
+        diagonal = [int(probe.diagonal[0, k, 0]) for k in rows]
+        distance = [int(probe.distance[0, k, 0]) for k in rows]
+        first_term = abs(int(probe.z[rows[1], 0]) - int(queries.query[0, 0, 0])) >> am.DIAGONAL_SHIFT
+        if bounds != [0, 0, 0] or not diagonal[1] > diagonal[0] > diagonal[2] > first_term:
+            continue
+        if distance[0] == distance[2]:
+            continue
+        queries.threshold[0, 0] = max(distance[0], distance[2])
+        case = Case("held_distance", samples, queries)
+        r = case.results
+        windows = list(range(am.WINDOW - 1, len(samples)))
+        if survivors(r, 0, windows) != run or any(r.mask[0, k] != 1 for k in rows):
+            continue
+        try:
+            swept, selector, records = swept_records(case, 0, windows)
+        except AssertionError:
+            continue
+        expected = r.records(held + 2, 0)
+        assert swept == [held + 2] and records == expected and len(expected) == 1, (swept, records)
+        assert len(r.records(held, 0)) == 1 and r.records(held, 0) != expected
+        case.records = records
+        case.params = [len(samples), held, selector.drops, len(swept)]
+        case.write(folder)
+        return
+    raise RuntimeError("no seed gives a held window that loses on its kept distance")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -549,7 +614,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_hex(os.path.join(args.out, "lanes.hex"), [am.NUM_LANES], 2)
     for make in (make_virus, make_match, make_select, make_screen, make_drain, make_mbist, make_flat,
-                 make_overflow, make_resets, make_spi, make_drain_edge, make_bank_run, make_exact_copy):
+                 make_overflow, make_resets, make_spi, make_drain_edge, make_bank_run, make_exact_copy,
+                 make_held_distance):
         make(args.out)
 
 

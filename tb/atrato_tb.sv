@@ -374,7 +374,7 @@ module atrato_tb;
 
     function automatic bit second_test(input string name);
         case (name)
-            "exact_copy", "bank_run", "drain_edge", "spi_reset": return 1'b1;
+            "exact_copy", "bank_run", "drain_edge", "spi_reset", "held_distance": return 1'b1;
             default: return 1'b0;
         endcase
     endfunction
@@ -540,6 +540,15 @@ module atrato_tb;
         if (chosen("spi_reset")) begin
             wait_turn("spi_reset");
             test_spi_reset();
+            test_done();
+        end
+    end
+
+    initial begin
+        #1;
+        if (chosen("held_distance")) begin
+            wait_turn("held_distance");
+            test_held_distance();
             test_done();
         end
     end

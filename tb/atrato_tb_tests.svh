@@ -1655,3 +1655,31 @@
             check_reg(CANDIDATES, 2, params[3], {"CANDIDATES against the model, case ", case_name});
         end
     endtask
+
+    // STORED DISTANCE OF THE HELD WINDOW
+    // Three windows of bound 0 in a row on lane 0. The first is held and
+    // beats the second on the distances of the second's pass, which it then
+    // keeps. The third beats that kept distance and is swept alone, so the
+    // only record is the third window's.
+    task automatic test_held_distance();
+        int first;
+        start_watchdog(2000.0);
+        chip_reset();
+        records_allowed = 1'b1;
+        table_check = 1'b1;
+        mask_check = 1'b1;
+        clear_memories();
+        load_case("held_distance", 1'b1);
+        load_query(0, 0, WINDOW);
+        load_env(0, 0, WINDOW);
+        write_thresholds();
+        write8(CTRL, RUN | PRUNE);
+        first = received.size();
+        fill_then_feed(stream_length);
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[2], "CAND_DROPS against the model, held window's kept distance");
+        check_reg(CANDIDATES, 2, params[3], "CANDIDATES against the model, held window's kept distance");
+    endtask
