@@ -132,6 +132,12 @@ to = ["u_core.u_spi.armed"]
 reason = "armed takes the reset pin directly, because the synchronized reset would swallow the first edges of the first frame. Within a frame its input equals its output, so a release there cannot upset it, and between frames spi_sck is still."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.shift_out"]
+reason = "The SPI shift register takes the reset pin directly, so that spi_miso falls as the reset asserts. Its release needs no synchronizer: within a frame the frame logic stays disarmed to the frame's end, so the register loads nothing, and between frames spi_csn high holds it in reset."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
