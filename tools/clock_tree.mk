@@ -1,5 +1,7 @@
 # CLOCK TREE
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and its repair then keeps that skew.
-# Release 1.1 holds skew at slow to 0.35 ns, and routing added 0.02 to 0.05 ns to the builder's skew, so the bound is
-# 0.3 ns. CTS_ARGS replaces the stock options, so the fanout and buffer distance are given again.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.3
+# Release 1.1 held skew at slow to 0.35 ns with a bound of 0.3 ns, where routing added 0.02 to 0.05 ns to the
+# builder's skew. The layout of release 2.1 built a tree of 41 levels under that bound, and routing took its skew at
+# slow from the builder's 0.31 to 0.46 ns. With 0.25 ns the builder made a tree of 2.8 to 3.1 ns, and the routed skew
+# at slow is 0.42 ns. CTS_ARGS replaces the stock options, so the fanout and buffer distance are given again.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.25
