@@ -552,59 +552,100 @@ def make_drain_edge(folder):
 # beats that kept distance and is swept. Its own distance is above the first
 # term of its pass, the value that a kept distance would hold if it were
 # overwritten at the pick.
+# The shape then comes again, so that the same three windows repeat. A window
+# that survives on lane 1 alone is swept from slot 0 across the pick of the
+# second copy's held window, which takes slot 1, and the sweep ends before that
+# window's verdict, so it is held there with the DTW lanes idle.
 
 HELD_LEAD = 10              # noise samples before the shape
 HELD_TAIL = 4
+HELD_GAP = 1                # noise samples before the second copy
+HELD_SWEPT = 14             # windows from the lane 1 survivor to the second copy's held window
 
 
 def alternating(t, amplitude):
     return amplitude * np.where(np.asarray(t) % 2 == 0, 1.0, -1.0)
 
 
-def make_held_distance(folder):
+def held_shape(seed):
+    """Stream, shape and queries of the first copy, or None where its three windows do not fit."""
     held = HELD_LEAD + am.WINDOW - 1
     run = [held, held + 1, held + 2]
-    for seed in range(1800, 2000):
+    rng = np.random.default_rng(seed)
+    f = smooth_shape(rng)
+    flip = rng.uniform(60, 250)
+    wider = rng.uniform(40, 150)
+    offset = rng.uniform(-0.5, 0.5)
+    t = np.arange(-2, am.WINDOW)
+    shape = [int(v) for v in np.clip(np.round(np.array(f(t)) + alternating(t, flip)), -2048, 2047)]
+    samples = noise(rng, HELD_LEAD, 1800) + shape + noise(rng, HELD_TAIL, 1800)
+    i = np.arange(am.WINDOW)
+    query = np.clip(np.round(np.array(f(i + offset)) + alternating(i, flip + wider)), -2048, 2047)
+    queries = am.QuerySet()
+    queries.set_query(0, 0, am.normalize([int(v) for v in query]))
+    probe = am.WindowResults(samples, queries, banks=(0,))
+    rows = [probe.index(n) for n in run]
+    bounds = [int(probe.bound[0, k, 0]) for k in rows]
+    diagonal = [int(probe.diagonal[0, k, 0]) for k in rows]
+    distance = [int(probe.distance[0, k, 0]) for k in rows]
+    first_term = abs(int(probe.z[rows[1], 0]) - int(queries.query[0, 0, 0])) >> am.DIAGONAL_SHIFT
+    if bounds != [0, 0, 0] or not diagonal[1] > diagonal[0] > diagonal[2] > first_term:
+        return None
+    if distance[0] == distance[2]:
+        return None
+    queries.threshold[0, 0] = max(distance[0], distance[2])
+    case = Case("held_distance", samples, queries)
+    r = case.results
+    windows = list(range(am.WINDOW - 1, len(samples)))
+    if survivors(r, 0, windows) != run or any(r.mask[0, k] != 1 for k in rows):
+        return None
+    try:
+        swept, _, records = swept_records(case, 0, windows)
+    except AssertionError:
+        return None
+    expected = r.records(held + 2, 0)
+    assert swept == [held + 2] and records == expected and len(expected) == 1, (swept, records)
+    assert len(r.records(held, 0)) == 1 and r.records(held, 0) != expected
+    return samples, shape, queries
+
+
+def make_held_distance(folder):
+    held = HELD_LEAD + am.WINDOW - 1
+    found = next((found for found in map(held_shape, range(1800, 2000)) if found is not None), None)
+    if found is None:
+        raise RuntimeError("no seed gives a held window that loses on its kept distance")
+    first, shape, queries = found
+    again = len(first) + HELD_GAP + am.WINDOW - 1
+    lead = again - HELD_SWEPT
+    for seed in range(2000, 2200):
         rng = np.random.default_rng(seed)
-        f = smooth_shape(rng)
-        flip = rng.uniform(60, 250)
-        wider = rng.uniform(40, 150)
-        offset = rng.uniform(-0.5, 0.5)
-        t = np.arange(-2, am.WINDOW)
-        shape = np.clip(np.round(np.array(f(t)) + alternating(t, flip)), -2048, 2047)
-        samples = noise(rng, HELD_LEAD, 1800) + [int(v) for v in shape] + noise(rng, HELD_TAIL, 1800)
-        i = np.arange(am.WINDOW)
-        query = np.clip(np.round(np.array(f(i + offset)) + alternating(i, flip + wider)), -2048, 2047)
-        queries = am.QuerySet()
-        queries.set_query(0, 0, am.normalize([int(v) for v in query]))
-        probe = am.WindowResults(samples, queries, banks=(0,))
-        rows = [probe.index(n) for n in run]
-        bounds = [int(probe.bound[0, k, 0]) for k in rows]
-        diagonal = [int(probe.diagonal[0, k, 0]) for k in rows]
-        distance = [int(probe.distance[0, k, 0]) for k in rows]
-        first_term = abs(int(probe.z[rows[1], 0]) - int(queries.query[0, 0, 0])) >> am.DIAGONAL_SHIFT
-        if bounds != [0, 0, 0] or not diagonal[1] > diagonal[0] > diagonal[2] > first_term:
-            continue
-        if distance[0] == distance[2]:
-            continue
-        queries.threshold[0, 0] = max(distance[0], distance[2])
+        samples = first + noise(rng, HELD_GAP, 1800) + shape + noise(rng, HELD_TAIL, 1800)
+        tight(queries, 0, 1, window_z(samples, lead), 100)
         case = Case("held_distance", samples, queries)
         r = case.results
         windows = list(range(am.WINDOW - 1, len(samples)))
-        if survivors(r, 0, windows) != run or any(r.mask[0, k] != 1 for k in rows):
+        runs = [held, held + 1, held + 2, again, again + 1, again + 2]
+        if survivors(r, 0, windows) != sorted(runs + [lead]) or r.mask[0, r.index(lead)] != 2:
+            continue
+        if any(r.mask[0, r.index(n)] != 1 for n in runs):
             continue
         try:
             swept, selector, records = swept_records(case, 0, windows)
         except AssertionError:
             continue
-        expected = r.records(held + 2, 0)
-        assert swept == [held + 2] and records == expected and len(expected) == 1, (swept, records)
-        assert len(r.records(held, 0)) == 1 and r.records(held, 0) != expected
+        assert (r.z[r.index(again):r.index(again) + 3] == r.z[r.index(held):r.index(held) + 3]).all()
+        expected = r.records(held + 2, 0) + r.records(lead, 0) + r.records(again + 2, 0)
+        assert swept == [held + 2, lead, again + 2] and records == expected and len(expected) == 3, swept
+
+        # slot 0 sweeps the lane 1 window through the pick of window again and is free at its verdict
+        start = dict(selector.swept)[lead]
+        pick = (again - 1) * selector.period + selector.slot_offset
+        assert pick < start + am.SWEEP_CYCLES < again * selector.period
         case.records = records
         case.params = [len(samples), held, selector.drops, len(swept)]
         case.write(folder)
         return
-    raise RuntimeError("no seed gives a held window that loses on its kept distance")
+    raise RuntimeError("no seed gives a second copy held in slot 1")
 
 
 def main():

@@ -1659,8 +1659,9 @@
     // STORED DISTANCE OF THE HELD WINDOW
     // Three windows of bound 0 in a row on lane 0. The first is held and
     // beats the second on the distances of the second's pass, which it then
-    // keeps. The third beats that kept distance and is swept alone, so the
-    // only record is the third window's.
+    // keeps. The third beats that kept distance and is swept alone. The three
+    // come twice, held in slot 0 and then in slot 1, because a window of lane
+    // 1 is swept from slot 0 through the second held window's pick.
     task automatic test_held_distance();
         int first;
         start_watchdog(2000.0);
