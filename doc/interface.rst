@@ -98,7 +98,9 @@ The chip has six lanes (``NUM_LANES`` = 6) in three lane pairs. The
 ``bist_fail`` bits are assigned as follows: bits 0 to 2 are the query SRAMs
 of lane pairs 0 to 2, bits 3 to 5 the envelope SRAMs of lane pairs 0 to 2,
 bit 6 the sample history SRAM and bit 7 the candidate queue SRAM. Bits 8
-and 9 keep the previous part's pins and are always low.
+and 9 keep the previous part's pins and are always low. In ``atrato_core``
+with P lane pairs, bit p is the query SRAM of pair p, bit P + p its envelope
+SRAM, bit 2P the history SRAM and bit 2P + 1 the queue SRAM.
 
 Sample bus
 ----------
@@ -110,7 +112,11 @@ with up to 2% more, where no sample is dropped either. A sample that finds
 the 4-entry sample FIFO full is dropped, ``STATUS.overrun`` is set and
 ``OVERRUNS`` counts it. Samples are ignored while ``rst_n`` is low or its
 release has not yet reached the ``if_clk`` domain, and while the memory
-self-test runs. An ignored sample is not an overrun.
+self-test runs. An ignored sample is not an overrun. From the self-test
+request until ``bist_en`` falls, samples are discarded: they are not
+numbered and cause no overrun. A sample enters the FIFO on the ``if_clk``
+edge after the one that captures it, so the last sample before ``if_clk``
+stops waits for the next edge.
 
 Samples are numbered from 0, counting every sample taken into the
 normalizer since the last ``rst_n``, ``CTRL.clear`` or self-test exit.
@@ -179,7 +185,8 @@ is high, so a frame may end after any number of whole bytes.
      - data for the next addresses
      - data from the address, then the next addresses
 
-The address increments by one after every data byte. A frame with any
+The address increments by one after every data byte. It wraps from 0xFFFF
+to 0x0000. A frame with any
 other command is ignored until ``spi_csn`` rises. A frame that ends early
 has no effect beyond the data bytes already completed. ``spi_csn`` must stay
 high for at least one ``spi_sck`` period (50 ns) between frames, and
@@ -291,10 +298,13 @@ The counters, ``STATUS.overrun`` and ``SAMPLE_INDEX`` are cleared too.
 Every write to ``CTRL`` writes ``prune``, ``bank`` and ``irq_overrun``, one
 that sets ``clear`` included, so firmware that clears with 0x82 also turns
 ``irq_overrun`` off, and 0x8A clears and keeps it. The self-test leaves
-``prune``, ``bank`` and ``irq_overrun`` as they are.
+``prune``, ``bank`` and ``irq_overrun`` as they are. During the self-test a
+``CTRL`` write still writes ``prune``, ``bank`` and ``irq_overrun``; a 1 in
+``run`` is refused and flagged, and ``run`` stays 0.
 
 ``STATUS.idle`` is 1 when no screening pass is running, no candidate is
-held, queued or swept, and the reporter holds no result. ``STATUS.match``
+held, queued or swept, the reporter holds no result, and the result FIFO is
+empty. ``STATUS.match``
 is set when a record enters the result FIFO and is cleared by writing 1 to
 it. A set and a clear in the same cycle leave it set. ``STATUS.refused`` is
 set by every refused access (below). ``STATUS.fill`` is 1 during the fill
@@ -362,10 +372,14 @@ The host computes them, and the screening pass prunes no true match only when
 they are computed so.
 
 The memories are open to the host while ``CTRL.run`` is 0, ``STATUS.idle``
-is 1 and no self-test runs. The bytes of a word collect in a write buffer,
+is 1 and no self-test runs. Records still in the result FIFO must leave
+first, which needs ``if_clk``. The bytes of a word collect in a write buffer,
 and the whole word is written to the SRAM when its highest byte is written.
 A word written in part keeps the buffer's earlier bytes in its other bytes,
-so the host should write whole words in ascending order. Every byte read
+so the host should write whole words in ascending order. Each byte is
+accepted or refused on its own. A refused byte does not enter the write
+buffer, so a word whose highest byte is taken keeps the buffer's older bytes
+where bytes were refused. Every byte read
 reads its word from the SRAM. When the memories are not open, a memory write
 is dropped, a memory read returns 0, and ``STATUS.refused`` is set.
 
@@ -395,7 +409,13 @@ Screening. For each lane q with envelope U, L of the pass's bank:
 
 The window survives for lane q when ``CTRL.prune`` is 0 or LB_q is at most
 ``THRESH[bank][q]``. The pass mask M holds one bit per lane, and the key of
-a surviving window is the smallest LB_q over the lanes in M.
+a surviving window is the smallest LB_q over the lanes in M. Lane q is
+alive at the end of a pass when ``CTRL.prune`` is 0 or the same sum over
+elements 0 to 123 alone is at most ``THRESH[bank][q]``.
+
+Diagonal distance. For a window c and the query q of lane q in the pass's
+bank, E_q(c) = sum over i of (\|c_i - q_i\| >> 7). It is 0 exactly when
+every cost(i, i) is 0, and it breaks ties between equal keys.
 
 DTW. With candidate c (the window's z values) and query q of the candidate's
 bank, INF = 2^24 - 1 and cost(i, j) = (c_i - q_j)^2 >> 14:
@@ -418,14 +438,28 @@ While the DTW lanes are idle, the queue keeps the best window of a run of
 survivors:
 
 - The first survivor is held, and its window starts the run.
-- A later survivor with the same pass mask replaces the held window if its
-  key is smaller, and is dropped otherwise.
-- A survivor with another pass mask starts the held window in the DTW lanes
-  and is queued behind it.
+- A later survivor with the same pass mask and the same bank replaces the
+  held window if its key is smaller, or if both keys are equal and both
+  diagonal distances are known and its own is smaller. It is dropped
+  otherwise.
+- A survivor with another pass mask or another bank starts the held window
+  in the DTW lanes and is queued behind it.
 - The held window is started when a window fails the screen or is not
   screened (flat, or ``CTRL.run`` is 0), or at the latest with the verdict of
-  the window six after the run's first. While ``CTRL.run`` is 0 it is also
-  started as soon as no pass is in flight, because no later window may come.
+  the window six after the run's first. The verdict of the window six after
+  the run's first is compared first, so the window it starts may be that
+  one. While ``CTRL.run`` is 0 it is also started as soon as no pass is in
+  flight, because no later window may come.
+
+The queue takes verdicts and windows without a pass in window order.
+
+Diagonal distances are measured on one lane, the lowest lane alive at the
+end of the pass before, and only in a pass during which no candidate is
+swept, from its start to its verdict. Such a pass measures its own window
+and the window of the pass before, if that pass found a slot. A distance is
+known when its lane is in the survivor's pass mask. The held window keeps
+the distance last measured for it, with its lane, and the distance of a
+later survivor is compared with it only on the same lane.
 
 While the DTW lanes are busy, a survivor that found a free slot is queued,
 and the queued window starts in the cycle after the sweep ends. Every
@@ -445,11 +479,14 @@ Memory self-test
 ----------------
 
 A rising edge of ``bist_en`` (synchronized to ``clk``) starts the self-test.
-``CTRL.run`` is cleared, and the test waits until ``STATUS.idle`` is 1.
+``CTRL.run`` is cleared, and the test waits until ``STATUS.idle`` is 1, so
+records still in the result FIFO must leave first, which needs ``if_clk``.
 It then runs March C- on every macro, then on port B of the two two-port
 macros, in 5,144 core cycles (38.6 us) from ``bist_en``. ``bist_fail[k]``
 rises at the first mismatch on macro k, and ``bist_done`` rises when the
-test ends. Both hold
+test ends, on the 5,143rd rising ``clk`` edge after ``bist_en`` rises on an
+idle chip (one edge later where the synchronizer misses the first). Both
+hold
 until ``bist_en`` falls, which ends the self-test (also one that has not
 finished) and clears them. A self-test stopped before its end never raises
 ``bist_done``. While ``STATUS.mbist`` is 1, writes that set
@@ -457,7 +494,8 @@ finished) and clears them. A self-test stopped before its end never raises
 overwrites every macro, so queries and envelopes must be loaded again after
 it, and the normalizer restarts with a fill phase. ``CTRL.run`` stays 0
 after the self-test, also after one that was stopped, and every macro works
-normally again once it is loaded, without ``rst_n``.
+normally again once it is loaded, without ``rst_n``. ``bist_en`` held high
+through ``rst_n`` starts a self-test when the reset ends.
 
 Resets
 ------
@@ -470,7 +508,7 @@ Resets
      - minimum length
      - after release
    * - ``rst_n`` low
-     - every register in every domain; asserts at once
+     - every register in every domain; asserts at once, and ``spi_miso`` is low from then to the end of the frame
      - 100 ns
      - the first ``clk`` and ``if_clk`` edges after two synchronizer edges run; the SPI port waits for ``spi_csn`` high
    * - ``spi_csn`` high
@@ -482,7 +520,7 @@ Resets
      - one write
      - fill phase
    * - self-test exit
-     - as ``CTRL.clear`` but for the counters and ``STATUS.overrun``; memory contents are lost
+     - as ``CTRL.clear`` but for the counters and ``STATUS.overrun``; memory contents are lost. ``bist_en`` falling before the test has run also ends it; the held, queued and swept candidates are discarded and not counted in ``CAND_DROPS``
      - ``bist_en`` high for 2 ``clk`` cycles
      - fill phase
 
@@ -533,7 +571,7 @@ Requests that meet
    * - ``CTRL`` written with ``irq_overrun`` and ``clear`` over a set ``STATUS.overrun``
      - ``irq`` shows no overrun term; ``STATUS.overrun`` reads 0 a cycle later
    * - ``rst_n`` during an SPI frame
-     - the rest of the frame is ignored
+     - the rest of the frame is ignored, and ``spi_miso`` stays low to its end
    * - ``rst_n`` during a record on the result bus
      - the record is cut, and the bus is idle until the next record
    * - ``CTRL.clear`` during a record on the result bus

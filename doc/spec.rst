@@ -238,6 +238,7 @@ signal                    meaning
 ``verdict_valid``         one-cycle pulse, in the same cycle in all pairs
 ``verdict_mask[1:0]``     lane survives: ``CTRL.prune`` is 0 or LB <= T[pass_bank][lane]
 ``verdict_bound[47:0]``   {LB lane 1, LB lane 0}
+``verdict_early[1:0]``    lane alive: ``CTRL.prune`` is 0 or the LB of elements 0 to 123 <= T[pass_bank][lane], loaded at ``pass_last``
 ========================= ==========================================================
 
 The verdict latency is 7 cycles from ``pass_last`` at the normalizer output
@@ -266,10 +267,47 @@ selection. Neighbouring windows of a true match all survive, because the
 envelope covers a shift of up to 6 samples. While the DTW lanes are idle the
 queue holds the best window of a run and starts it when the run
 ends or 6 windows after the first survivor. Bounds are compared only
-between survivors with the same pass mask. A survivor with another mask
-starts the held window and is queued behind it. A match of one query thus
-cannot discard a match of another. Each survivor that is not swept pulses
-``cand_drop`` once and is counted in ``CAND_DROPS``.
+between survivors with the same pass mask and the same pass bank, so a
+bank switch inside a run starts the held window and queues the new one.
+Bounds of survivors with different masks are never compared, but a
+survivor that finds both slots taken is dropped whatever its query. Each
+survivor that is not swept pulses ``cand_drop`` once and is counted in
+``CAND_DROPS``.
+
+The key ties at 0 for every window whose shift the envelope covers, so the
+first window of such a run is the one shifted furthest from the match. Equal
+keys are therefore told apart by the diagonal distance, the sum of
+\|c_i - q_i\| >> 7, which is 0 exactly where every diagonal cell costs 0
+and so bounds D from above. It is taken on one lane, the lowest one in
+``verdict_early`` of the pass before, and only in a pass during which the
+DTW lanes stay idle, where the query port and port B are free:
+
+- When a pass starts, the queue latches the lane (``diag_select``). At
+  stage 0 of the z write delay it asks that lane's pair for q_i
+  (``diag_read``, ``diag_index``), and the pair returns it three cycles
+  later on ``diag_query``, selected by ``diag_take``.
+- At stage 1 port B reads position i of the slot of the pass before.
+- At stage 4 two 16-bit sums take \|z_i - q_i\| >> 7 for the pass's window
+  and the same for the window of the pass before. 128 terms of at most 511
+  cannot overflow.
+- The lane, the slot of the pass before and the idle flag move along in
+  copies that each hold until the next pass has passed their stage, and the
+  sums hold until the verdict, which comes three cycles after stage 4 of
+  element 127.
+- Each slot keeps the distance of its window with its lane. At a verdict the
+  held window's distance is the one just read back if it is the window of
+  the pass before, else the stored one on the same lane. A survivor of
+  equal key replaces the held window only if both are known and its own is
+  smaller.
+
+In a stream whose bounds exceed their thresholds within elements 0 to 123 no
+lane is alive, and no diagonal read is made.
+
+With ``CTRL.run`` at 0 the held window starts as soon as no pass is in
+flight. A pass counts from its start in the normalizer, whose busy flag the
+queue takes, because the normalizer reads ``CTRL.run`` a cycle before the
+queue's own copy falls and the pass reaches the queue's inputs several
+cycles later.
 
 A queued candidate carries its end-sample number (32 bits), its pass mask
 and the bank latched at its pass start. The queue presents them as
@@ -414,7 +452,10 @@ SPI port and register file
 The port is SPI mode 0. MOSI is sampled and MISO launched on the rising edge
 of ``spi_sck``. A falling-edge launch would leave 25 - 20 = 5 ns for the
 chip's output against the 20 ns output delay, where the rising edge leaves
-30 ns.
+30 ns. A mode 0 host changes MOSI and CSN after the falling edge, so their
+20 ns input delay counts from the falling edge and leaves 25 - 20 = 5 ns to
+the capturing rising edge at a 50% duty cycle, with the latency of the
+``spi_sck`` tree added to it.
 
 Only the bit counter and the shift registers are reset by ``spi_csn`` high.
 The receive holding register, its start flag and both toggles are reset by
@@ -454,8 +495,10 @@ The sequence is as follows:
 
 1. A rising ``bist_en``, synchronized to ``clk``, sets ``STATUS.mbist`` and
    clears ``CTRL.run``.
-2. The sequencer waits for ``STATUS.idle``. The normalizer then takes and
-   discards samples and makes no SRAM access.
+2. The sequencer waits for ``STATUS.idle``, so records still in the result
+   FIFO must leave first, which needs ``if_clk``. From the request until
+   ``bist_en`` falls the normalizer takes and discards samples: they are not
+   numbered and cause no overrun. It makes no SRAM access.
 3. March C- runs on port A of all eight macros (2,560 cycles), then on port B
    of the history and queue macros (2,560 cycles). With the settle time,
    the mode changes and the pipeline a run takes 5,144 cycles (38.6 us)
@@ -481,6 +524,10 @@ bit     macro
 8, 9    none, tied low
 ======= ===================================
 
+In ``atrato_core`` with P lane pairs, bit p is the query SRAM of pair p,
+bit P + p its envelope SRAM, bit 2P the history SRAM and bit 2P + 1 the
+queue SRAM.
+
 Resets
 ------
 
@@ -504,7 +551,10 @@ logic behind it is in reset.
        sums and sample number, counters, ``STATUS.overrun``
      - one register write (a one-cycle pulse)
    * - MBIST exit
-     - normalizer sums and sample number, with each macro left at zero
+     - as ``CTRL.clear`` but for the counters and ``STATUS.overrun``; memory
+       contents are lost, with each macro left at zero. ``bist_en`` falling
+       before the test has run also ends it; the held, queued and swept
+       candidates are discarded and not counted in ``CAND_DROPS``
      - ``bist_en`` high and then low for 2 ``clk`` cycles each
 
 ``rst_n``
@@ -531,11 +581,12 @@ that the reset cuts must be repeated.
 ``spi_csn``
 ~~~~~~~~~~~
 
-``spi_csn`` high clears the bit counter and shift registers at once. After a
-reset it must also be seen high in ``clk`` (two synchronizer flops and one
-register, up to 22.5 ns) before the frame logic is armed. The minimum of
-50 ns covers that, and it is one ``spi_sck`` period, which gives the
-counter's reset release its recovery time before the next rising edge. The
+``spi_csn`` high clears the bit counter and shift registers at once. The
+frame logic is armed in the ``spi_sck`` domain. After ``rst_n`` falls it
+stays disarmed until ``spi_csn`` has been high, and the first ``spi_sck``
+edge of the next frame arms it. No ``spi_csn`` path enters ``clk``. The
+minimum of 50 ns is one ``spi_sck`` period, which gives the counter's reset
+release its recovery time before the next rising edge. The
 last byte of the previous frame does not depend on the gap, because its
 holding register and toggle are not cleared. The register file takes it
 within four core cycles, long before the next byte of any frame completes.
@@ -596,7 +647,6 @@ result FIFO, ``clk`` to ``if_clk``  4-bit Gray write pointer     8 entries of 61
 result FIFO, ``if_clk`` to ``clk``  4-bit Gray read pointer      none
 SPI receive, to ``clk``             receive toggle               byte and start flag, 8 bit times
 SPI transmit, to ``spi_sck``        transmit toggle              byte, until the next byte boundary
-``spi_csn`` to ``clk``              level, arms the frame logic  none
 ``bist_en`` to ``clk``              level                        none
 ``rst_n`` release                   synchronizer in each domain  none
 =================================== ============================ ===================================
@@ -661,7 +711,7 @@ Each input is driven by ``sg13g2_buf_4`` and each output drives 10 pF.
      - output delay 18.3 ns against ``if_clk``, into 10 pF
    * - ``spi_mosi``, ``spi_csn``
      - func, mbist
-     - input delay 20 ns against ``spi_sck``
+     - input delay 20 ns max, 0 ns min, against the falling edge of ``spi_sck``
    * - ``spi_miso``
      - func, mbist
      - output delay 20 ns against ``spi_sck``
@@ -684,13 +734,18 @@ The budgets are derived as follows:
   30.3 - 12 = 18.3 ns of output delay. A 16 mA pad into 10 pF takes about
   4.6 ns at the slow corner. With the clock pad, the tree, the register and
   the wire the clock-to-out was estimated at about 7.5 ns. Sign-off measures
-  8.3 ns at the slow corner, 3.7 ns inside the limit (sign-off run of
-  release 1.1, clean checkout of commit 36dc1dd).
+  8.7 ns at the slow corner, 3.3 ns inside the limit (release build of
+  release 2.1, clean checkout of commit b44c98a), where the root delay chain
+  that holds the ``if_clk`` tree to the ``clk`` median for shift mode takes
+  1.8 ns.
 - Sample bus. A 13 ns input delay leaves 17.3 ns for the input pad and the
   wire to the capture registers in the south-west corner. The 2 ns minimum
   covers hold against the short ``if_clk`` tree.
-- SPI. The 20 ns input delay leaves 30 ns to the capturing edge, and the
-  rising-edge launch leaves 30 ns for ``spi_miso``.
+- SPI. The 20 ns input delay after the falling edge leaves 5 ns to the
+  capturing rising edge, to which the ``spi_sck`` tree's latency adds, and
+  the rising-edge launch leaves 30 ns for ``spi_miso``. Sign-off measures
+  +5.20 ns of setup on ``spi_mosi`` and +4.67 ns of recovery on ``spi_csn``
+  at their worst corners (release build of release 2.1).
 - Status outputs. A 4 mA pad alone takes 8.6 ns into 10 pF, and all outputs
   use 16 mA pads for that reason. With the clock tree counted, 2.0 to 2.3 ns
   of insertion would push the path to 7.2 to 7.9 ns. The bound thus ignores
