@@ -73,3 +73,14 @@ release_2_0_stopped_build,clean clone of commit 890f128: make signoff stopped in
 release_2_0_fifth_build,clean clone of commit fbb6c32: make signoff (SIGNOFF PASS) handoff virus-vectors,1.119,0.0,0.078,101,0,1404382,signoff_final.rst
 release_2_0_release_pass,--release run on the build of commit fbb6c32 (SIGNOFF PASS),1.119,0.0,0.078,101,0,1404382,signoff_final.rst
 drc_extra_2_0_release,make drc-extra (copy of signoff/atrato.toml with the extra rules) on the release build of commit fbb6c32: 863 rules,,,,,0,,signoff_final.rst
+grt_2_1_first,global route of the repaired RTL with the flow of 2.0 (40 um channels; CTS setup at slow),1.28,,,708,,,layout_2_1.rst
+grt_2_1_channels_56,global route with 56 um channels,0.53,,,253,,,layout_2_1.rst
+grt_2_1_metal2_up,global route with 56 um channels and Metal2 as the lowest layer,0.67,,,95,,,layout_2_1.rst
+grt_2_1_channel_ends,the same with channels two gcell rows past their macros,0.43,,,31,,,layout_2_1.rst
+grt_2_1_delay_per_macro,the same with a delay chain per macro on the macro clock branches,1.04,,,46,,,layout_2_1.rst
+signoff_2_1_metal2_up,make signoff of commit 643eee7 (SIGNOFF FAIL on crossings; signal layers Metal2..Metal5 fail the placement target check),1.010,0.0,0.047,46,0,,layout_2_1.rst
+signoff_2_1_tree_bound_0_3,make signoff --record of commit c3025b3 (SIGNOFF PASS; skew at slow 0.460 ns over the 0.45 ns target),0.916,0.0,0.081,63,0,,layout_2_1.rst
+cts_2_1_tree_bound,tree builder bounds 0.25 and 0.2 ns on the flow of commit c3025b3 (routed skew at slow 0.395 and 0.475 ns by extraction),1.027,0.0,0.074,49,0,,layout_2_1.rst
+release_2_1,make signoff --record of a clean clone of commit b44c98a (SIGNOFF PASS),1.027,0.0,0.074,49,0,1426732,signoff_final.rst
+release_2_1_release_run,--release run on the release build at commit 9db52ad (SIGNOFF PASS; record 21 of 21),1.027,0.0,0.074,49,0,1426732,signoff_final.rst
+power_2_1,power of named windows on the 2.1 layout (busy 92.719 mW; idle 55.230 mW),,,,,,,power_2_1.rst

@@ -1,6 +1,59 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 2.1, signed off
+-----------------------
+
+We cloned the repository at commit b44c98a into an empty folder beside the
+locked files, linked ``build`` to an empty cache folder and ran ``make gds``
+and ``make signoff SIGNOFF_ARGS=--record`` (8 threads, 28 minutes). The
+record was committed as 9db52ad together with the second half of the
+``held_distance`` case (commit d65c934, bench files only), the clone was
+brought to commit 9db52ad, and ``signoff run signoff/atrato.toml --release
+-j 8 --out build/signoff/atrato-release`` ran on the same build. Then ``make
+handoff``, ``make virus-vectors`` and ``make power-baseline``. The routed DEF
+has the SHA-256
+``8b3fea65677e91e2fc71cb1d2d6b30d81e1eddd5ef11cea68e88d113f0359e4e``.
+
+``make signoff SIGNOFF_ARGS=--record``::
+
+    PASS  gatesim      24 of 24 items passed, 733 s
+    PASS  drc          3 of 3 items passed, 920 s
+    PASS  lvs          26 of 26 items passed, 922 s
+    PASS  mutants      2 of 2 items passed, 1029 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS atrato: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check of ``make signoff`` passed: placement targets (51.97% at the
+floorplan), skew 0.421/0.238/0.160 ns, gate enables +2.033 ns setup and
++0.274 ns hold at worst, TopMetal2 spacing, scan shift of 8,058 flip-flops,
+``make check-netlist-runs`` on both netlists, and each planted fault failed
+as it must.
+
+``--release`` run::
+
+    PASS  gatesim      24 of 24 items passed, 683 s
+    PASS  lvs          26 of 26 items passed, 1159 s
+    PASS  drc          3 of 3 items passed, 1166 s
+    PASS  mutants      2 of 2 items passed, 1195 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+
+It took 20 minutes.
+
+``make handoff`` read every view back with each timing figure equal to
+sign-off's, and the timing models within 0.009 ns at slow and 0.004 ns at
+fast of the flat design, port by port. ``make virus-vectors`` passed with the
+busy window 173,892 to 443,804 ns.
+
+Before it, the layout of commit c3025b3, with a tree builder bound of 0.3
+ns, passed ``make signoff SIGNOFF_ARGS=--record`` in the working folder
+(SIGNOFF PASS, 30 checks, every own check passing) with 0.460 ns of skew at
+slow, over the 0.45 ns of the 2.0 target, and the one of commit 643eee7,
+with Metal2 as the lowest signal layer, failed the crossings check on the
+new reset of the SPI shift register and the placement target check on its
+signal layers (run record "Layout of release 2.1").
+
 Release 2.0, signed off
 -----------------------
 
