@@ -66,8 +66,12 @@ last column names the bench run or sign-off check that covers it.
        missed.
      - serious
      - While the DTW is idle the best survivor of a run is held and started
-       at the end of the run, or 6 windows after its first survivor.
-     - bench ``match``
+       at the end of the run, or 6 windows after its first survivor. From
+       release 2.1 survivors of equal key are told apart by their diagonal
+       distance, because the key ties at 0 for every window whose shift the
+       envelope covers.
+     - bench ``match``; ``exact_copy`` (windows of equal bound before, after
+       and on both sides of the copy) and ``held_distance``
    * - 8
      - Status outputs under ``set_max_delay 7.5`` with clock latency took
        7.2 to 7.9 ns into 10 pF, and a 4 mA pad alone took 8.6 ns.

@@ -31,20 +31,21 @@ A tie cell counts once for each pin it ties, because the floorplan gives every
 such pin a tie of its own. That matters here, since every flip-flop without a
 reset takes a tie on its ``RESET_B``.
 
-For the synthesized netlist of release 2.0 the floorplan counts 0.780 mm2
+For the synthesized netlist of release 2.1 the floorplan counts 0.797 mm2
 of cells, with flip-flops at their scan size, ties counted per pin and no
-buffers, and 0.543 mm2 of macros. The core therefore needs 1.323 / 0.52 =
-2.545 mm2, which is 1,212.1 um of height at 2,099.52 um, rounded up to 321
-rows or 1,213.4 um. The core starts 370.44 um from each die edge, on the row
-grid, so the die is 2,840 x 1,954 um (5,549,360 um2, within the outline of
-5,592,000 um2). The utilization check allows 52 +/- 1% at the floorplan.
+buffers, and 0.543 mm2 of macros. The core therefore needs 1.340 / 0.52 =
+2.578 mm2, which is 1,227.8 um of height at 2,099.52 um, rounded up to 325
+rows or 1,228.5 um. The core starts 370.44 um from each die edge, on the row
+grid, so the die is 2,840 x 1,969 um (5,591,960 um2, within the outline of
+5,592,000 um2 by 40 um2). The utilization check allows 52 +/- 1% at the
+floorplan.
 
-Release 2.0 replaces the hold multiplexers of most enabled registers by the
-clock gates that already open on their loads, so its cells count 0.016 mm2
-less than those of releases 1.0 to 1.2 (0.796 mm2, 325 rows, a die of
-2,840 x 1,969 um), although it adds 209 clock gates of 30.8 um2 each and 62
-flip-flops for their enables. The east and west edges hold their pads with
-the shorter die as before (section Pad ring).
+Release 2.0 replaced the hold multiplexers of most enabled registers by the
+clock gates that already open on their loads, so its cells counted 0.780
+mm2 in 321 rows (a die of 2,840 x 1,954 um). Release 2.1 adds the diagonal
+distance of the candidate queue (about 0.017 mm2 of cells), which brings
+the core back to the 325 rows of releases 1.0 to 1.2. Any further growth
+of the cells would take the die past the outline.
 
 Macro placement
 ---------------
@@ -53,19 +54,23 @@ Macros are found by their master and by the words query, env, history and
 queue with the pair digit in their instance names. Pairs 0 and 1 take the
 north half and pairs 2 and 3 the south half, even pairs to the west, so three
 pairs leave the east place of the south half empty. Channels between macros
-are at least 40 um. Locations snap to the site and row grid, away from the
-centre.
+are 56 um. Locations snap to the site and row grid, away from the centre.
 
 Every wire that crosses the centre row below Metal5, which runs
 horizontally, passes through the channels between its macros. Where two
 macros stand side by side less than 60 um apart, the channel between them is
-kept free of cells over the height of both (five channels), and the row
-pieces shut in between them are removed, so that the grid builder does not
-feed their rails with straps and via stacks of its own. The global router
-counts Metal2 in these channels as it counts Metal4, at 85% of its tracks,
-and at 35% elsewhere, where the cell pins need their escapes. This took the
+kept free of cells over the height of both and two gcell rows (12.6 um)
+past their ends (five channels), and the row pieces shut in between them
+are removed, so that the grid builder does not feed their rails with straps
+and via stacks of its own. The global router counts Metal2 in these
+channels as it counts Metal4, at 85% of its tracks, and at 35% elsewhere,
+where the cell pins need their escapes. It counts no Metal1 track, which the
+detailed router keeps for the pins and short local wires. This took the
 global route overflow from 968 tracks in release 1.0 to about 220 (run
-record "Base of release 1.1").
+record "Base of release 1.1"). Release 2.1 widens the channels from 40 to
+56 um and carries them past the macro ends, because its first layout
+overflowed by 708 tracks, most of them in the channel between the query
+SRAM of pair 1 and the queue SRAM (run record "Layout of release 2.1").
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +96,11 @@ record "Base of release 1.1").
      - R0
      - south
    * - history SRAM
-     - west of the query block, 40 um away
+     - west of the query block, 56 um away
      - R0
      - south
    * - queue SRAM
-     - east of the query block, 40 um away
+     - east of the query block, 56 um away
      - R0
      - south
 

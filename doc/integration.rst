@@ -3,16 +3,13 @@ Atrato-DTW integration notes
 
 Atrato-DTW is a complete die in IHP SG13G2. It contains the matcher core
 with six lanes, 8 SRAM macros and a ring of 64 pads, and it is delivered as
-one flat layout with its seal ring and metal fill. The die of release 2.0 is
-2,840 x 1,954 um; releases 1.0 to 1.2 measure 2,840 x 1,969 um with the
-same pads in the same order.
+one flat layout with its seal ring and metal fill. The die of release 2.1 is
+2,840 x 1,969 um, as are those of releases 1.0 to 1.2, and release 2.0
+measures 2,840 x 1,954 um, with the same pads in the same order.
 
-The supply, power, IR and shift figures in these notes come from the
-sign-off run of release 2.0 (build of commit ac9ce8e), which is not signed
-off (one gate-level run open, see the release notes); the other measured
-figures come from the sign-off run of release 1.1 (clean checkout of commit
-36dc1dd), which ended in SIGNOFF PASS, and hold for release 1.2, the
-signed-off release. A figure from the plan is called an estimate. The behaviour at the pins and the
+Release 2.1 is signed off. The measured figures in these notes come from
+its release build (clean clone of commit b44c98a, SIGNOFF PASS and a passing
+``--release`` run); release 1.2 figures are marked as such. A figure from the plan is called an estimate. The behaviour at the pins and the
 register map are given in "Atrato-DTW interface". This note covers what the
 board, the tester and the integrator of the die need.
 
@@ -91,15 +88,15 @@ Supplies
      - not analysed
      - not analysed
 
-The figures are those of release 2.0. Its sign-off run computed 92.1 mW for
+The figures are those of release 2.1. Its sign-off run computed 93.2 mW for
 the power workload, the busy window of the virus run in which every lane
-works, at the typical corner (1.2 V, 25 C). The SRAM macros draw 32.1 mW of
-it, the clock network 14.8 mW and the pad cells 0.71 mW. The IR analysis
-leaves out the pads' own power, so each core rail carries 91.4 / 1.2 = 60.9
-mA at that load, and 1.25 times that is 76.2 mA. An idle stream (every window
-pruned, no candidate) draws 55.1 mW by the project's own script, against
-92.4 mW in release 1.2, because the clock gates stop the DTW lanes and the
-banks that load rarely. Releases 1.1 and 1.2 signed off 86.9 mW on the
+works, at the typical corner (1.2 V, 25 C). The SRAM macros draw 32.0 mW of
+it, the clock network 15.4 mW and the pad cells 0.72 mW. The IR analysis
+leaves out the pads' own power, so each core rail carries 92.5 / 1.2 = 77.1
+mA at that load, and 1.25 times that is 96.4 mA. An idle
+stream (every window pruned, no candidate) draws 55.2 mW by the project's
+own script, against 92.4 mW in release 1.2, because the clock gates stop the
+DTW lanes and the banks that load rarely. Releases 1.1 and 1.2 signed off 86.9 mW on the
 whole virus run; on its busy window they draw 107.7 mW (release notes,
 Correction). The current of each pad comes from the branch currents of the same
 analysis (``make supply-currents``). It is an estimate, and its method and
@@ -114,52 +111,52 @@ limits are given in run record "IR drop hot spots", section Supply currents.
      - mA at 1.25 times
    * - ``u_pad_vdd_0``
      - west
-     - 10.02
-     - 12.53
+     - 9.75
+     - 12.19
    * - ``u_pad_vdd_1``
      - west
-     - 10.12
-     - 12.65
+     - 9.20
+     - 11.50
    * - ``u_pad_vdd_2``
      - north
-     - 14.79
-     - 18.49
+     - 15.02
+     - 18.77
    * - ``u_pad_vdd_3``
      - north
-     - 17.65
-     - 22.06
+     - 17.61
+     - 22.01
    * - ``u_pad_vdd_4``
      - east
-     - 11.19
-     - 13.99
+     - 13.08
+     - 16.35
    * - ``u_pad_vdd_5``
      - east
-     - 12.42
-     - 15.52
+     - 12.46
+     - 15.57
    * - ``u_pad_vss_0``
      - west
-     - 16.16
-     - 20.20
+     - 16.20
+     - 20.25
    * - ``u_pad_vss_1``
      - west
-     - 10.38
-     - 12.97
+     - 10.01
+     - 12.51
    * - ``u_pad_vss_2``
      - north
-     - 10.95
-     - 13.69
+     - 10.90
+     - 13.63
    * - ``u_pad_vss_3``
      - north
-     - 11.42
-     - 14.27
+     - 10.90
+     - 13.63
    * - ``u_pad_vss_4``
      - east
-     - 17.69
-     - 22.11
+     - 18.09
+     - 22.61
    * - ``u_pad_vss_5``
      - east
-     - 9.60
-     - 12.00
+     - 11.01
+     - 13.76
 
 The kit's documents give no current limit for the pad cells or the bond
 pads, so these figures are not judged. Every branch of the grid that the
@@ -172,13 +169,11 @@ the grid was sized from that estimate at floorplan. The measured power is
 No core supply pad sits on the south edge. The core is fed from the other
 three edges, and the south half of the core is the far end of the grid. The
 static IR drop limit is 2% of 1.2 V per rail at 1.25 times the virus power,
-which is 1.6% at the virus power. The sign-off run of release 2.0 found
-5.52 mV (0.46%) on VDD and 4.27 mV (0.36%) on VSS on the busy window, or
-0.58% and 0.44% at 1.25 times. The worst VDD node lies at a clock buffer
-between the normalizer's history RAM and the query RAMs at the centre of
-the die, and the worst VSS node at a clock buffer south of the queue RAM
-(``doc/figures/ir_vdd.png``, ``ir_vss.png``; run record "Local straps of
-release 2.0").
+which is 1.6% at the virus power. The sign-off run of release 2.1 found
+5.18 mV (0.43%) on VDD and 4.53 mV (0.38%) on VSS on the busy window, or
+0.54% and 0.47% at 1.25 times. The worst VDD node lies in the logic south
+of the queue RAM, near the south edge, and the worst VSS node north of the
+centre block (``doc/figures/ir_vdd.png``, ``ir_vss.png``).
 
 The I/O supply current depends on the board's loads and on how often the
 outputs switch, and it was not analysed. Every output is a 16 mA pad driving
@@ -209,8 +204,8 @@ Clocks
 The three functional clocks are asynchronous to each other and need no
 phase relation. The sample rate of 1 MS/s follows from ``smp_valid``, and
 the chip keeps up with a sample source up to 2% fast against ``clk``. At
-these periods the sign-off run met setup with +1.038 ns at the slow corner
-and hold with +0.075 ns at the fast corner.
+these periods the sign-off run met setup with +1.027 ns at the slow corner
+and hold with +0.074 ns at the fast corner.
 
 Reset and start-up
 ~~~~~~~~~~~~~~~~~~
@@ -288,29 +283,30 @@ fast corner, which is the same in both modes.
      - valid at most 13 ns after the rising ``if_clk`` edge and held at
        least 2 ns after it
      - capture on the next rising ``if_clk`` edge
-     - setup +14.71 ns, hold +2.10 ns
+     - setup +14.43 ns, hold +2.09 ns
    * - ``res_data``, ``res_valid``
      - capture on the next rising ``if_clk`` edge
      - valid at most 12 ns after the launching edge, into 10 pF
-     - setup +3.44 ns, hold +2.58 ns
+     - setup +3.03 ns, hold +2.77 ns
    * - ``spi_mosi``, ``spi_csn``
-     - SPI mode 0 at up to 20 MHz, valid at most 20 ns after the rising
-       ``spi_sck`` edge
-     -
-     - ``spi_mosi`` setup +26.17 ns and hold above +0.65 ns, ``spi_csn``
-       recovery +27.72 ns and removal +0.25 ns
+     - SPI mode 0 at up to 20 MHz with a 50% duty cycle, changed no earlier
+       than the falling ``spi_sck`` edge and valid at most 20 ns after it
+     - capture on the next rising ``spi_sck`` edge
+     - at the worst corner: ``spi_mosi`` setup +5.20 ns (fast) and hold
+       above +22.7 ns, ``spi_csn`` recovery +4.67 ns (slow) and removal
+       above +23.9 ns
    * - ``spi_miso``
      - capture on the next rising ``spi_sck`` edge
      - valid within the 20 ns output delay
-     - setup +21.32 ns, hold +2.68 ns
+     - setup +20.72 ns, hold +2.96 ns
    * - ``irq``, ``bist_done``, ``bist_fail``
      - read as levels
      - at most 7.5 ns from the register beside the pad
-     - +1.68 ns (``bist_fail[3]``)
+     - +1.99 ns (``bist_fail[2]``)
    * - ``rst_n``, ``bist_en``
      - levels with no clock relation
      - at most 7.5 ns to the first synchronizer stage
-     - +5.90 ns (``bist_en``), +5.20 ns (``rst_n``)
+     - +5.89 ns (``bist_en``), +5.29 ns (``rst_n``)
    * - ``test_mode``, ``scan_en``
      - tied or driven low in operation
      -
@@ -319,21 +315,23 @@ fast corner, which is the same in both modes.
 The result bus has the least margin. The specification asks for at most
 12 ns from the rising ``if_clk`` edge at the pin to valid data at the pin,
 which is the 18.3 ns output delay of the constraints in a 30.3 ns period.
-The worst path of the sign-off run is ``res_data[4]`` at the slow corner:
+The worst path of the sign-off run is ``res_data[7]`` at the slow corner:
 
 =============================================== ======
 stage                                           ns
 =============================================== ======
-``if_clk`` pad, root delay and tree to register 2.46
-register clock to output                        0.37
-scan output mux to the pad                      0.56
-``sg13g2_IOPadOut16mA`` into 10 pF              4.92
-clock to output at the pin                      8.31
+``if_clk`` pad, root delay and tree to register 3.11
+register clock to output                        0.34
+scan output mux and buffer to the pad           0.70
+``sg13g2_IOPadOut16mA`` into 10 pF              4.58
+clock to output at the pin                      8.73
 =============================================== ======
 
-Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.44 ns. At
-the fast corner the output hold slack against a 0 ns minimum output delay is
-+2.58 ns, so the bus changes no earlier than about 2.5 ns after the edge.
+Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.03 ns. The
+``if_clk`` tree is held within 0.15 ns of the ``clk`` register median for
+shift mode, and its root delay chain is most of the first row. At the fast
+corner the output hold slack against a 0 ns minimum output delay is +2.77
+ns, so the bus changes no earlier than about 2.7 ns after the edge.
 
 Firmware
 --------
@@ -380,19 +378,26 @@ Firmware should follow these rules:
   ``CTRL`` afterwards.
 
 In release 1.2, ``irq`` leaves its own register 2.24 ns inside its 7.5 ns
-bound at the slow corner (run record "ECO of release 1.2"). The other board
-timing figures above hold for both releases.
+bound at the slow corner (run record "ECO of release 1.2"). The board timing
+figures above are those of release 2.1.
 
 Firmware written for release 1.1 runs unchanged on release 1.2 as long as
 it writes 0 to ``CTRL`` bit 3, because with the bit at 0 every pin of
 release 1.2 behaves cycle for cycle as in release 1.1.
 
-Release 2.0 needs nothing from firmware. Its clock gates open and close on
-the activity of their units (a sample arriving, a window screened, a
-candidate in flight, an SPI write, the self-test running), with no register
-or command of their own, and every pin behaves cycle for cycle as in release
-1.2, which the lockstep check of the verification notes compares register by
-register in every bench run. Firmware for release 1.2 runs unchanged.
+Releases 2.0 and 2.1 need nothing from firmware. Their clock gates open and
+close on the activity of their units (a sample arriving, a window screened,
+a candidate in flight, an SPI write, the self-test running), with no
+register or command of their own. Every pin of release 2.1 behaves cycle for
+cycle as in release 1.2 except where its four repairs act: survivors of
+equal key in a run are told apart by their diagonal distance, bounds are
+compared only within one bank, a held window waits for a pass that started
+before ``CTRL.run`` fell, and ``spi_miso`` is low from the fall of ``rst_n``
+to the end of its frame. The lockstep check of the verification notes
+compares the chip register by register in every bench run with release 1.2
+carrying the same four repairs. Firmware for release 1.2 runs unchanged;
+where it relied on the first window of a run of equal keys, the reported end
+sample can now be another window of that run.
 
 Test
 ----
@@ -420,7 +425,7 @@ The chip has three modes, set by three input pins. ``test_mode`` and
      - 0
      - 0
      - raised and held
-     - ``clk`` at 133 MHz
+     - ``clk`` at 133 MHz, and ``if_clk`` until the result FIFO is empty
    * - ``shift``
      - 1
      - 1
@@ -436,9 +441,12 @@ tests all eight macros in parallel through their BIST ports.
 
 1. Raise ``bist_en`` and hold it. ``CTRL.run`` is cleared, and the test
    starts once the chip is idle. With traffic, the candidates in flight
-   drain and report first.
+   drain and report first, and records still in the result FIFO must leave,
+   which needs ``if_clk``.
 2. Wait for ``bist_done``. From ``bist_en`` on an idle chip a run takes
-   5,144 ``clk`` cycles (38.6 us at 133 MHz).
+   5,144 ``clk`` cycles (38.6 us at 133 MHz): ``bist_done`` rises on the
+   5,143rd rising ``clk`` edge after ``bist_en`` rises (one edge later where
+   the synchronizer misses the first).
 3. Read ``bist_fail[7:0]``. A bit at 1 marks a failing macro, and it rises
    at the first mismatch on that macro.
 4. Lower ``bist_en`` for at least 2 ``clk`` cycles. Both outputs clear, and
@@ -463,7 +471,7 @@ the envelope SRAM of lane pair 2 raised exactly ``bist_fail[5]`` on both.
 Scan
 ~~~~
 
-The layout has 7,875 scan flip-flops in eight chains. Chain k is driven on
+The layout has 8,058 scan flip-flops in eight chains. Chain k is driven on
 ``smp_data[k]`` and observed on ``res_data[k]``, where ``test_mode`` selects
 the scan output through a mux beside each result pad. Chain 7 passes from
 ``clk`` to ``if_clk`` and on to ``spi_sck``, with a lockup latch at each
@@ -472,9 +480,9 @@ change. The latches add no shift cycle, and no chain inverts its data.
 ======= ================ ================= ========== ===============
 chain   scan in          scan out          flip-flops lockup latches
 ======= ================ ================= ========== ===============
-0 to 2  ``smp_data[k]``  ``res_data[k]``   985 each   0
-3 to 6  ``smp_data[k]``  ``res_data[k]``   984 each   0
-7       ``smp_data[7]``  ``res_data[7]``   984        2
+0, 1    ``smp_data[k]``  ``res_data[k]``   1,008 each 0
+2 to 6  ``smp_data[k]``  ``res_data[k]``   1,007 each 0
+7       ``smp_data[7]``  ``res_data[7]``   1,007      2
 ======= ================ ================= ========== ===============
 
 The lengths are those that the chain trace of the sign-off run read from the
@@ -486,7 +494,7 @@ To shift:
 
 - Set ``test_mode`` and ``scan_en`` high and keep ``rst_n`` high. In test
   mode the reset synchronizers are bypassed, and ``rst_n`` drives the resets
-  directly. In release 2.0 ``scan_en`` is the test enable of every clock
+  directly. From release 2.0 ``scan_en`` is the test enable of every clock
   gate, so every flip-flop is clocked while it is high. The gates' latches
   are inside the gate cells and are in no chain.
 - Apply the scan clock at up to 20 MHz to ``clk``, ``if_clk`` and
@@ -496,8 +504,8 @@ To shift:
   ``smp_data[k]`` appears on ``res_data[k]`` after exactly the chain's
   length in scan clock cycles.
 
-The sign-off run of release 2.0 timed shift mode at all three corners, with
-setup slack of +1.489 ns at the slow corner and hold slack of +0.078 ns at
+The sign-off run of release 2.1 timed shift mode at all three corners, with
+setup slack of +1.632 ns at the slow corner and hold slack of +0.074 ns at
 the fast corner.
 Its own scan check shifted a random stream through every chain of the final
 netlist and compared every bit at the scan outputs.
@@ -526,10 +534,10 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
 design of the current build, without running the flow again, and reads each
 one back in the tool that a user would load it into. ``make virus-vectors``
-adds the virus activity to the same folder. For release 1.1 both ran on the
-build of the clean checkout of commit 36dc1dd, and for release 2.0 on the
-build of the clean checkout of commit c4bc923; each manifest names its
-commit with no uncommitted change.
+adds the virus activity to the same folder. For release 2.1 both ran on the
+build of the clean checkout of commit b44c98a, for release 2.0 on that of
+commit c4bc923 and for release 1.1 on that of commit 36dc1dd; each manifest
+names its commit with no uncommitted change.
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +601,9 @@ every corner, with the libraries that sign-off reads (the platform's
 standard cells, the kit's pads and memories), on-chip variation with common
 path pessimism removal, propagated clocks and the couplings of the SPEF
 grounded. It fails if any worst setup or hold slack lies more than 0.1 ns
-from the sign-off run's figure. For release 2.0 every figure equals
+from the sign-off run's figure. For release 2.1 every figure equals
 sign-off's, so an integrator who times the chip from the hand-off views
-should see these (release 1.1 in brackets):
+should see these (release 2.0 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -604,11 +612,11 @@ should see these (release 1.1 in brackets):
      - setup WNS, slow / typical / fast
      - hold WNS, slow / typical / fast
    * - ``func`` and ``mbist``
-     - +1.119 / +3.307 / +3.407 ns (+1.038 / +3.232 / +3.348)
-     - +0.238 / +0.146 / +0.078 ns (+0.131 / +0.112 / +0.075)
+     - +1.027 / +3.271 / +3.406 ns (+1.119 / +3.307 / +3.407)
+     - +0.220 / +0.130 / +0.074 ns (+0.238 / +0.146 / +0.078)
    * - ``shift``
-     - +1.489 / +3.756 / +5.029 ns (+1.467 / +3.843 / +5.011)
-     - +0.238 / +0.146 / +0.078 ns (+0.131 / +0.112 / +0.075)
+     - +1.632 / +3.945 / +5.072 ns (+1.489 / +3.756 / +5.029)
+     - +0.220 / +0.130 / +0.074 ns (+0.238 / +0.146 / +0.078)
 
 Each timing model is written in a session that loads its corner alone, and
 the read-back holds it to the flat design at that corner: the worst setup
@@ -617,9 +625,9 @@ model as one cell and with the netlist and SPEF, under the constraints the
 model was written with, within 0.1 ns. The ports bounded by
 ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``bist_en``, ``irq``,
 ``bist_done``, ``bist_fail``) are left out of that comparison, since a model
-keeps no exception; time them from the netlist and SPEF. For release 2.0
-the 50 compared slacks of each model agree within 0.018 ns at slow and
-0.005 ns at fast.
+keeps no exception; time them from the netlist and SPEF. For release 2.1
+the 50 compared slacks of each model agree within 0.009 ns at slow and
+0.004 ns at fast.
 
 With the kit's newer standard cells (revision 0.1.4) in place of the
 platform's (0.1.3), the slow corner reads about 0.37 ns less setup and
@@ -677,8 +685,8 @@ Not analysed
   were not compared with any limit.
 - Coupling to the metal fill. The fill is in the GDS only, so the SPEF
   leaves it out. As a bound, with every capacitance of the SPEF 20% higher
-  setup at slow is +0.894 ns in ``func`` and +1.384 ns in ``shift``, and
-  hold at fast +0.100 ns (``make capacitance-margin``, run record
+  setup at slow is +0.886 ns in ``func`` and +1.483 ns in ``shift``, and
+  hold at fast +0.084 ns (``make capacitance-margin``, run record
   "Capacitance margin for the metal fill").
 - Process spread of the parasitics. The SPEF corners scale the capacitance
   of one nominal rule set, as the sign-off command's own extraction does.

@@ -8,6 +8,173 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Release 2.1
+-----------
+
+Release 2.1 repairs four faults of release 2.0 at the pins and one in its
+constraints, as a new set of all masks with the pinout of release 2.0. It is
+signed off: the build of commit b44c98a, a clean clone built from an empty
+folder, ended ``make signoff`` in SIGNOFF PASS, and a ``--release`` run on
+the same build at commit 9db52ad ended in SIGNOFF PASS (run record "Full
+sign-off from a clean checkout").
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 2.0
+     - release 2.1
+   * - equal keys in a run
+     - the first window of the run is kept, so an exact copy with
+       windows of equal bound before it is dropped
+     - the window with the smaller diagonal distance (sum of
+       \|c_i - q_i\| >> 7) is kept, measured while the DTW lanes are idle
+   * - bounds in a run
+     - compared between survivors with the same lane mask, whatever their
+       bank
+     - compared only with the same mask and the same bank
+   * - ``CTRL.run`` cleared or ``bist_en`` raised as a pass starts
+     - the held window could start while the next window's pass was on its
+       way, and both were swept
+     - the held window waits for that pass, which is compared and dropped
+   * - ``rst_n`` during a read frame
+     - ``spi_miso`` shows the last read bit until ``spi_csn`` rises
+     - ``spi_miso`` low from the fall of ``rst_n`` to the end of the frame
+   * - SPI input constraints
+     - ``spi_mosi`` and ``spi_csn`` timed from the rising ``spi_sck`` edge
+     - timed from the falling edge, where a mode 0 host changes them; the
+       ``spi_sck`` tree balanced as the ``if_clk`` tree is
+   * - die
+     - 2,840 x 1,954 um
+     - 2,840 x 1,969 um: the diagonal distance takes the core back to 325
+       rows at 52% utilization
+   * - pinout
+     - 64 pads
+     - the same pads in the same order; the west, north and east bond pads
+       move with the taller die (``views/atrato_pinout.csv``)
+   * - layout
+     - 40 um channels, Metal1 counted at 20% for global routing, tree bound
+       0.3 ns
+     - 56 um channels carried two gcell rows past their macros, no Metal1
+       track for global routing, a delay chain per macro on the macro clock
+       branches, tree bound 0.25 ns
+   * - lockstep check
+     - against release 1.2
+     - against release 1.2 with the same four repairs
+
+The records of the directed cases ``match``, ``match_fast`` and
+``match_toggle`` change in one record each: lane 1's noisy copy is reported
+at its own end sample 265 instead of 264, whose key it shares. Firmware
+needs nothing new. Where a host relied on the first window of a run of
+equal keys, the reported end sample can now be another window of that run.
+
+Targets, release 2.0 against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - target
+     - limit
+     - release 2.0
+     - release 2.1
+   * - sign-off, every mode and corner
+     - SIGNOFF PASS
+     - pass, and a passing ``--release`` run (build of commit fbb6c32)
+     - pass, and a passing ``--release`` run (build of commit b44c98a)
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns; at least +0.75 / +1.0 ns
+     - +1.119 / +1.489 ns
+     - +1.027 / +1.632 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.307 / +3.407 ns
+     - +3.271 / +3.406 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.238 / +0.146 / +0.078 ns
+     - +0.220 / +0.130 / +0.074 ns
+   * - ``spi_mosi`` setup / ``spi_csn`` recovery, worst corner
+     - 0, from the falling edge
+     - not timed from it; +25.891 / +27.475 ns from the rising edge
+     - +5.20 / +4.67 ns
+   * - clock gate enables, every corner
+     - met
+     - worst setup +2.724 ns, worst hold +0.241 ns
+     - worst setup +2.033 ns, worst hold +0.274 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns; at most 0.45 ns at slow
+     - 0.375 / 0.205 / 0.116 ns
+     - 0.421 / 0.238 / 0.160 ns
+   * - power, virus busy window (project's script)
+     - at least 12% below release 1.2 (107.224 mW)
+     - 91.688 mW (-14.5%)
+     - 92.719 mW (-13.5%)
+   * - power, idle stream (project's script)
+     - at least 40% below release 1.2 (92.412 mW)
+     - 55.067 mW (-40.4%)
+     - 55.230 mW (-40.2%)
+   * - sign-off ``power_mw``, busy window
+     - within 2% of the script
+     - 92.143 mW (script -0.49%)
+     - 93.244 mW (script -0.56%)
+   * - static IR drop on the busy window, VDD / VSS
+     - 1.6%
+     - 0.460% / 0.356%
+     - 0.431% / 0.377%
+   * - cells, die
+     - 99,000; 5,592,000 um2
+     - 31,823 logic cells; 5,549,360 um2
+     - 32,607 logic cells; 5,591,960 um2
+   * - DRC counted, LVS
+     - clean
+     - 0, 26 of 26
+     - 0, 26 of 26
+   * - bench, coverage lines / branches
+     - pass, 90%
+     - 12 runs, 99.3 / 98.2%
+     - 12 runs with five new tests, 99.3 / 98.3%
+   * - mutants over all / in control logic
+     - 85% / 70%
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 17 of 20
+   * - gatesim
+     - pass
+     - 24 of 24
+     - 24 of 24
+   * - global route overflow
+     - none
+     - unmet: 101 tracks on 77 edges
+     - unmet: 49 tracks on 46 edges, detailed routing clean
+   * - scan
+     - 8 chains, flushed
+     - 7,938 flip-flops
+     - 8,058 flip-flops in chains of 1,008 and 1,007
+   * - hand-off read-back against sign-off
+     - 0.1 ns
+     - 0.000 ns; timing models within 0.018 ns of the flat design
+     - 0.000 ns; timing models within 0.009 ns of the flat design
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of the new layout was chosen at global routing and after the tree
+on worktree builds, and a layout with a tree bound of 0.3 ns passed
+sign-off (commit c3025b3) with 0.460 ns of skew at slow before the bound
+was set to 0.25 ns (run record "Layout of release 2.1"). The release build
+ran ``make gds`` and ``make signoff SIGNOFF_ARGS=--record``, then ``make
+handoff``, ``make virus-vectors`` and ``make power-baseline``, and the
+``--release`` run. Both mutant draws ran on the final bench.
+
+Not run on release 2.1: ``make drc-extra`` (the kit's extra DRC rules), dynamic IR
+drop, scan capture and ATPG, and the local straps were not placed again
+from a map of this layout.
+
 Release 2.0
 -----------
 

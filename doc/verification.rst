@@ -77,6 +77,10 @@ the order in which a netlist model settles from its start values, before
 memory it is from its instance path, so the same files serve the
 synthesized netlist.
 
+A run takes a second test with ``+then=NAME``, which starts with its own
+reset and loads the memories it uses, because the sign-off command takes
+at most twelve runs. Each test also runs alone as ``+test=NAME``.
+
 The testbench reads the lane count from the case files and checks it
 against LANES, so the runs follow ``NUM_LANES`` when the model's constant is
 changed and the cases are generated again.
@@ -110,7 +114,12 @@ changed and the cases are generated again.
        exact match is dropped. Bank 1 (zero memories, zero thresholds) is
        selected in a later pause while those two are swept and queued, and
        bank 0 after 40 windows. Exact record list (bank 0 only), CANDIDATES
-       and CAND_DROPS against the model.
+       and CAND_DROPS against the model. Then ``bank_run``: a window survives
+       on bank 0 for lane 0 with noise of 20 to 300 added to its query and is
+       held, bank 1 is selected in a pause of the feed, and the next window
+       survives on bank 1 with key 0 and the same mask. Bounds of two banks
+       are never compared, so both are swept and each reports in its own
+       bank: two candidates, no drop, exact record list.
      - 5, 7
    * - ``select``
      - Window N survives only for lane 0 and N + 1 only for lane 5, and both
@@ -121,7 +130,11 @@ changed and the cases are generated again.
        60 samples of the fill phase (SAMPLE_INDEX 0, STATUS.fill 1 until
        sample 127 of the new count) and once after window 149 with every
        pass done. The exact record list that follows shows the fill phase
-       begun afresh.
+       begun afresh. Then, on lane 0 alone, three windows of bound 0 in a
+       row: the first is held and beats the second on the distances of the
+       second's pass, and the third beats the distance that the first keeps
+       from that pass. Only the third is swept. Exact record list,
+       CANDIDATES and CAND_DROPS against the model.
      - 5, 6
    * - ``screen``
      - Pruning on, lane 4 (lane 0 of pair 2) screened against an envelope
@@ -132,8 +145,13 @@ changed and the cases are generated again.
        fails. Exact record list, CANDIDATES and CAND_DROPS against the model.
        Then the idle stream for power (below): every threshold at 0, 80
        samples at 1 MS/s, no record and no change of CANDIDATES, CAND_DROPS
-       or FLAT_WINDOWS, 80 samples taken. Last, the key runs on every lane
+       or FLAT_WINDOWS, 80 samples taken. Then the key runs on every lane
        (below): exact record list, CANDIDATES and CAND_DROPS against the
+       model. Last, ``exact_copy``: three streams of a smooth shape whose exact
+       copy of query 0 ends at sample 282, with one to five shifted windows of
+       the same bound 0 before it, after it, or on both sides, every
+       threshold at 0 and the DTW lanes idle. The one record is the copy's, at
+       its own end sample with D = 0, and CANDIDATES and CAND_DROPS match the
        model.
      - 5, 7
    * - ``drain``
@@ -144,7 +162,12 @@ changed and the cases are generated again.
        flagged, the candidate reports, and the memory opens when idle.
        CTRL.clear with a whole candidate's records in the result FIFO
        (``if_clk`` stopped): all of them leave whole, counters and
-       SAMPLE_INDEX restart.
+       SAMPLE_INDEX restart. Then ``drain_edge``: pruning off, thresholds at
+       their top, a window held, and CTRL written 0 with its data byte ending
+       d core cycles after the next sample's capturing ``if_clk`` edge, for d
+       from 57 to 81, and ``bist_en`` raised at d from 71 to 80. At every d
+       exactly one candidate is swept, whether the next window gets no pass
+       or is screened and dropped, and both outcomes occur.
      - 4
    * - ``mbist``
      - Self-test requested during traffic: CTRL.run cleared, a CTRL.run
@@ -206,7 +229,12 @@ changed and the cases are generated again.
        memory words whole and in part on every pair, memories of missing
        pairs, refused accesses while running, W1C, counter snapshot, and a
        SAMPLE_INDEX snapshot that write frames to its lowest byte and the
-       read frame after them leave unchanged.
+       read frame after them leave unchanged. Then ``spi_reset``: FLOOR
+       written 0xFFFFFFFF, a read frame of it, ``rst_n`` low for 300 ns from
+       5 ns after the 34th rising ``spi_sck`` edge and released with
+       ``spi_csn`` still low, and two more bytes: ``spi_miso`` low at every
+       ``spi_sck`` edge from the fall of ``rst_n`` to the end of the frame,
+       and the next frames read FLOOR and ID at their reset values.
      - 1, 2
    * - ``resets``
      - Each reset alone in mid-traffic and at its minimum length (``rst_n``
@@ -457,8 +485,15 @@ Lockstep with release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make lockstep`` (in CI) drives the RTL of release 1.2 (commit b6fb4e1,
-committed under ``tests/cases/lockstep_reference``) and ``rtl/`` side by
-side in every run of the bench. ``scripts/lockstep.py`` renames both copies,
+committed under ``tests/cases/lockstep_reference``) with the four repairs of
+release 2.1 and ``rtl/`` side by side in every run of the bench. The repairs
+are ported onto the release 1.2 RTL by ``tests/cases/lockstep_repairs.patch``,
+which the check applies to a copy of the reference and which must apply
+exactly: the tie-break of equal keys by the diagonal distance with its
+reads, the bank in the comparison of bounds, the normalizer's busy flag in
+the drain, and the chip reset on the SPI shift register. Every pin
+therefore behaves cycle for cycle as in release 1.2 except where these
+repairs act, and the check allows no other difference. ``scripts/lockstep.py`` renames both copies,
 lists every register and memory word of each by Yosys, and stops if a
 register of 1.2 has no register of the same name and width in 2.0. A
 wrapper with the chip's ports takes the place of the chip in the bench and
@@ -480,8 +515,12 @@ compared where they are read. A rule line that cannot be read, a rule that
 names no register, and a rule whose condition holds in no run all fail the
 check.
 
-On the released RTL of 2.0 all twelve runs pass with no difference in the
-764 registers and memory words compared (61 s with four runs at a time).
+On the RTL of release 2.1 all twelve runs pass with no difference in the
+793 registers and memory words compared, 29 of them the repairs' own
+registers in both copies (50 s with four runs at a time). Without the
+patch, ten runs fail, first on the diagonal reads of the query SRAM. With
+any one repair left out of the patch, the run of its test fails (bank:
+``cand_drop``, drain: ``cand_start``, SPI: ``shift_out`` first).
 ``make test-lockstep-fails`` (in CI) seeds three faults into copies of
 ``rtl/``, and the check fails on each and names the register:
 
@@ -501,8 +540,10 @@ It also stops on a register of 1.2 that 2.0 lacks. The check starts every
 register at 0 and samples once a cycle without delays, so X propagation and
 glitches on the gated clocks are not checked by it, and it sees only what
 the twelve runs drive. Its consumed conditions were written from the 1.2
-design; one that is too narrow would hide a difference. The 42 registers
-that are new in 2.0 (gate enables and their copies) are not compared.
+design; one that is too narrow would hide a difference. The 41 registers
+that are new in 2.0 (gate enables and their copies) are not compared. The
+patch also gives the 1.2 queue the pass read copy and the flight flag that
+the diagonal distance needs, as 2.0 has them.
 
 Gate-level simulation
 ^^^^^^^^^^^^^^^^^^^^^
@@ -593,17 +634,17 @@ register unknown until the reset acts. It passes on both netlists and fails
 on a netlist whose envelope RAM of pair 2 never enters its self-test
 (``make test-netlist-runs-fails``).
 
-Mutants of release 2.0
+Mutants of release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Sign-off's default draw on the gated RTL catches 27 of 30 mutants over the
-whole design (one more proved to change no output) and 18 of 20 in the
-control logic (three more proved), against bars of 26 and 14. With the
-changed bench (section Gate-level simulation) both draws were run again
-with the bench of commit 0723baf: the same mutants survive and the counts are unchanged, so
-there is no new catch. No survivor of either draw can be reached by a test
-at the pins within the bench's run time, so none gained a check. The
-survivors of the default draw:
+The draws follow the synthesized netlist, so the repaired RTL drew anew.
+Sign-off's default draw catches 27 of 30 mutants over the whole design (one
+more proved to change no output) and 17 of 20 in the control logic (three
+more proved), against bars of 26 and 14. Its survivors are those of release
+2.0 and one in the tie-break of equal keys, the load of the previous pass's
+slot flag into the summing stage stuck at 1 (below). No survivor of the
+default draw can be reached by a test at the pins within the bench's run
+time. The survivors of the default draw:
 
 .. list-table::
    :header-rows: 1
@@ -627,10 +668,14 @@ survivors of the default draw:
      - During the self-test port B repeats every port A write and reads
        while idle, which leaves the memory unchanged, and its read data is
        compared only in the port B phase.
+   * - the previous pass's slot flag loaded into the summing stage at every
+       edge of its gated clock
+     - The copy differs only in the two cycles after element 127 of a pass
+       (below), when nothing reads it.
 
 On the draw of ``--seed 2`` (``make mutants-second-draw``) the bench catches
-27 of 30 (two more proved to change no output) and 14 of 20 in the control
-logic, which is the bar. Of its nine survivors, three only keep a gate open
+28 of 30 (two more proved to change no output) and 14 of 20 in the control
+logic, which is the bar. Of its eight survivors, three only keep a gate open
 longer and change no register that a pin can see: lane 1's screening
 ``out_valid`` inverted and lane 1's ``clear`` inverted in its valid pipeline
 (lane 1's strobes feed only its own gate, since lane 0 gives the pair's
@@ -639,11 +684,12 @@ register's gate in every cycle and reloads it with the macro's unchanged
 output. The prover did not set them aside. Four are lost resets of
 registers that are loaded from reset logic in the first ``clk`` cycle
 (``rx_toggle``, a self-test stage's mode, the queue's drop pulse, pair 0's
-query write enable; section Second draw and Not covered). The other two are
-the self-test address loaded outside the March state, which changes only
-cycles without a BIST access, and the in-range bit of the DTW bus set by a
-clear, which reaches only a lane datapath that takes the band edge in the
-first row of the next sweep. A self-test stage's mode register is loaded
+query write enable; section Second draw and Not covered). The other is the
+self-test address loaded outside the March state, which changes only cycles
+without a BIST access. The draw's survivor in the tie-break, the refresh of
+the held window's kept distance firing at the next pick, is caught by
+``held_distance`` since that test holds its window in slot 1 as well as in
+slot 0. A self-test stage's mode register is loaded
 in reset because the stage's gate is open while the core is in reset.
 
 The queue's drop pulse is loaded at every ``clk`` edge from the drop
@@ -652,9 +698,31 @@ slot states), so a stale pulse is replaced at the first edge in reset. The
 event counters stay in reset until the core reset is released, two edges
 after ``rst_n`` rises, so CAND_DROPS never counts it. The note under
 Second draw that a test could reach it with ``rst_n`` in the cycle of a drop
-does not hold. The bench's twelve runs take about 34 s of the 40 s that
-sign-off allows, so the REC_DROPS saturation of the default draw, which
-needs about 100 ms of traffic, stays out of reach.
+does not hold. The bench's twelve runs with their second tests take about
+38 s together on the release build, against the 40 s that design.json gives
+each run (the longest takes under 8 s), so the REC_DROPS saturation of the default
+draw, which needs about 100 ms of traffic, stays out of reach.
+
+Two later survivors lie in the tie-break of equal keys. With the verdict and
+held terms of its condition stuck at 1 (``--seed 2``), the refresh of the held
+window's kept distance also fires at the next pick and writes the first term
+of the next pass over it. ``select`` catches it: the held first window then
+beats the third, and its record (end sample 137, D = 139) comes instead of
+the third's (end sample 139, D = 63). The draw applies it to one slot, and
+the test holds the same three windows once in slot 0 and once in slot 1
+(windows 272 to 274, with slot 0 taken by a sweep at the pick of 272), so
+it fails on either slot.
+
+The other (default draw) has the load of the previous pass's slot flag into
+the summing stage, at stage 3, stuck at 1. The flag is then also copied at
+the other edges of its gated clock, the next pass's stage 0 and element 127
+in stage 4. The flag it copies changes only at a stage 0 edge, where the copy
+still takes the old value, and the result register reads the copy at element
+127 before that edge's copy lands. Passes start at least 130 cycles apart, so
+no new value reaches the copy between a pass's stage 3 and its element 127.
+No test at the pins can show it. A shadow of the mutated register, simulated
+beside the RTL in eight runs of the bench (3,754 passes), differed in 50
+cycles and its result in none.
 
 Not covered
 -----------

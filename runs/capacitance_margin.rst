@@ -13,8 +13,29 @@ capacitance of the SPEF multiplied by 1, 1.1 and 1.2
 variation, clock reconvergence pessimism removal, recovery and removal,
 gated clock checks). Resistance is left as it is.
 
-Run
----
+Release 2.1
+-----------
+
+On the release build of release 2.1 (clean clone of commit b44c98a, hand-off
+views of that build)::
+
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 1.021 ns, hold WNS 0.219 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 0.992 ns, hold WNS 0.227 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.886 ns, hold WNS 0.237 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.632 ns, hold WNS 0.219 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.557 ns, hold WNS 0.227 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.483 ns, hold WNS 0.236 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.385 ns, hold WNS 0.074 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.359 ns, hold WNS 0.085 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.332 ns, hold WNS 0.084 ns, 968 drivers unannotated
+
+With every capacitance a fifth higher, setup at slow is +0.886 ns in
+``func`` and +1.483 ns in ``shift``, which still meets the targets of
+release 2.0 (+0.75 and +1.0 ns), and hold at fast gains. The sections below
+give the method and the run of release 2.0.
+
+Run of release 2.0
+------------------
 
 On the fourth build of release 2.0 (clean clone of commit f56c1f4, the
 routed DEF of every 2.0 build), with the clone checked out at the commit

@@ -11,69 +11,70 @@ macros.
 
 ![Routed layout](doc/figures/atrato_routed.png)
 
-The picture shows the routed chip of release 2.0 (bond pads, macros, power
+The picture shows the routed chip of release 2.1 (bond pads, macros, power
 grid and signal wiring). `make figures` makes it from the routed DEF with
 `scripts/layout_picture.py`.
 
-Release 2.0 gates the `clk` domain, as a new set of all masks with the
-pinout and the function of release 1.2. 213 clock gates, the kit's
-latch-based gate with a test enable, open on the activity of their units
-and drive 6,784 of the 7,848 `clk` flip-flops; `scan_en` opens every one of
-them. The die is 2,840 x 1,954 um. **Release 2.0 is signed off**: a clean
-build of commit fbb6c32 ended in SIGNOFF PASS and passed a `--release` run
-(section "What is closed and what is open"). Release 1.2 is built from
-commit 89c26a9, release 1.1 from 36dc1dd and release 1.0 from bde3c17
-(`doc/release_notes.rst`, which also corrects the power and IR drop of
-releases 1.1 and 1.2 to the busy window of the virus run). The integration notes for the board, the firmware, the test
-floor and the integrator are in `doc/integration.rst`.
+Release 2.1 repairs four faults of release 2.0 at the pins and one in its
+constraints, in a new set of all masks with the pinout of 2.0: an isolated
+exact copy of a stored query is reported whatever the windows of equal
+bound around it, a bank switch inside a run no longer discards a held
+match, clearing `CTRL.run` as the next pass starts gives one candidate,
+`spi_miso` is low from the fall of `rst_n` to the end of the frame, and
+the SPI inputs are timed from the falling `spi_sck` edge, where a mode 0
+host changes them (`runs/repairs_2_1.rst`). 219 clock gates drive 6,887 of
+the 7,968 `clk` flip-flops. The die is 2,840 x 1,969 um. **Release 2.1 is
+signed off**: a clean build of commit b44c98a ended in SIGNOFF PASS and
+passed a `--release` run (section "What is closed and what is open").
+Release 2.0 is built from commit fbb6c32, release 1.2 from commit 89c26a9,
+release 1.1 from 36dc1dd and release 1.0 from bde3c17
+(`doc/release_notes.rst`). The integration notes for the board, the
+firmware, the test floor and the integrator are in `doc/integration.rst`.
 
 ## Targets and results
 
-The layout and the figures below come from the build of commit ac9ce8e, a
-clean clone built from an empty folder with `make signoff
-SIGNOFF_ARGS=--record`, then `make power-baseline`. Four more clean builds,
-of commits c4bc923, 6eb4327, f56c1f4 and fbb6c32, gave the same routed DEF
-(SHA-256 `95183642cc668fce877f1ae7a0de027648804f863f934221978c7621f81b4bb2`)
-and the same figures. The build of commit fbb6c32, with the changed bench
-and the kit's extra DRC rules left out of `make signoff` again, is the
-release build: SIGNOFF PASS, a passing `--release` run, `make handoff` and
-`make virus-vectors` (`runs/signoff_final.rst`).
-The skew and clock gate enable rows come from the build of commit f56c1f4,
-the first in which those checks read sign-off's standard-cell Liberty (the
-platform's revision 0.1.3, run record "Clock tree of release 2.0").
+The layout and the figures below come from the release build: a clean
+clone of commit b44c98a built from an empty folder with `make gds` and
+`make signoff SIGNOFF_ARGS=--record`, then `make handoff`, `make
+virus-vectors` and `make power-baseline`, and a `--release` run on the same
+build at commit 9db52ad, which adds the renewed record and one bench case
+(routed DEF SHA-256
+`8b3fea65677e91e2fc71cb1d2d6b30d81e1eddd5ef11cea68e88d113f0359e4e`). The
+targets are those of release 2.0.
 
-| target | limit | release 2.0 |
+| target | limit | release 2.1 |
 |---|---|---|
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +1.119 ns, shift +1.489 ns, TNS 0 |
-| setup at typical and fast | 7.5 ns | func and mbist +3.307 and +3.407 ns, shift +3.756 and +5.029 ns |
-| hold at slow, typical and fast | 0 | +0.238, +0.146 and +0.078 ns |
-| clock gate enables, setup and hold, every corner (`make check-gate-enables`, sign-off's Liberty, build of commit f56c1f4) | met | 213 gates; worst setup +2.724 ns (slow), worst hold +0.241 ns (fast) |
-| core clock skew, registers and macro pins (`make check-clock-skew`, sign-off's Liberty, build of commit f56c1f4) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.375 ns slow, 0.205 ns typical, 0.116 ns fast, 7,771 sinks, gated and free |
-| static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.460% (5.52 mV), VSS 0.356% (4.27 mV) |
-| power, busy window of the virus run, typical | (computed) | 92.143 mW by sign-off; 91.688 mW by the project's script (-0.49%) |
-| power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 55.067 mW by the project's script |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +1.027 ns, shift +1.632 ns (the `spi_miso` output bound), TNS 0 |
+| setup at typical and fast | 7.5 ns | func and mbist +3.271 and +3.406 ns, shift +3.945 and +5.072 ns |
+| hold at slow, typical and fast | 0 | +0.220, +0.130 and +0.074 ns |
+| clock gate enables, setup and hold, every corner (`make check-gate-enables`) | met | 219 gates; worst setup +2.033 ns (slow), worst hold +0.274 ns (fast) |
+| core clock skew, registers and macro pins (`make check-clock-skew`) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.421 ns slow, 0.238 ns typical, 0.160 ns fast, 7,891 sinks, gated and free |
+| SPI inputs from the falling `spi_sck` edge, 20 ns input delay | met | `spi_mosi` setup +5.20 ns, `spi_csn` recovery +4.67 ns (worst corner) |
+| static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.431% (5.18 mV), VSS 0.377% (4.53 mV) |
+| power, busy window of the virus run, typical | (computed) | 93.244 mW by sign-off; 92.719 mW by the project's script (-0.56%) |
+| power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 55.230 mW by the project's script |
 | DTW cycles per candidate | at most 1,664 | 1,664 (bench `+test=virus`) |
 | sample overruns at 1 MS/s | 0 | 0 |
-| cells | about 33,000; ceiling 99,000 | 32,745 at synthesis, 31,823 logic cells at sign-off, 213 clock gates among them, 1,176 spare cells |
-| utilization | 52% at start | 51.99% at floorplan, 55.3% routed |
-| die, core | die at most 5,592,000 um2 | 2,840 x 1,954 um (5,549,360 um2), core 2,099.5 x 1,213.4 um, 64 pads |
-| global route overflow | none | **unmet**: 101 tracks over the adjusted capacity on 77 edges, 36 of them at the south end of the channel between the query SRAMs of pairs 0 and 1 (`runs/global_route_2_0.rst`) |
+| cells | about 33,000; ceiling 99,000 | 33,559 at synthesis, 32,607 logic cells at sign-off, 219 clock gates among them, 1,176 spare cells |
+| utilization | 52% at start | 51.97% at floorplan, 55.3% routed |
+| die, core | die at most 5,592,000 um2 | 2,840 x 1,969 um (5,591,960 um2), core 2,099.5 x 1,228.5 um, 64 pads |
+| global route overflow | none | **unmet**: 49 tracks over the adjusted capacity on 46 edges, one or two a place, against 101 in release 2.0 (`runs/layout_2_1.rst`) |
 | router violations, antennas | 0 | 0, pass |
-| DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`, fourth build and release build) no marker in 863 rules |
+| DRC | clean | 0 markers counted (main rules and density); the kit's extra rules not run on this layout |
 | LVS | clean | 26 of 26 items pass |
-| bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.2%; mutants 27 of 30 and 18 of 20 in control (`--seed 2`: 27 of 30 and 14 of 20) |
-| gate-level simulation | pass | 24 of 24 (build of commit fbb6c32); every run passes from 40 more random starts and all ones on both netlists (`runs/gatesim_starts.rst`); `make check-netlist-runs` passes on both netlists |
-| lockstep with release 1.2 (`make lockstep`) | no difference | 12 of 12 runs, 764 registers and memory words, no difference outside the allowed row buffer entries |
+| bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.3%; mutants 27 of 30 and 17 of 20 in control (`--seed 2`: 28 of 30 and 14 of 20) |
+| gate-level simulation | pass | 24 of 24; `make check-netlist-runs` passes on both netlists |
+| lockstep with release 1.2 and its four repairs (`make lockstep`) | no difference | 12 of 12 runs, 793 registers and memory words, no difference outside the allowed row buffer entries |
 | equivalence, RTL against layout | proved | equiv and rtl pass, with `scan_en` and `test_mode` at 0; `make equiv` proves the placed netlist equal to the RTL |
-| scan | 8 chains, flushed | 7,938 flip-flops in chains of 992 and 993, shifted through the gates and flushed (`make check-scan-shift`) |
+| scan | 8 chains, flushed | 8,058 flip-flops in chains of 1,008 and 1,007, shifted through the gates and flushed (`make check-scan-shift`) |
 
-The sign-off command also reports a `clock_skew_ns` figure of 1.43 ns, which
-it does not hold to a limit and which counts the clock gates' pins, a tree
-level above the registers. The core skew of the specification is the spread
-of the `clk` arrivals at the registers and macro clock pins, which `make
+The sign-off command also reports a `clock_skew_ns` figure, which it does not
+hold to a limit and which counts the clock gates' pins, a tree level above
+the registers. The core skew of the specification is the spread of the
+`clk` arrivals at the registers and macro clock pins, which `make
 check-clock-skew` measures.
 
-### Release 2.0 against release 1.2
+### Release 2.1 against release 1.2
 
 Both releases are measured on the same windows by the project's script, on
 the routed netlist with sign-off's typical parasitics (`make
@@ -81,25 +82,31 @@ power-baseline`). Release 1.2's figures come from its regression build
 (commit b98b336) and the run record "Busy-window power and IR drop of
 releases 1.1 and 1.2".
 
-| window or figure | release 1.2 | release 2.0 | target | |
+| window or figure | release 1.2 | release 2.1 | target | |
 |---|---|---|---|---|
-| virus busy window (`FIGURE virus_busy_from_ns` to `virus_busy_to_ns`) | 107.224 mW | 91.688 mW (-14.5%) | at least 12% lower | met |
-| idle stream (`FIGURE idle_from_ns` to `idle_to_ns`) | 92.412 mW | 55.067 mW (-40.4%) | at least 40% lower | met |
+| virus busy window (`FIGURE virus_busy_from_ns` to `virus_busy_to_ns`) | 107.224 mW | 92.719 mW (-13.5%) | at least 12% lower | met |
+| idle stream (`FIGURE idle_from_ns` to `idle_to_ns`) | 92.412 mW | 55.230 mW (-40.2%) | at least 40% lower | met |
 | busy window above the idle stream | yes | yes | yes | met |
-| sign-off `power_mw`, and the script against it | 107.652 mW (1.1 layout; script -0.40%) | 92.143 mW (script -0.49%) | within 2% | met |
-| flip-flops, busy / idle | 51.157 / 46.534 mW | 37.594 / 16.562 mW | | |
-| clock buffers, busy / idle | 16.912 / 16.912 mW | 14.776 / 9.390 mW | | |
+| sign-off `power_mw`, and the script against it | 107.652 mW (1.1 layout; script -0.40%) | 93.244 mW (script -0.56%) | within 2% | met |
+| flip-flops, busy / idle | 51.157 / 46.534 mW | 37.763 / 16.759 mW | | |
+| clock buffers, busy / idle | 16.912 / 16.912 mW | 15.391 / 9.486 mW | | |
 | macros, busy / idle | 32.045 / 24.180 mW | 32.002 / 24.180 mW | | |
-| logic and pads, busy / idle | 7.110 / 4.786 mW | 7.316 / 4.935 mW | | |
+| logic and pads, busy / idle | 7.110 / 4.786 mW | 7.564 / 4.805 mW | | |
 
-The power record of release 2.0 (`runs/power_2_0.rst`) gives each macro
+The power record of release 2.1 (`runs/power_2_1.rst`) gives each macro
 instance and each clock gate with its duty and power in both windows
-(`runs/power_2_0_banks.csv`). The gates' placement is
+(`runs/power_2_1_banks.csv`). The gates' placement is
 `doc/figures/clock_gates.png` (gates red, flip-flops behind gates blue,
 free flip-flops grey), and the IR maps of the busy window are
 `doc/figures/ir_vdd.png` and `doc/figures/ir_vss.png`.
 
 ### Earlier releases
+
+Release 2.0 (commit fbb6c32) gated the `clk` domain and was signed off with
+SIGNOFF PASS and a passing `--release` run on a clean build; it carries the
+four faults that release 2.1 repairs and the SPI inputs timed from the
+rising edge. Its figures are in `doc/release_notes.rst` and
+`runs/signoff_final.rst`.
 
 Release 1.2 (commit 89c26a9) was signed off at two levels, `atrato` for
 release 1.1 and `atrato-eco1` for its metal-only ECO, each with SIGNOFF PASS
@@ -116,20 +123,37 @@ notes, section "The bench change and releases 1.0 to 1.2").
 
 ## What is closed and what is open
 
-Release 2.0 is signed off. The build of commit fbb6c32, a clean clone built
-from an empty folder, ran `make signoff`: SIGNOFF PASS with 31 checks
-passed (frozen, levels and faults not applicable), `rebuilt` 4 of 4 and
-`record` 21 of 21, and every own check passed. A `--release` run on the same
-build also ended in SIGNOFF PASS with 31 checks passed. `signoff/pending`
-is empty. `make
-handoff` and `make virus-vectors` passed on it, with the views equal to the
-committed ones in `views/`, every hand-off timing figure equal to
-sign-off's, and each timing model within 0.018 ns of the flat design port
-by port. Every target of release 2.0 against release 1.2 is met (tables
-above), but for the global route overflow below.
+Release 2.1 is signed off. The build of commit b44c98a, a clean clone built
+from an empty folder, ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
+with 30 checks passed (frozen, levels, faults and record not applicable),
+`rebuilt` 4 of 4, and every own check passed. A `--release` run on the same
+build at commit 9db52ad, with the renewed record and the bench's last case,
+ended in SIGNOFF PASS with 31 checks passed, `record` 21 of 21. `signoff/pending` is empty. `make handoff` and `make
+virus-vectors` passed on it, with the views equal to the committed ones in
+`views/`, every hand-off timing figure equal to sign-off's, and each timing
+model within 0.009 ns of the flat design port by port. Every target of
+release 2.0 is met on the layout of 2.1, but for the global route overflow
+below.
 
 Closed:
 
+- The repairs of release 2.1 (`runs/repairs_2_1.rst`), each with a test of
+  the bench that failed on the RTL of commit bd22cf1 and passes now:
+  `exact_copy` (an isolated exact copy reported whatever the equal bounds
+  around it, by the diagonal distance that breaks ties of equal keys),
+  `bank_run` (bounds compared only within one bank), `drain_edge` (the drain
+  sees a pass from its start in the normalizer) and `spi_reset` (`spi_miso`
+  cleared by the chip reset), with `held_distance` for the stored distance of
+  the held window in either slot. The SPI inputs are timed from the falling
+  `spi_sck` edge, and the `spi_sck` tree is balanced as the `if_clk` tree is.
+- The lockstep check compares the RTL with release 1.2 carrying the same
+  four repairs (`tests/cases/lockstep_repairs.patch`), so it allows exactly
+  the repaired differences.
+- The layout of 2.1: channels of 56 um carried two gcell rows past their
+  macros, no Metal1 track counted for global routing, a delay chain per
+  macro on the macro clock branches and a tree builder bound of 0.25 ns
+  (`runs/layout_2_1.rst`). The global route overflow fell from 101 tracks
+  in release 2.0 to 49.
 - The lock: the limits with the busy-window power workload and the bench of
   release 1.2 with its patch folded in; one level again, the ECO level of
   1.2 and its patches gone from main (they build from commit 89c26a9). The
@@ -148,30 +172,27 @@ Closed:
 - The busy-window baseline of releases 1.1 and 1.2 and the correction in
   their release notes (run record "Busy-window power and IR drop of
   releases 1.1 and 1.2").
-- Clock gates in the RTL: 213 gates of 8 to 64 flip-flops over 6,784 of the
-  7,848 `clk` flip-flops (86.4%), each open in every cycle in which one of
+- Clock gates in the RTL: 219 gates of 8 to 64 flip-flops over 6,887 of the
+  7,968 `clk` flip-flops (86.4%), each open in every cycle in which one of
   its registers may change (specification, section Units). Pulse
   registers, state machines and their counters, `CTRL.run` and
   `CTRL.clear` stay free. The bench passes on the RTL and on both
   netlists.
-- The lockstep check against release 1.2 (`make lockstep`, in CI), which
-  fails on the three seeded faults of the plan review.
+- The lockstep check against release 1.2 with the repairs (`make lockstep`,
+  in CI), which fails on the three seeded faults of the plan review.
 - The flow with the gates: each placed at its bank's sinks, the tree built
-  through them with skew measured over all sinks, the spi_sck tree held
-  1.0 ns short of clk's so that the hold delay on spi_mosi fits its bound in
-  shift mode, delay buffers on the scan lockup latches, Metal1 obstructions
+  through them with skew measured over all sinks, the if_clk and spi_sck
+  trees held within 0.15 ns of clk's register median, delay buffers on the
+  scan lockup latches, Metal1 obstructions
   along the SRAM outlines (M1.e), the local Metal5 straps placed again from
   2.0's own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
   derived again from the synthesized area (`doc/floorplan.rst`).
-- The hand-off of 2.0: `make handoff` and `make virus-vectors` on clean
-  builds of commits c4bc923, 6eb4327, f56c1f4 and fbb6c32, each timing model written in a
+- The hand-off: `make handoff` and `make virus-vectors` on the clean build
+  of commit b44c98a, as on the clean builds of 2.0 before it, each timing model written in a
   session of its own corner and held to the flat design port by port
   (`runs/handoff_timing.rst`).
-- The kit's extra DRC rules on the routed chip (`make drc-extra`, 863
-  rules, no marker, on the fourth build and again on the release build with
-  the configuration copy of commit fbb6c32) and the own timing checks on
-  sign-off's standard-cell Liberty, on the fourth build (`runs/signoff_final.rst`, run record "Clock
-  tree of release 2.0").
+- The own timing checks on sign-off's standard-cell Liberty (run record
+  "Clock tree of release 2.0").
 - 84 groups of spare cells as in release 1.1. No group holds a clock gate:
   a metal-only fix that needed one would have to take its clock from a leaf
   of the tree and cut a bank of registers from their leaf nets, which moves
@@ -181,43 +202,37 @@ Closed:
 
 Unmet, left out or not done:
 
-- Global routing ends 101 tracks over the adjusted capacity on 77 edges,
-  where the plan asked for none before detailed routing. 36 tracks lie at
-  the south end of the channel between the query SRAMs of pairs 0 and 1,
-  whose count stops while its wires still run vertically, and most of the
-  rest are single Metal1 tracks over the logic. Detailed routing ended with
-  no violation and no detour (`runs/global_route_2_0.rst`, with
-  `doc/figures/global_route_2_0.png`). The layout of 2.0 was not changed
-  for it, and its cure belongs to the next layout.
+- Global routing ends 49 tracks over the adjusted capacity on 46 edges,
+  where the plan asked for none before detailed routing. They lie one or
+  two a place, at channel edges, over the logic and on gcell edges that the
+  grid's via stacks leave one or two counted tracks
+  (`doc/figures/global_route_2_1.png`). Detailed routing ended with no
+  violation. Every cure tried is in `runs/layout_2_1.rst`; none gave 0
+  with Metal1 kept as a signal layer.
 - Surviving mutants of the default draw and of `--seed 2` are answered in
-  `doc/verification.rst`. Both draws were run again with the changed bench:
-  the same mutants survive (27 of 30 and 18 of 20; 27 of 30 and 14 of 20),
-  so there is no new catch. None can be reached by a test at the pins
-  within the bench's run time, so none gained a check.
+  `doc/verification.rst`. The two that lay in the new tie-break were
+  examined: one of the `--seed 2` draw gained a check (`held_distance`),
+  and the one of the default draw cannot reach a pin.
 - The lockstep check starts every register at 0, samples once a cycle
   without delays, compares datapath registers only where the hand-written
   rules say they are consumed, and does not compare the registers that are
-  new in 2.0.
+  new in 2.0. The repairs it compares against are ported by hand onto the
+  release 1.2 RTL.
+- The four repairs are shown by one directed test each; no random test
+  aims at them.
 - `make signoff` leaves the kit's extra DRC rules out, as a release of over
-  10,000 cells does; `make drc-extra` runs them alone (76 minutes) and
-  passed on the fourth build, 863 rules with no marker
-  (`runs/signoff_final.rst`). The 828 Pad.fR markers where a bond pad meets
+  10,000 cells does; `make drc-extra` runs them alone (about 80 minutes).
+  It was not run on the layout of 2.1; on release 2.0 it passed, 863 rules with no marker (`runs/signoff_final.rst`). The 828 Pad.fR markers where a bond pad meets
   its I/O cell are noted by the sign-off command and not counted.
 - Scan capture is neither simulated nor timed, and there are no ATPG
   patterns. Dynamic IR drop is not analysed, decaps are not placed, and
   electromigration is only a DC estimate of the supply currents against the
   kit's limits (`make supply-currents`, every compared figure within its
   limit). The kit gives no current limit for its pads.
-- The local straps were placed from the hot bins of the layout of commit
-  98cef1e, whose RTL differs from the final one in the reporter's gates and
-  the packed arrays. On the final RTL (the released layout routed again
-  from its clock tree without them) they take the VDD peak down by 0.49 mV and raise the
-  VSS peak by 0.06 mV; that layout's VDD hot bins are among the committed
-  ones and its VSS bins mark no single spot, so the straps were not placed
-  again. The VDD straps alone gave 0.04 mV less on VDD and 0.14 mV less on
-  VSS, with 0.05 ns less setup in `shift` and 0.017 ns less hold, all of
-  the size that routing alone moves; the released set was kept
-  (`runs/ir_fixes_2_0.rst`).
+- The local straps are placed from the hot bins of the layout of commit
+  98cef1e, as in release 2.0 (`runs/ir_fixes_2_0.rst`). They were not
+  placed again from a map of the layout of 2.1, whose drop is 0.431% and
+  0.377% against the limit of 1.6%.
 - The power script counts no glitches, as sign-off's own check does not, and
   the gate and bank duty is counted on the RTL.
 - The hand-off SPEF comes from one nominal rule set with its capacitance
@@ -228,8 +243,8 @@ Unmet, left out or not done:
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
   It was not extracted. With every capacitance of the SPEF 10% and 20%
   higher (`make capacitance-margin`, a bound by scaling), setup at slow in
-  `func` is +1.050 and +0.894 ns and hold at fast +0.095 and +0.100 ns
-  (`runs/capacitance_margin.rst`).
+  `func` is +0.992 and +0.886 ns and hold at fast +0.085 and +0.084 ns on
+  the release build (`runs/capacitance_margin.rst`).
 - The faults that no test at the pins can show, and the cases the bench
   does not aim at, are in `doc/verification.rst` under "Not covered".
 
@@ -264,7 +279,7 @@ test-cell-models test-spef-scale-fails test-fault-schedule-fails`).
 | rtl/ | SystemVerilog RTL, one module per file; top `atrato_chip`, core `atrato_core`, clock gate `atrato_clock_gate` |
 | tb/ | self-checking chip testbench and the bench's SRAM models |
 | model/ | bit-exact reference model, its tests and the case generator |
-| tests/cases/ | generated bench cases, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) |
+| tests/cases/ | generated bench cases, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) with the repairs of release 2.1 (`tests/cases/lockstep_repairs.patch`) |
 | formal/ | the proof of the `irq` register |
 | constraints/ | SDC by mode |
 | flow/ | floorplan, pad ring, power grid, scan, clock gate placement and layout scripts |
@@ -290,7 +305,7 @@ make ci
 
 It runs the model tests, the function group of sign-off (lock, design,
 bench, coverage, mutants), the planted self-test that misses its scheduled
-stuck bits, the proof of the `irq` register and its planted fault, the lockstep check against release 1.2 and its seeded faults, the
+stuck bits, the proof of the `irq` register and its planted fault, the lockstep check against release 1.2 with the repairs and its seeded faults, the
 clock gate model bench, the four-state reset check, the planted faults of
 the IR map and of the supply current report, the flow through global
 placement with the floorplan, scan and constraint checks, the equivalence of
