@@ -160,15 +160,9 @@ Closed:
   bench is no longer locked.
 - The gate-level start: `rst_n` is low from time 0 and the bench's SRAM
   models change no state for pin edges within time 0, so a self-test
-  counts only from the chip's first reset. Before, `mbist_fault` failed on
-  the final netlist from sign-off's first random start (35 of 41 starts
-  passed): the command's netlist model loads a flip-flop with an
-  asynchronous reset at power-on, so `A_BIST_EN` rose at time 0, and the
-  models counted it. Now every run passes from 41 starts on the synthesized
-  and final netlists of 2.0 and the final netlist of 1.2, and `make
+  counts only from the chip's first reset, and `make
   test-fault-schedule-fails` (in CI) shows a self-test that misses its
-  scheduled failure failing (`runs/gatesim_starts.rst`). The `tool:` row
-  is gone.
+  scheduled failure failing (`runs/gatesim_starts.rst`).
 - The busy-window baseline of releases 1.1 and 1.2 and the correction in
   their release notes (run record "Busy-window power and IR drop of
   releases 1.1 and 1.2").
