@@ -281,3 +281,41 @@ def test_queued_window_frees_its_slot():
     verdicts = [(1, 0), (0, 0)] + [(0, 0)] * 20 + [(2, 0), (0, 0)] + [(0, 0)] * 20
     swept, _ = run_policy(verdicts)
     assert swept == [0, 22]
+
+
+class DiagonalResults:
+    """Stand-in for WindowResults with given diagonal distances on lane 0."""
+
+    def __init__(self, distances):
+        self.diagonal = np.zeros((2, 100, am.NUM_LANES), dtype=np.int64)
+        for n, distance in distances.items():
+            self.diagonal[:, n, 0] = distance
+
+    def index(self, end_sample):
+        return end_sample
+
+
+def run_ties(distances, banks=None):
+    """Windows 10 on survive on lane 0 with key 0 and the given distances; the rest fail."""
+    selector = am.Selector(results=DiagonalResults(distances))
+    for n in range(60):
+        mask = 1 if n in distances else 0
+        bank = banks.get(n, 0) if banks else 0
+        selector.verdict(n, mask, 0, bank, True, mask)
+    return selector.finish(), selector
+
+
+def test_equal_keys_take_the_smaller_diagonal_distance():
+    swept, _ = run_ties({10: 70, 11: 40, 12: 0, 13: 55, 14: 90})
+    assert swept == [12]
+
+
+def test_equal_keys_keep_the_first_without_a_better_distance():
+    swept, _ = run_ties({10: 5, 11: 40, 12: 60, 13: 55})
+    assert swept == [10]
+
+
+def test_bounds_of_two_banks_are_not_compared():
+    swept, selector = run_ties({10: 70, 11: 0}, banks={11: 1})
+    assert swept == [10, 11]
+    assert selector.drops == 0
