@@ -48,8 +48,8 @@ define lockstep_refused
 endef
 
 test-lockstep-fails: lockstep-repaired
-	$(call lockstep_fault,flush,+test=select,u_core.u_normalizer.sum)
-	$(call lockstep_fault,drain,+test=select,u_core.g_pair[0].u_pair.g_lane[0].u_screen.square_hh_q)
+	$(call lockstep_fault,flush,+test=select +then=held_distance,u_core.u_normalizer.sum)
+	$(call lockstep_fault,drain,+test=select +then=held_distance,u_core.g_pair[0].u_pair.g_lane[0].u_screen.square_hh_q)
 	$(call lockstep_fault,stretch,+test=mbist,u_core.g_pair[0].u_pair.u_env_ram.u_bist.mode_q)
 	$(call lockstep_refused,unregistered,u_core.u_queue.run_q is not a register in release 2.0,,tests/cases/lockstep_unregistered.patch)
 	@sed '0,/^consumed\t/s//consumed /' tests/cases/lockstep_rules.tsv > $(LOCKSTEP)/unparsed_rules.tsv
