@@ -277,8 +277,8 @@ survivor that is not swept pulses ``cand_drop`` once and is counted in
 The key ties at 0 for every window whose shift the envelope covers, so the
 first window of such a run is the one shifted furthest from the match. Equal
 keys are therefore told apart by the diagonal distance, the sum of
-\|c_i - q_i\| >> 7, which is 0 exactly where every diagonal cell costs 0
-and so bounds D from above. It is taken on one lane, the lowest one in
+\|c_i - q_i\| >> 7, which is 0 exactly where every diagonal cell costs 0,
+so a window whose distance is 0 has D = 0. It is taken on one lane, the lowest one in
 ``verdict_early`` of the pass before, and only in a pass during which the
 DTW lanes stay idle, where the query port and port B are free:
 
