@@ -693,8 +693,8 @@ Not analysed
 - Path exceptions with ``-through`` or ``-to`` in the timing models, which
   leave them out.
 - The kit's extra DRC rules in the sign-off run, which a release of over
-  10,000 cells leaves out; ``make drc-extra`` ran them on release 2.0 with
-  no marker (863 rules). The 828 Pad.fR markers where a bond pad meets its
+  10,000 cells leaves out; ``make drc-extra`` ran them on the release build
+  of 2.1 with no marker (863 rules). The 828 Pad.fR markers where a bond pad meets its
   I/O cell, which the sign-off command notes and does not count.
 - Scan capture, as listed under What test does not cover.
 - The I/O supply current.

@@ -134,7 +134,7 @@ Targets, release 2.0 against release 2.1
    * - DRC counted, LVS
      - clean
      - 0, 26 of 26
-     - 0, 26 of 26
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
    * - bench, coverage lines / branches
      - pass, 90%
      - 12 runs, 99.3 / 98.2%
@@ -171,8 +171,8 @@ ran ``make gds`` and ``make signoff SIGNOFF_ARGS=--record``, then ``make
 handoff``, ``make virus-vectors`` and ``make power-baseline``, and the
 ``--release`` run. Both mutant draws ran on the final bench.
 
-Not run on release 2.1: ``make drc-extra`` (the kit's extra DRC rules), dynamic IR
-drop, scan capture and ATPG, and the local straps were not placed again
+``make drc-extra`` ran the kit's extra DRC rules on the release build: 863
+rules, no marker. Not run on release 2.1: dynamic IR drop, scan capture and ATPG, and the local straps were not placed again
 from a map of this layout.
 
 Release 2.0

@@ -84,3 +84,4 @@ cts_2_1_tree_bound,tree builder bounds 0.25 and 0.2 ns on the flow of commit c30
 release_2_1,make signoff --record of a clean clone of commit b44c98a (SIGNOFF PASS),1.027,0.0,0.074,49,0,1426732,signoff_final.rst
 release_2_1_release_run,--release run on the release build at commit 9db52ad (SIGNOFF PASS; record 21 of 21),1.027,0.0,0.074,49,0,1426732,signoff_final.rst
 power_2_1,power of named windows on the 2.1 layout (busy 92.719 mW; idle 55.230 mW),,,,,,,power_2_1.rst
+drc_extra_2_1,make drc-extra on the release build of commit b44c98a: 863 rules,,,,,0,,signoff_final.rst
