@@ -200,6 +200,16 @@ REGISTERS = {
 THRESH_RESET = 0
 
 
+def set_lanes(count):
+    """Model a core of count lanes, which must be even and within 6 to 10."""
+    global NUM_LANES, PAIRS
+    if count % 2 or not 6 <= count <= 10:
+        raise ValueError("NUM_LANES %d is not an even count within 6 to 10" % count)
+    NUM_LANES = count
+    PAIRS = count // 2
+    REGISTERS["LANES"] = (0x0003, 1, count)
+
+
 def reset_value(name):
     return REGISTERS[name][2]
 
@@ -336,8 +346,10 @@ class Selector:
     window is written into the queue at slot_offset cycles after the verdict
     of the window before it. A pass spans the pass_span cycles before its
     verdict. With results, survivors of equal key are told apart by their
-    diagonal distance on the lowest lane that was alive at the end of the
-    pass before, counted only in a pass with the DTW lanes idle throughout.
+    diagonal distance, the smallest over the lanes of the pass mask. It is
+    measured on every lane alive at the end of the pass before, and counted
+    only in a pass with the DTW lanes idle throughout and only where every
+    lane of the mask was measured.
     """
 
     def __init__(self, period=133.32, slot_offset=20.0, results=None, pass_span=(140.0, 2.0), margin=14.0):
@@ -346,7 +358,7 @@ class Selector:
         self.results = results
         self.pass_span = pass_span
         self.margin = margin
-        self.held = None          # dict: n, mask, key, bank, distance (None when unknown), lane
+        self.held = None          # dict: n, mask, key, bank, distance (None when unknown)
         self.run_first = None
         self.queued = []          # windows waiting, at most one
         self.sweep_end = None     # cycle at which the current sweep ends
@@ -385,7 +397,7 @@ class Selector:
         return False
 
     def _pass_distances(self, n, bank, cycle):
-        """(lane, distance of n, distance of the last pass's window, doubtful) of the pass of window n."""
+        """(lanes measured, distances of n, distances of the last pass's window, doubtful) of the pass of window n."""
         if self.results is None or not self.last_early:
             return None
         early, late = self.pass_span
@@ -395,13 +407,17 @@ class Selector:
         doubtful = wide != narrow
         if not idle:
             return None, None, None, doubtful
-        lane = (self.last_early & -self.last_early).bit_length() - 1
+        lanes = self.last_early
         r = self.results
-        own = int(r.diagonal[bank, r.index(n), lane])
+        own = [int(value) for value in r.diagonal[bank, r.index(n)]]
         previous = None
         if self.last_pass is not None and self.last_pass[1]:
-            previous = int(r.diagonal[bank, r.index(self.last_pass[0]), lane])
-        return lane, own, previous, doubtful
+            previous = [int(value) for value in r.diagonal[bank, r.index(self.last_pass[0])]]
+        return lanes, own, previous, doubtful
+
+    @staticmethod
+    def _smallest(distances, mask):
+        return min(distances[lane] for lane in range(len(distances)) if mask >> lane & 1)
 
     def verdict(self, n, mask, key, bank=0, screened=False, early=0):
         cycle = n * self.period
@@ -412,7 +428,7 @@ class Selector:
         free = self._slots_used() < 2
         distances = self._pass_distances(n, bank, cycle) if screened else None
         self._advance(cycle)
-        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None, "lane": None}
+        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None}
         if not self._busy():
             self._idle_verdict(window, cycle, free, distances)
         elif mask:
@@ -426,12 +442,13 @@ class Selector:
 
     def _idle_verdict(self, window, cycle, free, distances):
         n, mask, key = window["n"], window["mask"], window["key"]
-        lane = own = previous = None
+        lanes = own = previous = None
         doubtful = False
         if distances is not None:
-            lane, own, previous, doubtful = distances
-        if lane is not None and mask >> lane & 1:
-            window["distance"], window["lane"] = own, lane
+            lanes, own, previous, doubtful = distances
+        measured = lanes is not None and mask != 0 and mask & ~lanes == 0
+        if measured:
+            window["distance"] = self._smallest(own, mask)
         if not mask:
             if self.held is not None:
                 self._start(self.held, cycle)
@@ -446,11 +463,11 @@ class Selector:
             self.run_first = n
         elif held["mask"] == mask and held["bank"] == window["bank"]:
             held_distance = None
-            fresh = (lane is not None and previous is not None and mask >> lane & 1
+            fresh = (measured and previous is not None
                      and self.last_pass is not None and self.last_pass[0] == held["n"])
             if fresh:
-                held_distance = previous
-            elif lane is not None and held["lane"] == lane:
+                held_distance = self._smallest(previous, mask)
+            elif measured:
                 held_distance = held["distance"]
             better = key < held["key"]
             if key == held["key"]:
@@ -463,7 +480,7 @@ class Selector:
             if better:
                 self.held = window
             elif fresh:
-                held["distance"], held["lane"] = previous, lane
+                held["distance"] = held_distance
             self.drops += 1
         else:
             self._start(self.held, cycle)

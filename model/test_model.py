@@ -284,24 +284,25 @@ def test_queued_window_frees_its_slot():
 
 
 class DiagonalResults:
-    """Stand-in for WindowResults with given diagonal distances on lane 0."""
+    """Stand-in for WindowResults with given diagonal distances, each a number for lane 0 or a list by lane."""
 
     def __init__(self, distances):
-        self.diagonal = np.zeros((2, 100, am.NUM_LANES), dtype=np.int64)
+        self.diagonal = np.full((2, 100, am.NUM_LANES), 9999, dtype=np.int64)
         for n, distance in distances.items():
-            self.diagonal[:, n, 0] = distance
+            by_lane = distance if isinstance(distance, list) else [distance]
+            self.diagonal[:, n, :len(by_lane)] = by_lane
 
     def index(self, end_sample):
         return end_sample
 
 
-def run_ties(distances, banks=None):
-    """Windows 10 on survive on lane 0 with key 0 and the given distances; the rest fail."""
+def run_ties(distances, banks=None, mask=1):
+    """Windows of the table survive with the mask and key 0, the rest fail; every lane of the mask is alive early."""
     selector = am.Selector(results=DiagonalResults(distances))
     for n in range(60):
-        mask = 1 if n in distances else 0
+        window_mask = mask if n in distances else 0
         bank = banks.get(n, 0) if banks else 0
-        selector.verdict(n, mask, 0, bank, True, mask)
+        selector.verdict(n, window_mask, 0, bank, True, window_mask)
     return selector.finish(), selector
 
 
@@ -319,3 +320,39 @@ def test_bounds_of_two_banks_are_not_compared():
     swept, selector = run_ties({10: 70, 11: 0}, banks={11: 1})
     assert swept == [10, 11]
     assert selector.drops == 0
+
+
+def test_equal_keys_take_the_smallest_distance_over_the_mask():
+    # lane 3 is closest to window 13, lane 4 holds an exact copy of window 14
+    swept, _ = run_ties({10: [0, 0, 0, 379, 400], 11: [0, 0, 0, 241, 300], 12: [0, 0, 0, 97, 200],
+                         13: [0, 0, 0, 12, 100], 14: [0, 0, 0, 111, 0]}, mask=0b11000)
+    assert swept == [14]
+
+
+def test_a_lane_outside_the_mask_does_not_decide():
+    swept, _ = run_ties({10: [0, 50, 0, 40], 11: [0, 60, 0, 0]}, mask=0b0010)
+    assert swept == [10]
+
+
+def test_a_distance_is_unknown_unless_every_lane_of_the_mask_was_measured():
+    selector = am.Selector(results=DiagonalResults({10: [70, 70], 11: [0, 0]}))
+    for n in range(40):
+        mask = 0b11 if n in (10, 11) else 0
+        selector.verdict(n, mask, 0, 0, True, 0b01 if n in (10, 11) else 0)
+    assert selector.finish() == [10]
+
+
+def test_lanes_eight_and_nine_of_a_ten_lane_core():
+    am.set_lanes(10)
+    try:
+        assert am.reset_value("LANES") == 10
+        for lane in (8, 9):
+            distances = {10: [99] * 10, 11: [99] * 10, 12: [99] * 10}
+            distances[11][lane] = 0
+            swept, _ = run_ties(distances, mask=1 << lane)
+            assert swept == [11]
+    finally:
+        am.set_lanes(6)
+    assert am.NUM_LANES == 6 and am.reset_value("LANES") == 6
+    with pytest.raises(ValueError):
+        am.set_lanes(7)
