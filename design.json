@@ -66,7 +66,7 @@
       "+test=drain +then=drain_edge",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=env2",
-      "+test=flat",
+      "+test=flat +then=shared_mask",
       "+test=overflow",
       "+test=spi +then=spi_reset",
       "+test=resets",

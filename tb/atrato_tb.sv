@@ -26,7 +26,12 @@ module atrato_tb;
     wire         spi_miso;
     wire         irq;
     wire         bist_done;
+`ifdef WIDE_CORE
+    localparam int CORE_LANES = 10;
+    wire  [CORE_LANES+1:0] bist_fail;       // one bit per macro
+`else
     wire  [9:0]  bist_fail;                 // one bit per macro, the rest low
+`endif
 
     initial begin
         void'($value$plusargs("period_ns=%f", clk_period));
@@ -56,7 +61,15 @@ module atrato_tb;
         clk_rise = $realtime;
     end
 
+    // A core of ten lanes without the pad ring stands in for the chip when
+    // WIDE_CORE is defined. It reads its lane count from wide_lanes.hex.
+`ifdef WIDE_CORE
+    atrato_core #(
+        .NUM_LANES (CORE_LANES)
+    ) dut (
+`else
     atrato_chip dut (
+`endif
         .smp_data  (smp_data),
         .smp_valid (smp_valid),
         .if_clk    (if_clk),
@@ -368,13 +381,16 @@ module atrato_tb;
         case (name)
             "virus", "match", "select", "screen", "drain", "mbist", "mbist_fault", "flat", "overflow", "spi",
             "resets", "irq_overrun": return 1'b1;
+`ifdef WIDE_CORE
+            "wide_tie": return 1'b1;
+`endif
             default: return second_test(name);
         endcase
     endfunction
 
     function automatic bit second_test(input string name);
         case (name)
-            "exact_copy", "bank_run", "drain_edge", "spi_reset", "held_distance": return 1'b1;
+            "exact_copy", "bank_run", "drain_edge", "spi_reset", "held_distance", "shared_mask": return 1'b1;
             default: return 1'b0;
         endcase
     endfunction
@@ -508,6 +524,16 @@ module atrato_tb;
         end
     end
 
+`ifdef WIDE_CORE
+    initial begin
+        #1;
+        if (test_name == "wide_tie") begin
+            test_wide_tie();
+            test_done();
+        end
+    end
+`endif
+
     initial begin
         #1;
         if (chosen("exact_copy")) begin
@@ -549,6 +575,15 @@ module atrato_tb;
         if (chosen("held_distance")) begin
             wait_turn("held_distance");
             test_held_distance();
+            test_done();
+        end
+    end
+
+    initial begin
+        #1;
+        if (chosen("shared_mask")) begin
+            wait_turn("shared_mask");
+            test_shared_mask();
             test_done();
         end
     end

@@ -99,7 +99,11 @@
         $readmemh({stem, "_records.hex"}, directed);
         $readmemh({stem, "_params.hex"}, params);
         $readmemh({stem, "_thresh.hex"}, case_thresh);
+`ifdef WIDE_CORE
+        $readmemh("tests/cases/wide_lanes.hex", lane_count);
+`else
         $readmemh("tests/cases/lanes.hex", lane_count);
+`endif
         lanes = int'(lane_count[0]);
         pairs = lanes / 2;
         if (memories) begin

@@ -1684,3 +1684,64 @@
         check_reg(CAND_DROPS, 2, params[2], "CAND_DROPS against the model, held window's kept distance");
         check_reg(CANDIDATES, 2, params[3], "CANDIDATES against the model, held window's kept distance");
     endtask
+
+    // EQUAL KEYS ON A PASS MASK OF SEVERAL LANES
+    // Each stream is a smooth shape whose exact copy ends at sample 282, with
+    // its windows of bound 0 on one side of it or on both. Pairs first_pair to
+    // last_pair of the stream's bank are loaded, and only the exact copy may
+    // report, with D = 0.
+    task automatic tie_stream(input string name, input int first_pair, input int last_pair);
+        int first;
+        int bank;
+        load_case(name, 1'b1);
+        bank = int'(params[4]);
+        write8(CTRL, PRUNE | CLEAR);
+        for (int pair = first_pair; pair <= last_pair; pair++) begin
+            load_query(pair, WINDOW * bank, WINDOW);
+            load_env(pair, WINDOW * bank, WINDOW);
+        end
+        write_thresholds();
+        write8(CTRL, RUN | PRUNE | (bank == 1 ? BANK : 8'h00));
+        last_end = '1;
+        last_lane = -1;
+        first = received.size();
+        fill_then_feed(stream_length);
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[2], {"CAND_DROPS against the model, case ", case_name});
+        check_reg(CANDIDATES, 2, params[3], {"CANDIDATES against the model, case ", case_name});
+    endtask
+
+    task automatic tie_start(input real limit_us);
+        start_watchdog(limit_us);
+        chip_reset();
+        records_allowed = 1'b1;
+        table_check = 1'b1;
+        mask_check = 1'b1;
+        clear_memories();
+    endtask
+
+    // Lanes 3 and 4 survive in the same windows. Lane 4 holds the exact copy
+    // and gives the key, and lane 3 holds a noisy copy shifted by a few
+    // samples, whose own diagonal distance is smallest at another window.
+    task automatic test_shared_mask();
+        string streams[5] = '{"shared_mask", "shared_mask_after", "shared_mask_both", "shared_mask_shift",
+                              "shared_mask_bank"};
+        tie_start(12000.0);
+        foreach (streams[i]) tie_stream(streams[i], 1, 2);
+    endtask
+
+`ifdef WIDE_CORE
+    // The exact copy on lane 8 or 9 of a core of ten lanes, alone in its pass
+    // mask.
+    task automatic test_wide_tie();
+        string streams[3] = '{"wide_lane8", "wide_lane9", "wide_before"};
+        tie_start(8000.0);
+        foreach (streams[i]) begin
+            load_case(streams[i]);
+            tie_stream(streams[i], int'(params[7]) / 2, int'(params[7]) / 2);
+        end
+    endtask
+`endif
