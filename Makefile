@@ -353,3 +353,4 @@ include currents.mk
 include formal.mk
 include power.mk
 include lockstep.mk
+include wide.mk

@@ -5,7 +5,7 @@ CI_CORES ?= 8
 .PHONY: ci ci-model ci-function ci-proof ci-lockstep ci-layout ci-early fourstate test-fourstate-fails test-ir-map-fails \
 	test-fault-schedule-fails
 
-ci: ci-model ci-function test-fault-schedule-fails ci-proof ci-lockstep test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails test-spef-scale-fails ci-layout ci-early
+ci: ci-model ci-function test-wide-core test-fault-schedule-fails ci-proof ci-lockstep test-cell-models fourstate test-fourstate-fails test-ir-map-fails test-supply-currents-fails test-spef-scale-fails ci-layout ci-early
 
 ci-model:
 	python3 -m pytest -q model
