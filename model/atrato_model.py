@@ -345,11 +345,11 @@ class Selector:
     verdict is at n * period core cycles, a sweep takes SWEEP_CYCLES, and a
     window is written into the queue at slot_offset cycles after the verdict
     of the window before it. A pass spans the pass_span cycles before its
-    verdict. With results, survivors of equal key are told apart by their
-    diagonal distance, the smallest over the lanes of the pass mask. It is
-    measured on every lane alive at the end of the pass before, and counted
-    only in a pass with the DTW lanes idle throughout and only where every
-    lane of the mask was measured.
+    verdict. With results, survivors of equal key are told apart, in a pass
+    with the DTW lanes idle throughout, first by an exact lane (one of the
+    mask whose diagonal distance is 0), checked on every lane alive at the
+    end of the pass before, and then by the diagonal distance on the lowest
+    of those lanes.
     """
 
     def __init__(self, period=133.32, slot_offset=20.0, results=None, pass_span=(140.0, 2.0), margin=14.0):
@@ -358,7 +358,7 @@ class Selector:
         self.results = results
         self.pass_span = pass_span
         self.margin = margin
-        self.held = None          # dict: n, mask, key, bank, distance (None when unknown)
+        self.held = None          # dict: n, mask, key, bank, distance and exact (None when unknown), lane
         self.run_first = None
         self.queued = []          # windows waiting, at most one
         self.sweep_end = None     # cycle at which the current sweep ends
@@ -416,8 +416,14 @@ class Selector:
         return lanes, own, previous, doubtful
 
     @staticmethod
-    def _smallest(distances, mask):
-        return min(distances[lane] for lane in range(len(distances)) if mask >> lane & 1)
+    def _exact(distances, mask, lanes):
+        """True if a checked lane of the mask has distance 0, False if every lane of it was checked, else None."""
+        if distances is None or lanes is None:
+            return None
+        checked = mask & lanes
+        if any(checked >> lane & 1 and distances[lane] == 0 for lane in range(len(distances))):
+            return True
+        return False if mask & ~lanes == 0 else None
 
     def verdict(self, n, mask, key, bank=0, screened=False, early=0):
         cycle = n * self.period
@@ -428,7 +434,7 @@ class Selector:
         free = self._slots_used() < 2
         distances = self._pass_distances(n, bank, cycle) if screened else None
         self._advance(cycle)
-        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None}
+        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None, "exact": None, "lane": None}
         if not self._busy():
             self._idle_verdict(window, cycle, free, distances)
         elif mask:
@@ -446,9 +452,10 @@ class Selector:
         doubtful = False
         if distances is not None:
             lanes, own, previous, doubtful = distances
-        measured = lanes is not None and mask != 0 and mask & ~lanes == 0
-        if measured:
-            window["distance"] = self._smallest(own, mask)
+        lane = (lanes & -lanes).bit_length() - 1 if lanes else None
+        window["exact"] = self._exact(own, mask, lanes)
+        if lane is not None and mask >> lane & 1:
+            window["distance"], window["lane"] = own[lane], lane
         if not mask:
             if self.held is not None:
                 self._start(self.held, cycle)
@@ -462,25 +469,32 @@ class Selector:
             self.held = window
             self.run_first = n
         elif held["mask"] == mask and held["bank"] == window["bank"]:
+            follows = previous is not None and self.last_pass is not None and self.last_pass[0] == held["n"]
+            fresh = follows and lane is not None and mask >> lane & 1
+            held_exact = self._exact(previous, mask, lanes) if follows else held["exact"]
             held_distance = None
-            fresh = (measured and previous is not None
-                     and self.last_pass is not None and self.last_pass[0] == held["n"])
             if fresh:
-                held_distance = self._smallest(previous, mask)
-            elif measured:
+                held_distance = previous[lane]
+            elif lane is not None and held["lane"] == lane:
                 held_distance = held["distance"]
             better = key < held["key"]
             if key == held["key"]:
                 if doubtful:
                     self.ambiguous.append((n, "equal keys in a pass close to a sweep"))
-                if window["distance"] is not None and held_distance is not None:
-                    better = window["distance"] < held_distance
+                if window["exact"] is True:
+                    better = held_exact is not True
+                elif window["exact"] is False and held_exact is False:
+                    if window["distance"] is not None and held_distance is not None:
+                        better = window["distance"] < held_distance
             if n == self.run_first + BAND and better:
                 self.ambiguous.append((n, "replacement by the last window of a run"))
             if better:
                 self.held = window
-            elif fresh:
-                held["distance"] = held_distance
+            else:
+                if fresh:
+                    held["distance"], held["lane"] = held_distance, lane
+                if follows:
+                    held["exact"] = held_exact
             self.drops += 1
         else:
             self._start(self.held, cycle)

@@ -322,24 +322,40 @@ def test_bounds_of_two_banks_are_not_compared():
     assert selector.drops == 0
 
 
-def test_equal_keys_take_the_smallest_distance_over_the_mask():
-    # lane 3 is closest to window 13, lane 4 holds an exact copy of window 14
+def test_an_exact_lane_of_the_mask_decides_equal_keys():
+    # lane 3, the lowest alive, is closest to window 13, and lane 4 holds an exact copy of window 14
     swept, _ = run_ties({10: [0, 0, 0, 379, 400], 11: [0, 0, 0, 241, 300], 12: [0, 0, 0, 97, 200],
                          13: [0, 0, 0, 12, 100], 14: [0, 0, 0, 111, 0]}, mask=0b11000)
     assert swept == [14]
 
 
+def test_an_exact_held_window_stays():
+    swept, _ = run_ties({10: [0, 0, 0, 379, 400], 11: [0, 0, 0, 241, 0], 12: [0, 0, 0, 97, 200],
+                         13: [0, 0, 0, 12, 100]}, mask=0b11000)
+    assert swept == [11]
+
+
+def test_without_an_exact_lane_the_lowest_lane_decides():
+    swept, _ = run_ties({10: [0, 0, 0, 379, 40], 11: [0, 0, 0, 241, 30], 12: [0, 0, 0, 97, 20]}, mask=0b11000)
+    assert swept == [12]
+
+
 def test_a_lane_outside_the_mask_does_not_decide():
-    swept, _ = run_ties({10: [0, 50, 0, 40], 11: [0, 60, 0, 0]}, mask=0b0010)
+    swept, _ = run_ties({10: [0, 50, 0, 0], 11: [0, 60, 0, 40]}, mask=0b0010)
     assert swept == [10]
 
 
-def test_a_distance_is_unknown_unless_every_lane_of_the_mask_was_measured():
-    selector = am.Selector(results=DiagonalResults({10: [70, 70], 11: [0, 0]}))
-    for n in range(40):
-        mask = 0b11 if n in (10, 11) else 0
-        selector.verdict(n, mask, 0, 0, True, 0b01 if n in (10, 11) else 0)
-    assert selector.finish() == [10]
+def test_a_window_is_inexact_only_where_every_lane_of_the_mask_was_checked():
+    # lane 1 of the mask is never checked: the distance on lane 0 does not decide, an exact lane 0 does
+    def run(distances):
+        selector = am.Selector(results=DiagonalResults(distances))
+        for n in range(40):
+            mask = 0b11 if n in distances else 0
+            selector.verdict(n, mask, 0, 0, True, 0b01 if n in distances else 0)
+        return selector.finish()
+
+    assert run({10: [70, 70], 11: [60, 0], 12: [50, 0]}) == [10]
+    assert run({10: [70, 70], 11: [0, 9], 12: [50, 0]}) == [11]
 
 
 def test_lanes_eight_and_nine_of_a_ten_lane_core():
@@ -349,6 +365,9 @@ def test_lanes_eight_and_nine_of_a_ten_lane_core():
         for lane in (8, 9):
             distances = {10: [99] * 10, 11: [99] * 10, 12: [99] * 10}
             distances[11][lane] = 0
+            swept, _ = run_ties(distances, mask=1 << lane)
+            assert swept == [11]
+            distances = {10: [99] * 10, 11: [80] * 10, 12: [90] * 10}
             swept, _ = run_ties(distances, mask=1 << lane)
             assert swept == [11]
     finally:
