@@ -186,7 +186,7 @@ module atrato_core #(
     logic                      diag_read;
     logic [6:0]                diag_index;
     logic [NUM_LANES-1:0]      diag_take;
-    logic [NUM_LANES*8-1:0]    diag_query;
+    logic [NUM_LANES*16-1:0]   diag_query;
     logic [PAIRS-1:0]          dtw_done_pair;
     logic [PAIRS-1:0]          dtw_done_next_pair;
     logic [NUM_LANES*24-1:0]   dtw_distance;
@@ -219,7 +219,7 @@ module atrato_core #(
             .diag_read        (diag_read),
             .diag_index       (diag_index),
             .diag_take        (diag_take[2*p +: 2]),
-            .diag_query       (diag_query[16*p +: 16]),
+            .diag_query       (diag_query[32*p +: 32]),
             .thresholds       ({thresholds[NUM_LANES*24 + 48*p +: 48], thresholds[48*p +: 48]}),
             .prune            (ctrl_prune),
             .verdict_valid    (verdict_valid_pair[p]),

@@ -32,7 +32,7 @@ module atrato_pair (
     input  logic         diag_read,
     input  logic [6:0]   diag_index,
     input  logic [1:0]   diag_take,
-    output logic [15:0]  diag_query,
+    output logic [31:0]  diag_query,
 
     // THRESHOLDS
     input  logic [95:0]  thresholds,      // {T[1][1], T[1][0], T[0][1], T[0][0]}
@@ -407,14 +407,7 @@ module atrato_pair (
     end
 
     // DIAGONAL QUERY
-    always_comb begin
-        diag_query = '0;
-        if (diag_take[0]) begin
-            diag_query = query_rdata[15:0];
-        end else if (diag_take[1]) begin
-            diag_query = query_rdata[31:16];
-        end
-    end
+    assign diag_query = {diag_take[1] ? query_rdata[31:16] : 16'd0, diag_take[0] ? query_rdata[15:0] : 16'd0};
 
     // VERDICT BOUND
     logic bound_clk;

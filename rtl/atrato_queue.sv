@@ -27,11 +27,11 @@ module atrato_queue #(
     input  logic [NUM_LANES-1:0]      verdict_early,    // lanes alive at the last element of the last pass
 
     // DIAGONAL BUS
-    output logic [NUM_LANES-1:0]      diag_select,      // lane whose query is read, one-hot
+    output logic [NUM_LANES-1:0]      diag_select,      // lanes whose query is read
     output logic                      diag_read,
     output logic [6:0]                diag_index,
-    output logic [NUM_LANES-1:0]      diag_take,        // lane whose query comes back, one-hot
-    input  logic [NUM_LANES*8-1:0]    diag_query,       // q of the selected lane from each pair, 0 elsewhere
+    output logic [NUM_LANES-1:0]      diag_take,        // lanes whose query comes back
+    input  logic [NUM_LANES*16-1:0]   diag_query,       // q of each lane taken, 0 elsewhere
 
     // DTW BUS
     output logic                      dtw_open,         // candidate in flight, stage 1 to dtw_valid
@@ -446,47 +446,49 @@ module atrato_queue #(
     assign drain_start = !run_q && held && !screening;
 
     // DIAGONAL DISTANCE
-    // Equal keys are told apart by the sum of |c_i - q_i| >> 7 over the window, which is 0 exactly where every
-    // diagonal cell costs 0. It is taken on one lane, the lowest one alive at the last element of the pass
-    // before, for the pass's own window and for the window of the pass before, which port B reads back, and
-    // it counts only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0 and
-    // both sums run at stage 4, so the lane and the previous slot are carried along in copies that each
-    // hold until the next pass has passed that stage.
+    // Equal keys are told apart first by an exact lane, one of the pass mask on which every diagonal cell
+    // costs 0 (|c_i - q_i| < 128 for every i, so D = 0 there), and then by the sum of |c_i - q_i| >> 7 on one
+    // lane, the lowest alive at the last element of the pass before. Every lane alive then is checked for the
+    // pass's own window and for the window of the pass before, which port B reads back, and the result counts
+    // only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0 and the checks and
+    // sums run at stage 4, so the lanes and the previous slot are carried along in copies that each hold until
+    // the next pass has passed that stage.
     localparam int DIAGONAL_SHIFT = 7;
+    localparam int LANE_BITS = $clog2(NUM_LANES);
 
-    logic                 lanes_active;
-    logic                 pass_begin;
-    logic [NUM_LANES-1:0] diag_request_lane;
-    logic                 diag_read_open;
-    logic [2:0]           diag_read_lane;
-    logic                 diag_read_prev_ok;
-    logic                 diag_read_prev_slot;
-    logic                 diag_sum_open;
-    logic [2:0]           diag_sum_lane;
-    logic                 diag_sum_prev_ok;
-    logic                 diag_sum_prev_slot;
-    logic                 diag_clean;
-    logic                 diag_last;
-    logic                 diag_prev_read;
-    logic [15:0]          queue_b_rdata;
-    logic [15:0]          diag_query_next;
-    logic [15:0]          diag_query_q;
-    logic [15:0]          diag_own;
-    logic [15:0]          diag_prev;
-    logic [16:0]          own_difference;
-    logic [16:0]          prev_difference;
-    logic [8:0]           own_term;
-    logic [8:0]           prev_term;
-    logic                 result_known;
-    logic [2:0]           result_lane;
-    logic                 result_prev_ok;
-    logic                 result_prev_slot;
+    logic                       lanes_active;
+    logic                       pass_begin;
+    logic [NUM_LANES-1:0]       diag_request_lanes;
+    logic                       diag_read_open;
+    logic [NUM_LANES-1:0]       diag_read_lanes;
+    logic [LANE_BITS-1:0]       diag_read_lane;
+    logic                       diag_read_prev_ok;
+    logic                       diag_read_prev_slot;
+    logic                       diag_sum_open;
+    logic [NUM_LANES-1:0]       diag_sum_lanes;
+    logic [LANE_BITS-1:0]       diag_sum_lane;
+    logic                       diag_sum_prev_ok;
+    logic                       diag_sum_prev_slot;
+    logic                       diag_clean;
+    logic                       diag_last;
+    logic                       diag_prev_read;
+    logic [15:0]                queue_b_rdata;
+    logic [NUM_LANES-1:0][15:0] diag_query_q;       // packed, since each lane loads it in a block of its own
+    logic [NUM_LANES-1:0]       own_exact;
+    logic [NUM_LANES-1:0]       prev_exact;
+    logic [15:0]                diag_own;
+    logic [15:0]                diag_prev;
+    logic                       result_known;
+    logic [NUM_LANES-1:0]       result_lanes;
+    logic [LANE_BITS-1:0]       result_lane;
+    logic                       result_prev_ok;
+    logic                       result_prev_slot;
 
-    function automatic logic [2:0] lowest_lane(input logic [NUM_LANES-1:0] lanes);
+    function automatic logic [LANE_BITS-1:0] lowest_lane(input logic [NUM_LANES-1:0] lanes);
         lowest_lane = '0;
         for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
             if (lanes[lane]) begin
-                lowest_lane = 3'(lane);
+                lowest_lane = LANE_BITS'(lane);
             end
         end
     endfunction
@@ -498,33 +500,38 @@ module atrato_queue #(
         return magnitude[DIAGONAL_SHIFT +: 9];
     endfunction
 
+    // |difference| < 128, where the cell cost and the term are 0
+    function automatic logic cost_free(input logic [16:0] difference);
+        return (difference[16:7] == '0) || ((difference[16:7] == '1) && (difference[6:0] != '0));
+    endfunction
+
     assign lanes_active = sweeping || dtw_open;
     assign pass_begin   = pass_read_pipe[0] && !pass_read_pipe[1];
-    assign diag_select  = diag_request_lane;
-    assign diag_take    = diag_read_open ? (NUM_LANES'(1) << diag_read_lane) : '0;
-    assign diag_read    = write_valid[0] && (diag_request_lane != '0);
+    assign diag_select  = diag_request_lanes;
+    assign diag_take    = diag_read_open ? diag_read_lanes : '0;
+    assign diag_read    = write_valid[0] && (diag_request_lanes != '0);
     assign diag_index   = write_index[0];
     assign diag_last    = write_valid[VERDICT_LATENCY-2] && (write_index[VERDICT_LATENCY-2] == 7'd127);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            diag_request_lane <= '0;
-            diag_read_open    <= 1'b0;
-            diag_sum_open     <= 1'b0;
-            diag_clean        <= 1'b0;
-            result_known      <= 1'b0;
+            diag_request_lanes <= '0;
+            diag_read_open     <= 1'b0;
+            diag_sum_open      <= 1'b0;
+            diag_clean         <= 1'b0;
+            result_known       <= 1'b0;
         end else if (clear) begin
-            diag_request_lane <= '0;
-            diag_read_open    <= 1'b0;
-            diag_sum_open     <= 1'b0;
-            diag_clean        <= 1'b0;
-            result_known      <= 1'b0;
+            diag_request_lanes <= '0;
+            diag_read_open     <= 1'b0;
+            diag_sum_open      <= 1'b0;
+            diag_clean         <= 1'b0;
+            result_known       <= 1'b0;
         end else begin
             if (pass_begin) begin
-                diag_request_lane <= lanes_active ? '0 : (verdict_early & (~verdict_early + 1'b1));
+                diag_request_lanes <= lanes_active ? '0 : verdict_early;
             end
             if (write_first[0]) begin
-                diag_read_open <= (diag_request_lane != '0);
+                diag_read_open <= (diag_request_lanes != '0);
             end
             if (write_first[VERDICT_LATENCY-3]) begin
                 diag_sum_open <= diag_read_open;
@@ -549,16 +556,19 @@ module atrato_queue #(
 
     always_ff @(posedge diag_tag_clk) begin
         if (write_first[0]) begin
-            diag_read_lane      <= lowest_lane(diag_request_lane);
+            diag_read_lanes     <= diag_request_lanes;
+            diag_read_lane      <= lowest_lane(diag_request_lanes);
             diag_read_prev_ok   <= write_ok;
             diag_read_prev_slot <= write_slot;
         end
         if (write_first[VERDICT_LATENCY-3]) begin
+            diag_sum_lanes     <= diag_read_lanes;
             diag_sum_lane      <= diag_read_lane;
             diag_sum_prev_ok   <= diag_read_prev_ok;
             diag_sum_prev_slot <= diag_read_prev_slot;
         end
         if (diag_last) begin
+            result_lanes     <= diag_sum_lanes;
             result_lane      <= diag_sum_lane;
             result_prev_ok   <= diag_sum_prev_ok;
             result_prev_slot <= diag_sum_prev_slot;
@@ -568,6 +578,8 @@ module atrato_queue #(
     // Port B reads the previous window at stage 1, beside the sweep's reads.
     assign diag_prev_read = write_valid[1] && diag_read_open && diag_read_prev_ok && !lanes_active;
 
+    // Every lane loads its query and checks in the same cycles. A lane that was not read checks values that no
+    // verdict uses.
     logic diag_query_clk;
     logic diag_sum_clk;
 
@@ -585,19 +597,34 @@ module atrato_queue #(
         .gated_clk (diag_sum_clk)
     );
 
-    always_comb begin
-        diag_query_next = '0;
-        for (int pair = 0; pair < NUM_LANES / 2; pair++) begin
-            diag_query_next = diag_query_next | diag_query[16 * pair +: 16];
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_diag
+        logic [16:0] own_difference;
+        logic [16:0] prev_difference;
+
+        always_ff @(posedge diag_query_clk) begin
+            diag_query_q[lane] <= diag_query[16 * lane +: 16];
+        end
+
+        assign own_difference  = {write_z[VERDICT_LATENCY-2][15], write_z[VERDICT_LATENCY-2]}
+                               - {diag_query_q[lane][15], diag_query_q[lane]};
+        assign prev_difference = {queue_b_rdata[15], queue_b_rdata} - {diag_query_q[lane][15], diag_query_q[lane]};
+
+        always_ff @(posedge diag_sum_clk) begin
+            own_exact[lane]  <= cost_free(own_difference) && (write_first[VERDICT_LATENCY-2] || own_exact[lane]);
+            prev_exact[lane] <= cost_free(prev_difference) && (write_first[VERDICT_LATENCY-2] || prev_exact[lane]);
         end
     end
 
-    always_ff @(posedge diag_query_clk) begin
-        diag_query_q <= diag_query_next;
-    end
+    // DISTANCE ON ONE LANE
+    logic [15:0] sum_query;
+    logic [16:0] own_difference;
+    logic [16:0] prev_difference;
+    logic [8:0]  own_term;
+    logic [8:0]  prev_term;
 
-    assign own_difference  = {write_z[VERDICT_LATENCY-2][15], write_z[VERDICT_LATENCY-2]} - {diag_query_q[15], diag_query_q};
-    assign prev_difference = {queue_b_rdata[15], queue_b_rdata} - {diag_query_q[15], diag_query_q};
+    assign sum_query       = diag_query_q[diag_sum_lane];
+    assign own_difference  = {write_z[VERDICT_LATENCY-2][15], write_z[VERDICT_LATENCY-2]} - {sum_query[15], sum_query};
+    assign prev_difference = {queue_b_rdata[15], queue_b_rdata} - {sum_query[15], sum_query};
     assign own_term        = diagonal_term(own_difference);
     assign prev_term       = diagonal_term(prev_difference);
 
@@ -612,6 +639,33 @@ module atrato_queue #(
         end
     end
 
+    // EXACT LANES OF THE MASK
+    // The checks are complete two cycles before the verdict reaches the policy, and the mask one cycle before
+    // it. An exact lane makes a window exact. A window without one is known not to be exact only where every
+    // lane of its mask was checked.
+    logic diag_mask_clk;
+    logic own_exact_known;
+    logic own_inexact_known;
+    logic prev_exact_known;
+    logic prev_inexact_known;
+    logic mask_checked;
+
+    assign mask_checked = result_known && ((event_mask_1 & ~result_lanes) == '0);
+
+    atrato_clock_gate u_gate_diag_mask (
+        .clk       (clk),
+        .enable    (event_verdict_1),
+        .scan_en   (scan_en),
+        .gated_clk (diag_mask_clk)
+    );
+
+    always_ff @(posedge diag_mask_clk) begin
+        own_exact_known    <= result_known && ((own_exact & event_mask_1 & result_lanes) != '0);
+        own_inexact_known  <= mask_checked && ((own_exact & event_mask_1) == '0);
+        prev_exact_known   <= result_known && ((prev_exact & event_mask_1 & result_lanes) != '0);
+        prev_inexact_known <= mask_checked && ((prev_exact & event_mask_1) == '0);
+    end
+
     // POLICY
     slot_state_t state_next [2];
     logic        survivor;
@@ -624,29 +678,42 @@ module atrato_queue #(
     logic        drop;
 
     // TIE-BREAK
-    // The held window's distance is the one port B has just read back if it is the window of the pass
-    // before, else the one stored with it, on the same lane. Unknown on either side keeps the held window.
-    logic [0:1][15:0] slot_diag;
-    logic [0:1][2:0]  slot_diag_lane;
-    logic [1:0]       slot_diag_known;
-    logic             lane_in_mask;
-    logic             own_known;
-    logic             prev_fresh;
-    logic             held_known;
-    logic [15:0]      held_diag;
-    logic             closer;
+    // The held window's results are the ones port B has just read back if it is the window of the pass before,
+    // else the ones stored with it, the distance on the same lane. A survivor of equal key replaces the held
+    // window if it is exact and the held one is not known to be, or if neither is exact and its distance is
+    // smaller. Unknown on either side keeps the held window.
+    logic [0:1][15:0]          slot_diag;
+    logic [0:1][LANE_BITS-1:0] slot_diag_lane;
+    logic [1:0]                slot_diag_known;
+    logic [1:0]                slot_exact;
+    logic [1:0]                slot_inexact;
+    logic                      lane_in_mask;
+    logic                      own_known;
+    logic                      prev_fresh;
+    logic                      checks_fresh;
+    logic                      held_known;
+    logic [15:0]               held_diag;
+    logic                      held_exact;
+    logic                      held_inexact;
+    logic                      closer;
+    logic                      exact_over_held;
 
-    assign lane_in_mask = event_mask[result_lane];
-    assign own_known    = result_known && lane_in_mask;
-    assign prev_fresh   = own_known && result_prev_ok && (result_prev_slot == held_slot);
-    assign held_known   = prev_fresh
-                       || (result_known && slot_diag_known[held_slot] && (slot_diag_lane[held_slot] == result_lane));
-    assign held_diag    = prev_fresh ? diag_prev : slot_diag[held_slot];
-    assign closer       = own_known && held_known && (diag_own < held_diag);
+    assign lane_in_mask    = event_mask[result_lane];
+    assign own_known       = result_known && lane_in_mask;
+    assign prev_fresh      = own_known && result_prev_ok && (result_prev_slot == held_slot);
+    assign checks_fresh    = result_known && result_prev_ok && (result_prev_slot == held_slot);
+    assign held_known      = prev_fresh
+                          || (result_known && slot_diag_known[held_slot] && (slot_diag_lane[held_slot] == result_lane));
+    assign held_diag       = prev_fresh ? diag_prev : slot_diag[held_slot];
+    assign held_exact      = checks_fresh ? prev_exact_known : slot_exact[held_slot];
+    assign held_inexact    = checks_fresh ? prev_inexact_known : slot_inexact[held_slot];
+    assign closer          = own_inexact_known && held_inexact && own_known && held_known && (diag_own < held_diag);
+    assign exact_over_held = own_exact_known && !held_exact;
 
     assign survivor  = event_verdict && (event_mask != '0);
     assign same_mask = (event_mask == slot_mask[held_slot]) && (slot_bank[fill_slot] == slot_bank[held_slot]);
-    assign better    = (event_key < slot_key[held_slot]) || ((event_key == slot_key[held_slot]) && closer);
+    assign better    = (event_key < slot_key[held_slot])
+                    || ((event_key == slot_key[held_slot]) && (exact_over_held || closer));
 
     always_comb begin
         state_next  = slot_state;
@@ -981,11 +1048,17 @@ module atrato_queue #(
                 slot_diag[slot]       <= diag_own;
                 slot_diag_lane[slot]  <= result_lane;
                 slot_diag_known[slot] <= own_known;
+                slot_exact[slot]      <= own_exact_known;
+                slot_inexact[slot]    <= own_inexact_known;
             end
             if (event_verdict && held && (held_slot == 1'(slot)) && prev_fresh) begin
                 slot_diag[slot]       <= diag_prev;
                 slot_diag_lane[slot]  <= result_lane;
                 slot_diag_known[slot] <= 1'b1;
+            end
+            if (event_verdict && held && (held_slot == 1'(slot)) && checks_fresh) begin
+                slot_exact[slot]   <= prev_exact_known;
+                slot_inexact[slot] <= prev_inexact_known;
             end
         end
     end
