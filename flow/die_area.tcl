@@ -58,6 +58,18 @@ set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_wi
 set core_y [expr {ceil(($ring_depth + $core_gap) / $row_height) * $row_height}]
 set die_height [expr {round(2 * $core_y + $core_height)}]
 
+# The outline stays within the specification's die area, that of the RTL freeze. Where 52% would need more rows, the
+# core keeps the rows that fit and its utilization rises, which the floorplan check holds to its tolerance.
+set limits [open signoff/atrato.limits.toml]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_limit]} {
+    error "signoff/atrato.limits.toml gives no die_area_um2 limit"
+}
+close $limits
+while {$die_width * $die_height > $die_limit} {
+    set core_height [expr {$core_height - $row_height}]
+    set die_height [expr {round(2 * $core_y + $core_height)}]
+}
+
 foreach side {west east} {
     set needed [side_length [dict get $sides $side] $::env(IO_WIDTH) $filler_gap]
     set room [expr {$die_height - 2 * ($ring_depth)}]
