@@ -643,7 +643,6 @@ module atrato_queue #(
     // The checks are complete two cycles before the verdict reaches the policy, and the mask one cycle before
     // it. An exact lane makes a window exact. A window without one is known not to be exact only where every
     // lane of its mask was checked.
-    logic diag_mask_clk;
     logic own_exact_known;
     logic own_inexact_known;
     logic prev_exact_known;
@@ -652,18 +651,15 @@ module atrato_queue #(
 
     assign mask_checked = result_known && ((event_mask_1 & ~result_lanes) == '0);
 
-    atrato_clock_gate u_gate_diag_mask (
-        .clk       (clk),
-        .enable    (event_verdict_1),
-        .scan_en   (scan_en),
-        .gated_clk (diag_mask_clk)
-    );
-
-    always_ff @(posedge diag_mask_clk) begin
-        own_exact_known    <= result_known && ((own_exact & event_mask_1 & result_lanes) != '0);
-        own_inexact_known  <= mask_checked && ((own_exact & event_mask_1) == '0);
-        prev_exact_known   <= result_known && ((prev_exact & event_mask_1 & result_lanes) != '0);
-        prev_inexact_known <= mask_checked && ((prev_exact & event_mask_1) == '0);
+    // The four results share the key's gate, which is open in that cycle, since a gate of their own would
+    // clock too few registers for the tree.
+    always_ff @(posedge key_clk) begin
+        if (event_verdict_1) begin
+            own_exact_known    <= result_known && ((own_exact & event_mask_1 & result_lanes) != '0);
+            own_inexact_known  <= mask_checked && ((own_exact & event_mask_1) == '0);
+            prev_exact_known   <= result_known && ((prev_exact & event_mask_1 & result_lanes) != '0);
+            prev_inexact_known <= mask_checked && ((prev_exact & event_mask_1) == '0);
+        end
     end
 
     // POLICY
