@@ -1461,10 +1461,10 @@
     endtask
 
     // The samples of the fill phase make no window, so they come faster.
-    task automatic fill_then_feed(input int last);
+    task automatic fill_then_feed(input int last, input int percent = 0);
         start_feed(0, WINDOW - 1, 4);
         wait_feed_done();
-        start_feed(WINDOW - 1, last);
+        start_feed(WINDOW - 1, last, SAMPLE_GAP, 1'b0, percent);
         wait_feed_done();
     endtask
 
@@ -1690,7 +1690,7 @@
     // its windows of bound 0 on one side of it or on both. Pairs first_pair to
     // last_pair of the stream's bank are loaded, and only the exact copy may
     // report, with D = 0.
-    task automatic tie_stream(input string name, input int first_pair, input int last_pair);
+    task automatic tie_stream(input string name, input int first_pair, input int last_pair, input int percent = 0);
         int first;
         int bank;
         load_case(name, 1'b1);
@@ -1705,7 +1705,7 @@
         last_end = '1;
         last_lane = -1;
         first = received.size();
-        fill_then_feed(stream_length);
+        fill_then_feed(stream_length, percent);
         wait_idle(60.0);
         wait_quiet();
         check_directed(first);
@@ -1735,13 +1735,17 @@
 
 `ifdef WIDE_CORE
     // The exact copy on lane 8 or 9 of a core of ten lanes, alone in its pass
-    // mask.
+    // mask. In the wide_distance streams the copy is noisy, no window of the
+    // run is exact, and the diagonal distance of lane 8 or 9 picks a window
+    // after the run's first. wide_fast8 does the same on a random walk fed 2%
+    // fast, the rate its ninth parameter gives (0 in the others).
     task automatic test_wide_tie();
-        string streams[3] = '{"wide_lane8", "wide_lane9", "wide_before"};
-        tie_start(8000.0);
+        string streams[6] = '{"wide_lane8", "wide_lane9", "wide_before", "wide_distance8", "wide_distance9",
+                              "wide_fast8"};
+        tie_start(16000.0);
         foreach (streams[i]) begin
             load_case(streams[i]);
-            tie_stream(streams[i], int'(params[7]) / 2, int'(params[7]) / 2);
+            tie_stream(streams[i], int'(params[7]) / 2, int'(params[7]) / 2, int'(params[8]));
         end
     endtask
 `endif

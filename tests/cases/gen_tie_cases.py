@@ -17,6 +17,9 @@ NOISE = 60                  # noise on the raw samples of the second query
 WIDE_LANES = 10
 SAMPLE_CYCLES = 1000.0 / 7.5
 FAST_PERCENT = 2
+WIDE_NOISE = 60             # noise on the raw samples of the noisy copy
+WALK_SCALE = 1200           # raw samples per standard deviation of the walk
+WALK_NOISE = 40             # noise on the raw samples of its copy on lane 8
 
 
 def shape_stream(rng):
@@ -158,6 +161,133 @@ def make_wide(folder):
         case.write(folder)
 
 
+# ONE-LANE DISTANCE ON LANE 8 OR 9 OF A CORE OF 10 LANES
+# Lane 8 or 9 holds the z of the shape's window that ends at sample 282, and
+# the stream a noisy copy of the shape, so that no window of its run of bound
+# 0 is exact. The threshold is D of the run's window closest on the diagonal,
+# and the run must be the only survivors. Only the diagonal distance of that
+# lane then moves the held window off the run's first.
+
+def noisy_stream(rng, amplitude):
+    f = gc.smooth_shape(rng)
+    shape = np.array(f(range(-8, am.WINDOW + 8))) + rng.integers(-amplitude, amplitude + 1, am.WINDOW + 16)
+    samples = gc.noise(rng, 147, 1800) + [int(v) for v in np.clip(shape, -2048, 2047)] + gc.noise(rng, 30, 1800)
+    return f, samples
+
+
+def make_wide_distance(folder):
+    plans = {"wide_distance8": 8, "wide_distance9": 9}
+    windows = list(range(am.WINDOW - 1, TIE_END + 39))
+    found = {}
+    for seed in range(4800, 5400):
+        rng = np.random.default_rng(seed)
+        f, samples = noisy_stream(rng, WIDE_NOISE)
+        for name, lane in plans.items():
+            if name in found:
+                continue
+            queries = am.QuerySet()
+            queries.set_query(0, lane, am.normalize(f(range(am.WINDOW))))
+            probe = am.WindowResults(samples, queries, banks=(0,), dtw=False)
+            alive = [n for n in windows if probe.bound[0, probe.index(n), lane] == 0]
+            if not alive or alive != list(range(alive[0], alive[-1] + 1)) or not 3 <= len(alive) <= 6:
+                continue
+            diagonal = [int(probe.diagonal[0, probe.index(n), lane]) for n in alive]
+            if min(diagonal) == 0 or diagonal.index(min(diagonal)) == 0:
+                continue
+            case = gc.Case(name, samples, queries)
+            r = case.results
+            closest = alive[diagonal.index(min(diagonal))]
+            queries.threshold[0, lane] = r.distance[0, r.index(closest), lane]
+            if queries.threshold[0, lane] == 0:
+                continue
+            case = gc.Case(name, samples, queries)
+            r = case.results
+            if gc.survivors(r, 0, windows) != alive or any(r.mask[0, r.index(n)] != 1 << lane for n in alive):
+                continue
+            try:
+                swept, selector, records = gc.swept_records(case, 0, windows)
+            except AssertionError:
+                continue
+
+            # decided by the distance, away from the run's first window
+            assert all(r.diagonal[0, r.index(n), lane] > 0 for n in alive)
+            assert len(set(int(r.key[0, r.index(n)]) for n in alive)) == 1
+            if alive[0] in swept or not records:
+                continue
+            assert all(am.split_record(x)["end"] != alive[0] for x in records)
+            case.records = records
+            case.params = [len(samples), closest, selector.drops, len(swept), 0, alive[0], alive[-1], lane]
+            found[name] = case
+        if len(found) == len(plans):
+            break
+    missing = sorted(set(plans) - set(found))
+    if missing:
+        raise RuntimeError("no seed gives the runs of " + ", ".join(missing))
+    for case in found.values():
+        case.write(folder)
+
+
+# THE SAME ON A RANDOM STREAM, 2% FAST
+# A random walk, fed 2% above 1 MS/s with pruning on, and on lane 8 the z of
+# a noisy copy of its window that ends at sample 282. The outcome must not
+# move with the rate or with where the slots fall within a window.
+
+def walk_stream(rng):
+    walk = np.cumsum(rng.normal(0, 1, TIE_END + 39))
+    walk = (walk - walk.mean()) / walk.std()
+    return [int(v) for v in np.clip(np.round(walk * WALK_SCALE), -2048, 2047)]
+
+
+def make_wide_fast(folder):
+    lane = 8
+    windows = list(range(am.WINDOW - 1, TIE_END + 39))
+    period = SAMPLE_CYCLES / (1 + FAST_PERCENT / 100.0)
+    for seed in range(6000, 6600):
+        rng = np.random.default_rng(seed)
+        samples = walk_stream(rng)
+        copy = np.array(samples[TIE_END - am.WINDOW + 1:TIE_END + 1]) + rng.integers(-WALK_NOISE, WALK_NOISE + 1, am.WINDOW)
+        queries = am.QuerySet()
+        queries.set_query(0, lane, am.normalize([int(v) for v in np.clip(copy, -2048, 2047)]))
+        probe = am.WindowResults(samples, queries, banks=(0,), dtw=False)
+        alive = [n for n in windows if probe.bound[0, probe.index(n), lane] == 0]
+        if not alive or alive != list(range(alive[0], alive[-1] + 1)) or not 3 <= len(alive) <= 6:
+            continue
+        diagonal = [int(probe.diagonal[0, probe.index(n), lane]) for n in alive]
+        if min(diagonal) == 0 or diagonal.index(min(diagonal)) == 0:
+            continue
+        case = gc.Case("wide_fast8", samples, queries)
+        closest = alive[diagonal.index(min(diagonal))]
+        queries.threshold[0, lane] = case.results.distance[0, case.results.index(closest), lane]
+        if queries.threshold[0, lane] == 0:
+            continue
+        case = gc.Case("wide_fast8", samples, queries)
+        r = case.results
+        if gc.survivors(r, 0, windows) != alive or any(r.mask[0, r.index(n)] != 1 << lane for n in alive):
+            continue
+
+        # one outcome over rates and slot offsets
+        outcomes = set()
+        try:
+            for offset in (2.0, 5.0, 10.0, 20.0, 40.0):
+                for rate in (period - 0.5, period, period + 0.5):
+                    swept, selector, records = gc.swept_records(case, 0, windows, period=rate, slot_offset=offset)
+                    outcomes.add((tuple(swept), selector.drops, tuple(records)))
+        except AssertionError:
+            continue
+        if len(outcomes) != 1:
+            continue
+        swept, drops, records = outcomes.pop()
+        if alive[0] in swept or not records:
+            continue
+        assert all(r.diagonal[0, r.index(n), lane] > 0 for n in alive)
+        assert all(am.split_record(x)["end"] != alive[0] for x in records)
+        case.records = list(records)
+        case.params = [len(samples), closest, drops, len(swept), 0, alive[0], alive[-1], lane, FAST_PERCENT]
+        case.write(folder)
+        return
+    raise RuntimeError("no seed gives a run of wide_fast8")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=HERE)
@@ -166,6 +296,8 @@ def main():
     am.set_lanes(WIDE_LANES)
     gc.write_hex(os.path.join(args.out, "wide_lanes.hex"), [am.NUM_LANES], 2)
     make_wide(args.out)
+    make_wide_distance(args.out)
+    make_wide_fast(args.out)
 
 
 if __name__ == "__main__":
