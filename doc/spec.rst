@@ -276,29 +276,40 @@ survivor that is not swept pulses ``cand_drop`` once and is counted in
 
 The key ties at 0 for every window whose shift the envelope covers, so the
 first window of such a run is the one shifted furthest from the match. Equal
-keys are therefore told apart by the diagonal distance, the sum of
-\|c_i - q_i\| >> 7, which is 0 exactly where every diagonal cell costs 0,
-so a window whose distance is 0 has D = 0. It is taken on one lane, the lowest one in
-``verdict_early`` of the pass before, and only in a pass during which the
-DTW lanes stay idle, where the query port and port B are free:
+keys are therefore told apart in two steps, and only in a pass during which
+the DTW lanes stay idle, where the query port and port B are free:
 
-- When a pass starts, the queue latches the lane (``diag_select``). At
-  stage 0 of the z write delay it asks that lane's pair for q_i
-  (``diag_read``, ``diag_index``), and the pair returns it three cycles
-  later on ``diag_query``, selected by ``diag_take``.
+- An exact lane is a lane of the pass mask on which \|c_i - q_i\| < 128 for
+  every i, so every diagonal cell costs 0 and D = 0 there. A window with an
+  exact lane replaces a held window that is not known to have one. Every
+  lane in ``verdict_early`` of the pass before is checked.
+- Between two windows known to have no exact lane, the diagonal distance
+  decides, the sum of \|c_i - q_i\| >> 7 on one lane, the lowest one in
+  ``verdict_early`` of the pass before.
+
+The lanes are checked and the distance is summed as follows:
+
+- When a pass starts, the queue latches the lanes (``diag_select``). At
+  stage 0 of the z write delay it asks their pairs for q_i (``diag_read``,
+  ``diag_index``), and each such pair returns the query of both its lanes
+  three cycles later on ``diag_query``, 16 bits a lane, with the lanes not
+  asked for at 0 (``diag_take``). The queue keeps q_i of every lane.
 - At stage 1 port B reads position i of the slot of the pass before.
-- At stage 4 two 16-bit sums take \|z_i - q_i\| >> 7 for the pass's window
-  and the same for the window of the pass before. 128 terms of at most 511
-  cannot overflow.
-- The lane, the slot of the pass before and the idle flag move along in
+- At stage 4 every lane keeps a flag that \|z_i - q_i\| < 128 held so far,
+  for the pass's window and for the window of the pass before, and two
+  16-bit sums take \|z_i - q_i\| >> 7 on the lowest lane for the same two
+  windows. 128 terms of at most 511 cannot overflow. The lowest lane is
+  held in as many bits as ``NUM_LANES`` needs.
+- The lanes, the slot of the pass before and the idle flag move along in
   copies that each hold until the next pass has passed their stage, and the
-  sums hold until the verdict, which comes three cycles after stage 4 of
-  element 127.
-- Each slot keeps the distance of its window with its lane. At a verdict the
-  held window's distance is the one just read back if it is the window of
-  the pass before, else the stored one on the same lane. A survivor of
-  equal key replaces the held window only if both are known and its own is
-  smaller.
+  flags and sums hold until the verdict, which comes three cycles after
+  stage 4 of element 127. One cycle before it the flags meet the pass mask:
+  a window has an exact lane when a checked lane of its mask kept its flag,
+  and is known to have none only when every lane of its mask was checked.
+- Each slot keeps both results of its window, the distance with its lane.
+  At a verdict the held window's results are the ones just read back if it
+  is the window of the pass before, else the stored ones, and its distance
+  counts only on the same lane.
 
 In a stream whose bounds exceed their thresholds within elements 0 to 123 no
 lane is alive, and no diagonal read is made.
