@@ -25,27 +25,31 @@ are swapped before placement, and the buffers of synthesis are left out, since
 the floorplan removes them and placement buffers anew:
 
 - height = (macro area + cell area) / (0.52 x 2,100 um), rounded up to whole
-  rows of 3.78 um.
+  rows of 3.78 um, but no more rows than the specification's die area
+  (5,592,000 um2, the outline of the RTL freeze) allows.
 
 A tie cell counts once for each pin it ties, because the floorplan gives every
 such pin a tie of its own. That matters here, since every flip-flop without a
 reset takes a tie on its ``RESET_B``.
 
-For the synthesized netlist of release 2.1 the floorplan counts 0.797 mm2
+For the synthesized netlist of release 2.2 the floorplan counts 0.818 mm2
 of cells, with flip-flops at their scan size, ties counted per pin and no
-buffers, and 0.543 mm2 of macros. The core therefore needs 1.340 / 0.52 =
-2.578 mm2, which is 1,227.8 um of height at 2,099.52 um, rounded up to 325
-rows or 1,228.5 um. The core starts 370.44 um from each die edge, on the row
-grid, so the die is 2,840 x 1,969 um (5,591,960 um2, within the outline of
-5,592,000 um2 by 40 um2). The utilization check allows 52 +/- 1% at the
-floorplan.
+buffers, and 0.543 mm2 of macros. At 52% the core would need 1.361 / 0.52 =
+2.617 mm2, or 1,246.6 um of height, which rounded up to 330 rows makes a die
+of 2,840 x 1,988 um, past the outline. The core therefore keeps the 325 rows
+(1,228.5 um) that fit. It starts 370.44 um from each die edge, on the row
+grid, so the die is 2,840 x 1,969 um (5,591,960 um2, within the outline by
+40 um2), and the utilization at the floorplan is 52.73%. The utilization
+check allows 52 +/- 1% at the floorplan.
 
 Release 2.0 replaced the hold multiplexers of most enabled registers by the
 clock gates that already open on their loads, so its cells counted 0.780
-mm2 in 321 rows (a die of 2,840 x 1,954 um). Release 2.1 adds the diagonal
-distance of the candidate queue (about 0.017 mm2 of cells), which brings
-the core back to the 325 rows of releases 1.0 to 1.2. Any further growth
-of the cells would take the die past the outline.
+mm2 in 321 rows (a die of 2,840 x 1,954 um). Release 2.1 added the diagonal
+distance of the candidate queue (about 0.017 mm2 of cells), which brought
+the core back to the 325 rows of releases 1.0 to 1.2 at 51.97%. Release 2.2
+adds the exact-lane check on every lane (0.021 mm2 of cells, 119 registers),
+which the outline holds only at a higher utilization. A further 0.007 mm2
+of cells would take the floorplan past 53%.
 
 Macro placement
 ---------------
