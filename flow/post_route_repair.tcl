@@ -294,6 +294,80 @@ if {[check_antennas -report_file $antenna_report]} {
     utl::warn FLW 956 "Antenna violations are left after the repair, see $antenna_report."
 }
 
+# CUT SPACING
+# The sign-off extraction reads two cuts side by side at the kit's minimum space (0.22 um) as one contact, which
+# joins their nets; 0.225 um apart, or apart on both axes, they stay two. Where cuts of two signal nets stand side
+# by side less than 0.225 um apart, the net with fewer cuts is routed again, for at most four rounds.
+proc close_cut_nets {block limit} {
+    set cuts {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op != $odb::dbWireDecoder_TECH_VIA} continue
+            set via [$decoder getTechVia]
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+                lassign [$decoder getPoint] x y
+                lappend cuts [list [$net getName] [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+    }
+    set bin [expr {4 * $limit}]
+    set grid {}
+    set counts {}
+    foreach cut $cuts {
+        lassign $cut name layer x1 y1
+        dict lappend grid [list $layer [expr {$x1 / $bin}] [expr {$y1 / $bin}]] $cut
+        dict incr counts $name
+    }
+    set chosen {}
+    foreach cut $cuts {
+        lassign $cut name layer x1 y1 x2 y2
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list $layer [expr {$x1 / $bin + $dx}] [expr {$y1 / $bin + $dy}]]
+                if {![dict exists $grid $key]} continue
+                foreach other [dict get $grid $key] {
+                    lassign $other other_name - ox1 oy1 ox2 oy2
+                    if {$other_name eq $name} continue
+                    set gap_x [expr {max($ox1 - $x2, $x1 - $ox2)}]
+                    set gap_y [expr {max($oy1 - $y2, $y1 - $oy2)}]
+                    if {!(($gap_x < $limit && $gap_y <= 0) || ($gap_y < $limit && $gap_x <= 0))} continue
+                    set reroute [expr {[dict get $counts $name] <= [dict get $counts $other_name] ? $name : $other_name}]
+                    dict set chosen $reroute 1
+                }
+            }
+        }
+    }
+    return [dict keys $chosen]
+}
+
+set cut_limit [expr {round(0.225 * [$block getDbUnitsPerMicron])}]
+for {set round 1} {$round <= 4} {incr round} {
+    set nets [close_cut_nets $block $cut_limit]
+    if {$nets eq ""} break
+    utl::info FLW 946 "Cut spacing round $round: [llength $nets] nets with a cut less than 0.225 um beside another\
+        net's, routed again: [join [lrange $nets 0 9] {, }]"
+    global_route -start_incremental
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+set nets [close_cut_nets $block $cut_limit]
+if {$nets ne ""} {
+    utl::error FLW 947 "[llength $nets] nets keep a cut less than 0.225 um beside another net's: [join [lrange $nets 0 9] {, }]"
+}
+utl::info FLW 945 "No cuts of two signal nets side by side less than 0.225 um apart."
+
 # ROUTING CHECKS
 set file [open $::env(REPORTS_DIR)/6_1_repair_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
