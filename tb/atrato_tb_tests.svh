@@ -1726,11 +1726,14 @@
     // Lanes 3 and 4 survive in the same windows. Lane 4 holds the exact copy
     // and gives the key, and lane 3 holds a noisy copy shifted by a few
     // samples, whose own diagonal distance is smallest at another window.
+    // In shared_mask_lanes each pair holds an exact and a noisy copy of one
+    // of three shapes, with the exact copy on lanes 0, 3 and 5. It runs last,
+    // because the other streams are modelled with pair 0 at zero.
     task automatic test_shared_mask();
-        string streams[5] = '{"shared_mask", "shared_mask_after", "shared_mask_both", "shared_mask_shift",
-                              "shared_mask_bank"};
+        string streams[3] = '{"shared_mask", "shared_mask_after", "shared_mask_bank"};
         tie_start(12000.0);
         foreach (streams[i]) tie_stream(streams[i], 1, 2);
+        tie_stream("shared_mask_lanes", 0, 2);
     endtask
 
 `ifdef WIDE_CORE

@@ -1,6 +1,8 @@
 import argparse
+import copy
 import os
 import sys
+from unittest import mock
 
 import numpy as np
 
@@ -53,8 +55,6 @@ def make_shared_mask(folder):
     plans = {
         "shared_mask": ((True, False), -1, 0, list(range(278, 283))),
         "shared_mask_after": ((False, True), 1, 0, None),
-        "shared_mask_both": ((True, True), -1, 0, None),
-        "shared_mask_shift": ((True, False), -3, 0, None),
         "shared_mask_bank": ((True, False), -1, 1, None),
     }
     windows = list(range(am.WINDOW - 1, TIE_END + 39))
@@ -108,6 +108,109 @@ def make_shared_mask(folder):
         raise RuntimeError("no seed gives the runs of " + ", ".join(missing))
     for case in found.values():
         case.write(folder)
+
+
+# AN EXACT LANE ON EVERY PAIR OF THE CHIP
+# One stream holds three shapes, 40 noise samples apart, and each pair's two
+# lanes hold the exact copy of one shape and a noisy shifted copy of it:
+# lane 0 exact and lane 1 noisy, then lane 2 noisy and lane 3 exact, then
+# lane 4 noisy and lane 5 exact. Each shape gives a run of equal keys on its
+# pair alone, with the copy after the run's first window. Where the noisy
+# lane is the lower one, the run is kept only if the distance on that lane
+# alone would sweep another window, so that only the exact check on lane 3
+# or 5 finds the copy. Lane 0 is the lowest of its mask, and there the
+# distance agrees with the exact check.
+
+LANE_GAP = 40               # noise samples after each shape but the last
+
+
+def distance_only(distances, mask, lanes):
+    """The exact check of the selector with no exact lane ever found."""
+    if distances is None or lanes is None:
+        return None
+    return False if mask & ~lanes == 0 else None
+
+
+def make_shared_lanes(folder):
+    # (exact lane, noisy lane, sides of the run, shift of the noisy copy)
+    plans = [(0, 1, (True, False), -1), (3, 2, (True, True), -1), (5, 4, (True, False), -3)]
+    bank = 0
+    queries = am.QuerySet()
+    samples = []
+    ends = []
+    runs = []
+    seed = 7000
+    for index, (exact, noisy, sides, shift) in enumerate(plans):
+        last = index == len(plans) - 1
+        for seed in range(seed, seed + 600):
+            rng = np.random.default_rng(seed)
+            f = gc.smooth_shape(rng)
+            before = gc.noise(rng, 147, 1800) if not samples else []
+            stream = samples + before + f(range(-8, am.WINDOW + 8)) + gc.noise(rng, 30 if last else LANE_GAP, 1800)
+            end = len(samples) + len(before) + 8 + am.WINDOW - 1
+            trial = copy.deepcopy(queries)
+            trial.set_query(bank, exact, am.normalize(f(range(am.WINDOW))))
+            raw = np.clip(np.array(f(range(shift, shift + am.WINDOW))) + rng.integers(-NOISE, NOISE + 1, am.WINDOW),
+                          -2048, 2047)
+            trial.set_query(bank, noisy, am.normalize([int(v) for v in raw]))
+            windows = list(range(len(samples) if samples else am.WINDOW - 1, len(stream)))
+            probe = am.WindowResults(stream, trial, banks=(bank,), dtw=False)
+            alive = [n for n in windows if probe.bound[bank, probe.index(n), exact] == 0]
+            if end not in alive or alive != list(range(alive[0], alive[-1] + 1)) or len(alive) > 7:
+                continue
+            if (alive[0] < end, alive[-1] > end) != sides:
+                continue
+            trial.threshold[bank, noisy] = max(int(probe.bound[bank, probe.index(n), noisy]) for n in alive)
+            case = gc.Case("shared_mask_lanes", stream, trial, banks=(0, 1))
+            r = case.results
+            rows = [r.index(n) for n in alive]
+            pair_mask = (1 << exact) | (1 << noisy)
+            if gc.survivors(r, bank, windows) != alive or any(r.mask[bank, k] != pair_mask for k in rows):
+                continue
+            if (r.distance[bank, ~r.flat, noisy] <= trial.threshold[bank, noisy]).any():
+                continue
+            if any(r.distance[bank, k, exact] == 0 for k in rows if k != r.index(end)):
+                continue
+            assert all(r.key[bank, k] == 0 for k in rows)
+            try:
+                _, _, records = gc.swept_records(case, bank, windows)
+            except AssertionError:
+                continue
+            if records != [am.make_record(exact, bank, 0, end)]:
+                continue
+
+            # the noisy lower lane alone would sweep another window
+            if noisy < exact:
+                with mock.patch.object(am.Selector, "_exact", staticmethod(distance_only)):
+                    try:
+                        _, _, unchecked = gc.swept_records(case, bank, windows)
+                    except AssertionError:
+                        continue
+                if unchecked == records:
+                    continue
+            break
+        else:
+            raise RuntimeError("no seed gives the run of lane {} in shared_mask_lanes".format(exact))
+        samples, queries = stream, trial
+        ends.append(end)
+        runs.append(alive)
+        seed += 1           # the next run's search starts after this seed
+
+    # the whole stream, every run on its own pair
+    case = gc.Case("shared_mask_lanes", samples, queries, banks=(0, 1))
+    r = case.results
+    windows = list(range(am.WINDOW - 1, len(samples)))
+    assert gc.survivors(r, bank, windows) == [n for run in runs for n in run]
+    for (exact, noisy, _, _), run in zip(plans, runs):
+        assert all(r.mask[bank, r.index(n)] == (1 << exact) | (1 << noisy) for n in run)
+        assert not (r.distance[bank, ~r.flat, noisy] <= queries.threshold[bank, noisy]).any()
+    swept, selector, records = gc.swept_records(case, bank, windows)
+    assert records == [am.make_record(exact, bank, 0, end) for (exact, _, _, _), end in zip(plans, ends)], records
+    case.records = records
+
+    # the ends of the three copies go where the other cases keep one end and their run
+    case.params = [len(samples), ends[0], selector.drops, len(swept), bank, ends[1], ends[2]]
+    case.write(folder)
 
 
 # ONE LANE ABOVE 7 ON A CORE OF 10 LANES
@@ -293,6 +396,7 @@ def main():
     parser.add_argument("--out", default=HERE)
     args = parser.parse_args()
     make_shared_mask(args.out)
+    make_shared_lanes(args.out)
     am.set_lanes(WIDE_LANES)
     gc.write_hex(os.path.join(args.out, "wide_lanes.hex"), [am.NUM_LANES], 2)
     make_wide(args.out)
