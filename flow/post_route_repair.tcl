@@ -89,6 +89,61 @@ set nets_before [net_pins $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# CLOCK LEAVES
+# Routing lengthens some leaves of the clk tree, around the macros, so that they arrive up to 0.35 ns after the median
+# register at slow. Every tree buffer and inverter of drive 1 or 2 on the clock path of a register that arrives more
+# than 0.42 ns after the earliest one is given drive 4, within the skew target of 0.45 ns. The changed cells are
+# legalized and their nets routed again with the repairs below.
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [$pin vertices] rise max]
+    if {$path eq "NULL" || $path eq ""} { return "" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc clock_path_buffers {iterm} {
+    set buffers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
+        lappend buffers $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $buffers
+}
+
+sta::find_timing_cmd 1
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} { lappend arrivals [list $arrival $pin] }
+}
+set earliest [lindex [lsort -real -index 0 $arrivals] 0 0]
+set late_limit [expr {$earliest + 0.42}]
+set stronger {}
+set late 0
+foreach entry $arrivals {
+    lassign $entry arrival pin
+    if {$arrival <= $late_limit} continue
+    incr late
+    set iterm [$block findITerm [get_full_name $pin]]
+    foreach inst [clock_path_buffers $iterm] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_(buf|inv)_[12]$} $master]} continue
+        dict set stronger [$inst getName] [regsub {_[12]$} $master _4]
+    }
+}
+dict for {name master} $stronger {
+    replace_cell $name $master
+}
+utl::info FLW 939 [format "%d clk registers arrive more than 0.42 ns after the earliest (%.3f ns); %d tree buffers\
+    given drive 4" $late $earliest [dict size $stronger]]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
