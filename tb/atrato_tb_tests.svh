@@ -1726,12 +1726,17 @@
     // Lanes 3 and 4 survive in the same windows. Lane 4 holds the exact copy
     // and gives the key, and lane 3 holds a noisy copy shifted by a few
     // samples, whose own diagonal distance is smallest at another window.
+    // In shared_mask_exact lane 4 alone holds a slowly varying shape whose
+    // runs start with three exact windows, held in slot 0 and then in slot 1.
+    // The third must lose to the flag stored for the held window. It loads
+    // pair 2 alone and runs first, while pair 1 is still zero.
     // In shared_mask_lanes each pair holds an exact and a noisy copy of one
     // of three shapes, with the exact copy on lanes 0, 3 and 5. It runs last,
     // because the other streams are modelled with pair 0 at zero.
     task automatic test_shared_mask();
         string streams[3] = '{"shared_mask", "shared_mask_after", "shared_mask_bank"};
         tie_start(12000.0);
+        tie_stream("shared_mask_exact", 2, 2);
         foreach (streams[i]) tie_stream(streams[i], 1, 2);
         tie_stream("shared_mask_lanes", 0, 2);
     endtask

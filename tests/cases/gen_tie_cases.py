@@ -213,6 +213,110 @@ def make_shared_lanes(folder):
     case.write(folder)
 
 
+# SEVERAL EXACT WINDOWS IN ONE RUN
+# A slowly varying shape, so that a shift of one or two samples keeps every
+# |c_i - q_i| below 128 against lane 4's query, the z of the shape's first
+# window. The shape lasts a few samples more than a window, which gives a
+# run of equal keys whose first three windows are exact. The first is held
+# and the later exact ones must not replace it. The third is compared with
+# the flag stored for the held window, because the pass before it was the
+# second's, so a stored flag that is lost sweeps the third instead.
+# The shape then comes again, 14 windows after a window of lane 5 alone,
+# whose sweep from slot 0 runs through the pick of the second run's first
+# window and puts it in slot 1, as in held_distance.
+
+EXACT_LEAD = 12             # noise samples before the first copy
+EXACT_EXTRA = 3             # samples of the shape after its first window
+EXACT_GAP = 20              # noise samples between the two copies
+EXACT_TAIL = 8
+EXACT_SWEPT = 14            # windows from the lane 5 survivor to the second run
+
+
+def slow_shape(rng):
+    """f(t) of one sine of at most half a cycle a window, on an offset."""
+    a1, f1 = rng.uniform(800, 1900), rng.uniform(0.1, 0.5)
+    p1 = rng.uniform(0, 2 * np.pi)
+    mu = rng.uniform(-200, 200)
+
+    def f(t):
+        value = mu + a1 * np.sin(p1 + 2 * np.pi * f1 * np.asarray(t, dtype=float) / am.WINDOW)
+        return [int(v) for v in np.clip(np.round(value), -2048, 2047)]
+
+    return f
+
+
+class StoredExactLost(am.Selector):
+    """The selector with the held window's stored exact flag read as unknown."""
+
+    def _idle_verdict(self, window, cycle, free, distances):
+        super()._idle_verdict(window, cycle, free, distances)
+        if self.held is not None and self.held["exact"] is True:
+            self.held["exact"] = None
+
+
+def make_shared_exact(folder):
+    exact, lead_lane, bank = 4, 5, 0
+    first = EXACT_LEAD + am.WINDOW - 1
+    again = first + am.WINDOW + EXACT_EXTRA + EXACT_GAP
+    lead = again - EXACT_SWEPT
+    for seed in range(8000, 8600):
+        rng = np.random.default_rng(seed)
+        shape = slow_shape(rng)(range(am.WINDOW + EXACT_EXTRA))
+        samples = (gc.noise(rng, EXACT_LEAD, 1800) + shape + gc.noise(rng, EXACT_GAP, 1800) + shape
+                   + gc.noise(rng, EXACT_TAIL, 1800))
+        query = am.normalize(shape[:am.WINDOW])
+        if query is None:
+            continue
+        queries = am.QuerySet()
+        queries.set_query(bank, exact, query)
+        gc.tight(queries, bank, lead_lane, gc.window_z(samples, lead), 100)
+        case = gc.Case("shared_mask_exact", samples, queries, banks=(0, 1))
+        r = case.results
+        windows = list(range(am.WINDOW - 1, len(samples)))
+        alive = [n for n in gc.survivors(r, bank, windows) if n != lead]
+        runs = [[n for n in alive if n < lead], [n for n in alive if n > lead]]
+        if any(run != list(range(start, start + len(run))) or not 3 <= len(run) <= 6
+               for run, start in zip(runs, (first, again))):
+            continue
+        if lead not in gc.survivors(r, bank, windows) or r.mask[bank, r.index(lead)] != 1 << lead_lane:
+            continue
+        if any(r.mask[bank, r.index(n)] != 1 << exact for n in alive):
+            continue
+
+        # three exact windows at the start of each run
+        if any(r.diagonal[bank, r.index(start + k), exact] != 0 for start in (first, again) for k in range(3)):
+            continue
+        assert all(r.key[bank, r.index(n)] == 0 for n in alive)
+        try:
+            swept, selector, records = gc.swept_records(case, bank, windows)
+        except AssertionError:
+            continue
+        expected = r.records(first, bank) + r.records(lead, bank) + r.records(again, bank)
+        if swept != [first, lead, again] or records != expected:
+            continue
+        assert [am.split_record(x)["end"] for x in records] == [first, lead, again]
+
+        # a lost stored flag moves both runs off their first window
+        with mock.patch.object(am, "Selector", StoredExactLost):
+            try:
+                lost, _, _ = gc.swept_records(case, bank, windows)
+            except AssertionError:
+                continue
+        if len(lost) != 3 or lost[0] == first or lost[2] == again:
+            continue
+
+        # slot 0 sweeps the lane 5 window through the pick of window again and is free at its verdict
+        start = dict(selector.swept)[lead]
+        pick = (again - 1) * selector.period + selector.slot_offset
+        if not pick < start + am.SWEEP_CYCLES < again * selector.period:
+            continue
+        case.records = records
+        case.params = [len(samples), first, selector.drops, len(swept), bank, again, lead]
+        case.write(folder)
+        return
+    raise RuntimeError("no seed gives two runs of three exact windows in shared_mask_exact")
+
+
 # ONE LANE ABOVE 7 ON A CORE OF 10 LANES
 # The shape of the chip cases with its exact copy in the query of lane 8 or
 # 9, the only loaded lane. Its windows of bound 0 run from 281 to 283, or end
@@ -397,6 +501,7 @@ def main():
     args = parser.parse_args()
     make_shared_mask(args.out)
     make_shared_lanes(args.out)
+    make_shared_exact(args.out)
     am.set_lanes(WIDE_LANES)
     gc.write_hex(os.path.join(args.out, "wide_lanes.hex"), [am.NUM_LANES], 2)
     make_wide(args.out)
