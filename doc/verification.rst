@@ -202,8 +202,19 @@ changed and the cases are generated again.
        FLOOR raised above every V while a window waits for the pass of the
        one before it (below): FLAT_WINDOWS rises by exactly one. Then
        136 samples of 1000 at 1 MS/s with FLOOR = 1: FLAT_WINDOWS rises by
-       exactly 9, the windows that hold only that value (below).
-     - 12
+       exactly 9, the windows that hold only that value (below). Then
+       ``shared_mask``: two lanes share the pass mask of a run of equal keys,
+       one holding the exact copy of the window at sample 282 and the other
+       a noisy, shifted copy of the same shape whose threshold is its largest
+       bound over the run, so that it survives where the first does and
+       never matches. Four streams: lanes 3 (noisy) and 4 (exact) with the
+       windows of equal bound before the copy, after it, and in bank 1; and
+       one stream of three runs on lanes 0 and 1, 2 and 3, and 4 and 5, with
+       the copy on lanes 0, 3 and 5. In the runs on lanes 3 and 4, 2 and 3,
+       and 4 and 5 the distance on the lower lane alone would keep another
+       window. The one record of each run is the copy's with D = 0, and
+       CANDIDATES and CAND_DROPS match the model.
+     - 12, 7
    * - ``overflow``
      - Samples 1.5% above 1 MS/s with every window surviving: no overrun,
        full queue counted in CAND_DROPS. ``if_clk`` stopped for two sweeps
@@ -249,10 +260,21 @@ changed and the cases are generated again.
        first frame 100 ns after the release (0x09), again two samples and
        127 samples later (0x09), and after sample 127 (0x01).
      - 2, 3
+   * - ``wide_tie`` (``make test-wide-core``)
+     - The testbench with ``WIDE_CORE`` defined, ``atrato_core`` at
+       ``NUM_LANES`` = 10 in place of the chip, and cases of 10 lanes. An
+       exact copy on lane 8 alone, on lane 9 alone, and on lane 8 with the
+       windows of equal bound before it; a noisy copy on lane 8 and on lane
+       9 whose run holds no exact window, so that the distance on that lane
+       picks a later window than the run's first; and a random walk fed 2%
+       above 1 MS/s with a noisy copy on lane 8. One record each, at the
+       window that the model picks.
+     - 7
    * - pytest
      - Model arithmetic by hand, saturation, bound below distance (pruning
-       without false dismissals), queue policy, register reset values and
-       the end of the fill phase.
+       without false dismissals), queue policy with its tie-break of equal
+       keys, a model of 10 lanes, register reset values and the end of the
+       fill phase.
      - 5, 7, 12
 
 Throughput
@@ -396,11 +418,16 @@ The model tests and the case files:
    python3 tests/cases/gen_boundary_cases.py
 
 The bench runs in the simulator through the sign-off command, which builds
-it once and runs each entry of the bench's plusargs:
+it once and runs each entry of the bench's plusargs, and the 10-lane core
+runs on its own:
 
 .. code-block:: sh
 
    signoff run signoff/atrato.toml --only design,bench
+   make test-wide-core
+
+``tests/cases/gen_tie_cases.py`` writes the cases of ``shared_mask`` and
+``wide_tie``.
 
 Results
 -------
@@ -485,13 +512,15 @@ Lockstep with release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make lockstep`` (in CI) drives the RTL of release 1.2 (commit b6fb4e1,
-committed under ``tests/cases/lockstep_reference``) with the four repairs of
-release 2.1 and ``rtl/`` side by side in every run of the bench. The repairs
-are ported onto the release 1.2 RTL by ``tests/cases/lockstep_repairs.patch``,
-which the check applies to a copy of the reference and which must apply
-exactly: the tie-break of equal keys by the diagonal distance with its
-reads, the bank in the comparison of bounds, the normalizer's busy flag in
-the drain, and the chip reset on the SPI shift register. Every pin
+committed under ``tests/cases/lockstep_reference``) with the repairs of
+releases 2.1 and 2.2 and ``rtl/`` side by side in every run of the bench.
+The repairs are ported onto the release 1.2 RTL by
+``tests/cases/lockstep_repairs.patch``, which the check applies to a copy of
+the reference and which must apply exactly: the tie-break of equal keys by
+an exact lane of the pass mask and the diagonal distance, with the query
+reads of every lane alive, the bank in the comparison of bounds, the
+normalizer's busy flag in the drain, and the chip reset on the SPI shift
+register. Every pin
 therefore behaves cycle for cycle as in release 1.2 except where these
 repairs act, and the check allows no other difference. ``scripts/lockstep.py`` renames both copies,
 lists every register and memory word of each by Yosys, and stops if a
@@ -515,12 +544,14 @@ compared where they are read. A rule line that cannot be read, a rule that
 names no register, and a rule whose condition holds in no run all fail the
 check.
 
-On the RTL of release 2.1 all twelve runs pass with no difference in the
-793 registers and memory words compared, 29 of them the repairs' own
-registers in both copies (50 s with four runs at a time). Without the
-patch, ten runs fail, first on the diagonal reads of the query SRAM. With
-any one repair left out of the patch, the run of its test fails (bank:
-``cand_drop``, drain: ``cand_start``, SPI: ``shift_out`` first).
+On the RTL of release 2.2 all twelve runs pass with no difference in the
+806 registers and memory words compared (47 s with four runs at a time).
+Without the patch, ten runs fail, first on the diagonal reads of the query
+SRAM. With the patch of release 2.1, which measures one lane, the check
+stops before any run, because the queue's ``diag_query_q`` is 16 bits wide
+there and 96 in ``rtl/``. On release 2.1 each repair left out of the patch
+failed the run of its test (bank: ``cand_drop``, drain: ``cand_start``, SPI:
+``shift_out`` first); that was not repeated for release 2.2.
 ``make test-lockstep-fails`` (in CI) seeds three faults into copies of
 ``rtl/``, and the check fails on each and names the register:
 
@@ -634,17 +665,18 @@ register unknown until the reset acts. It passes on both netlists and fails
 on a netlist whose envelope RAM of pair 2 never enters its self-test
 (``make test-netlist-runs-fails``).
 
-Mutants of release 2.1
+Mutants of release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The draws follow the synthesized netlist, so the repaired RTL drew anew.
 Sign-off's default draw catches 27 of 30 mutants over the whole design (one
 more proved to change no output) and 17 of 20 in the control logic (three
-more proved), against bars of 26 and 14. Its survivors are those of release
-2.0 and one in the tie-break of equal keys, the load of the previous pass's
-slot flag into the summing stage stuck at 1 (below). No survivor of the
-default draw can be reached by a test at the pins within the bench's run
-time. The survivors of the default draw:
+more proved), against bars of 26 and 14. On the first version of ``shared_mask``, with its exact
+copy on lane 4 alone, it caught 25 of 30: bit 15 of lane 5's query on the
+diagonal bus stuck at 1 and the read lanes' bit 3 inverted survived. The
+stream with copies on lanes 0, 3 and 5 catches both. The six survivors are
+those of release 2.1's default draw, and none can be reached by a test at
+the pins within the bench's run time:
 
 .. list-table::
    :header-rows: 1
@@ -673,24 +705,23 @@ time. The survivors of the default draw:
      - The copy differs only in the two cycles after element 127 of a pass
        (below), when nothing reads it.
 
-On the draw of ``--seed 2`` (``make mutants-second-draw``) the bench catches
-28 of 30 (two more proved to change no output) and 14 of 20 in the control
-logic, which is the bar. Of its eight survivors, three only keep a gate open
-longer and change no register that a pin can see: lane 1's screening
-``out_valid`` inverted and lane 1's ``clear`` inverted in its valid pipeline
-(lane 1's strobes feed only its own gate, since lane 0 gives the pair's
-strobes), and the query RAM's access flag stuck at 1, which opens the read
-register's gate in every cycle and reloads it with the macro's unchanged
-output. The prover did not set them aside. Four are lost resets of
-registers that are loaded from reset logic in the first ``clk`` cycle
-(``rx_toggle``, a self-test stage's mode, the queue's drop pulse, pair 0's
-query write enable; section Second draw and Not covered). The other is the
-self-test address loaded outside the March state, which changes only cycles
-without a BIST access. The draw's survivor in the tie-break, the refresh of
-the held window's kept distance firing at the next pick, is caught by
-``held_distance`` since that test holds its window in slot 1 as well as in
-slot 0. A self-test stage's mode register is loaded
-in reset because the stage's gate is open while the core is in reset.
+On the draw of ``--seed 2`` (``make mutants-second-draw``) the bench
+catches 28 of 30 (one more proved to change no output) and 14 of 20 in the
+control logic, the bar. Before ``shared_mask_exact`` was added it caught 27
+of 30: slot 0's stored exact flag stuck at 0 lets a third exact window of a
+run replace the first, and that test now catches it (``case
+shared_mask_exact record 0: 0x400000000000008d, the model gives
+0x400000000000008b``), as it catches the same fault on slot 1. The
+survivors of that draw are lost resets of registers loaded from reset logic
+in the first ``clk`` cycle (``rx_toggle``, a self-test stage's mode, the
+queue's drop pulse, pair 0's query write enable), lane 1's screening
+``out_valid`` inverted and a DTW lane's ``clear`` inverted in a screening
+valid pipeline, which only keep a gate open longer, the query RAM's access
+flag stuck at 1, which reloads the read register with the macro's unchanged
+output, and the self-test address loaded outside the March state, which
+changes only cycles without a BIST access. A self-test stage's mode
+register is loaded in reset because the stage's gate is open while the core
+is in reset.
 
 The queue's drop pulse is loaded at every ``clk`` edge from the drop
 decision, which comes from reset registers (the screening verdicts and the
@@ -699,22 +730,12 @@ event counters stay in reset until the core reset is released, two edges
 after ``rst_n`` rises, so CAND_DROPS never counts it. The note under
 Second draw that a test could reach it with ``rst_n`` in the cycle of a drop
 does not hold. The bench's twelve runs with their second tests take about
-38 s together on the release build, against the 40 s that design.json gives
-each run (the longest takes under 8 s), so the REC_DROPS saturation of the default
-draw, which needs about 100 ms of traffic, stays out of reach.
+a minute together on the release build, against the 40 s that design.json
+gives each run, so the REC_DROPS saturation of the default draw, which needs
+about 100 ms of traffic, stays out of reach.
 
-Two later survivors lie in the tie-break of equal keys. With the verdict and
-held terms of its condition stuck at 1 (``--seed 2``), the refresh of the held
-window's kept distance also fires at the next pick and writes the first term
-of the next pass over it. ``select`` catches it: the held first window then
-beats the third, and its record (end sample 137, D = 139) comes instead of
-the third's (end sample 139, D = 63). The draw applies it to one slot, and
-the test holds the same three windows once in slot 0 and once in slot 1
-(windows 272 to 274, with slot 0 taken by a sweep at the pick of 272), so
-it fails on either slot.
-
-The other (default draw) has the load of the previous pass's slot flag into
-the summing stage, at stage 3, stuck at 1. The flag is then also copied at
+The survivor of the default draw in the tie-break has the load of the
+previous pass's slot flag into the summing stage, at stage 3, stuck at 1. The flag is then also copied at
 the other edges of its gated clock, the next pass's stage 0 and element 127
 in stage 4. The flag it copies changes only at a stage 0 edge, where the copy
 still takes the old value, and the result register reads the copy at element
@@ -730,6 +751,13 @@ Not covered
 - Which records a full reporter drops (those it holds or the next
   candidate's) is not settled by the specification, so the bench checks only
   that received records plus REC_DROPS equal the records made.
+- A fault in lane 0's exact check alone cannot be seen at the pins. Lane 0
+  is the lowest lane of every mask that holds it, so the distance on it
+  finds the same copy.
+- Between two windows with no exact lane the distance on the lowest lane
+  alive decides, so a near copy (D above 0) on a higher lane of a shared
+  mask can be dropped for a window closer to the lowest lane's query. The
+  rule allows it, and no test aims at it.
 - A set and a clear of STATUS.match in the same cycle cannot be aimed at
   from the pins, because the cycle at which a record enters the result FIFO
   is not visible. The bench checks that ``irq`` stays set without a clear
