@@ -597,6 +597,14 @@ module atrato_queue #(
         .gated_clk (diag_sum_clk)
     );
 
+    // The checks and sums take the pass data only in a pass that reads the query, so that their arithmetic stays
+    // still in every other pass and through the sweeps' port B reads.
+    logic [15:0] check_own;
+    logic [15:0] check_prev;
+
+    assign check_own  = diag_sum_open ? write_z[VERDICT_LATENCY-2] : '0;
+    assign check_prev = diag_sum_open ? queue_b_rdata : '0;
+
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_diag
         logic [16:0] own_difference;
         logic [16:0] prev_difference;
@@ -605,9 +613,8 @@ module atrato_queue #(
             diag_query_q[lane] <= diag_query[16 * lane +: 16];
         end
 
-        assign own_difference  = {write_z[VERDICT_LATENCY-2][15], write_z[VERDICT_LATENCY-2]}
-                               - {diag_query_q[lane][15], diag_query_q[lane]};
-        assign prev_difference = {queue_b_rdata[15], queue_b_rdata} - {diag_query_q[lane][15], diag_query_q[lane]};
+        assign own_difference  = {check_own[15], check_own} - {diag_query_q[lane][15], diag_query_q[lane]};
+        assign prev_difference = {check_prev[15], check_prev} - {diag_query_q[lane][15], diag_query_q[lane]};
 
         always_ff @(posedge diag_sum_clk) begin
             own_exact[lane]  <= cost_free(own_difference) && (write_first[VERDICT_LATENCY-2] || own_exact[lane]);
@@ -623,8 +630,8 @@ module atrato_queue #(
     logic [8:0]  prev_term;
 
     assign sum_query       = diag_query_q[diag_sum_lane];
-    assign own_difference  = {write_z[VERDICT_LATENCY-2][15], write_z[VERDICT_LATENCY-2]} - {sum_query[15], sum_query};
-    assign prev_difference = {queue_b_rdata[15], queue_b_rdata} - {sum_query[15], sum_query};
+    assign own_difference  = {check_own[15], check_own} - {sum_query[15], sum_query};
+    assign prev_difference = {check_prev[15], check_prev} - {sum_query[15], sum_query};
     assign own_term        = diagonal_term(own_difference);
     assign prev_term       = diagonal_term(prev_difference);
 
