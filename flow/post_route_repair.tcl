@@ -144,8 +144,9 @@ dict for {name master} $stronger {
 utl::info FLW 939 [format "%d clk registers arrive more than 0.42 ns after the earliest (%.3f ns); %d tree buffers\
     given drive 4" $late $earliest [dict size $stronger]]
 
+# Setup is repaired to a little over the +0.75 ns target of release 2.0 at slow in func and mbist.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.8
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 
 set changed {}
