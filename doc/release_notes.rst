@@ -8,6 +8,177 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Release 2.2
+-----------
+
+Release 2.2 repairs two faults of release 2.1 in the candidate queue, as a
+new set of all masks with the pinout and the outline of release 2.1. It is
+signed off: the build of commit d469db3, a clean clone built from an empty
+folder, ended ``make signoff`` in SIGNOFF PASS, and a ``--release`` run on
+the same build at commit 496c1b6 ended in SIGNOFF PASS (run record "Full
+sign-off from a clean checkout").
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 2.1
+     - release 2.2
+   * - equal keys in a run
+     - told apart by the diagonal distance on the lowest lane alive, so an
+       exact copy of a higher lane's query that shares its mask with a
+       lower lane is dropped for a window closer to the lower lane's query
+     - told apart first by an exact lane of the pass mask (every
+       \|c_i - q_i\| < 128, so D = 0 there), checked on every lane alive,
+       then by the diagonal distance on the lowest lane
+   * - ``NUM_LANES`` = 10
+     - lanes 8 and 9 taken as lanes 0 and 1 for the distance, which is then
+       never known on them
+     - the lane held in ``$clog2(NUM_LANES)`` bits
+   * - diagonal bus
+     - each pair returns the query of the lane asked for, 16 bits
+     - each pair returns the query of both its lanes, 32 bits
+   * - floorplan
+     - 325 rows at 51.97%
+     - the same 325 rows and die at 52.90%, the outline of the RTL freeze
+       held where 52% would need 331 rows
+   * - clock tree and final stage
+     - tree builder bound 0.25 ns; setup repaired after routing to a margin
+       of 0.05 ns
+     - bound 0.3 ns; setup repaired after routing to a margin of 0.8 ns, the
+       drive-1 and drive-2 tree buffers of late ``clk`` leaves given drive
+       4, and signal cuts kept 0.225 um apart side by side (run record
+       "Layout of release 2.2")
+   * - lockstep check
+     - against release 1.2 with the four repairs of 2.1
+     - against release 1.2 with those repairs and the rule of 2.2
+
+Firmware needs nothing new, and every record list of the directed cases of
+release 2.1 is unchanged. Where a run of equal keys holds an exact copy on
+a lane other than the lowest alive, the copy is now reported in place of
+the window that lay closest to the lowest lane's query.
+
+Targets, release 2.1 against release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - target
+     - limit
+     - release 2.1
+     - release 2.2
+   * - sign-off, every mode and corner
+     - SIGNOFF PASS
+     - pass, and a passing ``--release`` run (build of commit b44c98a)
+     - pass, and a passing ``--release`` run (build of commit d469db3)
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns; at least +0.75 / +1.0 ns
+     - +1.027 / +1.632 ns
+     - +0.888 / +1.337 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.271 / +3.406 ns
+     - +3.318 / +3.414 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.220 / +0.130 / +0.074 ns
+     - +0.245 / +0.155 / +0.098 ns
+   * - ``spi_mosi`` setup / ``spi_csn`` recovery, worst corner
+     - 0, from the falling edge
+     - +5.20 / +4.67 ns
+     - +5.21 / +4.91 ns
+   * - clock gate enables, every corner
+     - met
+     - worst setup +2.033 ns, worst hold +0.274 ns
+     - worst setup +1.758 ns, worst hold +0.256 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns; at most 0.45 ns at slow
+     - 0.421 / 0.238 / 0.160 ns
+     - 0.394 / 0.212 / 0.130 ns
+   * - power, virus busy window (project's script)
+     - at least 12% below release 1.2 (107.224 mW)
+     - 92.719 mW (-13.5%)
+     - 91.593 mW (-14.6%)
+   * - power, idle stream (project's script)
+     - at least 40% below release 1.2 (92.412 mW)
+     - 55.230 mW (-40.2%)
+     - 54.445 mW (-41.1%)
+   * - sign-off ``power_mw``, busy window
+     - within 2% of the script
+     - 93.244 mW (script -0.56%)
+     - 92.133 mW (script -0.59%)
+   * - static IR drop on the busy window, VDD / VSS
+     - 1.6%
+     - 0.431% / 0.377%
+     - 0.471% / 0.362%
+   * - cells, die
+     - 99,000; 5,592,000 um2
+     - 32,607 logic cells; 5,591,960 um2
+     - 34,446 logic cells; 5,591,960 um2
+   * - utilization at the floorplan
+     - 52% (check: 52 +/- 1%)
+     - 51.97%
+     - 52.90%
+   * - DRC counted, LVS
+     - clean
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
+     - 0, 26 of 26; the extra rules not run
+   * - bench, coverage lines / branches
+     - pass, 90%
+     - 12 runs with five new tests, 99.3 / 98.3%
+     - 12 runs with one new test and the 10-lane run, 99.3 / 98.3%
+   * - mutants over all / in control logic
+     - 85% / 70%
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - gatesim
+     - pass
+     - 24 of 24
+     - 24 of 24
+   * - global route overflow
+     - none
+     - unmet: 49 tracks on 46 edges, detailed routing clean
+     - unmet: 123 tracks on 108 edges, detailed routing clean
+   * - scan
+     - 8 chains, flushed
+     - 8,058 flip-flops in chains of 1,008 and 1,007
+     - 8,176 flip-flops in chains of 1,022
+   * - hand-off read-back against sign-off
+     - 0.1 ns
+     - 0.000 ns; timing models within 0.009 ns of the flat design
+     - 0.000 ns; timing models within 0.008 ns of the flat design
+
+A first build of the repaired RTL (commit f436ba7) signed off but missed
+both power targets (94.535 and 56.842 mW), with a deeper ``clk`` tree and
+the exact-lane checks toggling with the pass data. The tree builder's bound
+of 0.3 ns, the checks' inputs held at 0 while no lane is read and a setup
+repair to 0.8 ns after routing recovered them (run records "Power of
+release 2.2" and "Layout of release 2.2").
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repaired RTL was laid out with the flow of release 2.1, and the final
+stage and the tree bound were changed after sign-off runs of clones of
+commits 57f4021 (LVS short at two Via1 cuts 0.22 um apart), 303567d (skew
+0.484 ns at slow) and f436ba7 (signed off, power targets missed), and after
+worktree builds of three variants; run record "Layout of release 2.2". The
+release build ran ``make gds`` and ``make signoff SIGNOFF_ARGS=--record``,
+then the ``--release`` run, ``make handoff``, ``make virus-vectors`` and
+``make power-baseline``. Both mutant draws ran on the final bench. ``make
+capacitance-margin`` on the release build gave setup at slow in ``func`` of
++0.652 and +0.282 ns with every capacitance 10% and 20% higher, under the
++0.75 ns target at 10% (run record "Capacitance margin for the metal fill").
+Not run on release 2.2: the kit's extra DRC rules, dynamic IR drop, scan
+capture and ATPG; the local straps were not placed again from a map of this
+layout, and the clock tree was not built again against the power targets.
+
 Release 2.1
 -----------
 

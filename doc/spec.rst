@@ -299,7 +299,9 @@ The lanes are checked and the distance is summed as follows:
   for the pass's window and for the window of the pass before, and two
   16-bit sums take \|z_i - q_i\| >> 7 on the lowest lane for the same two
   windows. 128 terms of at most 511 cannot overflow. The lowest lane is
-  held in as many bits as ``NUM_LANES`` needs.
+  held in as many bits as ``NUM_LANES`` needs. In a pass that reads no query
+  the checks and sums see 0 in place of z_i and port B's data, so that they
+  do not toggle with the pass or with the sweeps' reads.
 - The lanes, the slot of the pass before and the idle flag move along in
   copies that each hold until the next pass has passed their stage, and the
   flags and sums hold until the verdict, which comes three cycles after

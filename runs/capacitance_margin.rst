@@ -13,6 +13,30 @@ capacitance of the SPEF multiplied by 1, 1.1 and 1.2
 variation, clock reconvergence pessimism removal, recovery and removal,
 gated clock checks). Resistance is left as it is.
 
+Release 2.2
+-----------
+
+On the release build of release 2.2 (clean clone of commit d469db3, hand-off
+views of that build)::
+
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 0.886 ns, hold WNS 0.245 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 0.652 ns, hold WNS 0.263 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.282 ns, hold WNS 0.269 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.337 ns, hold WNS 0.245 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.242 ns, hold WNS 0.263 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.146 ns, hold WNS 0.226 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.393 ns, hold WNS 0.098 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.372 ns, hold WNS 0.104 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.351 ns, hold WNS 0.109 ns, 968 drivers unannotated
+
+With every capacitance a tenth higher, setup at slow in ``func`` falls to
++0.652 ns, under the +0.75 ns target of release 2.0, and a fifth higher to
++0.282 ns; ``shift`` keeps +1.242 and +1.146 ns. The layout of release 2.2
+is more sensitive to capacitance than that of release 2.1 (+0.992 and
++0.886 ns), so the fill's coupling, which was not extracted, can take its
+``func`` setup under the target, though not under zero at these scales.
+Hold at fast gains, as before.
+
 Release 2.1
 -----------
 

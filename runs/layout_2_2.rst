@@ -2,18 +2,18 @@ Layout of release 2.2
 =====================
 
 Release 2.2 is a new layout of all layers for the repaired candidate queue
-(run record "Repairs of release 2.2"), with the flow of release 2.1 and two
-additions to its final stage. This record gives the runs that decided the
-layout and the figures of the one that was signed off.
+(run record "Repairs of release 2.2"), with the flow of release 2.1, three
+additions to its final stage and a tree builder bound of 0.3 ns. This
+record gives the runs that decided the layout.
 
 Floorplan
 ---------
 
-The exact-lane check adds 20,585 um2 of cells at the floorplan's count. At
-52% the core would have needed 330 rows and a die of 2,840 x 1,988 um,
+The exact-lane check adds 24,052 um2 of cells at the floorplan's count. At
+52% the core would have needed 331 rows and a die of 2,840 x 1,992 um,
 past the specification's die area of 5,592,000 um2. The floorplan now keeps
 the outline of the RTL freeze and the rows that fit in it (325 rows, 2,840
-x 1,969 um), so the utilization at the floorplan is 52.77%, within the
+x 1,969 um), so the utilization at the floorplan is 52.90%, within the
 check's 52 +/- 1%.
 
 Global route overflow
@@ -21,8 +21,10 @@ Global route overflow
 
 The first layout of the repaired RTL (commit 442d726) ended global routing
 148 tracks over the adjusted capacity on 126 edges, against 49 in release
-2.1, and routed with no violation. The overflow sits in three places
-(``doc/figures/global_route_2_2.png``):
+2.1, and routed with no violation. The released layout ends 123 tracks over
+on 108 edges (Metal2 54, Metal3 7, Metal4 42, Metal5 20), in the same three
+places (``doc/figures/global_route_2_2.png``, drawn from the released
+layout):
 
 - Metal2 and Metal4 in the 58 um channel between the history SRAM and the
   query SRAMs of pairs 0 and 2, where the wires between the north and south
@@ -59,7 +61,8 @@ The final stage now routes again every signal net with a cut less than
 FLW-0947 if one is left. A first version that took 0.23 um on either axis
 also took a pair 0.225 um apart, which the router put back in the same
 place four times, and the stage stopped. On the released layout one round
-routed net8904 again and left no pair, and LVS passed 26 of 26.
+routed net8904 again and left no pair, and LVS passed 26 of 26. On the
+released layout the stage found no such pair.
 
 Clock skew
 ----------
@@ -75,7 +78,9 @@ estimated 0.273 ns; routing around the macros lengthened those leaves.
 Before its repairs the final stage now gives drive 4 to every drive-1 and
 drive-2 tree buffer on the clock path of a ``clk`` register that arrives
 more than 0.42 ns after the earliest. The repairs legalize the changed cells
-and route their nets again.
+and route their nets again. On the released layout, with the tree bound of
+0.3 ns (below), the stage found no register that late, and the routed skew
+at slow is 0.394 ns.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +94,62 @@ and route their nets again.
    * - with the stronger leaves (156 registers late, 66 buffers)
      - 0.385 / 0.227 / 0.151 ns
      - +0.862 / +0.043 ns
+
+Power and the tree bound
+------------------------
+
+The build of commit f436ba7 signed off (SIGNOFF PASS, and a ``--release``
+run at commit 407bfde), but missed both power targets of release 2.0: the
+busy window came to 94.535 mW (-11.8% against release 1.2, target 12%) and
+the idle stream to 56.842 mW (-38.5%, target 40%). Against release 2.1 the
+clock buffers took 1.3 / 1.0 mW more in the busy / idle window and the logic
+0.5 mW more (the record "Power of release 2.2" gives the classes). The
+``clk`` tree had 2,795 buffers in 37 levels against 2,627 in 32, with its
+registers 0.4 ns later, and the tree builder noted that its bound of 0.25 ns
+left no room (CTS-0911, "a limit of about 305 ps leaves room"). The logic
+rise lay in the exact-lane checks of six lanes, which took ``write_z`` in
+every pass.
+
+Each variant was laid out from synthesis to GDS in a worktree build of its
+own and measured with sign-off's slack and power checks and ``make
+check-clock-skew``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - tree
+     - setup / hold
+     - skew at slow
+     - sign-off power
+   * - release build of f436ba7
+     - 2,795 buffers, 37 levels, 3.28 to 3.55 ns
+     - +0.862 / +0.043 ns
+     - 0.385 ns
+     - 95.084 mW
+   * - checks isolated from the pass data while no lane is read
+     - 2,743 buffers, 38 levels, 3.25 to 3.54 ns
+     - +0.568 / +0.069 ns
+     - 0.530 ns
+     - 94.267 mW
+   * - the same, tree bound 0.3 ns
+     - 2,536 buffers, 33 levels, 2.80 to 3.12 ns
+     - +0.587 / +0.098 ns
+     - 0.396 ns
+     - 92.129 mW
+   * - the same, setup repaired after routing to a margin of 0.8 ns
+     - as above
+     - +0.888 / +0.098 ns
+     - 0.394 ns
+     - 92.133 mW
+
+The worst path of the tree bound variant ran from pair 0's query read
+register through a DTW lane's subtractor into ``abs_diff``, with its launch
+clock 0.34 ns after its capture clock; the repair after routing had aimed
+at 0.05 ns only. The last variant, whose repair changed 519 cells and routed
+990 nets again, was taken: the project's script gives 91.593 mW for the busy
+window (-14.6%) and 54.445 mW for the idle stream (-41.1%). Its global
+routing ended 123 tracks over on 108 edges.
 
 Not checked
 -----------

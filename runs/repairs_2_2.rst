@@ -54,8 +54,9 @@ port B reads back. Synthesis counted 43,667 um2 more cells than release
 2.1, and the floorplan would have needed 2,840 x 2,011 um at 52%, past the
 specification's die area, or 53.7% utilization in the die of release 2.1,
 past the floorplan check's 52 +/- 1%. The exact check keeps one flag a lane
-for each of the two windows and the query of each lane, and adds 20,585 um2
-of cells (119 registers), which the die holds at 52.77%.
+for each of the two windows and the query of each lane, and adds 24,052 um2
+of cells (119 registers and the gates that hold the checks still), which
+the die holds at 52.90%.
 
 Between two windows known to have no exact lane, the distance on the
 lowest lane still decides. A near copy whose D is above 0 on a lane other

@@ -85,3 +85,11 @@ release_2_1,make signoff --record of a clean clone of commit b44c98a (SIGNOFF PA
 release_2_1_release_run,--release run on the release build at commit 9db52ad (SIGNOFF PASS; record 21 of 21),1.027,0.0,0.074,49,0,1426732,signoff_final.rst
 power_2_1,power of named windows on the 2.1 layout (busy 92.719 mW; idle 55.230 mW),,,,,,,power_2_1.rst
 drc_extra_2_1,make drc-extra on the release build of commit b44c98a: 863 rules,,,,,0,,signoff_final.rst
+layout_2_2_first,first layout of the repaired queue (commit 442d726; worktree build),0.872,0.0,0.043,148,0,,layout_2_2.rst
+signoff_2_2_lvs,make signoff on a clone of commit 57f4021 (SIGNOFF FAIL: LVS short at two Via1 cuts 0.22 um apart; mutants 25 of 30),0.862,0.0,0.043,148,0,,layout_2_2.rst
+signoff_2_2_skew,make signoff --record on a clone of commit 303567d (SIGNOFF PASS; skew 0.484 ns at slow over the 0.45 ns target),0.862,0.0,0.043,148,0,1460467,layout_2_2.rst
+release_2_2_first,make signoff --record on a clone of commit f436ba7 (SIGNOFF PASS; --release PASS at 407bfde; power targets missed: 94.535 / 56.842 mW),0.862,0.0,0.043,148,0,1460467,layout_2_2.rst
+variant_2_2_isolated,checks isolated from the pass data (worktree build; skew 0.530 ns),0.568,,0.069,82,,,layout_2_2.rst
+variant_2_2_bound,the same with tree bound 0.3 ns (worktree build; skew 0.396 ns),0.587,,0.098,123,,,layout_2_2.rst
+variant_2_2_margin,the same with setup repaired after routing to 0.8 ns (worktree build; skew 0.394 ns; busy 91.593 mW; idle 54.445 mW),0.888,,0.098,123,,,layout_2_2.rst
+release_2_2,make signoff --record of a clean clone of commit d469db3 (SIGNOFF PASS),0.888,0.0,0.098,123,0,1446739,signoff_final.rst

@@ -1,6 +1,60 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 2.2, signed off
+-----------------------
+
+We cloned the repository at commit d469db3 into an empty folder beside the
+locked files, linked ``build`` to an empty cache folder and ran ``make gds``
+and ``make signoff SIGNOFF_ARGS=--record`` (8 threads, 23 minutes). The
+record was committed as 496c1b6, the clone was brought to that commit, and
+``signoff run signoff/atrato.toml --release -j 8 --out
+build/signoff/atrato-release`` ran on the same build (15 minutes). Then
+``make handoff``, ``make virus-vectors``, ``make power-baseline`` and ``make
+capacitance-margin``. The routed DEF has the SHA-256
+``8b301ac4f878af5902060647da72696aa68d836a8a45b723ab8680d19f295755``, the
+same as that of the worktree build that decided the flow.
+
+``make signoff SIGNOFF_ARGS=--record``::
+
+    PASS  gatesim      24 of 24 items passed, 636 s
+    PASS  lvs          26 of 26 items passed, 704 s
+    PASS  drc          3 of 3 items passed, 722 s
+    PASS  mutants      2 of 2 items passed, 906 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS atrato: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check of ``make signoff`` passed: placement targets (52.90% at the
+floorplan), skew 0.394/0.212/0.130 ns, gate enables +1.758 ns setup and
++0.256 ns hold at worst, TopMetal2 spacing, scan shift of 8,176 flip-flops,
+``make check-netlist-runs`` on both netlists, and each planted fault failed
+as it must.
+
+``--release`` run::
+
+    PASS  gatesim      24 of 24 items passed, 486 s
+    PASS  drc          3 of 3 items passed, 780 s
+    PASS  lvs          26 of 26 items passed, 782 s
+    PASS  mutants      2 of 2 items passed, 917 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+
+``make handoff`` read every view back with each timing figure equal to
+sign-off's, and the timing models within 0.008 ns at slow and 0.003 ns at
+fast of the flat design, port by port. ``make virus-vectors`` passed with the
+busy window 173,892 to 443,804 ns, and ``make power-baseline`` gave 91.593
+mW for it (sign-off -0.59%) and 54.445 mW for the idle stream. ``make
+drc-extra`` had not ended when this record was written.
+
+Before it, three builds of the repaired RTL went through the whole
+sign-off on clones (run record "Layout of release 2.2"): that of commit
+57f4021 failed LVS with one short at two Via1 cuts 0.22 um apart, which the
+extraction joins, the mutant check at 25 of 30, and the views check, since
+the committed views were still those of release 2.1; that of commit 303567d
+passed with 0.484 ns of skew at slow, over the 0.45 ns target; and that of
+commit f436ba7 passed, with a ``--release`` run at commit 407bfde, but
+missed both power targets.
+
 Release 2.1, signed off
 -----------------------
 

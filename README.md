@@ -11,62 +11,60 @@ macros.
 
 ![Routed layout](doc/figures/atrato_routed.png)
 
-The picture shows the routed chip of release 2.1 (bond pads, macros, power
+The picture shows the routed chip of release 2.2 (bond pads, macros, power
 grid and signal wiring). `make figures` makes it from the routed DEF with
 `scripts/layout_picture.py`.
 
-Release 2.1 repairs four faults of release 2.0 at the pins and one in its
-constraints, in a new set of all masks with the pinout of 2.0: an isolated
-exact copy of a stored query is reported whatever the windows of equal
-bound around it, a bank switch inside a run no longer discards a held
-match, clearing `CTRL.run` as the next pass starts gives one candidate,
-`spi_miso` is low from the fall of `rst_n` to the end of the frame, and
-the SPI inputs are timed from the falling `spi_sck` edge, where a mode 0
-host changes them (`runs/repairs_2_1.rst`). 219 clock gates drive 6,887 of
-the 7,968 `clk` flip-flops. The die is 2,840 x 1,969 um. **Release 2.1 is
-signed off**: a clean build of commit b44c98a ended in SIGNOFF PASS and
+Release 2.2 repairs two faults of release 2.1 in the candidate queue, in a
+new set of all masks with the pinout and outline of 2.1: an isolated exact
+copy of a stored query is now reported where another lane shares its pass
+mask, and lanes 8 and 9 of a 10-lane core get their distance
+(`runs/repairs_2_2.rst`). Equal keys of a run are told apart first by an
+exact lane of the pass mask, checked on every lane alive, and then by the
+diagonal distance on the lowest lane. 219 clock gates drive 7,005 of the
+8,086 `clk` flip-flops. The die is 2,840 x 1,969 um. **Release 2.2 is
+signed off**: a clean build of commit d469db3 ended in SIGNOFF PASS and
 passed a `--release` run (section "What is closed and what is open").
-Release 2.0 is built from commit fbb6c32, release 1.2 from commit 89c26a9,
-release 1.1 from 36dc1dd and release 1.0 from bde3c17
+Release 2.1 is built from commit b44c98a, release 2.0 from fbb6c32, release
+1.2 from 89c26a9, release 1.1 from 36dc1dd and release 1.0 from bde3c17
 (`doc/release_notes.rst`). The integration notes for the board, the
 firmware, the test floor and the integrator are in `doc/integration.rst`.
 
 ## Targets and results
 
 The layout and the figures below come from the release build: a clean
-clone of commit b44c98a built from an empty folder with `make gds` and
-`make signoff SIGNOFF_ARGS=--record`, then `make handoff`, `make
-virus-vectors` and `make power-baseline`, and a `--release` run on the same
-build at commit 9db52ad, which adds the renewed record and one bench case
-(routed DEF SHA-256
-`8b3fea65677e91e2fc71cb1d2d6b30d81e1eddd5ef11cea68e88d113f0359e4e`). The
+clone of commit d469db3 built from an empty folder with `make gds` and
+`make signoff SIGNOFF_ARGS=--record`, then a `--release` run on the same
+build at commit 496c1b6, which adds the renewed record, and `make
+handoff`, `make virus-vectors` and `make power-baseline` (routed DEF
+SHA-256 `8b301ac4f878af5902060647da72696aa68d836a8a45b723ab8680d19f295755`). The
 targets are those of release 2.0.
 
-| target | limit | release 2.1 |
+| target | limit | release 2.2 |
 |---|---|---|
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +1.027 ns, shift +1.632 ns (the `spi_miso` output bound), TNS 0 |
-| setup at typical and fast | 7.5 ns | func and mbist +3.271 and +3.406 ns, shift +3.945 and +5.072 ns |
-| hold at slow, typical and fast | 0 | +0.220, +0.130 and +0.074 ns |
-| clock gate enables, setup and hold, every corner (`make check-gate-enables`) | met | 219 gates; worst setup +2.033 ns (slow), worst hold +0.274 ns (fast) |
-| core clock skew, registers and macro pins (`make check-clock-skew`) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.421 ns slow, 0.238 ns typical, 0.160 ns fast, 7,891 sinks, gated and free |
-| SPI inputs from the falling `spi_sck` edge, 20 ns input delay | met | `spi_mosi` setup +5.20 ns, `spi_csn` recovery +4.67 ns (worst corner) |
-| static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.431% (5.18 mV), VSS 0.377% (4.53 mV) |
-| power, busy window of the virus run, typical | (computed) | 93.244 mW by sign-off; 92.719 mW by the project's script (-0.56%) |
-| power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 55.230 mW by the project's script |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +0.888 ns, shift +1.337 ns, TNS 0 |
+| setup at typical and fast | 7.5 ns | func and mbist +3.318 and +3.414 ns, shift +3.764 and +4.960 ns |
+| hold at slow, typical and fast | 0 | +0.245, +0.155 and +0.098 ns |
+| clock gate enables, setup and hold, every corner (`make check-gate-enables`) | met | 219 gates; worst setup +1.758 ns (slow), worst hold +0.256 ns (fast) |
+| core clock skew, registers and macro pins (`make check-clock-skew`) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.394 ns slow, 0.212 ns typical, 0.130 ns fast, 8,009 sinks, gated and free |
+| SPI inputs from the falling `spi_sck` edge, 20 ns input delay | met | `spi_mosi` setup +5.21 ns, `spi_csn` recovery +4.91 ns (worst corner) |
+| static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.471% (5.65 mV), VSS 0.362% (4.34 mV) |
+| power, busy window of the virus run, typical | (computed) | 92.133 mW by sign-off; 91.593 mW by the project's script (-0.59%) |
+| power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 54.445 mW by the project's script |
 | DTW cycles per candidate | at most 1,664 | 1,664 (bench `+test=virus`) |
 | sample overruns at 1 MS/s | 0 | 0 |
-| cells | about 33,000; ceiling 99,000 | 33,559 at synthesis, 32,607 logic cells at sign-off, 219 clock gates among them, 1,176 spare cells |
-| utilization | 52% at start | 51.97% at floorplan, 55.3% routed |
+| cells | about 33,000; ceiling 99,000 | 35,564 at synthesis, 34,446 logic cells at sign-off, 219 clock gates among them, 1,176 spare cells |
+| utilization | 52% at start | 52.90% at floorplan in the outline of the RTL freeze (`doc/floorplan.rst`), 56.1% routed |
 | die, core | die at most 5,592,000 um2 | 2,840 x 1,969 um (5,591,960 um2), core 2,099.5 x 1,228.5 um, 64 pads |
-| global route overflow | none | **unmet**: 49 tracks over the adjusted capacity on 46 edges, one or two a place, against 101 in release 2.0 (`runs/layout_2_1.rst`) |
+| global route overflow | none | **unmet**: 123 tracks over the adjusted capacity on 108 edges, against 49 in release 2.1 (`runs/layout_2_2.rst`) |
 | router violations, antennas | 0 | 0, pass |
-| DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`) no marker in 863 rules |
+| DRC | clean | 0 markers counted (main rules and density) |
 | LVS | clean | 26 of 26 items pass |
-| bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.3%; mutants 27 of 30 and 17 of 20 in control (`--seed 2`: 28 of 30 and 14 of 20) |
+| bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.3%; mutants 27 of 30 and 17 of 20 in control (`--seed 2`: 28 of 30 and 14 of 20); `make test-wide-core` passes |
 | gate-level simulation | pass | 24 of 24; `make check-netlist-runs` passes on both netlists |
-| lockstep with release 1.2 and its four repairs (`make lockstep`) | no difference | 12 of 12 runs, 793 registers and memory words, no difference outside the allowed row buffer entries |
+| lockstep with release 1.2 and its repairs (`make lockstep`) | no difference | 12 of 12 runs, 806 registers and memory words, no difference outside the allowed row buffer entries |
 | equivalence, RTL against layout | proved | equiv and rtl pass, with `scan_en` and `test_mode` at 0; `make equiv` proves the placed netlist equal to the RTL |
-| scan | 8 chains, flushed | 8,058 flip-flops in chains of 1,008 and 1,007, shifted through the gates and flushed (`make check-scan-shift`) |
+| scan | 8 chains, flushed | 8,176 flip-flops in chains of 1,022, shifted through the gates and flushed (`make check-scan-shift`) |
 
 The sign-off command also reports a `clock_skew_ns` figure, which it does not
 hold to a limit and which counts the clock gates' pins, a tree level above
@@ -74,7 +72,7 @@ the registers. The core skew of the specification is the spread of the
 `clk` arrivals at the registers and macro clock pins, which `make
 check-clock-skew` measures.
 
-### Release 2.1 against release 1.2
+### Release 2.2 against release 1.2
 
 Both releases are measured on the same windows by the project's script, on
 the routed netlist with sign-off's typical parasitics (`make
@@ -82,31 +80,34 @@ power-baseline`). Release 1.2's figures come from its regression build
 (commit b98b336) and the run record "Busy-window power and IR drop of
 releases 1.1 and 1.2".
 
-| window or figure | release 1.2 | release 2.1 | target | |
+| window or figure | release 1.2 | release 2.2 | target | |
 |---|---|---|---|---|
-| virus busy window (`FIGURE virus_busy_from_ns` to `virus_busy_to_ns`) | 107.224 mW | 92.719 mW (-13.5%) | at least 12% lower | met |
-| idle stream (`FIGURE idle_from_ns` to `idle_to_ns`) | 92.412 mW | 55.230 mW (-40.2%) | at least 40% lower | met |
+| virus busy window (`FIGURE virus_busy_from_ns` to `virus_busy_to_ns`) | 107.224 mW | 91.593 mW (-14.6%) | at least 12% lower | met |
+| idle stream (`FIGURE idle_from_ns` to `idle_to_ns`) | 92.412 mW | 54.445 mW (-41.1%) | at least 40% lower | met |
 | busy window above the idle stream | yes | yes | yes | met |
-| sign-off `power_mw`, and the script against it | 107.652 mW (1.1 layout; script -0.40%) | 93.244 mW (script -0.56%) | within 2% | met |
-| flip-flops, busy / idle | 51.157 / 46.534 mW | 37.763 / 16.759 mW | | |
-| clock buffers, busy / idle | 16.912 / 16.912 mW | 15.391 / 9.486 mW | | |
+| sign-off `power_mw`, and the script against it | 107.652 mW (1.1 layout; script -0.40%) | 92.133 mW (script -0.59%) | within 2% | met |
+| flip-flops, busy / idle | 51.157 / 46.534 mW | 37.778 / 16.865 mW | | |
+| clock buffers, busy / idle | 16.912 / 16.912 mW | 14.031 / 8.619 mW | | |
 | macros, busy / idle | 32.045 / 24.180 mW | 32.002 / 24.180 mW | | |
-| logic and pads, busy / idle | 7.110 / 4.786 mW | 7.564 / 4.805 mW | | |
+| logic and pads, busy / idle | 7.110 / 4.786 mW | 7.782 / 4.781 mW | | |
 
-The power record of release 2.1 (`runs/power_2_1.rst`) gives each macro
-instance and each clock gate with its duty and power in both windows
-(`runs/power_2_1_banks.csv`). The gates' placement is
+The power record of release 2.2 (`runs/power_2_2.rst`) gives each class,
+each macro instance and each clock gate with its duty and power in both
+windows (`runs/power_2_2_banks.csv`). A first build of the repaired RTL
+missed both targets (94.535 and 56.842 mW) until the tree builder's bound
+was raised to 0.3 ns and the checks were isolated from the pass data (run
+record "Layout of release 2.2"). The gates' placement is
 `doc/figures/clock_gates.png` (gates red, flip-flops behind gates blue,
 free flip-flops grey), and the IR maps of the busy window are
 `doc/figures/ir_vdd.png` and `doc/figures/ir_vss.png`.
 
 ### Earlier releases
 
-Release 2.0 (commit fbb6c32) gated the `clk` domain and was signed off with
-SIGNOFF PASS and a passing `--release` run on a clean build; it carries the
-four faults that release 2.1 repairs and the SPI inputs timed from the
-rising edge. Its figures are in `doc/release_notes.rst` and
-`runs/signoff_final.rst`.
+Release 2.1 (commit b44c98a) repaired four faults of release 2.0 at the
+pins and its SPI input constraints, and was signed off with SIGNOFF PASS and
+a passing `--release` run on a clean build; it carries the two faults that
+release 2.2 repairs. Release 2.0 (commit fbb6c32) gated the `clk` domain.
+Their figures are in `doc/release_notes.rst` and `runs/signoff_final.rst`.
 
 Release 1.2 (commit 89c26a9) was signed off at two levels, `atrato` for
 release 1.1 and `atrato-eco1` for its metal-only ECO, each with SIGNOFF PASS
@@ -123,37 +124,43 @@ notes, section "The bench change and releases 1.0 to 1.2").
 
 ## What is closed and what is open
 
-Release 2.1 is signed off. The build of commit b44c98a, a clean clone built
+Release 2.2 is signed off. The build of commit d469db3, a clean clone built
 from an empty folder, ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
 with 30 checks passed (frozen, levels, faults and record not applicable),
 `rebuilt` 4 of 4, and every own check passed. A `--release` run on the same
-build at commit 9db52ad, with the renewed record and the bench's last case,
-ended in SIGNOFF PASS with 31 checks passed, `record` 21 of 21. `signoff/pending` is empty. `make handoff` and `make
-virus-vectors` passed on it, with the views equal to the committed ones in
-`views/`, every hand-off timing figure equal to sign-off's, and each timing
-model within 0.009 ns of the flat design port by port. Every target of
-release 2.0 is met on the layout of 2.1, but for the global route overflow
-below.
+build at commit 496c1b6, with the renewed record, ended in SIGNOFF PASS with
+31 checks passed, `record` 21 of 21. `signoff/pending` is empty. `make
+handoff` and `make virus-vectors` passed on it, with the views equal to the
+committed ones in `views/`, every hand-off timing figure equal to sign-off's,
+and each timing model within 0.008 ns of the flat design port by port.
+Every target of release 2.0 is met on the layout of 2.2, but for the global
+route overflow below.
 
 Closed:
 
-- The repairs of release 2.1 (`runs/repairs_2_1.rst`), each with a test of
-  the bench that failed on the RTL of commit bd22cf1 and passes now:
-  `exact_copy` (an isolated exact copy reported whatever the equal bounds
-  around it, by the diagonal distance that breaks ties of equal keys),
-  `bank_run` (bounds compared only within one bank), `drain_edge` (the drain
-  sees a pass from its start in the normalizer) and `spi_reset` (`spi_miso`
-  cleared by the chip reset), with `held_distance` for the stored distance of
-  the held window in either slot. The SPI inputs are timed from the falling
-  `spi_sck` edge, and the `spi_sck` tree is balanced as the `if_clk` tree is.
-- The lockstep check compares the RTL with release 1.2 carrying the same
-  four repairs (`tests/cases/lockstep_repairs.patch`), so it allows exactly
-  the repaired differences.
-- The layout of 2.1: channels of 56 um carried two gcell rows past their
-  macros, no Metal1 track counted for global routing, a delay chain per
-  macro on the macro clock branches and a tree builder bound of 0.25 ns
-  (`runs/layout_2_1.rst`). The global route overflow fell from 101 tracks
-  in release 2.0 to 49.
+- The repairs of release 2.2 (`runs/repairs_2_2.rst`), each with a test
+  that failed on the RTL of commit d550ca7 and passes now: `shared_mask`
+  (a second test of the `flat` run: exact copies on lanes 0, 3, 4 and 5
+  beside a noisy, shifted copy of the same shape on another lane of the
+  mask, and three exact windows in one run, held in either slot) and `make
+  test-wide-core` (in CI: `atrato_core` at 10 lanes in the same testbench,
+  exact and noisy copies on lanes 8 and 9 alone). The specification and
+  the interface note give the rule in the sections Candidate queue and
+  Candidate selection.
+- The repairs of release 2.1 (`runs/repairs_2_1.rst`): `exact_copy`,
+  `bank_run`, `drain_edge`, `spi_reset` and `held_distance`, and the SPI
+  inputs timed from the falling `spi_sck` edge.
+- The lockstep check compares the RTL with release 1.2 carrying the
+  repairs of 2.1 and 2.2 (`tests/cases/lockstep_repairs.patch`), so it
+  allows exactly the repaired differences.
+- The layout of 2.2 (`runs/layout_2_2.rst`): the floorplan holds the
+  outline of the RTL freeze, the tree builder's bound is 0.3 ns, and the
+  final stage gives drive 4 to the weak tree buffers of `clk` leaves that
+  arrive more than 0.42 ns after the earliest register, repairs setup to a
+  margin of 0.8 ns, and routes again every signal net with a via cut side
+  by side less than 0.225 um from another net's, because the sign-off
+  extraction reads two cuts at the kit's minimum space of 0.22 um as one
+  contact.
 - The lock: the limits with the busy-window power workload and the bench of
   release 1.2 with its patch folded in; one level again, the ECO level of
   1.2 and its patches gone from main (they build from commit 89c26a9). The
@@ -166,25 +173,23 @@ Closed:
 - The busy-window baseline of releases 1.1 and 1.2 and the correction in
   their release notes (run record "Busy-window power and IR drop of
   releases 1.1 and 1.2").
-- Clock gates in the RTL: 219 gates of 8 to 64 flip-flops over 6,887 of the
-  7,968 `clk` flip-flops (86.4%), each open in every cycle in which one of
+- Clock gates in the RTL: 219 gates of 8 to 96 flip-flops over 7,005 of the
+  8,086 `clk` flip-flops (86.6%), each open in every cycle in which one of
   its registers may change (specification, section Units). Pulse
   registers, state machines and their counters, `CTRL.run` and
   `CTRL.clear` stay free. The bench passes on the RTL and on both
   netlists.
-- The lockstep check against release 1.2 with the repairs (`make lockstep`,
-  in CI), which fails on the three seeded faults of the plan review.
 - The flow with the gates: each placed at its bank's sinks, the tree built
   through them with skew measured over all sinks, the if_clk and spi_sck
   trees held within 0.15 ns of clk's register median, delay buffers on the
-  scan lockup latches, Metal1 obstructions
-  along the SRAM outlines (M1.e), the local Metal5 straps placed again from
-  2.0's own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
-  derived again from the synthesized area (`doc/floorplan.rst`).
+  macro clock branches and the scan lockup latches, Metal1 obstructions
+  along the SRAM outlines (M1.e), the local Metal5 straps placed from 2.0's
+  own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
+  derived from the synthesized area within the outline (`doc/floorplan.rst`).
 - The hand-off: `make handoff` and `make virus-vectors` on the clean build
-  of commit b44c98a, as on the clean builds of 2.0 before it, each timing model written in a
-  session of its own corner and held to the flat design port by port
-  (`runs/handoff_timing.rst`).
+  of commit d469db3, as on the clean builds of 2.0 and 2.1 before it, each
+  timing model written in a session of its own corner and held to the flat
+  design port by port (`runs/handoff_timing.rst`).
 - The own timing checks on sign-off's standard-cell Liberty (run record
   "Clock tree of release 2.0").
 - 84 groups of spare cells as in release 1.1. No group holds a clock gate:
@@ -196,38 +201,49 @@ Closed:
 
 Unmet, left out or not done:
 
-- Global routing ends 49 tracks over the adjusted capacity on 46 edges,
-  where the plan asked for none before detailed routing. They lie one or
-  two a place, at channel edges, over the logic and on gcell edges that the
-  grid's via stacks leave one or two counted tracks
-  (`doc/figures/global_route_2_1.png`). Detailed routing ended with no
-  violation. Every cure tried is in `runs/layout_2_1.rst`; none gave 0
-  with Metal1 kept as a signal layer.
+- Global routing ends 123 tracks over the adjusted capacity on 108 edges,
+  where the plan asked for none before detailed routing, against 49 in
+  release 2.1 (`doc/figures/global_route_2_2.png`). They lie in the channel
+  between the history SRAM and the query SRAMs of pairs 0 and 2, east of
+  those SRAMs, and over the queue's new query registers. Detailed routing
+  ended with no violation. No cure was tried on this layout; those tried on
+  2.1 are in `runs/layout_2_1.rst`.
+- Between two windows with no exact lane the distance on the lowest lane
+  alive decides, so a near copy (D above 0) on a higher lane of a shared
+  mask can be dropped for a window closer to the lowest lane's query. The
+  smallest distance over the mask would settle it, but its twelve sums per
+  window pair would not fit the outline at the floorplan's 53% bound
+  (`runs/repairs_2_2.rst`).
+- The sign-off extraction joins two via cuts side by side at the kit's
+  minimum space (0.22 um, legal and DRC clean) into one contact. The final
+  stage keeps signal cuts of two nets at least 0.225 um apart side by side,
+  so LVS reads the layout as drawn; cuts of one net and the power grid's
+  are not moved.
 - Surviving mutants of the default draw and of `--seed 2` are answered in
-  `doc/verification.rst`. The two that lay in the new tie-break were
-  examined: one of the `--seed 2` draw gained a check (`held_distance`),
-  and the one of the default draw cannot reach a pin.
+  `doc/verification.rst`. A fault in lane 0's exact check alone cannot be
+  seen at the pins.
 - The lockstep check starts every register at 0, samples once a cycle
   without delays, compares datapath registers only where the hand-written
   rules say they are consumed, and does not compare the registers that are
   new in 2.0. The repairs it compares against are ported by hand onto the
   release 1.2 RTL.
-- The four repairs are shown by one directed test each; no random test
-  aims at them.
+- The repairs other than the tie-break are shown by one directed test each;
+  no random test aims at them.
 - `make signoff` leaves the kit's extra DRC rules out, as a release of over
-  10,000 cells does; `make drc-extra` runs them alone (58 minutes) and
-  passed on the release build, 863 rules with no marker
-  (`runs/signoff_final.rst`). The 828 Pad.fR markers where a bond pad meets
-  its I/O cell are noted by the sign-off command and not counted.
+  10,000 cells does; `make drc-extra` runs them alone. It has not been run
+  to its end on release 2.2; on release 2.1 it found no marker in 863 rules
+  (`runs/signoff_final.rst`). The 828
+  Pad.fR markers where a bond pad meets its I/O cell are noted by the
+  sign-off command and not counted.
 - Scan capture is neither simulated nor timed, and there are no ATPG
   patterns. Dynamic IR drop is not analysed, decaps are not placed, and
   electromigration is only a DC estimate of the supply currents against the
-  kit's limits (`make supply-currents`, every compared figure within its
-  limit). The kit gives no current limit for its pads.
+  kit's limits (`make supply-currents`). The kit gives no current limit for
+  its pads.
 - The local straps are placed from the hot bins of the layout of commit
   98cef1e, as in release 2.0 (`runs/ir_fixes_2_0.rst`). They were not
-  placed again from a map of the layout of 2.1, whose drop is 0.431% and
-  0.377% against the limit of 1.6%.
+  placed again from a map of the layout of 2.2, whose drop is 0.471% and
+  0.362% against the limit of 1.6%.
 - The power script counts no glitches, as sign-off's own check does not, and
   the gate and bank duty is counted on the RTL.
 - The hand-off SPEF comes from one nominal rule set with its capacitance
@@ -238,8 +254,9 @@ Unmet, left out or not done:
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
   It was not extracted. With every capacitance of the SPEF 10% and 20%
   higher (`make capacitance-margin`, a bound by scaling), setup at slow in
-  `func` is +0.992 and +0.886 ns and hold at fast +0.085 and +0.084 ns on
-  the release build (`runs/capacitance_margin.rst`).
+  `func` is +0.652 and +0.282 ns, under the +0.75 ns target of release 2.0
+  though above zero, and hold at fast +0.104 and +0.109 ns on the release
+  build (`runs/capacitance_margin.rst`). Release 2.1 kept +0.886 ns at 20%.
 - The faults that no test at the pins can show, and the cases the bench
   does not aim at, are in `doc/verification.rst` under "Not covered".
 
@@ -272,9 +289,9 @@ test-cell-models test-spef-scale-fails test-fault-schedule-fails`).
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `atrato_chip`, core `atrato_core`, clock gate `atrato_clock_gate` |
-| tb/ | self-checking chip testbench and the bench's SRAM models |
+| tb/ | self-checking chip testbench, which also takes a 10-lane core with `WIDE_CORE` defined, and the bench's SRAM models |
 | model/ | bit-exact reference model, its tests and the case generator |
-| tests/cases/ | generated bench cases, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) with the repairs of release 2.1 (`tests/cases/lockstep_repairs.patch`) |
+| tests/cases/ | generated bench cases and their generators, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) with the repairs of releases 2.1 and 2.2 (`tests/cases/lockstep_repairs.patch`) |
 | formal/ | the proof of the `irq` register |
 | constraints/ | SDC by mode |
 | flow/ | floorplan, pad ring, power grid, scan, clock gate placement and layout scripts |
@@ -300,7 +317,9 @@ make ci
 
 It runs the model tests, the function group of sign-off (lock, design,
 bench, coverage, mutants), the planted self-test that misses its scheduled
-stuck bits, the proof of the `irq` register and its planted fault, the lockstep check against release 1.2 with the repairs and its seeded faults, the
+stuck bits, the proof of the `irq` register and its planted fault, the
+lockstep check against release 1.2 with the repairs and its seeded faults,
+the testbench's tie-break test on a 10-lane core (`make test-wide-core`), the
 clock gate model bench, the four-state reset check, the planted faults of
 the IR map and of the supply current report, the flow through global
 placement with the floorplan, scan and constraint checks, the equivalence of
