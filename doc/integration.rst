@@ -695,8 +695,8 @@ Not analysed
   leave them out.
 - The kit's extra DRC rules in the sign-off run, which a release of over
   10,000 cells leaves out; ``make drc-extra`` ran them on the release build
-  of 2.1 with no marker (863 rules), and has not been run to its end on that
-  of 2.2. The 828 Pad.fR markers where a bond pad meets its I/O cell, which
+  of 2.2 with no marker (863 rules), as on that of 2.1. The 828 Pad.fR
+  markers where a bond pad meets its I/O cell, which
   the sign-off command notes and does not count.
 - Scan capture, as listed under What test does not cover.
 - The I/O supply current.

@@ -128,7 +128,7 @@ Targets, release 2.1 against release 2.2
    * - DRC counted, LVS
      - clean
      - 0, 26 of 26; no marker in the kit's 863 extra rules
-     - 0, 26 of 26; the extra rules not run
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
    * - bench, coverage lines / branches
      - pass, 90%
      - 12 runs with five new tests, 99.3 / 98.3%
@@ -175,8 +175,9 @@ then the ``--release`` run, ``make handoff``, ``make virus-vectors`` and
 capacitance-margin`` on the release build gave setup at slow in ``func`` of
 +0.652 and +0.282 ns with every capacitance 10% and 20% higher, under the
 +0.75 ns target at 10% (run record "Capacitance margin for the metal fill").
-Not run on release 2.2: the kit's extra DRC rules, dynamic IR drop, scan
-capture and ATPG; the local straps were not placed again from a map of this
+``make drc-extra`` ran the kit's extra DRC rules on the release build: 863
+rules, no marker. Not run on release 2.2: dynamic IR drop, scan capture and
+ATPG; the local straps were not placed again from a map of this
 layout, and the clock tree was not built again against the power targets.
 
 Release 2.1

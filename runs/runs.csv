@@ -93,3 +93,6 @@ variant_2_2_isolated,checks isolated from the pass data (worktree build; skew 0.
 variant_2_2_bound,the same with tree bound 0.3 ns (worktree build; skew 0.396 ns),0.587,,0.098,123,,,layout_2_2.rst
 variant_2_2_margin,the same with setup repaired after routing to 0.8 ns (worktree build; skew 0.394 ns; busy 91.593 mW; idle 54.445 mW),0.888,,0.098,123,,,layout_2_2.rst
 release_2_2,make signoff --record of a clean clone of commit d469db3 (SIGNOFF PASS),0.888,0.0,0.098,123,0,1446739,signoff_final.rst
+release_2_2_release_run,--release run on the release build at commit 496c1b6 (SIGNOFF PASS; record 21 of 21),0.888,0.0,0.098,123,0,1446739,signoff_final.rst
+power_2_2,power of named windows on the 2.2 layout (busy 91.593 mW; idle 54.445 mW),,,,,,,power_2_2.rst
+drc_extra_2_2,make drc-extra on the release build of commit d469db3: 863 rules,,,,,0,,signoff_final.rst

@@ -58,7 +58,7 @@ targets are those of release 2.0.
 | die, core | die at most 5,592,000 um2 | 2,840 x 1,969 um (5,591,960 um2), core 2,099.5 x 1,228.5 um, 64 pads |
 | global route overflow | none | **unmet**: 123 tracks over the adjusted capacity on 108 edges, against 49 in release 2.1 (`runs/layout_2_2.rst`) |
 | router violations, antennas | 0 | 0, pass |
-| DRC | clean | 0 markers counted (main rules and density) |
+| DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`) no marker in 863 rules |
 | LVS | clean | 26 of 26 items pass |
 | bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.3%; mutants 27 of 30 and 17 of 20 in control (`--seed 2`: 28 of 30 and 14 of 20); `make test-wide-core` passes |
 | gate-level simulation | pass | 24 of 24; `make check-netlist-runs` passes on both netlists |
@@ -230,8 +230,8 @@ Unmet, left out or not done:
 - The repairs other than the tie-break are shown by one directed test each;
   no random test aims at them.
 - `make signoff` leaves the kit's extra DRC rules out, as a release of over
-  10,000 cells does; `make drc-extra` runs them alone. It has not been run
-  to its end on release 2.2; on release 2.1 it found no marker in 863 rules
+  10,000 cells does; `make drc-extra` runs them alone (37 minutes) and
+  passed on the release build, 863 rules with no marker
   (`runs/signoff_final.rst`). The 828
   Pad.fR markers where a bond pad meets its I/O cell are noted by the
   sign-off command and not counted.
