@@ -11,6 +11,7 @@ INF = (1 << 24) - 1
 SWEEP_CYCLES = WINDOW * COLUMNS
 EARLY_ELEMENTS = 124        # elements in a screen lane's bound at its pass's last element
 DIAGONAL_SHIFT = 7          # |c - q| >> 7 is 0 exactly where the cell cost is 0
+DIAGONAL_LIMIT = 63         # a lane's diagonal distance saturates here in the candidate queue
 Z_MIN = -32768
 Z_MAX = 32767
 
@@ -346,10 +347,11 @@ class Selector:
     window is written into the queue at slot_offset cycles after the verdict
     of the window before it. A pass spans the pass_span cycles before its
     verdict. With results, survivors of equal key are told apart, in a pass
-    with the DTW lanes idle throughout, first by an exact lane (one of the
-    mask whose diagonal distance is 0), checked on every lane alive at the
-    end of the pass before, and then by the diagonal distance on the lowest
-    of those lanes.
+    with the DTW lanes idle throughout, by the smallest diagonal distance,
+    saturated at DIAGONAL_LIMIT, over the lanes of the mask alive at the end
+    of the pass before. A window replaces the held one if its distance is
+    smaller and either it is 0 or every lane of the mask was measured for
+    the held window.
     """
 
     def __init__(self, period=133.32, slot_offset=20.0, results=None, pass_span=(140.0, 2.0), margin=14.0):
@@ -358,7 +360,7 @@ class Selector:
         self.results = results
         self.pass_span = pass_span
         self.margin = margin
-        self.held = None          # dict: n, mask, key, bank, distance and exact (None when unknown), lane
+        self.held = None          # dict: n, mask, key, bank, distance and complete
         self.run_first = None
         self.queued = []          # windows waiting, at most one
         self.sweep_end = None     # cycle at which the current sweep ends
@@ -416,14 +418,12 @@ class Selector:
         return lanes, own, previous, doubtful
 
     @staticmethod
-    def _exact(distances, mask, lanes):
-        """True if a checked lane of the mask has distance 0, False if every lane of it was checked, else None."""
+    def _measure(distances, mask, lanes):
+        """(smallest saturated distance over the measured lanes of the mask, every lane of it measured)."""
         if distances is None or lanes is None:
-            return None
-        checked = mask & lanes
-        if any(checked >> lane & 1 and distances[lane] == 0 for lane in range(len(distances))):
-            return True
-        return False if mask & ~lanes == 0 else None
+            return DIAGONAL_LIMIT, False
+        measured = [min(distances[lane], DIAGONAL_LIMIT) for lane in range(len(distances)) if (mask & lanes) >> lane & 1]
+        return min(measured, default=DIAGONAL_LIMIT), mask & ~lanes == 0
 
     def verdict(self, n, mask, key, bank=0, screened=False, early=0):
         cycle = n * self.period
@@ -434,7 +434,7 @@ class Selector:
         free = self._slots_used() < 2
         distances = self._pass_distances(n, bank, cycle) if screened else None
         self._advance(cycle)
-        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": None, "exact": None, "lane": None}
+        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": DIAGONAL_LIMIT, "complete": False}
         if not self._busy():
             self._idle_verdict(window, cycle, free, distances)
         elif mask:
@@ -452,10 +452,7 @@ class Selector:
         doubtful = False
         if distances is not None:
             lanes, own, previous, doubtful = distances
-        lane = (lanes & -lanes).bit_length() - 1 if lanes else None
-        window["exact"] = self._exact(own, mask, lanes)
-        if lane is not None and mask >> lane & 1:
-            window["distance"], window["lane"] = own[lane], lane
+        window["distance"], window["complete"] = self._measure(own, mask, lanes)
         if not mask:
             if self.held is not None:
                 self._start(self.held, cycle)
@@ -470,31 +467,21 @@ class Selector:
             self.run_first = n
         elif held["mask"] == mask and held["bank"] == window["bank"]:
             follows = previous is not None and self.last_pass is not None and self.last_pass[0] == held["n"]
-            fresh = follows and lane is not None and mask >> lane & 1
-            held_exact = self._exact(previous, mask, lanes) if follows else held["exact"]
-            held_distance = None
-            if fresh:
-                held_distance = previous[lane]
-            elif lane is not None and held["lane"] == lane:
-                held_distance = held["distance"]
+            if follows:
+                held_distance, held_complete = self._measure(previous, mask, lanes)
+            else:
+                held_distance, held_complete = held["distance"], held["complete"]
             better = key < held["key"]
             if key == held["key"]:
                 if doubtful:
                     self.ambiguous.append((n, "equal keys in a pass close to a sweep"))
-                if window["exact"] is True:
-                    better = held_exact is not True
-                elif window["exact"] is False and held_exact is False:
-                    if window["distance"] is not None and held_distance is not None:
-                        better = window["distance"] < held_distance
+                better = window["distance"] < held_distance and (held_complete or window["distance"] == 0)
             if n == self.run_first + BAND and better:
                 self.ambiguous.append((n, "replacement by the last window of a run"))
             if better:
                 self.held = window
-            else:
-                if fresh:
-                    held["distance"], held["lane"] = held_distance, lane
-                if follows:
-                    held["exact"] = held_exact
+            elif follows:
+                held["distance"], held["complete"] = held_distance, held_complete
             self.drops += 1
         else:
             self._start(self.held, cycle)

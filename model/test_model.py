@@ -335,9 +335,32 @@ def test_an_exact_held_window_stays():
     assert swept == [11]
 
 
-def test_without_an_exact_lane_the_lowest_lane_decides():
+def test_the_smallest_distance_over_the_mask_decides():
     swept, _ = run_ties({10: [0, 0, 0, 379, 40], 11: [0, 0, 0, 241, 30], 12: [0, 0, 0, 97, 20]}, mask=0b11000)
     assert swept == [12]
+    # lane 3, the lower one, is closest to window 10, and lane 4 is closer still to window 11
+    swept, _ = run_ties({10: [0, 0, 0, 13, 60], 11: [0, 0, 0, 30, 3], 12: [0, 0, 0, 41, 17]}, mask=0b11000)
+    assert swept == [11]
+
+
+def test_distances_saturate():
+    swept, _ = run_ties({10: [70], 11: [64], 12: [am.DIAGONAL_LIMIT]})
+    assert swept == [10]
+    swept, _ = run_ties({10: [70], 11: [am.DIAGONAL_LIMIT - 1]})
+    assert swept == [11]
+
+
+def test_a_lane_alive_outside_the_mask_is_not_measured():
+    # lane 0 is alive at the end of every pass but in no mask; lane 2 decides
+    def run(distances):
+        selector = am.Selector(results=DiagonalResults(distances))
+        for n in range(40):
+            mask = 0b100 if n in distances else 0
+            selector.verdict(n, mask, 0, 0, True, 0b101 if n in distances else 0)
+        return selector.finish()
+
+    assert run({10: [0, 0, 40], 11: [30, 0, 2], 12: [0, 0, 35]}) == [11]
+    assert run({10: [5, 0, 40], 11: [0, 0, 41]}) == [10]
 
 
 def test_a_lane_outside_the_mask_does_not_decide():
@@ -367,7 +390,7 @@ def test_lanes_eight_and_nine_of_a_ten_lane_core():
             distances[11][lane] = 0
             swept, _ = run_ties(distances, mask=1 << lane)
             assert swept == [11]
-            distances = {10: [99] * 10, 11: [80] * 10, 12: [90] * 10}
+            distances = {10: [50] * 10, 11: [40] * 10, 12: [45] * 10}
             swept, _ = run_ties(distances, mask=1 << lane)
             assert swept == [11]
     finally:
