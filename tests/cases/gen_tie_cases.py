@@ -24,6 +24,92 @@ WALK_SCALE = 1200           # raw samples per standard deviation of the walk
 WALK_NOISE = 40             # noise on the raw samples of its copy on lane 8
 
 
+# THE TIE-BREAK OF RELEASE 2.2
+# Equal keys were decided first by an exact lane of the mask, checked on the
+# lanes alive at the end of the pass before, and then by the diagonal
+# distance on the lowest of those lanes alone. The cases are run on this
+# rule too, to show which of them tell it from the model's.
+
+class OneLaneSelector(am.Selector):
+    """The selector of release 2.2."""
+
+    @staticmethod
+    def _exact(distances, mask, lanes):
+        """True for a checked exact lane of the mask, False if every lane of it was checked, else None."""
+        if distances is None or lanes is None:
+            return None
+        checked = mask & lanes
+        if any(checked >> lane & 1 and distances[lane] == 0 for lane in range(len(distances))):
+            return True
+        return False if mask & ~lanes == 0 else None
+
+    def _idle_verdict(self, window, cycle, free, distances):
+        n, mask, key = window["n"], window["mask"], window["key"]
+        lanes = own = previous = None
+        doubtful = False
+        if distances is not None:
+            lanes, own, previous, doubtful = distances
+        lane = (lanes & -lanes).bit_length() - 1 if lanes else None
+        window["exact"] = self._exact(own, mask, lanes)
+        window["distance"] = window["lane"] = None
+        if lane is not None and mask >> lane & 1:
+            window["distance"], window["lane"] = own[lane], lane
+        if not mask:
+            if self.held is not None:
+                self._start(self.held, cycle)
+                self.held = None
+            return
+        if not free:
+            self.drops += 1
+            return
+        held = self.held
+        if held is None:
+            self.held = window
+            self.run_first = n
+        elif held["mask"] == mask and held["bank"] == window["bank"]:
+            follows = previous is not None and self.last_pass is not None and self.last_pass[0] == held["n"]
+            fresh = follows and lane is not None and mask >> lane & 1
+            held_exact = self._exact(previous, mask, lanes) if follows else held["exact"]
+            held_distance = None
+            if fresh:
+                held_distance = previous[lane]
+            elif lane is not None and held["lane"] == lane:
+                held_distance = held["distance"]
+            better = key < held["key"]
+            if key == held["key"]:
+                if doubtful:
+                    self.ambiguous.append((n, "equal keys in a pass close to a sweep"))
+                if window["exact"] is True:
+                    better = held_exact is not True
+                elif window["exact"] is False and held_exact is False:
+                    if window["distance"] is not None and held_distance is not None:
+                        better = window["distance"] < held_distance
+            if n == self.run_first + am.BAND and better:
+                self.ambiguous.append((n, "replacement by the last window of a run"))
+            if better:
+                self.held = window
+            else:
+                if fresh:
+                    held["distance"], held["lane"] = held_distance, lane
+                if follows:
+                    held["exact"] = held_exact
+            self.drops += 1
+        else:
+            self._start(self.held, cycle)
+            self.held = None
+            self.queued.append(window)
+            return
+        if self.held is not None and n >= self.run_first + am.BAND:
+            self._start(self.held, cycle)
+            self.held = None
+
+
+def rule_records(selector, case, bank, windows, **options):
+    """gc.swept_records with another selector class in the model's place."""
+    with mock.patch.object(am, "Selector", selector):
+        return gc.swept_records(case, bank, windows, **options)
+
+
 def shape_stream(rng):
     f = gc.smooth_shape(rng)
     samples = gc.noise(rng, 147, 1800) + f(range(-8, am.WINDOW + 8)) + gc.noise(rng, 30, 1800)
@@ -117,18 +203,20 @@ def make_shared_mask(folder):
 # lane 4 noisy and lane 5 exact. Each shape gives a run of equal keys on its
 # pair alone, with the copy after the run's first window. Where the noisy
 # lane is the lower one, the run is kept only if the distance on that lane
-# alone would sweep another window, so that only the exact check on lane 3
-# or 5 finds the copy. Lane 0 is the lowest of its mask, and there the
-# distance agrees with the exact check.
+# alone would sweep another window, so that only the distance of lane 3 or 5
+# finds the copy. Lane 0 is the lowest of its mask, and there both agree.
 
 LANE_GAP = 40               # noise samples after each shape but the last
 
 
-def distance_only(distances, mask, lanes):
-    """The exact check of the selector with no exact lane ever found."""
-    if distances is None or lanes is None:
-        return None
-    return False if mask & ~lanes == 0 else None
+class LowestLaneOnly(OneLaneSelector):
+    """The one-lane rule of release 2.2 with no exact lane ever found."""
+
+    @staticmethod
+    def _exact(distances, mask, lanes):
+        if distances is None or lanes is None:
+            return None
+        return False if mask & ~lanes == 0 else None
 
 
 def make_shared_lanes(folder):
@@ -181,11 +269,10 @@ def make_shared_lanes(folder):
 
             # the noisy lower lane alone would sweep another window
             if noisy < exact:
-                with mock.patch.object(am.Selector, "_exact", staticmethod(distance_only)):
-                    try:
-                        _, _, unchecked = gc.swept_records(case, bank, windows)
-                    except AssertionError:
-                        continue
+                try:
+                    _, _, unchecked = rule_records(LowestLaneOnly, case, bank, windows)
+                except AssertionError:
+                    continue
                 if unchecked == records:
                     continue
             break
@@ -219,8 +306,8 @@ def make_shared_lanes(folder):
 # window. The shape lasts a few samples more than a window, which gives a
 # run of equal keys whose first three windows are exact. The first is held
 # and the later exact ones must not replace it. The third is compared with
-# the flag stored for the held window, because the pass before it was the
-# second's, so a stored flag that is lost sweeps the third instead.
+# the distance stored for the held window, because the pass before it was
+# the second's, so a stored distance that is lost sweeps the third instead.
 # The shape then comes again, 14 windows after a window of lane 5 alone,
 # whose sweep from slot 0 runs through the pick of the second run's first
 # window and puts it in slot 1, as in held_distance.
@@ -245,13 +332,13 @@ def slow_shape(rng):
     return f
 
 
-class StoredExactLost(am.Selector):
-    """The selector with the held window's stored exact flag read as unknown."""
+class StoredDistanceLost(am.Selector):
+    """The selector with the held window's stored distance read as unmeasured."""
 
     def _idle_verdict(self, window, cycle, free, distances):
         super()._idle_verdict(window, cycle, free, distances)
-        if self.held is not None and self.held["exact"] is True:
-            self.held["exact"] = None
+        if self.held is not None:
+            self.held["distance"], self.held["complete"] = am.DIAGONAL_LIMIT, False
 
 
 def make_shared_exact(folder):
@@ -296,12 +383,11 @@ def make_shared_exact(folder):
             continue
         assert [am.split_record(x)["end"] for x in records] == [first, lead, again]
 
-        # a lost stored flag moves both runs off their first window
-        with mock.patch.object(am, "Selector", StoredExactLost):
-            try:
-                lost, _, _ = gc.swept_records(case, bank, windows)
-            except AssertionError:
-                continue
+        # a lost stored distance moves both runs off their first window
+        try:
+            lost, _, _ = rule_records(StoredDistanceLost, case, bank, windows)
+        except AssertionError:
+            continue
         if len(lost) != 3 or lost[0] == first or lost[2] == again:
             continue
 
