@@ -581,6 +581,172 @@ def make_wide_fast(folder):
     raise RuntimeError("no seed gives a run of wide_fast8")
 
 
+# A NEAR COPY WHOSE LANE IS NOT THE LOWEST ALIVE
+# One to six samples of the window that ends at sample 282 are moved by 3.5%
+# to 20% of the shape's standard deviation, so that the window is a near copy
+# of the copy lane's query, the z of the shape's unmoved window, with D > 0
+# and no exact lane. The copy lane's threshold is that D. Each stream comes
+# in two lane orders. The rule of release 2.2 must lose the copy where its
+# lane is the upper one, and keep it where it is the lower.
+# In the noisy streams the other lane holds a noisy copy of the shape shifted
+# by one sample, with a threshold that is its largest bound over the run, so
+# both lanes survive in the same windows and the other lane never reports.
+# In the alive streams the other lane holds the query with its last four
+# values at the far end of the range and threshold 0. Its bound over the
+# first 124 elements is 0 in the run, so it is alive at the end of each pass,
+# but it is in no pass mask.
+
+NEAR_MOVES = 6              # most samples of the copy moved
+NEAR_SHIFT = (0.035, 0.2)   # a move, in standard deviations of the shape
+FAR_ELEMENTS = 4            # values of the alive lane's query at the range's end
+
+
+def near_stream(rng):
+    f, samples = shape_stream(rng)
+    sigma = float(np.std(f(range(am.WINDOW))))
+    first = TIE_END - am.WINDOW + 1
+    for i in rng.choice(am.WINDOW, int(rng.integers(1, NEAR_MOVES + 1)), replace=False):
+        move = rng.choice([-1, 1]) * rng.uniform(*NEAR_SHIFT) * sigma
+        samples[first + i] = int(np.clip(np.round(samples[first + i] + move), -2048, 2047))
+    return f, samples
+
+
+def far_ended(query):
+    """The query with its last values at the end of the range away from where it heads."""
+    far = list(query)
+    end = am.Z_MIN if far[-1] > far[-1 - FAR_ELEMENTS] else am.Z_MAX
+    far[-FAR_ELEMENTS:] = [end] * FAR_ELEMENTS
+    return far
+
+
+def near_case(name, samples, bank, copy_lane, copy_query, other_lane, other_query, kind, sides, windows):
+    """The case of one lane order, or None where the stream does not give it."""
+    queries = am.QuerySet()
+    queries.set_query(bank, copy_lane, copy_query)
+    queries.set_query(bank, other_lane, other_query)
+    z = gc.window_z(samples, TIE_END)
+    distance = int(am.dtw_batch(z, copy_query)[0])
+    if distance == 0:
+        return None
+    queries.threshold[bank, copy_lane] = distance
+    probe = am.WindowResults(samples, queries, banks=(bank,), dtw=False)
+    bound = probe.bound[bank, :, copy_lane]
+    alive = [n for n in windows if bound[probe.index(n)] <= distance]
+    if TIE_END not in alive or alive != list(range(alive[0], alive[-1] + 1)) or len(alive) > am.BAND + 1:
+        return None
+    if sides_of(alive) != sides or any(bound[probe.index(n)] != 0 for n in alive):
+        return None
+    mask = 1 << copy_lane
+    if kind == "noisy":
+        queries.threshold[bank, other_lane] = max(int(probe.bound[bank, probe.index(n), other_lane]) for n in alive)
+        mask |= 1 << other_lane
+    case = gc.Case(name, samples, queries, banks=(0, 1))
+    r = case.results
+    rows = [r.index(n) for n in alive]
+    if gc.survivors(r, bank, windows) != alive or any(r.mask[bank, k] != mask for k in rows):
+        return None
+    if any(r.diagonal[bank, r.index(TIE_END), lane] == 0 for lane in (copy_lane, other_lane)):
+        return None
+    if r.diagonal[bank, r.index(TIE_END), copy_lane] >= am.DIAGONAL_LIMIT:
+        return None
+    live = ~r.flat
+    live[r.index(TIE_END)] = False
+    if (r.distance[bank, live, copy_lane] <= distance).any():
+        return None
+    if (r.distance[bank, ~r.flat, other_lane] <= queries.threshold[bank, other_lane]).any():
+        return None
+    if kind == "alive":
+        if (r.mask[bank] >> other_lane & 1).any():
+            return None
+        if any(not r.early[bank, k] >> other_lane & 1 for k in rows):
+            return None
+    try:
+        swept, selector, records = gc.swept_records(case, bank, windows)
+    except AssertionError:
+        return None
+    if records != [am.make_record(copy_lane, bank, distance, TIE_END)]:
+        return None
+    assert all(r.key[bank, k] == 0 for k in rows)
+    case.records = records
+    case.params = [len(samples), TIE_END, selector.drops, len(swept), bank, alive[0], alive[-1], copy_lane, 0,
+                   other_lane]
+    return case
+
+
+def lost_by_one_lane(case, windows):
+    """True where the rule of release 2.2 sweeps no record of the copy, clear of timing doubts."""
+    bank = case.params[4]
+    try:
+        _, _, records = rule_records(OneLaneSelector, case, bank, windows)
+    except AssertionError:
+        return False
+    return case.records[0] not in records
+
+
+def diagonal_report(case):
+    """Diagonal distance of the copy, and the smallest of the run's other windows on each lane of the mask."""
+    r = case.results
+    bank, first, last, copy_lane = case.params[4], case.params[5], case.params[6], case.params[7]
+    others = [r.index(n) for n in range(first, last + 1) if n != TIE_END]
+    mask = int(r.mask[bank, r.index(TIE_END)])
+    lanes = [lane for lane in range(am.NUM_LANES) if mask >> lane & 1]
+    copy_distance = int(r.diagonal[bank, r.index(TIE_END), copy_lane])
+    nearest = {lane: min(int(r.diagonal[bank, k, lane]) for k in others) for lane in lanes}
+    print("{}: run {} to {}, copy on lane {} at diagonal distance {}; other windows, smallest by lane: {}".format(
+        case.name, first, last, copy_lane, copy_distance,
+        ", ".join("{} {}".format(lane, value) for lane, value in nearest.items())))
+    return max([copy_distance] + list(nearest.values()))
+
+
+def make_near(folder, plans, seeds):
+    """Write both lane orders of each plan from the first seed that gives them.
+
+    plans: kind: (bank, lower lane, upper lane, sides of the run, name with the copy on the upper, on the lower)
+    """
+    windows = list(range(am.WINDOW - 1, TIE_END + 39))
+    found = {}
+    for kind, (bank, lower, upper, sides, upper_name, lower_name) in plans.items():
+        for seed in seeds[kind]:
+            rng = np.random.default_rng(seed)
+            f, samples = near_stream(rng)
+            query = am.normalize(f(range(am.WINDOW)))
+            if kind == "noisy":
+                raw = np.array(f(range(-1, am.WINDOW - 1))) + rng.integers(-NOISE, NOISE + 1, am.WINDOW)
+                other = am.normalize([int(v) for v in np.clip(raw, -2048, 2047)])
+            else:
+                other = far_ended(query)
+            high = near_case(upper_name, samples, bank, upper, query, lower, other, kind, sides, windows)
+            if high is None or not lost_by_one_lane(high, windows):
+                continue
+            low = near_case(lower_name, samples, bank, lower, query, upper, other, kind, sides, windows)
+            if low is None or lost_by_one_lane(low, windows):
+                continue
+            found[kind] = (high, low)
+            break
+        else:
+            raise RuntimeError("no seed gives both lane orders of {} and {}".format(upper_name, lower_name))
+    largest = 0
+    for high, low in found.values():
+        for case in (high, low):
+            largest = max(largest, diagonal_report(case))
+            case.write(folder)
+    print("largest diagonal distance above: {} (the queue saturates at {})".format(largest, am.DIAGONAL_LIMIT))
+
+
+def make_shared_near(folder):
+    make_near(folder, {"noisy": (1, 1, 2, (True, False), "shared_near2", "shared_near1"),
+                       "alive": (1, 0, 2, (True, True), "shared_alive2", "shared_alive0")},
+              {"noisy": range(9000, 9600), "alive": range(9600, 10200)})
+
+
+# The same on lanes 6 to 9 of a core of 10 lanes, in bank 0 and then bank 1.
+
+def make_wide_near(folder):
+    make_near(folder, {"noisy": (0, 7, 8, (True, False), "wide_near8", "wide_near7"),
+                       "alive": (1, 6, 9, (True, True), "wide_alive9", "wide_alive6")},
+              {"noisy": range(10200, 10800), "alive": range(10800, 12000)})
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=HERE)
@@ -588,11 +754,13 @@ def main():
     make_shared_mask(args.out)
     make_shared_lanes(args.out)
     make_shared_exact(args.out)
+    make_shared_near(args.out)
     am.set_lanes(WIDE_LANES)
     gc.write_hex(os.path.join(args.out, "wide_lanes.hex"), [am.NUM_LANES], 2)
     make_wide(args.out)
     make_wide_distance(args.out)
     make_wide_fast(args.out)
+    make_wide_near(args.out)
 
 
 if __name__ == "__main__":
