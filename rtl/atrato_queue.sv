@@ -446,27 +446,25 @@ module atrato_queue #(
     assign drain_start = !run_q && held && !screening;
 
     // DIAGONAL DISTANCE
-    // Equal keys are told apart first by an exact lane, one of the pass mask on which every diagonal cell
-    // costs 0 (|c_i - q_i| < 128 for every i, so D = 0 there), and then by the sum of |c_i - q_i| >> 7 on one
-    // lane, the lowest alive at the last element of the pass before. Every lane alive then is checked for the
-    // pass's own window and for the window of the pass before, which port B reads back, and the result counts
-    // only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0 and the checks and
-    // sums run at stage 4, so the lanes and the previous slot are carried along in copies that each hold until
-    // the next pass has passed that stage.
+    // Equal keys are told apart by the sum of |c_i - q_i| >> 7, taken on every lane alive at the last element
+    // of the pass before, for the pass's own window and for the window of the pass before, which port B reads
+    // back. A sum counts only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0
+    // and the sums run at stage 4, so the lanes and the previous slot are carried along in copies that each
+    // hold until the next pass has passed that stage.
+    // Each sum saturates at 63, since the choice matters only between windows close to a stored query.
     localparam int DIAGONAL_SHIFT = 7;
-    localparam int LANE_BITS = $clog2(NUM_LANES);
+    localparam int DIAGONAL_BITS = 6;
+    localparam logic [DIAGONAL_BITS-1:0] DIAGONAL_LIMIT = '1;
 
     logic                       lanes_active;
     logic                       pass_begin;
     logic [NUM_LANES-1:0]       diag_request_lanes;
     logic                       diag_read_open;
     logic [NUM_LANES-1:0]       diag_read_lanes;
-    logic [LANE_BITS-1:0]       diag_read_lane;
     logic                       diag_read_prev_ok;
     logic                       diag_read_prev_slot;
     logic                       diag_sum_open;
     logic [NUM_LANES-1:0]       diag_sum_lanes;
-    logic [LANE_BITS-1:0]       diag_sum_lane;
     logic                       diag_sum_prev_ok;
     logic                       diag_sum_prev_slot;
     logic                       diag_clean;
@@ -474,35 +472,37 @@ module atrato_queue #(
     logic                       diag_prev_read;
     logic [15:0]                queue_b_rdata;
     logic [NUM_LANES-1:0][15:0] diag_query_q;       // packed, since each lane loads it in a block of its own
-    logic [NUM_LANES-1:0]       own_exact;
-    logic [NUM_LANES-1:0]       prev_exact;
-    logic [15:0]                diag_own;
-    logic [15:0]                diag_prev;
+    logic [NUM_LANES-1:0][DIAGONAL_BITS-1:0] own_sum;
+    logic [NUM_LANES-1:0][DIAGONAL_BITS-1:0] prev_sum;
     logic                       result_known;
     logic [NUM_LANES-1:0]       result_lanes;
-    logic [LANE_BITS-1:0]       result_lane;
     logic                       result_prev_ok;
     logic                       result_prev_slot;
 
-    function automatic logic [LANE_BITS-1:0] lowest_lane(input logic [NUM_LANES-1:0] lanes);
-        lowest_lane = '0;
-        for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
-            if (lanes[lane]) begin
-                lowest_lane = LANE_BITS'(lane);
+    // One step of a sum. The term |c - q| >> 7 is the folded difference's upper bits, plus a carry where c < q
+    // and their lower 7 bits are equal.
+    function automatic logic [DIAGONAL_BITS-1:0] sum_step(input logic [DIAGONAL_BITS-1:0] sum,
+                                                          input logic [15:0] c, input logic [15:0] q);
+        logic [16:0]            difference;
+        logic [8:0]             folded;
+        logic                   carry;
+        logic [DIAGONAL_BITS:0] total;
+        difference = {c[15], c} - {q[15], q};
+        folded     = difference[16] ? ~difference[15:7] : difference[15:7];
+        carry      = difference[16] && (c[6:0] == q[6:0]);
+        total      = {1'b0, sum} + {1'b0, folded[DIAGONAL_BITS-1:0]} + (DIAGONAL_BITS + 1)'(carry);
+        return ((folded[8:DIAGONAL_BITS] != '0) || total[DIAGONAL_BITS]) ? DIAGONAL_LIMIT : total[DIAGONAL_BITS-1:0];
+    endfunction
+
+    // smallest sum of the lanes given, the limit where none is
+    function automatic logic [DIAGONAL_BITS-1:0] smallest(input logic [NUM_LANES-1:0][DIAGONAL_BITS-1:0] sums,
+                                                          input logic [NUM_LANES-1:0] lanes);
+        smallest = DIAGONAL_LIMIT;
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+            if (lanes[lane] && (sums[lane] < smallest)) begin
+                smallest = sums[lane];
             end
         end
-    endfunction
-
-    // Both z values are 16-bit, so the magnitude is at most 65535 and its term at most 511.
-    function automatic logic [8:0] diagonal_term(input logic [16:0] difference);
-        logic [16:0] magnitude;
-        magnitude = difference[16] ? 17'(-difference) : difference;
-        return magnitude[DIAGONAL_SHIFT +: 9];
-    endfunction
-
-    // |difference| < 128, where the cell cost and the term are 0
-    function automatic logic cost_free(input logic [16:0] difference);
-        return (difference[16:7] == '0) || ((difference[16:7] == '1) && (difference[6:0] != '0));
     endfunction
 
     assign lanes_active = sweeping || dtw_open;
@@ -557,19 +557,16 @@ module atrato_queue #(
     always_ff @(posedge diag_tag_clk) begin
         if (write_first[0]) begin
             diag_read_lanes     <= diag_request_lanes;
-            diag_read_lane      <= lowest_lane(diag_request_lanes);
             diag_read_prev_ok   <= write_ok;
             diag_read_prev_slot <= write_slot;
         end
         if (write_first[VERDICT_LATENCY-3]) begin
             diag_sum_lanes     <= diag_read_lanes;
-            diag_sum_lane      <= diag_read_lane;
             diag_sum_prev_ok   <= diag_read_prev_ok;
             diag_sum_prev_slot <= diag_read_prev_slot;
         end
         if (diag_last) begin
             result_lanes     <= diag_sum_lanes;
-            result_lane      <= diag_sum_lane;
             result_prev_ok   <= diag_sum_prev_ok;
             result_prev_slot <= diag_sum_prev_slot;
         end
@@ -578,7 +575,7 @@ module atrato_queue #(
     // Port B reads the previous window at stage 1, beside the sweep's reads.
     assign diag_prev_read = write_valid[1] && diag_read_open && diag_read_prev_ok && !lanes_active;
 
-    // Every lane loads its query and checks in the same cycles. A lane that was not read checks values that no
+    // Every lane loads its query and sums in the same cycles. A lane that was not read sums values that no
     // verdict uses.
     logic diag_query_clk;
     logic diag_sum_clk;
@@ -597,8 +594,8 @@ module atrato_queue #(
         .gated_clk (diag_sum_clk)
     );
 
-    // The checks and sums take the pass data only in a pass that reads the query, so that their arithmetic stays
-    // still in every other pass and through the sweeps' port B reads.
+    // The sums take the pass data only in a pass that reads the query, so that their arithmetic stays still in
+    // every other pass and through the sweeps' port B reads.
     logic [15:0] check_own;
     logic [15:0] check_prev;
 
@@ -606,66 +603,36 @@ module atrato_queue #(
     assign check_prev = diag_sum_open ? queue_b_rdata : '0;
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_diag
-        logic [16:0] own_difference;
-        logic [16:0] prev_difference;
-
         always_ff @(posedge diag_query_clk) begin
             diag_query_q[lane] <= diag_query[16 * lane +: 16];
         end
 
-        assign own_difference  = {check_own[15], check_own} - {diag_query_q[lane][15], diag_query_q[lane]};
-        assign prev_difference = {check_prev[15], check_prev} - {diag_query_q[lane][15], diag_query_q[lane]};
-
         always_ff @(posedge diag_sum_clk) begin
-            own_exact[lane]  <= cost_free(own_difference) && (write_first[VERDICT_LATENCY-2] || own_exact[lane]);
-            prev_exact[lane] <= cost_free(prev_difference) && (write_first[VERDICT_LATENCY-2] || prev_exact[lane]);
+            own_sum[lane]  <= sum_step(write_first[VERDICT_LATENCY-2] ? '0 : own_sum[lane], check_own,
+                                       diag_query_q[lane]);
+            prev_sum[lane] <= sum_step(write_first[VERDICT_LATENCY-2] ? '0 : prev_sum[lane], check_prev,
+                                       diag_query_q[lane]);
         end
     end
 
-    // DISTANCE ON ONE LANE
-    logic [15:0] sum_query;
-    logic [16:0] own_difference;
-    logic [16:0] prev_difference;
-    logic [8:0]  own_term;
-    logic [8:0]  prev_term;
+    // DISTANCE OVER THE MASK
+    // The sums are complete two cycles before the verdict reaches the policy, and the mask one cycle before it.
+    // A window's distance is the smallest sum over the lanes of its mask that were summed, and it is complete
+    // where every lane of the mask was.
+    logic [DIAGONAL_BITS-1:0] own_distance;
+    logic [DIAGONAL_BITS-1:0] prev_distance;
+    logic                     mask_summed;
+    logic [NUM_LANES-1:0]     summed_lanes;
 
-    assign sum_query       = diag_query_q[diag_sum_lane];
-    assign own_difference  = {check_own[15], check_own} - {sum_query[15], sum_query};
-    assign prev_difference = {check_prev[15], check_prev} - {sum_query[15], sum_query};
-    assign own_term        = diagonal_term(own_difference);
-    assign prev_term       = diagonal_term(prev_difference);
+    assign summed_lanes = result_known ? (event_mask_1 & result_lanes) : '0;
 
-    // 128 terms of at most 511 fit in 16 bits.
-    always_ff @(posedge diag_sum_clk) begin
-        if (write_first[VERDICT_LATENCY-2]) begin
-            diag_own  <= {7'd0, own_term};
-            diag_prev <= {7'd0, prev_term};
-        end else begin
-            diag_own  <= diag_own + {7'd0, own_term};
-            diag_prev <= diag_prev + {7'd0, prev_term};
-        end
-    end
-
-    // EXACT LANES OF THE MASK
-    // The checks are complete two cycles before the verdict reaches the policy, and the mask one cycle before
-    // it. An exact lane makes a window exact. A window without one is known not to be exact only where every
-    // lane of its mask was checked.
-    logic own_exact_known;
-    logic own_inexact_known;
-    logic prev_exact_known;
-    logic prev_inexact_known;
-    logic mask_checked;
-
-    assign mask_checked = result_known && ((event_mask_1 & ~result_lanes) == '0);
-
-    // The four results share the key's gate, which is open in that cycle, since a gate of their own would
+    // The three results share the key's gate, which is open in that cycle, since a gate of their own would
     // clock too few registers for the tree.
     always_ff @(posedge key_clk) begin
         if (event_verdict_1) begin
-            own_exact_known    <= result_known && ((own_exact & event_mask_1 & result_lanes) != '0);
-            own_inexact_known  <= mask_checked && ((own_exact & event_mask_1) == '0);
-            prev_exact_known   <= result_known && ((prev_exact & event_mask_1 & result_lanes) != '0);
-            prev_inexact_known <= mask_checked && ((prev_exact & event_mask_1) == '0);
+            own_distance  <= smallest(own_sum, summed_lanes);
+            prev_distance <= smallest(prev_sum, summed_lanes);
+            mask_summed   <= result_known && ((event_mask_1 & ~result_lanes) == '0);
         end
     end
 
@@ -681,42 +648,25 @@ module atrato_queue #(
     logic        drop;
 
     // TIE-BREAK
-    // The held window's results are the ones port B has just read back if it is the window of the pass before,
-    // else the ones stored with it, the distance on the same lane. A survivor of equal key replaces the held
-    // window if it is exact and the held one is not known to be, or if neither is exact and its distance is
-    // smaller. Unknown on either side keeps the held window.
-    logic [0:1][15:0]          slot_diag;
-    logic [0:1][LANE_BITS-1:0] slot_diag_lane;
-    logic [1:0]                slot_diag_known;
-    logic [1:0]                slot_exact;
-    logic [1:0]                slot_inexact;
-    logic                      lane_in_mask;
-    logic                      own_known;
-    logic                      prev_fresh;
-    logic                      checks_fresh;
-    logic                      held_known;
-    logic [15:0]               held_diag;
-    logic                      held_exact;
-    logic                      held_inexact;
-    logic                      closer;
-    logic                      exact_over_held;
+    // The held window's distance is the one port B has just read back if it is the window of the pass before,
+    // else the one stored with it. A survivor of equal key replaces the held window if its distance is smaller
+    // and either it is 0 or the held one is complete.
+    logic [0:1][DIAGONAL_BITS-1:0] slot_distance;
+    logic [1:0]                    slot_complete;
+    logic                          held_fresh;
+    logic [DIAGONAL_BITS-1:0]      held_distance;
+    logic                          held_complete;
+    logic                          closer;
 
-    assign lane_in_mask    = event_mask[result_lane];
-    assign own_known       = result_known && lane_in_mask;
-    assign prev_fresh      = own_known && result_prev_ok && (result_prev_slot == held_slot);
-    assign checks_fresh    = result_known && result_prev_ok && (result_prev_slot == held_slot);
-    assign held_known      = prev_fresh
-                          || (result_known && slot_diag_known[held_slot] && (slot_diag_lane[held_slot] == result_lane));
-    assign held_diag       = prev_fresh ? diag_prev : slot_diag[held_slot];
-    assign held_exact      = checks_fresh ? prev_exact_known : slot_exact[held_slot];
-    assign held_inexact    = checks_fresh ? prev_inexact_known : slot_inexact[held_slot];
-    assign closer          = own_inexact_known && held_inexact && own_known && held_known && (diag_own < held_diag);
-    assign exact_over_held = own_exact_known && !held_exact;
+    assign held_fresh    = result_known && result_prev_ok && (result_prev_slot == held_slot);
+    assign held_distance = held_fresh ? prev_distance : slot_distance[held_slot];
+    assign held_complete = held_fresh ? mask_summed : slot_complete[held_slot];
+    assign closer        = (own_distance < held_distance) && (held_complete || (own_distance == '0));
 
     assign survivor  = event_verdict && (event_mask != '0);
     assign same_mask = (event_mask == slot_mask[held_slot]) && (slot_bank[fill_slot] == slot_bank[held_slot]);
     assign better    = (event_key < slot_key[held_slot])
-                    || ((event_key == slot_key[held_slot]) && (exact_over_held || closer));
+                    || ((event_key == slot_key[held_slot]) && closer);
 
     always_comb begin
         state_next  = slot_state;
@@ -1048,20 +998,12 @@ module atrato_queue #(
             if (event_verdict && filling && (fill_slot == 1'(slot))) begin
                 slot_mask[slot]       <= event_mask;
                 slot_key[slot]        <= event_key;
-                slot_diag[slot]       <= diag_own;
-                slot_diag_lane[slot]  <= result_lane;
-                slot_diag_known[slot] <= own_known;
-                slot_exact[slot]      <= own_exact_known;
-                slot_inexact[slot]    <= own_inexact_known;
+                slot_distance[slot]   <= own_distance;
+                slot_complete[slot]   <= mask_summed;
             end
-            if (event_verdict && held && (held_slot == 1'(slot)) && prev_fresh) begin
-                slot_diag[slot]       <= diag_prev;
-                slot_diag_lane[slot]  <= result_lane;
-                slot_diag_known[slot] <= 1'b1;
-            end
-            if (event_verdict && held && (held_slot == 1'(slot)) && checks_fresh) begin
-                slot_exact[slot]   <= prev_exact_known;
-                slot_inexact[slot] <= prev_inexact_known;
+            if (event_verdict && held && (held_slot == 1'(slot)) && held_fresh) begin
+                slot_distance[slot] <= prev_distance;
+                slot_complete[slot] <= mask_summed;
             end
         end
     end
