@@ -11,7 +11,7 @@ INF = (1 << 24) - 1
 SWEEP_CYCLES = WINDOW * COLUMNS
 EARLY_ELEMENTS = 124        # elements in a screen lane's bound at its pass's last element
 DIAGONAL_SHIFT = 7          # |c - q| >> 7 is 0 exactly where the cell cost is 0
-DIAGONAL_LIMIT = 63         # a lane's diagonal distance saturates here in the candidate queue
+DIAGONAL_LIMIT = 127        # a lane's diagonal distance saturates here in the candidate queue
 Z_MIN = -32768
 Z_MAX = 32767
 

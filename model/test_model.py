@@ -344,9 +344,9 @@ def test_the_smallest_distance_over_the_mask_decides():
 
 
 def test_distances_saturate():
-    swept, _ = run_ties({10: [70], 11: [64], 12: [am.DIAGONAL_LIMIT]})
+    swept, _ = run_ties({10: [170], 11: [140], 12: [am.DIAGONAL_LIMIT]})
     assert swept == [10]
-    swept, _ = run_ties({10: [70], 11: [am.DIAGONAL_LIMIT - 1]})
+    swept, _ = run_ties({10: [170], 11: [am.DIAGONAL_LIMIT - 1]})
     assert swept == [11]
 
 

@@ -451,9 +451,9 @@ module atrato_queue #(
     // back. A sum counts only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0
     // and the sums run at stage 4, so the lanes and the previous slot are carried along in copies that each
     // hold until the next pass has passed that stage.
-    // Each sum saturates at 63, since the choice matters only between windows close to a stored query.
+    // Each sum saturates at 127, since the choice matters only between windows close to a stored query.
     localparam int DIAGONAL_SHIFT = 7;
-    localparam int DIAGONAL_BITS = 6;
+    localparam int DIAGONAL_BITS = 7;
     localparam logic [DIAGONAL_BITS-1:0] DIAGONAL_LIMIT = '1;
 
     logic                       lanes_active;
