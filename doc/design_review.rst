@@ -68,13 +68,14 @@ last column names the bench run or sign-off check that covers it.
      - While the DTW is idle the best survivor of a run is held and started
        at the end of the run, or 6 windows after its first survivor. The key
        ties at 0 for every window whose shift the envelope covers, so
-       survivors of equal key are told apart, first by an exact lane of the
-       pass mask, checked on every lane alive, and then by the diagonal
-       distance on one lane.
+       survivors of equal key are told apart by the smallest diagonal
+       distance over the lanes of the pass mask, each measured while the
+       lane is alive, so that no lane's query decides alone.
      - bench ``match``; ``exact_copy`` (windows of equal bound before, after
        and on both sides of the copy), ``held_distance``, ``shared_mask``
-       (a mask of two lanes); ``make test-wide-core`` (lanes 8 and 9 of a
-       10-lane core)
+       (exact and near copies on either lane of a mask of two, and beside a
+       lower lane alive outside the mask, in both lane orders);
+       ``make test-wide-core`` (the same on lanes 6 to 9 of a 10-lane core)
    * - 8
      - Status outputs under ``set_max_delay 7.5`` with clock latency took
        7.2 to 7.9 ns into 10 pF, and a 4 mA pad alone took 8.6 ns.

@@ -414,9 +414,9 @@ alive at the end of a pass when ``CTRL.prune`` is 0 or the same sum over
 elements 0 to 123 alone is at most ``THRESH[bank][q]``.
 
 Diagonal distance. For a window c and the query q of lane q in the pass's
-bank, E_q(c) = sum over i of (\|c_i - q_i\| >> 7). It is 0 exactly when
-every cost(i, i) is 0, so that D(127, 127) is 0 on lane q, and lane q is
-then an exact lane of the window. Both break ties between equal keys.
+bank, E_q(c) = min(127, sum over i of (\|c_i - q_i\| >> 7)). It is 0 exactly
+when every cost(i, i) is 0, so that D(127, 127) is 0 on lane q. It breaks
+ties between equal keys.
 
 DTW. With candidate c (the window's z values) and query q of the candidate's
 bank, INF = 2^24 - 1 and cost(i, j) = (c_i - q_j)^2 >> 14:
@@ -441,9 +441,9 @@ survivors:
 - The first survivor is held, and its window starts the run.
 - A later survivor with the same pass mask and the same bank replaces the
   held window if its key is smaller. With equal keys it replaces the held
-  window if it has an exact lane in the mask and the held window is not
-  known to have one, or if both are known to have none, both diagonal
-  distances are known and its own is smaller. It is dropped otherwise.
+  window if its diagonal distance is smaller and either its distance is 0
+  or the held window's distance was measured on every lane of the mask. It
+  is dropped otherwise.
 - A survivor with another pass mask or another bank starts the held window
   in the DTW lanes and is queued behind it.
 - The held window is started when a window fails the screen or is not
@@ -455,22 +455,16 @@ survivors:
 
 The queue takes verdicts and windows without a pass in window order.
 
-Exact lanes and diagonal distances are measured only in a pass during
-which no candidate is swept, from its start to its verdict. Such a pass
-measures its own window and the window of the pass before, if that pass
-found a slot:
+Diagonal distances are measured only in a pass during which no candidate
+is swept, from its start to its verdict. Such a pass measures its own
+window and the window of the pass before, if that pass found a slot. Every
+lane alive at the end of the pass before is measured, and a window's
+diagonal distance is the smallest E_q over the measured lanes q of its pass
+mask, or 127 where none of them was measured. The lane a query is loaded on
+therefore does not decide which window of a run is kept.
 
-- Every lane alive at the end of the pass before is checked for an exact
-  lane. A window has an exact lane when a checked lane of its pass mask is
-  one, and is known to have none only when every lane of its pass mask was
-  checked and none is one.
-- The diagonal distance is measured on one lane, the lowest lane alive at
-  the end of the pass before, and is known when that lane is in the
-  survivor's pass mask.
-
-The held window keeps the results last measured for it, the distance with
-its lane, and the distance of a later survivor is compared with it only on
-the same lane.
+The held window keeps the distance last measured for it, and whether that
+measure covered every lane of its pass mask.
 
 While the DTW lanes are busy, a survivor that found a free slot is queued,
 and the queued window starts in the cycle after the sweep ends. Every

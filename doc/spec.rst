@@ -276,18 +276,15 @@ survivor that is not swept pulses ``cand_drop`` once and is counted in
 
 The key ties at 0 for every window whose shift the envelope covers, so the
 first window of such a run is the one shifted furthest from the match. Equal
-keys are therefore told apart in two steps, and only in a pass during which
-the DTW lanes stay idle, where the query port and port B are free:
+keys are therefore told apart by the diagonal distance over the lanes of the
+pass mask, and only in a pass during which the DTW lanes stay idle, where
+the query port and port B are free. Every lane in ``verdict_early`` of the
+pass before is summed, and a window's distance is the smallest sum over the
+summed lanes of its mask. Each lane's sum saturates at 127, since the choice
+matters only between windows close to a stored query, and a sum of 0 means
+D = 0 on that lane.
 
-- An exact lane is a lane of the pass mask on which \|c_i - q_i\| < 128 for
-  every i, so every diagonal cell costs 0 and D = 0 there. A window with an
-  exact lane replaces a held window that is not known to have one. Every
-  lane in ``verdict_early`` of the pass before is checked.
-- Between two windows known to have no exact lane, the diagonal distance
-  decides, the sum of \|c_i - q_i\| >> 7 on one lane, the lowest one in
-  ``verdict_early`` of the pass before.
-
-The lanes are checked and the distance is summed as follows:
+The lanes are summed as follows:
 
 - When a pass starts, the queue latches the lanes (``diag_select``). At
   stage 0 of the z write delay it asks their pairs for q_i (``diag_read``,
@@ -295,23 +292,21 @@ The lanes are checked and the distance is summed as follows:
   three cycles later on ``diag_query``, 16 bits a lane, with the lanes not
   asked for at 0 (``diag_take``). The queue keeps q_i of every lane.
 - At stage 1 port B reads position i of the slot of the pass before.
-- At stage 4 every lane keeps a flag that \|z_i - q_i\| < 128 held so far,
-  for the pass's window and for the window of the pass before, and two
-  16-bit sums take \|z_i - q_i\| >> 7 on the lowest lane for the same two
-  windows. 128 terms of at most 511 cannot overflow. The lowest lane is
-  held in as many bits as ``NUM_LANES`` needs. In a pass that reads no query
-  the checks and sums see 0 in place of z_i and port B's data, so that they
-  do not toggle with the pass or with the sweeps' reads.
+- At stage 4 every lane adds \|z_i - q_i\| >> 7 to two 7-bit sums, for the
+  pass's window and for the window of the pass before, each held at 127 once
+  it gets there. In a pass that reads no query the sums see 0 in place of
+  z_i and port B's data, so that they do not toggle with the pass or with
+  the sweeps' reads.
 - The lanes, the slot of the pass before and the idle flag move along in
   copies that each hold until the next pass has passed their stage, and the
-  flags and sums hold until the verdict, which comes three cycles after
-  stage 4 of element 127. One cycle before it the flags meet the pass mask:
-  a window has an exact lane when a checked lane of its mask kept its flag,
-  and is known to have none only when every lane of its mask was checked.
-- Each slot keeps both results of its window, the distance with its lane.
-  At a verdict the held window's results are the ones just read back if it
-  is the window of the pass before, else the stored ones, and its distance
-  counts only on the same lane.
+  sums hold until the verdict, which comes three cycles after stage 4 of
+  element 127. One cycle before it the sums meet the pass mask: each
+  window's distance is the smallest sum over the summed lanes of the mask
+  (127 where none was summed), and the window is complete when every lane of
+  its mask was summed.
+- Each slot keeps its window's distance and complete flag. At a verdict the
+  held window's are the ones just read back if it is the window of the pass
+  before, else the stored ones.
 
 In a stream whose bounds exceed their thresholds within elements 0 to 123 no
 lane is alive, and no diagonal read is made.
