@@ -1728,17 +1728,27 @@
     // samples, whose own diagonal distance is smallest at another window.
     // In shared_mask_exact lane 4 alone holds a slowly varying shape whose
     // runs start with three exact windows, held in slot 0 and then in slot 1.
-    // The third must lose to the flag stored for the held window. It loads
-    // pair 2 alone and runs first, while pair 1 is still zero.
+    // The third must lose to the distance stored for the held window. It
+    // loads pair 2 alone and runs first, while pair 1 is still zero.
     // In shared_mask_lanes each pair holds an exact and a noisy copy of one
-    // of three shapes, with the exact copy on lanes 0, 3 and 5. It runs last,
-    // because the other streams are modelled with pair 0 at zero.
+    // of three shapes, with the exact copy on lanes 0, 3 and 5. It runs
+    // after the streams that are modelled with pair 0 at zero.
+    // The near streams of bank 1 end at sample 282 with a near copy (D > 0,
+    // no exact lane) of the query on lane 2, 1 or 0, the lane that their
+    // name gives. In shared_near the other lane of the pass mask {1, 2}
+    // holds a noisy shifted copy, and in shared_alive the other of lanes 0
+    // and 2 is alive at the end of every pass of the run but in no mask.
+    // They start again from cleared memories, so that pair 2 is zero and
+    // each loads pairs 0 and 1 alone.
     task automatic test_shared_mask();
         string streams[3] = '{"shared_mask", "shared_mask_after", "shared_mask_bank"};
+        string near[4] = '{"shared_near2", "shared_near1", "shared_alive2", "shared_alive0"};
         tie_start(12000.0);
         tie_stream("shared_mask_exact", 2, 2);
         foreach (streams[i]) tie_stream(streams[i], 1, 2);
         tie_stream("shared_mask_lanes", 0, 2);
+        tie_start(10000.0);
+        foreach (near[i]) tie_stream(near[i], 0, 1);
     endtask
 
 `ifdef WIDE_CORE
@@ -1747,13 +1757,26 @@
     // run is exact, and the diagonal distance of lane 8 or 9 picks a window
     // after the run's first. wide_fast8 does the same on a random walk fed 2%
     // fast, the rate its ninth parameter gives (0 in the others).
+    // The near streams are those of the chip on lanes 7 and 8 in bank 0 and
+    // on lanes 6 and 9 in bank 1, the copy on the lane that their name gives
+    // and the other lane in the tenth parameter. They run last, because they
+    // load pair 3, which the others leave at zero.
     task automatic test_wide_tie();
         string streams[6] = '{"wide_lane8", "wide_lane9", "wide_before", "wide_distance8", "wide_distance9",
                               "wide_fast8"};
-        tie_start(16000.0);
+        string near[4] = '{"wide_near8", "wide_near7", "wide_alive9", "wide_alive6"};
+        tie_start(18000.0);
         foreach (streams[i]) begin
             load_case(streams[i]);
             tie_stream(streams[i], int'(params[7]) / 2, int'(params[7]) / 2, int'(params[8]));
+        end
+        foreach (near[i]) begin
+            int low;
+            int high;
+            load_case(near[i]);
+            low = int'(params[7] < params[9] ? params[7] : params[9]) / 2;
+            high = int'(params[7] < params[9] ? params[9] : params[7]) / 2;
+            tie_stream(near[i], low, high);
         end
     endtask
 `endif
