@@ -403,6 +403,145 @@ def make_shared_exact(folder):
     raise RuntimeError("no seed gives two runs of three exact windows in shared_mask_exact")
 
 
+# A HELD WINDOW KEPT THROUGH FOUR MORE
+# Five windows of bound 0 in a row on lane 0, on the queries that
+# held_distance leaves in the chip, so that only lane 0's threshold is
+# written again. The stream is lane 0's query between an outlier at sample 0
+# and one after the run, with samples moved by a search. Lane 0 is not alive
+# at the end of the pass of window 127, which holds the first outlier, so
+# the run's first window is held in slot 0 with no distance of its own. The
+# second window's pass measures it, and the distance is stored then. Windows
+# of odd shift from the copy are far on the diagonal, because lane 0's query
+# alternates. The fifth window is farther than the first and closer than the
+# third. The verdicts of the third to fifth windows are not fresh, so the
+# fifth replaces the held window only if the fourth verdict stores the
+# distance that its pass reads back, the third's. Lane 0's threshold is D of
+# the first window, and every other window of the run is above it.
+
+HELD_SIGMA = 1000           # raw samples per standard deviation of the copy
+HELD_STEPS = 20000          # moves of one search
+HELD_MOVE = 40              # largest move of a sample, raw
+
+
+class HeldStore(am.Selector):
+    """The selector with the held window's distance stored at the verdicts that fresh and stale name."""
+
+    fresh = True
+    stale = False
+
+    def _idle_verdict(self, window, cycle, free, distances):
+        held = self.held
+        lanes = previous = None
+        if distances is not None:
+            lanes, _, previous, _ = distances
+        follows = held is not None and previous is not None and self.last_pass[0] == held["n"]
+        kept = None if held is None else (held["distance"], held["complete"])
+        super()._idle_verdict(window, cycle, free, distances)
+        if held is None or self.held is not held:
+            return
+        if follows and not self.fresh:
+            held["distance"], held["complete"] = kept
+        elif not follows and self.stale:
+            held["distance"], held["complete"] = self._measure(previous, window["mask"], lanes)
+
+
+class StoreInverted(HeldStore):
+    """Stored at the verdicts that are not fresh instead, the store's held_fresh term inverted."""
+
+    fresh = False
+    stale = True
+
+
+class StoreEvery(HeldStore):
+    """Stored at every verdict, the store's whole condition inverted on the held window's slot."""
+
+    stale = True
+
+
+def far_end(value):
+    return -2048 if value > 0 else 2047
+
+
+def outside(value, low, high):
+    return max(0, low - value) + max(0, value - high)
+
+
+def make_held_kept(folder):
+    held_distance = []
+    with mock.patch.object(gc.Case, "write", lambda case, *args, **options: held_distance.append(case)):
+        gc.make_held_distance(folder)
+    base = held_distance[0].queries
+    query, upper, lower = base.query[0, 0], base.upper[0, 0], base.lower[0, 0]
+    run = [am.WINDOW + k for k in range(5)]
+    windows = list(range(am.WINDOW - 1, run[-1] + 2))
+    rows = slice(run[0] - am.WINDOW + 1, run[-1] - am.WINDOW + 2)
+
+    # bound 0 on the whole run, the first window closest on the diagonal, then the fifth, then the third
+    def miss(samples):
+        z = am.normalize_stream(samples)[0][rows]
+        sums = [min(int(v), am.DIAGONAL_LIMIT) for v in am.diagonal_distance_batch(z, query)]
+        first, second, third, fourth, fifth = sums
+        return (10 * int(am.lower_bound_batch(z, upper, lower).sum()) + outside(first, 70, 85)
+                + max(0, first + 1 - min(second, fourth)) + outside(fifth, first + 8, 115)
+                + max(0, fifth + 15 - third))
+
+    for seed in range(12000, 12100):
+        rng = np.random.default_rng(seed)
+        copy_z = np.concatenate([query, query[-4:]])
+        raw = [int(v) for v in np.clip(np.round(copy_z * HELD_SIGMA / 2048), -2047, 2046)]
+        samples = [far_end(raw[0])] + raw + [far_end(raw[-1])]
+        best = miss(samples)
+        for _ in range(HELD_STEPS):
+            if best == 0:
+                break
+            trial = list(samples)
+            k = int(rng.integers(1, len(samples) - 1))
+            trial[k] = int(np.clip(trial[k] + rng.choice([-1, 1]) * rng.integers(1, HELD_MOVE + 1), -2047, 2046))
+            value = miss(trial)
+            if value <= best:
+                samples, best = trial, value
+        if best:
+            continue
+
+        # one window within lane 0's threshold
+        queries = copy.deepcopy(base)
+        queries.threshold[0, 0] = int(am.dtw_batch(gc.window_z(samples, run[0]), query)[0])
+        case = gc.Case("held_kept", samples, queries)
+        r = case.results
+        picks = [r.index(n) for n in run]
+        if gc.survivors(r, 0, windows) != run or any(r.mask[0, k] != 1 or r.key[0, k] != 0 for k in picks):
+            continue
+        if any(r.distance[0, k, 0] <= queries.threshold[0, 0] for k in picks[1:]):
+            continue
+
+        # unmeasured at its fill, and lane 0 alive at the end of every pass of the run
+        assert not r.early[0, picks[0] - 1] & 1
+        assert all(r.early[0, k] & 1 for k in picks)
+        try:
+            swept, selector, records = gc.swept_records(case, 0, windows)
+        except AssertionError:
+            continue
+        if swept != [run[0]]:
+            continue
+        assert records == r.records(run[0], 0) and len(records) == 1
+
+        # lost where a verdict that is not fresh stores, and with sums wrapped at 64
+        stores = [rule_records(rule, case, 0, windows)[0] for rule in (StoreEvery, StoreInverted)]
+        wrapped = copy.copy(r)
+        wrapped.diagonal = r.diagonal % 64
+        if stores != [[run[4]], [run[4]]] or am.select(wrapped, 0, windows)[0] == swept:
+            continue
+        sums = [int(r.diagonal[0, k, 0]) for k in picks]
+        print("held_kept: run {} to {}, diagonal distances {} (sums {}), D {}, threshold {}".format(
+            run[0], run[-1], [min(v, am.DIAGONAL_LIMIT) for v in sums], sums,
+            [int(r.distance[0, k, 0]) for k in picks], int(queries.threshold[0, 0])))
+        case.records = records
+        case.params = [len(samples), run[0], selector.drops, len(swept), 0, run[0], run[-1], 0]
+        case.write(folder, memories=False)
+        return
+    raise RuntimeError("no seed gives a held window kept through four more")
+
+
 # ONE LANE ABOVE 7 ON A CORE OF 10 LANES
 # The shape of the chip cases with its exact copy in the query of lane 8 or
 # 9, the only loaded lane. Its windows of bound 0 run from 281 to 283, or end
@@ -755,6 +894,7 @@ def main():
     make_shared_lanes(args.out)
     make_shared_exact(args.out)
     make_shared_near(args.out)
+    make_held_kept(args.out)
     am.set_lanes(WIDE_LANES)
     gc.write_hex(os.path.join(args.out, "wide_lanes.hex"), [am.NUM_LANES], 2)
     make_wide(args.out)
