@@ -1662,6 +1662,12 @@
     // keeps. The third beats that kept distance and is swept alone. The three
     // come twice, held in slot 0 and then in slot 1, because a window of lane
     // 1 is swept from slot 0 through the second held window's pick.
+    // In held_kept, on the same queries, five windows of bound 0 follow a
+    // window for which lane 0 is not alive. The first is held with no
+    // distance until the second's pass stores one, and it must keep that
+    // distance through three verdicts that are not fresh. The fifth beats
+    // the distance of the third, which the fourth pass reads back, but not
+    // the stored one. Only lane 0's threshold is written for it.
     task automatic test_held_distance();
         int first;
         start_watchdog(2000.0);
@@ -1683,6 +1689,21 @@
         check_accounting(first, 1'b0);
         check_reg(CAND_DROPS, 2, params[2], "CAND_DROPS against the model, held window's kept distance");
         check_reg(CANDIDATES, 2, params[3], "CANDIDATES against the model, held window's kept distance");
+
+        load_case("held_kept");
+        write8(CTRL, PRUNE | CLEAR);
+        write_threshold(0, 0, case_thresh[0]);
+        write8(CTRL, RUN | PRUNE);
+        last_end = '1;
+        last_lane = -1;
+        first = received.size();
+        fill_then_feed(stream_length);
+        wait_idle(60.0);
+        wait_quiet();
+        check_directed(first);
+        check_accounting(first, 1'b0);
+        check_reg(CAND_DROPS, 2, params[2], "CAND_DROPS against the model, held window kept through four more");
+        check_reg(CANDIDATES, 2, params[3], "CANDIDATES against the model, held window kept through four more");
     endtask
 
     // EQUAL KEYS ON A PASS MASK OF SEVERAL LANES
