@@ -134,7 +134,11 @@ changed and the cases are generated again.
        row: the first is held and beats the second on the distances of the
        second's pass, and the third beats the distance that the first keeps
        from that pass. Only the third is swept. Exact record list,
-       CANDIDATES and CAND_DROPS against the model.
+       CANDIDATES and CAND_DROPS against the model. Then ``held_kept``: five
+       windows of bound 0 on lane 0 after an outlier that leaves lane 0 dead
+       at the end of the pass before the first, so that the first is held
+       unmeasured, gets its distance at the second verdict and must keep it
+       through three verdicts that are not fresh. Only the first is swept.
      - 5, 6
    * - ``screen``
      - Pruning on, lane 4 (lane 0 of pair 2) screened against an envelope
@@ -213,7 +217,14 @@ changed and the cases are generated again.
        the copy on lanes 0, 3 and 5. In the runs on lanes 3 and 4, 2 and 3,
        and 4 and 5 the distance on the lower lane alone would keep another
        window. The one record of each run is the copy's with D = 0, and
-       CANDIDATES and CAND_DROPS match the model.
+       CANDIDATES and CAND_DROPS match the model. Then four streams of bank
+       1 that end at sample 282 with a near copy (D above 0, no exact lane)
+       on lane 2, 1 or 0: in ``shared_near2`` and ``shared_near1`` the other
+       lane of the mask {1, 2} holds a noisy copy shifted by one sample, and
+       in ``shared_alive2`` and ``shared_alive0`` the other of lanes 0 and 2
+       is alive at the end of every pass of the run but in no mask. Each
+       pair is one case with the two queries in both lane orders, and the
+       copy's record must come in both.
      - 12, 7
    * - ``overflow``
      - Samples 1.5% above 1 MS/s with every window surviving: no overrun,
@@ -268,7 +279,10 @@ changed and the cases are generated again.
        9 whose run holds no exact window, so that the distance on that lane
        picks a later window than the run's first; and a random walk fed 2%
        above 1 MS/s with a noisy copy on lane 8. One record each, at the
-       window that the model picks.
+       window that the model picks. Then the near copies of ``shared_mask``
+       on lanes 8 and 7 (``wide_near8``, ``wide_near7``, bank 0) and 9 and
+       6 (``wide_alive9``, ``wide_alive6``, bank 1), each case in both lane
+       orders.
      - 7
    * - pytest
      - Model arithmetic by hand, saturation, bound below distance (pruning
@@ -513,12 +527,12 @@ Lockstep with release 1.2
 
 ``make lockstep`` (in CI) drives the RTL of release 1.2 (commit b6fb4e1,
 committed under ``tests/cases/lockstep_reference``) with the repairs of
-releases 2.1 and 2.2 and ``rtl/`` side by side in every run of the bench.
+releases 2.1 to 2.3 and ``rtl/`` side by side in every run of the bench.
 The repairs are ported onto the release 1.2 RTL by
 ``tests/cases/lockstep_repairs.patch``, which the check applies to a copy of
 the reference and which must apply exactly: the tie-break of equal keys by
-an exact lane of the pass mask and the diagonal distance, with the query
-reads of every lane alive, the bank in the comparison of bounds, the
+the smallest diagonal distance over the measured lanes of the pass mask,
+with the query reads of every lane alive, the bank in the comparison of bounds, the
 normalizer's busy flag in the drain, and the chip reset on the SPI shift
 register. Every pin
 therefore behaves cycle for cycle as in release 1.2 except where these
@@ -544,14 +558,14 @@ compared where they are read. A rule line that cannot be read, a rule that
 names no register, and a rule whose condition holds in no run all fail the
 check.
 
-On the RTL of release 2.2 all twelve runs pass with no difference in the
-806 registers and memory words compared (47 s with four runs at a time).
+On the RTL of release 2.3 all twelve runs pass with no difference in the
+794 registers and memory words compared (43 s with four runs at a time).
 Without the patch, ten runs fail, first on the diagonal reads of the query
 SRAM. With the patch of release 2.1, which measures one lane, the check
 stops before any run, because the queue's ``diag_query_q`` is 16 bits wide
 there and 96 in ``rtl/``. On release 2.1 each repair left out of the patch
 failed the run of its test (bank: ``cand_drop``, drain: ``cand_start``, SPI:
-``shift_out`` first); that was not repeated for release 2.2.
+``shift_out`` first); that was not repeated for releases 2.2 and 2.3.
 ``make test-lockstep-fails`` (in CI) seeds three faults into copies of
 ``rtl/``, and the check fails on each and names the register:
 
@@ -751,13 +765,14 @@ Not covered
 - Which records a full reporter drops (those it holds or the next
   candidate's) is not settled by the specification, so the bench checks only
   that received records plus REC_DROPS equal the records made.
-- A fault in lane 0's exact check alone cannot be seen at the pins. Lane 0
-  is the lowest lane of every mask that holds it, so the distance on it
-  finds the same copy.
-- Between two windows with no exact lane the distance on the lowest lane
-  alive decides, so a near copy (D above 0) on a higher lane of a shared
-  mask can be dropped for a window closer to the lowest lane's query. The
-  rule allows it, and no test aims at it.
+- The tie-break's streams separate the copy from the other windows of its
+  run by a wide margin, so equal diagonal distances of two windows are not
+  aimed at.
+- A lane that is not alive at the end of the pass before is not measured.
+  Within a run of one mask every lane of the mask is alive at the end of
+  the pass before, since the mask of a window lies inside its lanes alive
+  at element 123, so only the run's first window can be measured in part,
+  and its next pass measures it again on every lane of the mask.
 - A set and a clear of STATUS.match in the same cycle cannot be aimed at
   from the pins, because the cycle at which a record enters the result FIFO
   is not visible. The bench checks that ``irq`` stays set without a clear
