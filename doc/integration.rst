@@ -3,12 +3,12 @@ Atrato-DTW integration notes
 
 Atrato-DTW is a complete die in IHP SG13G2. It contains the matcher core
 with six lanes, 8 SRAM macros and a ring of 64 pads, and it is delivered as
-one flat layout with its seal ring and metal fill. The die of release 2.2 is
-2,840 x 1,969 um, as are those of releases 2.1 and 1.0 to 1.2, and release
+one flat layout with its seal ring and metal fill. The die of release 2.3 is
+2,840 x 1,969 um, as are those of releases 2.1, 2.2 and 1.0 to 1.2, and release
 2.0 measures 2,840 x 1,954 um, with the same pads in the same order.
 
-Release 2.2 is signed off. The measured figures in these notes come from
-its release build (clean clone of commit d469db3, SIGNOFF PASS and a passing
+Release 2.3 is signed off. The measured figures in these notes come from
+its release build (clean clone of commit 28e47a7, SIGNOFF PASS and a passing
 ``--release`` run); release 1.2 figures are marked as such. A figure from the plan is called an estimate. The behaviour at the pins and the
 register map are given in "Atrato-DTW interface". This note covers what the
 board, the tester and the integrator of the die need.
@@ -88,13 +88,13 @@ Supplies
      - not analysed
      - not analysed
 
-The figures are those of release 2.2. Its sign-off run computed 92.1 mW for
+The figures are those of release 2.3. Its sign-off run computed 93.2 mW for
 the power workload, the busy window of the virus run in which every lane
 works, at the typical corner (1.2 V, 25 C). The SRAM macros draw 32.1 mW of
-it, the clock network 14.0 mW and the pad cells 0.71 mW. The IR analysis
-leaves out the pads' own power, so each core rail carries 91.4 / 1.2 = 76.2
-mA at that load, and 1.25 times that is 95.2 mA. An idle
-stream (every window pruned, no candidate) draws 54.4 mW by the project's
+it, the clock network 15.4 mW and the pad cells 0.71 mW. The IR analysis
+leaves out the pads' own power, so each core rail carries 92.5 / 1.2 = 77.1
+mA at that load, and 1.25 times that is 96.4 mA. An idle
+stream (every window pruned, no candidate) draws 55.4 mW by the project's
 own script, against 92.4 mW in release 1.2, because the clock gates stop the
 DTW lanes and the banks that load rarely. Releases 1.1 and 1.2 signed off 86.9 mW on the
 whole virus run; on its busy window they draw 107.7 mW (release notes,
@@ -164,16 +164,16 @@ report compares stays within the kit's DC current density limits.
 
 The plan estimated the virus at about 76 mW, most of it in the SRAMs, and
 the grid was sized from that estimate at floorplan. The busy window of
-release 2.2 draws 21% more, and the SRAMs a third of it.
+release 2.3 draws 23% more, and the SRAMs a third of it.
 
 No core supply pad sits on the south edge. The core is fed from the other
 three edges, and the south half of the core is the far end of the grid. The
 static IR drop limit is 2% of 1.2 V per rail at 1.25 times the virus power,
-which is 1.6% at the virus power. The sign-off run of release 2.2 found
-5.65 mV (0.47%) on VDD and 4.34 mV (0.36%) on VSS on the busy window, or
-0.59% and 0.45% at 1.25 times. The worst VDD node lies in the logic south
-of the centre, east of pair 2's envelope SRAM, and the worst VSS node
-south-west of the queue RAM (``doc/figures/ir_vdd.png``, ``ir_vss.png``).
+which is 1.6% at the virus power. The sign-off run of release 2.3 found
+5.55 mV (0.46%) on VDD and 4.97 mV (0.41%) on VSS on the busy window, or
+0.58% and 0.52% at 1.25 times. The worst nodes of both rails lie in the
+logic at the centre of the core, beside the east edge of pair 2's query
+SRAM (``doc/figures/ir_vdd.png``, ``ir_vss.png``).
 
 The I/O supply current depends on the board's loads and on how often the
 outputs switch, and it was not analysed. Every output is a 16 mA pad driving
@@ -204,8 +204,8 @@ Clocks
 The three functional clocks are asynchronous to each other and need no
 phase relation. The sample rate of 1 MS/s follows from ``smp_valid``, and
 the chip keeps up with a sample source up to 2% fast against ``clk``. At
-these periods the sign-off run met setup with +0.888 ns at the slow corner
-and hold with +0.098 ns at the fast corner.
+these periods the sign-off run met setup with +0.908 ns at the slow corner
+and hold with +0.059 ns at the fast corner.
 
 Reset and start-up
 ~~~~~~~~~~~~~~~~~~
@@ -379,19 +379,19 @@ Firmware should follow these rules:
 
 In release 1.2, ``irq`` leaves its own register 2.24 ns inside its 7.5 ns
 bound at the slow corner (run record "ECO of release 1.2"). The board timing
-figures above are those of release 2.2.
+figures above are those of release 2.3.
 
 Firmware written for release 1.1 runs unchanged on release 1.2 as long as
 it writes 0 to ``CTRL`` bit 3, because with the bit at 0 every pin of
 release 1.2 behaves cycle for cycle as in release 1.1.
 
-Releases 2.0 to 2.2 need nothing from firmware. Their clock gates open and
+Releases 2.0 to 2.3 need nothing from firmware. Their clock gates open and
 close on the activity of their units (a sample arriving, a window screened,
 a candidate in flight, an SPI write, the self-test running), with no
-register or command of their own. Every pin of release 2.2 behaves cycle for
-cycle as in release 1.2 except where the repairs of 2.1 and 2.2 act:
-survivors of equal key in a run are told apart by an exact lane of the pass
-mask and then by their diagonal distance, bounds are compared only within
+register or command of their own. Every pin of release 2.3 behaves cycle for
+cycle as in release 1.2 except where the repairs of 2.1 to 2.3 act:
+survivors of equal key in a run are told apart by the smallest diagonal
+distance over the lanes of the pass mask, bounds are compared only within
 one bank, a held window waits for a pass that started before ``CTRL.run``
 fell, and ``spi_miso`` is low from the fall of ``rst_n`` to the end of its
 frame. The lockstep check of the verification notes compares the chip
@@ -504,8 +504,8 @@ To shift:
   ``smp_data[k]`` appears on ``res_data[k]`` after exactly the chain's
   length in scan clock cycles.
 
-The sign-off run of release 2.2 timed shift mode at all three corners, with
-setup slack of +1.337 ns at the slow corner and hold slack of +0.098 ns at
+The sign-off run of release 2.3 timed shift mode at all three corners, with
+setup slack of +1.322 ns at the slow corner and hold slack of +0.059 ns at
 the fast corner.
 Its own scan check shifted a random stream through every chain of the final
 netlist and compared every bit at the scan outputs.
@@ -534,8 +534,9 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
 design of the current build, without running the flow again, and reads each
 one back in the tool that a user would load it into. ``make virus-vectors``
-adds the virus activity to the same folder. For release 2.2 both ran on the
-build of the clean checkout of commit d469db3, for release 2.1 on that of
+adds the virus activity to the same folder. For release 2.3 both ran on the
+build of the clean checkout of commit 28e47a7, for release 2.2 on that of
+commit d469db3, for release 2.1 on that of
 commit b44c98a, for release 2.0 on that of commit c4bc923 and for release
 1.1 on that of commit 36dc1dd; each manifest
 names its commit with no uncommitted change.
@@ -602,9 +603,9 @@ every corner, with the libraries that sign-off reads (the platform's
 standard cells, the kit's pads and memories), on-chip variation with common
 path pessimism removal, propagated clocks and the couplings of the SPEF
 grounded. It fails if any worst setup or hold slack lies more than 0.1 ns
-from the sign-off run's figure. For release 2.2 every figure equals
+from the sign-off run's figure. For release 2.3 every figure equals
 sign-off's, so an integrator who times the chip from the hand-off views
-should see these (release 2.1 in brackets):
+should see these (release 2.2 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +614,11 @@ should see these (release 2.1 in brackets):
      - setup WNS, slow / typical / fast
      - hold WNS, slow / typical / fast
    * - ``func`` and ``mbist``
-     - +0.888 / +3.318 / +3.414 ns (+1.027 / +3.271 / +3.406)
-     - +0.245 / +0.155 / +0.098 ns (+0.220 / +0.130 / +0.074)
+     - +0.908 / +3.315 / +3.444 ns (+0.888 / +3.318 / +3.414)
+     - +0.275 / +0.174 / +0.060 ns (+0.245 / +0.155 / +0.098)
    * - ``shift``
-     - +1.337 / +3.764 / +4.960 ns (+1.632 / +3.945 / +5.072)
-     - +0.245 / +0.155 / +0.098 ns (+0.220 / +0.130 / +0.074)
+     - +1.322 / +3.764 / +4.977 ns (+1.337 / +3.764 / +4.960)
+     - +0.275 / +0.174 / +0.059 ns (+0.245 / +0.155 / +0.098)
 
 Each timing model is written in a session that loads its corner alone, and
 the read-back holds it to the flat design at that corner: the worst setup
@@ -626,9 +627,9 @@ model as one cell and with the netlist and SPEF, under the constraints the
 model was written with, within 0.1 ns. The ports bounded by
 ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``bist_en``, ``irq``,
 ``bist_done``, ``bist_fail``) are left out of that comparison, since a model
-keeps no exception; time them from the netlist and SPEF. For release 2.2
-the 50 compared slacks of each model agree within 0.008 ns at slow and
-0.003 ns at fast.
+keeps no exception; time them from the netlist and SPEF. For release 2.3
+the 50 compared slacks of each model agree within 0.006 ns at slow and
+0.001 ns at fast.
 
 With the kit's newer standard cells (revision 0.1.4) in place of the
 platform's (0.1.3), the slow corner reads about 0.37 ns less setup and
@@ -685,9 +686,10 @@ Not analysed
   and peak currents, signal nets, the pad cells and slow-corner currents
   were not compared with any limit.
 - Coupling to the metal fill. The fill is in the GDS only, so the SPEF
-  leaves it out. As a bound, with every capacitance of the SPEF 20% higher
-  setup at slow is +0.886 ns in ``func`` and +1.483 ns in ``shift``, and
-  hold at fast +0.084 ns (``make capacitance-margin``, run record
+  leaves it out. As a bound, with every capacitance of the SPEF 10% and
+  20% higher setup at slow is +0.631 and +0.270 ns in ``func`` (under the
+  +0.75 ns target at 10%) and +1.239 and +1.156 ns in ``shift``, and hold at
+  fast +0.093 and +0.108 ns (``make capacitance-margin``, run record
   "Capacitance margin for the metal fill").
 - Process spread of the parasitics. The SPEF corners scale the capacitance
   of one nominal rule set, as the sign-off command's own extraction does.
@@ -695,7 +697,7 @@ Not analysed
   leave them out.
 - The kit's extra DRC rules in the sign-off run, which a release of over
   10,000 cells leaves out; ``make drc-extra`` ran them on the release build
-  of 2.2 with no marker (863 rules), as on that of 2.1. The 828 Pad.fR
+  of 2.3 with no marker (863 rules), as on those of 2.1 and 2.2. The 828 Pad.fR
   markers where a bond pad meets its I/O cell, which
   the sign-off command notes and does not count.
 - Scan capture, as listed under What test does not cover.

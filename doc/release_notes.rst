@@ -8,6 +8,168 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Release 2.3
+-----------
+
+Release 2.3 repairs the tie-break of the candidate queue, as a new set of
+all masks with the pinout and the outline of release 2.2. It is signed off:
+the build of commit 28e47a7, a clean clone built from an empty folder, ended
+``make signoff`` in SIGNOFF PASS, and a ``--release`` run on the same build
+at commit ed05a1a ended in SIGNOFF PASS (run record "Full sign-off from
+a clean checkout").
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 2.2
+     - release 2.3
+   * - equal keys in a run
+     - told apart first by an exact lane of the pass mask, then by the
+       diagonal distance on the lowest lane alive, so a near copy (D above
+       0) of a query on another lane is dropped for a window closer to the
+       lowest lane's query, or never measured where the lowest lane is in
+       no mask
+     - told apart by the smallest diagonal distance over the lanes of the
+       pass mask, each lane measured while it is alive and its sum
+       saturating at 127; a window replaces the held one if it is closer
+       and either exact or the held one was measured on every lane of the
+       mask
+   * - queue state
+     - an exact flag and the query of every lane, two 16-bit sums on one
+       lane, a 16-bit distance, its lane and three flags a slot
+     - two 7-bit sums and the query of every lane, a 7-bit distance and a
+       complete flag a slot
+   * - floorplan
+     - 325 rows at 52.90%
+     - the same 325 rows and die at 52.95%
+   * - lockstep check
+     - against release 1.2 with the repairs of 2.1 and the rule of 2.2
+     - against release 1.2 with those repairs and the rule of 2.3
+
+Firmware needs nothing new, and every record list of the directed cases of
+release 2.2 is unchanged. Where a run of equal keys holds a near copy of a
+query whose lane is not the lowest alive, the copy is now reported in place
+of the window that lay closest to the lowest lane's query.
+
+Targets, release 2.2 against release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - target
+     - limit
+     - release 2.2
+     - release 2.3
+   * - sign-off, every mode and corner
+     - SIGNOFF PASS
+     - pass, and a passing ``--release`` run (build of commit d469db3)
+     - pass, and a passing ``--release`` run (build of commit 28e47a7)
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns; at least +0.75 / +1.0 ns
+     - +0.888 / +1.337 ns
+     - +0.908 / +1.322 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.318 / +3.414 ns
+     - +3.315 / +3.444 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.245 / +0.155 / +0.098 ns
+     - +0.275 / +0.174 / +0.059 ns
+   * - ``spi_mosi`` setup / ``spi_csn`` recovery, worst corner
+     - 0, from the falling edge
+     - +5.21 / +4.91 ns
+     - +5.18 / +4.94 ns
+   * - clock gate enables, every corner
+     - met
+     - worst setup +1.758 ns, worst hold +0.256 ns
+     - worst setup +2.169 ns, worst hold +0.236 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns; at most 0.45 ns at slow
+     - 0.394 / 0.212 / 0.130 ns
+     - 0.386 / 0.200 / 0.119 ns
+   * - power, virus busy window (project's script)
+     - at least 12% below release 1.2 (107.224 mW)
+     - 91.593 mW (-14.6%)
+     - 92.765 mW (-13.5%)
+   * - power, idle stream (project's script)
+     - at least 40% below release 1.2 (92.412 mW)
+     - 54.445 mW (-41.1%)
+     - 55.370 mW (-40.08%)
+   * - sign-off ``power_mw``, busy window
+     - within 2% of the script
+     - 92.133 mW (script -0.59%)
+     - 93.235 mW (script -0.50%)
+   * - static IR drop on the busy window, VDD / VSS
+     - 1.6%
+     - 0.471% / 0.362%
+     - 0.463% / 0.414%
+   * - cells, die
+     - 99,000; 5,592,000 um2
+     - 34,446 logic cells; 5,591,960 um2
+     - 34,598 logic cells; 5,591,960 um2
+   * - utilization at the floorplan
+     - 52% (check: 52 +/- 1%)
+     - 52.90%
+     - 52.95%
+   * - DRC counted, LVS
+     - clean
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
+   * - bench, coverage lines / branches
+     - pass, 90%
+     - 12 runs with one new test and the 10-lane run, 99.3 / 98.3%
+     - 12 runs with five new streams, the 10-lane run with four, 99.3 / 98.3%
+   * - mutants over all / in control logic
+     - 85% / 70%
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - gatesim
+     - pass
+     - 24 of 24
+     - 24 of 24
+   * - global route overflow
+     - none
+     - unmet: 123 tracks on 108 edges, detailed routing clean
+     - unmet: 127 tracks on 111 edges, detailed routing clean
+   * - scan
+     - 8 chains, flushed
+     - 8,176 flip-flops in chains of 1,022
+     - 8,190 flip-flops in chains of 1,024 and 1,023
+   * - hand-off read-back against sign-off
+     - 0.1 ns
+     - 0.000 ns; timing models within 0.008 ns of the flat design
+     - 0.000 ns; timing models within 0.006 ns of the flat design
+
+The idle stream meets its target by 0.077 mW. Its clock buffers take 0.9 mW
+more than in release 2.2, because the ``clk`` tree of the new layout has
+2,615 buffers against 2,536 (run record "Layout of release 2.3").
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repaired RTL was laid out with the flow of release 2.2 unchanged, first
+in a worktree build of commit fcdc58d, which passed the whole sign-off, and
+then in the release build, which gave the same routed DEF. Sums of 6 bits
+were tried first and dropped before layout, since a directed case needs more
+(run record "Repairs of release 2.3"). The release build ran ``make gds``
+and ``make signoff SIGNOFF_ARGS=--record``, then the ``--release`` run,
+``make handoff``, ``make virus-vectors``, ``make power-baseline``, ``make
+capacitance-margin`` and ``make drc-extra``. ``make capacitance-margin``
+gave setup at slow in ``func`` of +0.631 and +0.270 ns with every
+capacitance 10% and 20% higher, under the +0.75 ns target at 10% as in
+release 2.2 (run record "Capacitance margin for the metal fill"). Not run on release
+2.3: dynamic IR drop, scan capture and ATPG; the local straps were not placed
+again from a map of this layout, the clock tree was not built again against
+its buffer count, and the global route overflow was not worked on.
+
 Release 2.2
 -----------
 

@@ -679,6 +679,32 @@ register unknown until the reset acts. It passes on both netlists and fails
 on a netlist whose envelope RAM of pair 2 never enters its self-test
 (``make test-netlist-runs-fails``).
 
+Mutants of release 2.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+The repaired queue drew anew. Sign-off's default draw catches 27 of 30
+mutants over the whole design (one more proved to change no output) and 17
+of 20 in the control logic (three more proved) on the release build. Before
+``held_kept`` it caught 26 of 30: the held window's store condition,
+inverted in the logic of slot 0, survived, since in every other stream the
+held window's stored distance equals the one measured again, or every
+later window replaces it. With the condition inverted slot 0 takes the
+distance of the window of the pass before at every verdict that is not
+fresh, and ``held_kept`` then sweeps its fifth window in place of its first
+(``case held_kept: 0 records, the model gives 1``, on the mutated netlist
+with the sign-off bench). The six survivors are those of the default draw
+of release 2.2 (below).
+
+On the draw of ``--seed 2`` the bench catches 27 of 30 (two more proved to
+change no output) and 14 of 20 in the control logic, the bar. Its survivors
+are those of release 2.2's second draw (below) and one more over the whole
+design, the queue's ``dtw_in_range`` loaded with 1 in place of 0 on
+``CTRL.clear``. The same clear loads ``dtw_valid`` with 0, and the next edge
+loads ``dtw_in_range`` from the sequencer's third stage, which the clear
+has set to 0, so the wrong value lasts one cycle in which no cell is valid,
+and the pairs take ``dtw_in_range`` only with ``dtw_valid``. No test at the
+pins can show it.
+
 Mutants of release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^
 

@@ -13,6 +13,29 @@ capacitance of the SPEF multiplied by 1, 1.1 and 1.2
 variation, clock reconvergence pessimism removal, recovery and removal,
 gated clock checks). Resistance is left as it is.
 
+Release 2.3
+-----------
+
+On the release build of release 2.3 (clean clone of commit 28e47a7, hand-off
+views of that build at commit ed05a1a)::
+
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 0.908 ns, hold WNS 0.275 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 0.631 ns, hold WNS 0.301 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.270 ns, hold WNS 0.320 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.321 ns, hold WNS 0.275 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.239 ns, hold WNS 0.282 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.156 ns, hold WNS 0.257 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.423 ns, hold WNS 0.060 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.402 ns, hold WNS 0.093 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.380 ns, hold WNS 0.108 ns, 968 drivers unannotated
+
+With every capacitance a tenth higher, setup at slow in ``func`` falls to
++0.631 ns, under the +0.75 ns target of release 2.0, and a fifth higher to
++0.270 ns; ``shift`` keeps +1.239 and +1.156 ns. That is within 0.02 ns of
+release 2.2, so the fill's coupling, which was not extracted, can still take
+the ``func`` setup under the target, though not under zero at these scales.
+Hold at fast gains, as before.
+
 Release 2.2
 -----------
 

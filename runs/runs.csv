@@ -96,3 +96,9 @@ release_2_2,make signoff --record of a clean clone of commit d469db3 (SIGNOFF PA
 release_2_2_release_run,--release run on the release build at commit 496c1b6 (SIGNOFF PASS; record 21 of 21),0.888,0.0,0.098,123,0,1446739,signoff_final.rst
 power_2_2,power of named windows on the 2.2 layout (busy 91.593 mW; idle 54.445 mW),,,,,,,power_2_2.rst
 drc_extra_2_2,make drc-extra on the release build of commit d469db3: 863 rules,,,,,0,,signoff_final.rst
+worktree_2_3_sums6,synthesis and floorplan of commit f96efa1 with 6-bit sums (floorplan 52.87%; held_distance fails on the RTL and the model),,,,,,,repairs_2_3.rst
+worktree_2_3,make signoff on the worktree build of commit fcdc58d (SIGNOFF PASS; bench before the near-copy streams; busy 92.765 mW; idle 55.370 mW),0.908,0.0,0.059,127,0,1454735,layout_2_3.rst
+release_2_3,make signoff --record of a clean clone of commit 28e47a7 (SIGNOFF PASS),0.908,0.0,0.059,127,0,1454735,signoff_final.rst
+release_2_3_release_run,--release run on the release build at commit ed05a1a (SIGNOFF PASS; record 21 of 21),0.908,0.0,0.059,127,0,1454735,signoff_final.rst
+power_2_3,power of named windows on the 2.3 layout (busy 92.765 mW; idle 55.370 mW),,,,,,,power_2_3.rst
+drc_extra_2_3,make drc-extra on the release build of commit 28e47a7: 863 rules,,,,,0,,signoff_final.rst

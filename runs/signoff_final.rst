@@ -1,6 +1,69 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 2.3, signed off
+-----------------------
+
+We cloned the repository at commit 28e47a7 into an empty folder beside the
+locked files, linked ``build`` to an empty cache folder and ran ``make gds``
+(4 minutes) and ``make signoff SIGNOFF_ARGS=--record`` (8 threads, 17
+minutes). The record was committed as ed05a1a, the clone was brought to that
+commit, and ``signoff run signoff/atrato.toml --release -j 8 --out
+build/signoff/atrato-release`` ran on the same build (14 minutes). Then
+``make handoff``, ``make virus-vectors``, ``make power-baseline``, ``make
+capacitance-margin``, ``make mutants-second-draw`` and, beside the
+``--release`` run, ``make drc-extra``. The routed DEF has the SHA-256
+``bfacfbaa348ffcad34d023cbedd8b40a617f48fb1971e7ff2fad8b1555949997``, the
+same as that of the worktree build of commit fcdc58d that decided the
+layout.
+
+``make signoff SIGNOFF_ARGS=--record``::
+
+    PASS  gatesim      24 of 24 items passed, 522 s
+    PASS  drc          3 of 3 items passed, 682 s
+    PASS  lvs          26 of 26 items passed, 823 s
+    PASS  mutants      2 of 2 items passed, 856 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS atrato: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check of ``make signoff`` passed: placement targets (52.95% at the
+floorplan), skew 0.386/0.200/0.119 ns, gate enables +2.169 ns setup and
++0.236 ns hold at worst, TopMetal2 spacing, scan shift of 8,190 flip-flops,
+``make check-netlist-runs`` on both netlists, and each planted fault failed
+as it must.
+
+``--release`` run::
+
+    PASS  gatesim      24 of 24 items passed, 566 s
+    PASS  drc          3 of 3 items passed, 658 s
+    PASS  lvs          26 of 26 items passed, 666 s
+    PASS  mutants      2 of 2 items passed, 854 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+
+``make handoff`` read every view back with each timing figure equal to
+sign-off's, the views equal to the committed ones, and the timing models
+within 0.006 ns at slow and 0.001 ns at fast of the flat design, port by
+port. ``make virus-vectors`` passed with the busy window 173,892 to 443,804
+ns, and ``make power-baseline`` gave 92.765 mW for it (sign-off -0.50%) and
+55.370 mW for the idle stream. ``make capacitance-margin`` gave +0.631 and
++0.270 ns of ``func`` setup at slow with every capacitance 10% and 20%
+higher (run record "Capacitance margin for the metal fill"). ``make
+mutants-second-draw`` caught 27 of 30 and 14 of 20. ``make drc-extra``,
+started beside the ``--release`` run, wrote the GDS again and ran the kit's
+extra rules alone in 34 minutes::
+
+    PASS  drc          3 of 3 items passed, 2026 s
+            note: not counted: 828 markers inside black boxes, where a bond pad meets its I/O cell
+
+with 863 rules and no marker, on the same routed DEF.
+
+Before it, the worktree build of commit fcdc58d went through ``make
+signoff`` (SIGNOFF PASS, 31 passed, with the record of release 2.2
+compared) on the bench before the near-copy streams; its mutant check left
+the held window's store condition alive, which ``held_kept`` now catches
+(run record "Repairs of release 2.3").
+
 Release 2.2, signed off
 -----------------------
 

@@ -11,60 +11,60 @@ macros.
 
 ![Routed layout](doc/figures/atrato_routed.png)
 
-The picture shows the routed chip of release 2.2 (bond pads, macros, power
+The picture shows the routed chip of release 2.3 (bond pads, macros, power
 grid and signal wiring). `make figures` makes it from the routed DEF with
 `scripts/layout_picture.py`.
 
-Release 2.2 repairs two faults of release 2.1 in the candidate queue, in a
-new set of all masks with the pinout and outline of 2.1: an isolated exact
-copy of a stored query is now reported where another lane shares its pass
-mask, and lanes 8 and 9 of a 10-lane core get their distance
-(`runs/repairs_2_2.rst`). Equal keys of a run are told apart first by an
-exact lane of the pass mask, checked on every lane alive, and then by the
-diagonal distance on the lowest lane. 219 clock gates drive 7,005 of the
-8,086 `clk` flip-flops. The die is 2,840 x 1,969 um. **Release 2.2 is
-signed off**: a clean build of commit d469db3 ended in SIGNOFF PASS and
-passed a `--release` run (section "What is closed and what is open").
-Release 2.1 is built from commit b44c98a, release 2.0 from fbb6c32, release
-1.2 from 89c26a9, release 1.1 from 36dc1dd and release 1.0 from bde3c17
-(`doc/release_notes.rst`). The integration notes for the board, the
-firmware, the test floor and the integrator are in `doc/integration.rst`.
+Release 2.3 repairs the tie-break of the candidate queue, in a new set of
+all masks with the pinout and outline of 2.2: a near copy of a stored query
+among windows of equal key is now reported whichever lane its query is
+loaded on (`runs/repairs_2_3.rst`). Equal keys of a run are told apart by
+the smallest diagonal distance over the lanes of the pass mask, each
+measured on every lane alive and saturating at 127. 219 clock gates drive
+7,019 of the 8,100 `clk` flip-flops. The die is 2,840 x 1,969 um. **Release 2.3
+is signed off**: a clean build of commit 28e47a7 ended in SIGNOFF PASS
+and passed a `--release` run (section "What is closed and what is open").
+Release 2.2 is built from commit d469db3, release 2.1 from b44c98a, release
+2.0 from fbb6c32, release 1.2 from 89c26a9, release 1.1 from 36dc1dd and
+release 1.0 from bde3c17 (`doc/release_notes.rst`). The integration notes
+for the board, the firmware, the test floor and the integrator are in
+`doc/integration.rst`.
 
 ## Targets and results
 
 The layout and the figures below come from the release build: a clean
-clone of commit d469db3 built from an empty folder with `make gds` and
+clone of commit 28e47a7 built from an empty folder with `make gds` and
 `make signoff SIGNOFF_ARGS=--record`, then a `--release` run on the same
-build at commit 496c1b6, which adds the renewed record, and `make
+build at commit ed05a1a, which adds the renewed record, and `make
 handoff`, `make virus-vectors` and `make power-baseline` (routed DEF
-SHA-256 `8b301ac4f878af5902060647da72696aa68d836a8a45b723ab8680d19f295755`). The
+SHA-256 `bfacfbaa348ffcad34d023cbedd8b40a617f48fb1971e7ff2fad8b1555949997`). The
 targets are those of release 2.0.
 
-| target | limit | release 2.2 |
+| target | limit | release 2.3 |
 |---|---|---|
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +0.888 ns, shift +1.337 ns, TNS 0 |
-| setup at typical and fast | 7.5 ns | func and mbist +3.318 and +3.414 ns, shift +3.764 and +4.960 ns |
-| hold at slow, typical and fast | 0 | +0.245, +0.155 and +0.098 ns |
-| clock gate enables, setup and hold, every corner (`make check-gate-enables`) | met | 219 gates; worst setup +1.758 ns (slow), worst hold +0.256 ns (fast) |
-| core clock skew, registers and macro pins (`make check-clock-skew`) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.394 ns slow, 0.212 ns typical, 0.130 ns fast, 8,009 sinks, gated and free |
-| SPI inputs from the falling `spi_sck` edge, 20 ns input delay | met | `spi_mosi` setup +5.21 ns, `spi_csn` recovery +4.91 ns (worst corner) |
-| static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.471% (5.65 mV), VSS 0.362% (4.34 mV) |
-| power, busy window of the virus run, typical | (computed) | 92.133 mW by sign-off; 91.593 mW by the project's script (-0.59%) |
-| power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 54.445 mW by the project's script |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | 7.5 ns; 2.0 at least +0.75 ns in func and mbist, +1.0 ns in shift | func and mbist WNS +0.908 ns, shift +1.322 ns, TNS 0 |
+| setup at typical and fast | 7.5 ns | func and mbist +3.315 and +3.444 ns, shift +3.764 and +4.977 ns |
+| hold at slow, typical and fast | 0 | +0.275, +0.174 and +0.059 ns |
+| clock gate enables, setup and hold, every corner (`make check-gate-enables`) | met | 219 gates; worst setup +2.169 ns (slow), worst hold +0.236 ns (fast) |
+| core clock skew, registers and macro pins (`make check-clock-skew`) | 0.6 ns; 2.0 at most 0.45 ns at slow | 0.386 ns slow, 0.200 ns typical, 0.119 ns fast, 8,023 sinks, gated and free |
+| SPI inputs from the falling `spi_sck` edge, 20 ns input delay | met | `spi_mosi` setup +5.18 ns, `spi_csn` recovery +4.94 ns (worst corner) |
+| static IR drop on the virus run's busy window | 1.6% per rail | VDD 0.463% (5.55 mV), VSS 0.414% (4.97 mV) |
+| power, busy window of the virus run, typical | (computed) | 93.235 mW by sign-off; 92.765 mW by the project's script (-0.50%) |
+| power, idle stream (64 samples at 1 MS/s, pruning on, no candidate) | 2.0 at most 55.4 mW | 55.370 mW by the project's script |
 | DTW cycles per candidate | at most 1,664 | 1,664 (bench `+test=virus`) |
 | sample overruns at 1 MS/s | 0 | 0 |
-| cells | about 33,000; ceiling 99,000 | 35,564 at synthesis, 34,446 logic cells at sign-off, 219 clock gates among them, 1,176 spare cells |
-| utilization | 52% at start | 52.90% at floorplan in the outline of the RTL freeze (`doc/floorplan.rst`), 56.1% routed |
+| cells | about 33,000; ceiling 99,000 | 35,526 at synthesis, 34,598 logic cells at sign-off, 219 clock gates among them, 1,176 spare cells |
+| utilization | 52% at start | 52.95% at floorplan in the outline of the RTL freeze (`doc/floorplan.rst`), 56.4% routed |
 | die, core | die at most 5,592,000 um2 | 2,840 x 1,969 um (5,591,960 um2), core 2,099.5 x 1,228.5 um, 64 pads |
-| global route overflow | none | **unmet**: 123 tracks over the adjusted capacity on 108 edges, against 49 in release 2.1 (`runs/layout_2_2.rst`) |
+| global route overflow | none | **unmet**: 127 tracks over the adjusted capacity on 111 edges, against 123 in release 2.2 (`runs/layout_2_3.rst`) |
 | router violations, antennas | 0 | 0, pass |
 | DRC | clean | 0 markers counted (main rules and density); with the kit's extra rules (`make drc-extra`) no marker in 863 rules |
 | LVS | clean | 26 of 26 items pass |
-| bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.3%; mutants 27 of 30 and 17 of 20 in control (`--seed 2`: 28 of 30 and 14 of 20); `make test-wide-core` passes |
+| bench, coverage, mutants | pass | 12 runs pass; lines 99.3%, branches 98.3%; mutants 27 of 30 and 17 of 20 in control (`--seed 2`: 27 of 30 and 14 of 20); `make test-wide-core` passes |
 | gate-level simulation | pass | 24 of 24; `make check-netlist-runs` passes on both netlists |
-| lockstep with release 1.2 and its repairs (`make lockstep`) | no difference | 12 of 12 runs, 806 registers and memory words, no difference outside the allowed row buffer entries |
+| lockstep with release 1.2 and its repairs (`make lockstep`) | no difference | 12 of 12 runs, 794 registers and memory words, no difference outside the allowed row buffer entries |
 | equivalence, RTL against layout | proved | equiv and rtl pass, with `scan_en` and `test_mode` at 0; `make equiv` proves the placed netlist equal to the RTL |
-| scan | 8 chains, flushed | 8,176 flip-flops in chains of 1,022, shifted through the gates and flushed (`make check-scan-shift`) |
+| scan | 8 chains, flushed | 8,190 flip-flops in chains of 1,024 and 1,023, shifted through the gates and flushed (`make check-scan-shift`) |
 
 The sign-off command also reports a `clock_skew_ns` figure, which it does not
 hold to a limit and which counts the clock gates' pins, a tree level above
@@ -72,7 +72,7 @@ the registers. The core skew of the specification is the spread of the
 `clk` arrivals at the registers and macro clock pins, which `make
 check-clock-skew` measures.
 
-### Release 2.2 against release 1.2
+### Release 2.3 against release 1.2
 
 Both releases are measured on the same windows by the project's script, on
 the routed netlist with sign-off's typical parasitics (`make
@@ -80,34 +80,37 @@ power-baseline`). Release 1.2's figures come from its regression build
 (commit b98b336) and the run record "Busy-window power and IR drop of
 releases 1.1 and 1.2".
 
-| window or figure | release 1.2 | release 2.2 | target | |
+| window or figure | release 1.2 | release 2.3 | target | |
 |---|---|---|---|---|
-| virus busy window (`FIGURE virus_busy_from_ns` to `virus_busy_to_ns`) | 107.224 mW | 91.593 mW (-14.6%) | at least 12% lower | met |
-| idle stream (`FIGURE idle_from_ns` to `idle_to_ns`) | 92.412 mW | 54.445 mW (-41.1%) | at least 40% lower | met |
+| virus busy window (`FIGURE virus_busy_from_ns` to `virus_busy_to_ns`) | 107.224 mW | 92.765 mW (-13.5%) | at least 12% lower | met |
+| idle stream (`FIGURE idle_from_ns` to `idle_to_ns`) | 92.412 mW | 55.370 mW (-40.08%) | at least 40% lower | met, by 0.077 mW |
 | busy window above the idle stream | yes | yes | yes | met |
-| sign-off `power_mw`, and the script against it | 107.652 mW (1.1 layout; script -0.40%) | 92.133 mW (script -0.59%) | within 2% | met |
-| flip-flops, busy / idle | 51.157 / 46.534 mW | 37.778 / 16.865 mW | | |
-| clock buffers, busy / idle | 16.912 / 16.912 mW | 14.031 / 8.619 mW | | |
+| sign-off `power_mw`, and the script against it | 107.652 mW (1.1 layout; script -0.40%) | 93.235 mW (script -0.50%) | within 2% | met |
+| flip-flops, busy / idle | 51.157 / 46.534 mW | 37.779 / 16.898 mW | | |
+| clock buffers, busy / idle | 16.912 / 16.912 mW | 15.409 / 9.471 mW | | |
 | macros, busy / idle | 32.045 / 24.180 mW | 32.002 / 24.180 mW | | |
-| logic and pads, busy / idle | 7.110 / 4.786 mW | 7.782 / 4.781 mW | | |
+| logic and pads, busy / idle | 7.110 / 4.786 mW | 7.575 / 4.820 mW | | |
 
-The power record of release 2.2 (`runs/power_2_2.rst`) gives each class,
+The power record of release 2.3 (`runs/power_2_3.rst`) gives each class,
 each macro instance and each clock gate with its duty and power in both
-windows (`runs/power_2_2_banks.csv`). A first build of the repaired RTL
-missed both targets (94.535 and 56.842 mW) until the tree builder's bound
-was raised to 0.3 ns and the checks were isolated from the pass data (run
-record "Layout of release 2.2"). The gates' placement is
-`doc/figures/clock_gates.png` (gates red, flip-flops behind gates blue,
+windows (`runs/power_2_3_banks.csv`). Against release 2.2 (91.593 and
+54.445 mW) the clock buffers take 1.4 and 0.9 mW more, because the `clk`
+tree has 2,615 buffers against 2,536 (run record "Layout of release 2.3"),
+so the idle stream is only 0.077 mW inside its target. The gates' placement
+is `doc/figures/clock_gates.png` (gates red, flip-flops behind gates blue,
 free flip-flops grey), and the IR maps of the busy window are
 `doc/figures/ir_vdd.png` and `doc/figures/ir_vss.png`.
 
 ### Earlier releases
 
-Release 2.1 (commit b44c98a) repaired four faults of release 2.0 at the
-pins and its SPI input constraints, and was signed off with SIGNOFF PASS and
-a passing `--release` run on a clean build; it carries the two faults that
-release 2.2 repairs. Release 2.0 (commit fbb6c32) gated the `clk` domain.
-Their figures are in `doc/release_notes.rst` and `runs/signoff_final.rst`.
+Release 2.2 (commit d469db3) repaired an exact copy lost where a lower lane
+shares its pass mask and the distance of lanes 8 and 9 of a 10-lane core,
+and was signed off with SIGNOFF PASS and a passing `--release` run on a
+clean build; it carries the fault that release 2.3 repairs. Release 2.1
+(commit b44c98a) repaired four faults of release 2.0 at the pins and its SPI
+input constraints, and was signed off the same way. Release 2.0 (commit
+fbb6c32) gated the `clk` domain. Their figures are in
+`doc/release_notes.rst` and `runs/signoff_final.rst`.
 
 Release 1.2 (commit 89c26a9) was signed off at two levels, `atrato` for
 release 1.1 and `atrato-eco1` for its metal-only ECO, each with SIGNOFF PASS
@@ -124,36 +127,41 @@ notes, section "The bench change and releases 1.0 to 1.2").
 
 ## What is closed and what is open
 
-Release 2.2 is signed off. The build of commit d469db3, a clean clone built
+Release 2.3 is signed off. The build of commit 28e47a7, a clean clone built
 from an empty folder, ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
 with 30 checks passed (frozen, levels, faults and record not applicable),
 `rebuilt` 4 of 4, and every own check passed. A `--release` run on the same
-build at commit 496c1b6, with the renewed record, ended in SIGNOFF PASS with
+build at commit ed05a1a, with the renewed record, ended in SIGNOFF PASS with
 31 checks passed, `record` 21 of 21. `signoff/pending` is empty. `make
 handoff` and `make virus-vectors` passed on it, with the views equal to the
 committed ones in `views/`, every hand-off timing figure equal to sign-off's,
-and each timing model within 0.008 ns of the flat design port by port.
-Every target of release 2.0 is met on the layout of 2.2, but for the global
+and each timing model within 0.006 ns of the flat design port by port.
+Every target of release 2.0 is met on the layout of 2.3, but for the global
 route overflow below.
 
 Closed:
 
-- The repairs of release 2.2 (`runs/repairs_2_2.rst`), each with a test
-  that failed on the RTL of commit d550ca7 and passes now: `shared_mask`
-  (a second test of the `flat` run: exact copies on lanes 0, 3, 4 and 5
-  beside a noisy, shifted copy of the same shape on another lane of the
-  mask, and three exact windows in one run, held in either slot) and `make
-  test-wide-core` (in CI: `atrato_core` at 10 lanes in the same testbench,
-  exact and noisy copies on lanes 8 and 9 alone). The specification and
-  the interface note give the rule in the sections Candidate queue and
+- The repair of release 2.3 (`runs/repairs_2_3.rst`), with tests that
+  failed on the RTL of commit 6d3d2cf and pass now: the near copies of
+  `shared_mask` (a second test of the `flat` run: a near copy beside a
+  noisy, shifted copy on a lower lane of its mask, and beside a lower lane
+  alive in no mask, each in both lane orders) and of `make test-wide-core`
+  (the same on lanes 6 to 9 of `atrato_core` at 10 lanes). `held_kept` (in
+  the `select` run) holds the distance stored for a held
+  window through verdicts that are not fresh. The specification and the
+  interface note give the rule in the sections Candidate queue and
   Candidate selection.
+- The repairs of release 2.2 (`runs/repairs_2_2.rst`): `shared_mask` with
+  exact copies on lanes 0, 3, 4 and 5 and three exact windows in one run,
+  and exact and noisy copies on lanes 8 and 9 of the 10-lane core.
 - The repairs of release 2.1 (`runs/repairs_2_1.rst`): `exact_copy`,
   `bank_run`, `drain_edge`, `spi_reset` and `held_distance`, and the SPI
   inputs timed from the falling `spi_sck` edge.
 - The lockstep check compares the RTL with release 1.2 carrying the
-  repairs of 2.1 and 2.2 (`tests/cases/lockstep_repairs.patch`), so it
+  repairs of 2.1 to 2.3 (`tests/cases/lockstep_repairs.patch`), so it
   allows exactly the repaired differences.
-- The layout of 2.2 (`runs/layout_2_2.rst`): the floorplan holds the
+- The layout of 2.3 (`runs/layout_2_3.rst`) comes from the flow of 2.2
+  unchanged. In that flow (`runs/layout_2_2.rst`) the floorplan holds the
   outline of the RTL freeze, the tree builder's bound is 0.3 ns, and the
   final stage gives drive 4 to the weak tree buffers of `clk` leaves that
   arrive more than 0.42 ns after the earliest register, repairs setup to a
@@ -173,8 +181,8 @@ Closed:
 - The busy-window baseline of releases 1.1 and 1.2 and the correction in
   their release notes (run record "Busy-window power and IR drop of
   releases 1.1 and 1.2").
-- Clock gates in the RTL: 219 gates of 8 to 96 flip-flops over 7,005 of the
-  8,086 `clk` flip-flops (86.6%), each open in every cycle in which one of
+- Clock gates in the RTL: 219 gates of 8 to 96 flip-flops over 7,019 of the
+  8,100 `clk` flip-flops (86.7%), each open in every cycle in which one of
   its registers may change (specification, section Units). Pulse
   registers, state machines and their counters, `CTRL.run` and
   `CTRL.clear` stay free. The bench passes on the RTL and on both
@@ -187,7 +195,7 @@ Closed:
   own map on the busy window (`runs/ir_fixes_2_0.rst`), the floorplan
   derived from the synthesized area within the outline (`doc/floorplan.rst`).
 - The hand-off: `make handoff` and `make virus-vectors` on the clean build
-  of commit d469db3, as on the clean builds of 2.0 and 2.1 before it, each
+  of commit 28e47a7, as on the clean builds of 2.0 to 2.2 before it, each
   timing model written in a session of its own corner and held to the flat
   design port by port (`runs/handoff_timing.rst`).
 - The own timing checks on sign-off's standard-cell Liberty (run record
@@ -201,27 +209,25 @@ Closed:
 
 Unmet, left out or not done:
 
-- Global routing ends 123 tracks over the adjusted capacity on 108 edges,
-  where the plan asked for none before detailed routing, against 49 in
-  release 2.1 (`doc/figures/global_route_2_2.png`). They lie in the channel
-  between the history SRAM and the query SRAMs of pairs 0 and 2, east of
-  those SRAMs, and over the queue's new query registers. Detailed routing
-  ended with no violation. No cure was tried on this layout; those tried on
-  2.1 are in `runs/layout_2_1.rst`.
-- Between two windows with no exact lane the distance on the lowest lane
-  alive decides, so a near copy (D above 0) on a higher lane of a shared
-  mask can be dropped for a window closer to the lowest lane's query. The
-  smallest distance over the mask would settle it, but its twelve sums per
-  window pair would not fit the outline at the floorplan's 53% bound
-  (`runs/repairs_2_2.rst`).
+- Global routing ends 127 tracks over the adjusted capacity on 111 edges,
+  where the plan asked for none before detailed routing, against 123 in
+  release 2.2 and 49 in release 2.1 (`doc/figures/global_route_2_3.png`).
+  Detailed routing ended with no violation. No cure was tried on this
+  layout; those tried on 2.1 are in `runs/layout_2_1.rst`.
+- The idle stream is 0.077 mW inside its target of 40% below release 1.2.
+  The `clk` tree has 79 buffers more than in release 2.2, and the tree was
+  not built again against its count (`runs/layout_2_3.rst`).
+- Each lane's diagonal sum saturates at 127, so two windows whose distances
+  are both 127 or more on every lane of the mask keep the held one. The
+  tests separate the copy from its run by a wide margin and do not aim at
+  equal distances.
 - The sign-off extraction joins two via cuts side by side at the kit's
   minimum space (0.22 um, legal and DRC clean) into one contact. The final
   stage keeps signal cuts of two nets at least 0.225 um apart side by side,
   so LVS reads the layout as drawn; cuts of one net and the power grid's
   are not moved.
 - Surviving mutants of the default draw and of `--seed 2` are answered in
-  `doc/verification.rst`. A fault in lane 0's exact check alone cannot be
-  seen at the pins.
+  `doc/verification.rst`.
 - The lockstep check starts every register at 0, samples once a cycle
   without delays, compares datapath registers only where the hand-written
   rules say they are consumed, and does not compare the registers that are
@@ -229,8 +235,11 @@ Unmet, left out or not done:
   release 1.2 RTL.
 - The repairs other than the tie-break are shown by one directed test each;
   no random test aims at them.
+- The bench's twelve runs take 44 to 47 s together in sign-off's simulator,
+  against the 40 s above which sign-off notes that its gate-level and
+  mutant checks slow down (36 s before the near-copy streams).
 - `make signoff` leaves the kit's extra DRC rules out, as a release of over
-  10,000 cells does; `make drc-extra` runs them alone (37 minutes) and
+  10,000 cells does; `make drc-extra` runs them alone (34 minutes) and
   passed on the release build, 863 rules with no marker
   (`runs/signoff_final.rst`). The 828
   Pad.fR markers where a bond pad meets its I/O cell are noted by the
@@ -242,8 +251,8 @@ Unmet, left out or not done:
   its pads.
 - The local straps are placed from the hot bins of the layout of commit
   98cef1e, as in release 2.0 (`runs/ir_fixes_2_0.rst`). They were not
-  placed again from a map of the layout of 2.2, whose drop is 0.471% and
-  0.362% against the limit of 1.6%.
+  placed again from a map of the layout of 2.3, whose drop is 0.463% and
+  0.414% against the limit of 1.6%.
 - The power script counts no glitches, as sign-off's own check does not, and
   the gate and bank duty is counted on the RTL.
 - The hand-off SPEF comes from one nominal rule set with its capacitance
@@ -254,8 +263,8 @@ Unmet, left out or not done:
 - Metal fill is in the GDS only, so the parasitics leave out its coupling.
   It was not extracted. With every capacitance of the SPEF 10% and 20%
   higher (`make capacitance-margin`, a bound by scaling), setup at slow in
-  `func` is +0.652 and +0.282 ns, under the +0.75 ns target of release 2.0
-  though above zero, and hold at fast +0.104 and +0.109 ns on the release
+  `func` is +0.631 and +0.270 ns, under the +0.75 ns target of release 2.0
+  though above zero, and hold at fast +0.093 and +0.108 ns on the release
   build (`runs/capacitance_margin.rst`). Release 2.1 kept +0.886 ns at 20%.
 - The faults that no test at the pins can show, and the cases the bench
   does not aim at, are in `doc/verification.rst` under "Not covered".
@@ -291,7 +300,7 @@ test-cell-models test-spef-scale-fails test-fault-schedule-fails`).
 | rtl/ | SystemVerilog RTL, one module per file; top `atrato_chip`, core `atrato_core`, clock gate `atrato_clock_gate` |
 | tb/ | self-checking chip testbench, which also takes a 10-lane core with `WIDE_CORE` defined, and the bench's SRAM models |
 | model/ | bit-exact reference model, its tests and the case generator |
-| tests/cases/ | generated bench cases and their generators, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) with the repairs of releases 2.1 and 2.2 (`tests/cases/lockstep_repairs.patch`) |
+| tests/cases/ | generated bench cases and their generators, the checks' bad inputs, the lockstep rules and faults, and the release 1.2 RTL that the lockstep check runs beside `rtl/` (`tests/cases/lockstep_reference`, generated by `make lockstep-reference`) with the repairs of releases 2.1 to 2.3 (`tests/cases/lockstep_repairs.patch`) |
 | formal/ | the proof of the `irq` register |
 | constraints/ | SDC by mode |
 | flow/ | floorplan, pad ring, power grid, scan, clock gate placement and layout scripts |
@@ -333,7 +342,7 @@ with the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
 `make handoff` builds the hand-off views into `build/handoff/`, `make
 virus-vectors` the virus vectors of the final netlist, `make
 mutants-second-draw` the mutant check on the draw of `--seed 2`, `make
-drc-extra` the kit's extra DRC rules (over an hour), `make
+drc-extra` the kit's extra DRC rules (about 35 minutes), `make
 capacitance-margin` the timing with every capacitance 10% and 20% higher,
 and `make
 power-baseline` the power of the busy virus window and of the idle stream
