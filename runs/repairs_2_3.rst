@@ -13,11 +13,12 @@ measured lane of the mask, in one new layout (run record "Layout of release
 Fault and tests
 ---------------
 
-Each test failed on the RTL of commit 6d3d2cf and passes on the RTL of
+Both runs below failed on the RTL of commit 6d3d2cf and pass on the RTL of
 commit fcdc58d and later. The streams end at sample 282 with a near copy (D
 above 0, no exact lane), the copy lane's threshold is its D, and the number
 in each name is the copy's lane. Each case is run with the two queries in
-both lane orders.
+both lane orders, and in each case the order with the copy on the upper
+lane is the one that failed.
 
 .. list-table::
    :header-rows: 1
