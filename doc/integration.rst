@@ -79,8 +79,8 @@ Supplies
      - 1.2 V
      - 1.08 V at 125 C (slow), 1.32 V at -40 C (fast)
      - 6 + 6, two of each on the west, north and east edges
-     - 76.2 mA a rail, 9.12 to 18.80 mA a pad
-     - 95.2 mA a rail, 11.40 to 23.50 mA a pad
+     - 77.1 mA a rail, 9.24 to 18.24 mA a pad
+     - 96.4 mA a rail, 11.55 to 22.80 mA a pad
    * - IOVDD, IOVSS (pad ring)
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
@@ -111,52 +111,52 @@ limits are given in run record "IR drop hot spots", section Supply currents.
      - mA at 1.25 times
    * - ``u_pad_vdd_0``
      - west
-     - 9.72
-     - 12.15
+     - 9.78
+     - 12.22
    * - ``u_pad_vdd_1``
      - west
-     - 9.12
-     - 11.40
+     - 9.24
+     - 11.55
    * - ``u_pad_vdd_2``
      - north
-     - 14.82
-     - 18.52
+     - 15.07
+     - 18.84
    * - ``u_pad_vdd_3``
      - north
-     - 16.93
-     - 21.16
+     - 17.42
+     - 21.78
    * - ``u_pad_vdd_4``
      - east
-     - 13.52
-     - 16.90
+     - 13.16
+     - 16.45
    * - ``u_pad_vdd_5``
      - east
-     - 12.08
-     - 15.10
+     - 12.42
+     - 15.53
    * - ``u_pad_vss_0``
      - west
-     - 16.10
-     - 20.13
+     - 16.20
+     - 20.25
    * - ``u_pad_vss_1``
      - west
-     - 9.90
-     - 12.37
+     - 10.06
+     - 12.58
    * - ``u_pad_vss_2``
      - north
-     - 10.64
-     - 13.30
+     - 10.90
+     - 13.62
    * - ``u_pad_vss_3``
      - north
-     - 10.29
-     - 12.86
+     - 10.72
+     - 13.40
    * - ``u_pad_vss_4``
      - east
-     - 18.80
-     - 23.50
+     - 18.24
+     - 22.80
    * - ``u_pad_vss_5``
      - east
-     - 10.46
-     - 13.07
+     - 10.97
+     - 13.71
 
 The kit's documents give no current limit for the pad cells or the bond
 pads, so these figures are not judged. Every branch of the grid that the
@@ -283,30 +283,30 @@ fast corner, which is the same in both modes.
      - valid at most 13 ns after the rising ``if_clk`` edge and held at
        least 2 ns after it
      - capture on the next rising ``if_clk`` edge
-     - setup +14.43 ns, hold +2.09 ns
+     - setup +14.52 ns, hold +2.06 ns
    * - ``res_data``, ``res_valid``
      - capture on the next rising ``if_clk`` edge
      - valid at most 12 ns after the launching edge, into 10 pF
-     - setup +3.03 ns, hold +2.77 ns
+     - setup +3.22 ns, hold +2.69 ns
    * - ``spi_mosi``, ``spi_csn``
      - SPI mode 0 at up to 20 MHz with a 50% duty cycle, changed no earlier
        than the falling ``spi_sck`` edge and valid at most 20 ns after it
      - capture on the next rising ``spi_sck`` edge
-     - at the worst corner: ``spi_mosi`` setup +5.20 ns (fast) and hold
-       above +22.7 ns, ``spi_csn`` recovery +4.67 ns (slow) and removal
-       above +23.9 ns
+     - at the worst corner: ``spi_mosi`` setup +5.18 ns (fast), its hold
+       not among the worst paths that sign-off lists (above +2.2 ns),
+       ``spi_csn`` recovery +4.94 ns (fast) and removal +23.59 ns (slow)
    * - ``spi_miso``
      - capture on the next rising ``spi_sck`` edge
      - valid within the 20 ns output delay
-     - setup +20.72 ns, hold +2.96 ns
+     - setup +20.58 ns, hold +2.90 ns
    * - ``irq``, ``bist_done``, ``bist_fail``
      - read as levels
      - at most 7.5 ns from the register beside the pad
-     - +1.99 ns (``bist_fail[2]``)
+     - +1.70 ns (``bist_fail[0]``)
    * - ``rst_n``, ``bist_en``
      - levels with no clock relation
      - at most 7.5 ns to the first synchronizer stage
-     - +5.89 ns (``bist_en``), +5.29 ns (``rst_n``)
+     - +5.91 ns (``bist_en``), +5.20 ns (``rst_n``)
    * - ``test_mode``, ``scan_en``
      - tied or driven low in operation
      -
@@ -320,17 +320,17 @@ The worst path of the sign-off run is ``res_data[7]`` at the slow corner:
 =============================================== ======
 stage                                           ns
 =============================================== ======
-``if_clk`` pad, root delay and tree to register 3.11
-register clock to output                        0.34
-scan output mux and buffer to the pad           0.70
-``sg13g2_IOPadOut16mA`` into 10 pF              4.58
-clock to output at the pin                      8.73
+``if_clk`` pad, root delay and tree to register 2.92
+register clock to output                        0.38
+scan output mux and buffers to the pad          0.73
+``sg13g2_IOPadOut16mA`` into 10 pF              4.50
+clock to output at the pin                      8.53
 =============================================== ======
 
-Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.03 ns. The
+Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.22 ns. The
 ``if_clk`` tree is held within 0.15 ns of the ``clk`` register median for
 shift mode, and its root delay chain is most of the first row. At the fast
-corner the output hold slack against a 0 ns minimum output delay is +2.77
+corner the output hold slack against a 0 ns minimum output delay is +2.69
 ns, so the bus changes no earlier than about 2.7 ns after the edge.
 
 Firmware
@@ -472,7 +472,7 @@ the envelope SRAM of lane pair 2 raised exactly ``bist_fail[5]`` on both.
 Scan
 ~~~~
 
-The layout has 8,176 scan flip-flops in eight chains. Chain k is driven on
+The layout has 8,190 scan flip-flops in eight chains. Chain k is driven on
 ``smp_data[k]`` and observed on ``res_data[k]``, where ``test_mode`` selects
 the scan output through a mux beside each result pad. Chain 7 passes from
 ``clk`` to ``if_clk`` and on to ``spi_sck``, with a lockup latch at each
@@ -481,8 +481,9 @@ change. The latches add no shift cycle, and no chain inverts its data.
 ======= ================ ================= ========== ===============
 chain   scan in          scan out          flip-flops lockup latches
 ======= ================ ================= ========== ===============
-0 to 6  ``smp_data[k]``  ``res_data[k]``   1,022 each 0
-7       ``smp_data[7]``  ``res_data[7]``   1,022      2
+0 to 5  ``smp_data[k]``  ``res_data[k]``   1,024 each 0
+6       ``smp_data[6]``  ``res_data[6]``   1,023      0
+7       ``smp_data[7]``  ``res_data[7]``   1,023      2
 ======= ================ ================= ========== ===============
 
 The lengths are those that the chain trace of the sign-off run read from the
