@@ -11,7 +11,7 @@ INF = (1 << 24) - 1
 SWEEP_CYCLES = WINDOW * COLUMNS
 EARLY_ELEMENTS = 124        # elements in a screen lane's bound at its pass's last element
 DIAGONAL_SHIFT = 7          # |c - q| >> 7 is 0 exactly where the cell cost is 0
-DIAGONAL_LIMIT = 127        # a lane's diagonal distance saturates here in the candidate queue
+NO_DISTANCE = 0xFFFF        # diagonal distance of a window with no measured lane; a sum is at most 128 x 511
 Z_MIN = -32768
 Z_MAX = 32767
 
@@ -347,9 +347,9 @@ class Selector:
     window is written into the queue at slot_offset cycles after the verdict
     of the window before it. A pass spans the pass_span cycles before its
     verdict. With results, survivors of equal key are told apart, in a pass
-    with the DTW lanes idle throughout, by the smallest diagonal distance,
-    saturated at DIAGONAL_LIMIT, over the lanes of the mask alive at the end
-    of the pass before. A window replaces the held one if its distance is
+    with the DTW lanes idle throughout, by the smallest diagonal distance
+    over the lanes of the mask alive at the end of the pass before
+    (NO_DISTANCE where there is none). A window replaces the held one if its distance is
     smaller and either it is 0 or every lane of the mask was measured for
     the held window.
     """
@@ -419,11 +419,11 @@ class Selector:
 
     @staticmethod
     def _measure(distances, mask, lanes):
-        """(smallest saturated distance over the measured lanes of the mask, every lane of it measured)."""
+        """(smallest distance over the measured lanes of the mask, every lane of it measured)."""
         if distances is None or lanes is None:
-            return DIAGONAL_LIMIT, False
-        measured = [min(distances[lane], DIAGONAL_LIMIT) for lane in range(len(distances)) if (mask & lanes) >> lane & 1]
-        return min(measured, default=DIAGONAL_LIMIT), mask & ~lanes == 0
+            return NO_DISTANCE, False
+        measured = [distances[lane] for lane in range(len(distances)) if (mask & lanes) >> lane & 1]
+        return min(measured, default=NO_DISTANCE), mask & ~lanes == 0
 
     def verdict(self, n, mask, key, bank=0, screened=False, early=0):
         cycle = n * self.period
@@ -434,7 +434,7 @@ class Selector:
         free = self._slots_used() < 2
         distances = self._pass_distances(n, bank, cycle) if screened else None
         self._advance(cycle)
-        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": DIAGONAL_LIMIT, "complete": False}
+        window = {"n": n, "mask": mask, "key": key, "bank": bank, "distance": NO_DISTANCE, "complete": False}
         if not self._busy():
             self._idle_verdict(window, cycle, free, distances)
         elif mask:

@@ -343,11 +343,16 @@ def test_the_smallest_distance_over_the_mask_decides():
     assert swept == [11]
 
 
-def test_distances_saturate():
-    swept, _ = run_ties({10: [170], 11: [140], 12: [am.DIAGONAL_LIMIT]})
-    assert swept == [10]
-    swept, _ = run_ties({10: [170], 11: [am.DIAGONAL_LIMIT - 1]})
+def test_distances_keep_their_order_over_their_whole_range():
+    # sums of 127 and more still decide, up to the largest a window can give
+    largest = am.WINDOW * ((1 << 16) - 1 >> am.DIAGONAL_SHIFT)
+    assert largest == 65408 < am.NO_DISTANCE
+    swept, _ = run_ties({10: [312], 11: [167], 12: [128], 13: [140]})
+    assert swept == [12]
+    swept, _ = run_ties({10: [largest], 11: [largest - 1]})
     assert swept == [11]
+    swept, _ = run_ties({10: [170], 11: [170]})
+    assert swept == [10]
 
 
 def test_a_lane_alive_outside_the_mask_is_not_measured():

@@ -451,9 +451,9 @@ module atrato_queue #(
     // back. A sum counts only if the DTW lanes stay idle through the pass. The pairs read the query at stage 0
     // and the sums run at stage 4, so the lanes and the previous slot are carried along in copies that each
     // hold until the next pass has passed that stage.
-    // Each sum saturates at 127, since the choice matters only between windows close to a stored query.
+    // A sum is at most 128 x 511 = 65,408, so 16 bits hold it exactly, and 65,535 stands for no sum.
     localparam int DIAGONAL_SHIFT = 7;
-    localparam int DIAGONAL_BITS = 7;
+    localparam int DIAGONAL_BITS = 16;
     localparam logic [DIAGONAL_BITS-1:0] DIAGONAL_LIMIT = '1;
 
     logic                       lanes_active;
@@ -486,12 +486,10 @@ module atrato_queue #(
         logic [16:0]            difference;
         logic [8:0]             folded;
         logic                   carry;
-        logic [DIAGONAL_BITS:0] total;
         difference = {c[15], c} - {q[15], q};
         folded     = difference[16] ? ~difference[15:7] : difference[15:7];
         carry      = difference[16] && (c[6:0] == q[6:0]);
-        total      = {1'b0, sum} + {1'b0, folded[DIAGONAL_BITS-1:0]} + (DIAGONAL_BITS + 1)'(carry);
-        return ((folded[8:DIAGONAL_BITS] != '0) || total[DIAGONAL_BITS]) ? DIAGONAL_LIMIT : total[DIAGONAL_BITS-1:0];
+        return sum + DIAGONAL_BITS'(folded) + DIAGONAL_BITS'(carry);
     endfunction
 
     // smallest sum of the lanes given, the limit where none is
