@@ -21,7 +21,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(BUILD) FLOW_BUILD=$(BUILD) NUM_CORES=8 LOCAL_FIXES="$(LOCAL_FIXES)" $(if $(OR_SEED),OR_SEED=$(OR_SEED)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_SCRIPTS = flow/util.tcl flow/pad_order.txt flow/die_area.tcl flow/pad_ring.tcl flow/scan_replace.tcl
+FLOORPLAN_SCRIPTS = flow/util.tcl flow/pad_order.txt flow/die_area.tcl flow/pad_ring.tcl flow/after_floorplan.tcl flow/scan_replace.tcl \
+	flow/tie_share.tcl
 MACRO_SCRIPTS = flow/macro_place.tcl flow/util.tcl
 PDN_SCRIPTS = flow/pdn.tcl flow/after_pdn.tcl flow/pad_straps.tcl
 GLOBAL_PLACE_SCRIPTS = flow/util.tcl flow/fastroute.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/gate_place.tcl \

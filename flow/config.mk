@@ -28,7 +28,7 @@ export PRE_FLOORPLAN_TCL = flow/die_area.tcl
 # Buffers from synthesis go before the floorplan, so the core is sized on logic alone; placement buffers anew.
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = flow/pad_ring.tcl
-export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export POST_FLOORPLAN_TCL = flow/after_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 # The stock macro halo would cover the pin bands that the macro script keeps for interface registers.
 export MACRO_PLACE_HALO = 0 0

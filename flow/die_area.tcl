@@ -27,7 +27,7 @@ set die_width [expr {2 * $ring_depth + [side_length [dict get $sides south] $::e
 
 # Flip-flops are counted at the size of their scan twins, which replace them before placement, and buffers not
 # at all, since the floorplan removes them. A tie cell counts once for each pin it ties, because the floorplan
-# gives every such pin a tie of its own.
+# gives every such pin a tie of its own, but once for each group of the reset pins that share one.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $copies * [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
 }
+
+set shared_pins 0
+set groups [tied_reset_groups $block]
+foreach group $groups { incr shared_pins [llength $group] }
+set tie [[ord::get_db] findMaster sg13g2_tiehi]
+set cell_area [expr {$cell_area - ($shared_pins - [llength $groups]) * [$tie getWidth] * double([$tie getHeight]) / $dbu / $dbu}]
 
 set site_width 0.48
 set row_height 3.78

@@ -130,3 +130,40 @@ proc macro_channels {block} {
     }
     return $channels
 }
+
+# SHARED TIES
+# Reset pins of flip-flops without a reset, tied high, in name order within each clock net and in groups of at most
+# eight, the fanout limit of the library, so that the bits of one register share a tie. Returns the groups, each
+# a list of RESET_B ITerms.
+set ::tie_group_size 8
+
+proc tied_reset_groups {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?dfrbpq?_\d$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set reset [$inst findITerm RESET_B]
+        set net [$reset getNet]
+        if {$net eq "NULL"} continue
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tied [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"}]
+            }
+        }
+        if {!$tied} continue
+        set clock [[$inst findITerm CLK] getNet]
+        set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+        dict lappend pins $clock_name [list [$inst getName] $reset]
+    }
+    set groups {}
+    foreach clock_name [lsort [dict keys $pins]] {
+        set members {}
+        foreach entry [lsort -dictionary -index 0 [dict get $pins $clock_name]] {
+            lappend members [lindex $entry 1]
+        }
+        for {set first 0} {$first < [llength $members]} {incr first $::tie_group_size} {
+            lappend groups [lrange $members $first [expr {$first + $::tie_group_size - 1}]]
+        }
+    }
+    return $groups
+}

@@ -1,0 +1,2 @@
+source flow/scan_replace.tcl
+source flow/tie_share.tcl
