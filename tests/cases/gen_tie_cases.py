@@ -22,6 +22,7 @@ FAST_PERCENT = 2
 WIDE_NOISE = 60             # noise on the raw samples of the noisy copy
 WALK_SCALE = 1200           # raw samples per standard deviation of the walk
 WALK_NOISE = 40             # noise on the raw samples of its copy on lane 8
+SATURATION_2_3 = 127        # a lane's diagonal sum saturated here in the queue of release 2.3
 
 
 # THE TIE-BREAK OF RELEASE 2.2
@@ -338,7 +339,7 @@ class StoredDistanceLost(am.Selector):
     def _idle_verdict(self, window, cycle, free, distances):
         super()._idle_verdict(window, cycle, free, distances)
         if self.held is not None:
-            self.held["distance"], self.held["complete"] = am.DIAGONAL_LIMIT, False
+            self.held["distance"], self.held["complete"] = am.NO_DISTANCE, False
 
 
 def make_shared_exact(folder):
@@ -479,7 +480,7 @@ def make_held_kept(folder):
     # bound 0 on the whole run, the first window closest on the diagonal, then the fifth, then the third
     def miss(samples):
         z = am.normalize_stream(samples)[0][rows]
-        sums = [min(int(v), am.DIAGONAL_LIMIT) for v in am.diagonal_distance_batch(z, query)]
+        sums = [min(int(v), SATURATION_2_3) for v in am.diagonal_distance_batch(z, query)]
         first, second, third, fourth, fifth = sums
         return (10 * int(am.lower_bound_batch(z, upper, lower).sum()) + outside(first, 70, 85)
                 + max(0, first + 1 - min(second, fourth)) + outside(fifth, first + 8, 115)
@@ -533,7 +534,7 @@ def make_held_kept(folder):
             continue
         sums = [int(r.diagonal[0, k, 0]) for k in picks]
         print("held_kept: run {} to {}, diagonal distances {} (sums {}), D {}, threshold {}".format(
-            run[0], run[-1], [min(v, am.DIAGONAL_LIMIT) for v in sums], sums,
+            run[0], run[-1], [min(v, SATURATION_2_3) for v in sums], sums,
             [int(r.distance[0, k, 0]) for k in picks], int(queries.threshold[0, 0])))
         case.records = records
         case.params = [len(samples), run[0], selector.drops, len(swept), 0, run[0], run[-1], 0]
@@ -786,7 +787,7 @@ def near_case(name, samples, bank, copy_lane, copy_query, other_lane, other_quer
         return None
     if any(r.diagonal[bank, r.index(TIE_END), lane] == 0 for lane in (copy_lane, other_lane)):
         return None
-    if r.diagonal[bank, r.index(TIE_END), copy_lane] >= am.DIAGONAL_LIMIT:
+    if r.diagonal[bank, r.index(TIE_END), copy_lane] >= SATURATION_2_3:
         return None
     live = ~r.flat
     live[r.index(TIE_END)] = False
@@ -869,7 +870,7 @@ def make_near(folder, plans, seeds):
         for case in (high, low):
             largest = max(largest, diagonal_report(case))
             case.write(folder)
-    print("largest diagonal distance above: {} (the queue saturates at {})".format(largest, am.DIAGONAL_LIMIT))
+    print("largest diagonal distance above: {} (release 2.3 saturated at {})".format(largest, SATURATION_2_3))
 
 
 def make_shared_near(folder):
