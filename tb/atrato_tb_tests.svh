@@ -1761,14 +1761,24 @@
     // and 2 is alive at the end of every pass of the run but in no mask.
     // They start again from cleared memories, so that pair 2 is zero and
     // each loads pairs 0 and 1 alone.
+    // The sum streams go first there. Each ends at sample 282 with a noisy
+    // copy on the lane that its name gives (3 in bank 1, 5 in bank 0), whose
+    // diagonal sum and those of the windows of equal key held before it are
+    // all 127 or more, so only sums that do not saturate pick the copy.
+    // Each loads its own pair, and pair 2 of bank 1 stays zero.
     task automatic test_shared_mask();
         string streams[3] = '{"shared_mask", "shared_mask_after", "shared_mask_bank"};
+        string sums[2] = '{"shared_sum3", "shared_sum5"};
         string near[4] = '{"shared_near2", "shared_near1", "shared_alive2", "shared_alive0"};
         tie_start(12000.0);
         tie_stream("shared_mask_exact", 2, 2);
         foreach (streams[i]) tie_stream(streams[i], 1, 2);
         tie_stream("shared_mask_lanes", 0, 2);
-        tie_start(10000.0);
+        tie_start(12000.0);
+        foreach (sums[i]) begin
+            load_case(sums[i]);
+            tie_stream(sums[i], int'(params[7]) / 2, int'(params[7]) / 2);
+        end
         foreach (near[i]) tie_stream(near[i], 0, 1);
     endtask
 
@@ -1778,13 +1788,16 @@
     // run is exact, and the diagonal distance of lane 8 or 9 picks a window
     // after the run's first. wide_fast8 does the same on a random walk fed 2%
     // fast, the rate its ninth parameter gives (0 in the others).
+    // In wide_sum8 (bank 0) and wide_sum9 (bank 1) the copy is noisy enough
+    // that its diagonal sum and those of the windows of equal key held
+    // before it are all 127 or more.
     // The near streams are those of the chip on lanes 7 and 8 in bank 0 and
     // on lanes 6 and 9 in bank 1, the copy on the lane that their name gives
     // and the other lane in the tenth parameter. They run last, because they
     // load pair 3, which the others leave at zero.
     task automatic test_wide_tie();
-        string streams[6] = '{"wide_lane8", "wide_lane9", "wide_before", "wide_distance8", "wide_distance9",
-                              "wide_fast8"};
+        string streams[8] = '{"wide_lane8", "wide_lane9", "wide_before", "wide_distance8", "wide_distance9",
+                              "wide_fast8", "wide_sum8", "wide_sum9"};
         string near[4] = '{"wide_near8", "wide_near7", "wide_alive9", "wide_alive6"};
         tie_start(18000.0);
         foreach (streams[i]) begin
