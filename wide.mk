@@ -1,5 +1,5 @@
 # WIDE CORE: the bench's tie-break test on a core of 10 lanes
-# The cases come from tests/cases/gen_tie_cases.py. WIDE_RTL names another RTL folder to run.
+# The cases come from tests/cases/gen_tie_cases.py and gen_sum_cases.py. WIDE_RTL names another RTL folder to run.
 WIDE_RTL ?= rtl
 
 .PHONY: test-wide-core
