@@ -70,11 +70,14 @@ last column names the bench run or sign-off check that covers it.
        ties at 0 for every window whose shift the envelope covers, so
        survivors of equal key are told apart by the smallest diagonal
        distance over the lanes of the pass mask, each measured while the
-       lane is alive, so that no lane's query decides alone.
+       lane is alive, so that no lane's query decides alone. The sums are
+       exact over their whole range, so a noisy copy far from its query
+       still beats the windows of its run.
      - bench ``match``; ``exact_copy`` (windows of equal bound before, after
        and on both sides of the copy), ``held_distance``, ``shared_mask``
        (exact and near copies on either lane of a mask of two, and beside a
-       lower lane alive outside the mask, in both lane orders);
+       lower lane alive outside the mask, in both lane orders, and noisy
+       copies whose sums are all 127 or more in both banks);
        ``make test-wide-core`` (the same on lanes 6 to 9 of a 10-lane core)
    * - 8
      - Status outputs under ``set_max_delay 7.5`` with clock latency took

@@ -28,29 +28,32 @@ the floorplan removes them and placement buffers anew:
   rows of 3.78 um, but no more rows than the specification's die area
   (5,592,000 um2, the outline of the RTL freeze) allows.
 
-A tie cell counts once for each pin it ties, because the floorplan gives every
-such pin a tie of its own. That matters here, since every flip-flop without a
-reset takes a tie on its ``RESET_B``.
+Every flip-flop without a reset takes a tie on its ``RESET_B``. The
+floorplan's tie repair gives each tied pin a cell of its own, and
+``flow/tie_share.tcl`` then joins the reset pins of each clock net, in name
+order, eight to a tie (the fanout limit of the library), so that the bits of
+one register share one. The count does the same: a tie counts once for each
+pin it ties, and once for each group of eight reset pins.
 
-For the synthesized netlist of release 2.3 the floorplan counts 0.823 mm2
-of cells, with flip-flops at their scan size, ties counted per pin and no
-buffers, and 0.543 mm2 of macros. At 52% the core would need 1.366 / 0.52 =
-2.627 mm2, or 1,251.1 um of height, which rounded up to 331 rows makes a die
-of 2,840 x 1,992 um, past the outline. The core therefore keeps the 325 rows
+For the synthesized netlist of release 2.4 the floorplan counts 0.803 mm2
+of cells, with flip-flops at their scan size, shared ties and no buffers,
+and 0.543 mm2 of macros. At 52% the core would need 1.346 / 0.52 = 2.589
+mm2, or 1,233.4 um of height, which rounded up to 327 rows makes a die of
+2,840 x 1,977 um, past the outline. The core therefore keeps the 325 rows
 (1,228.5 um) that fit. It starts 370.44 um from each die edge, on the row
 grid, so the die is 2,840 x 1,969 um (5,591,960 um2, within the outline by
-40 um2), and the utilization at the floorplan is 52.95%. The utilization
+40 um2), and the utilization at the floorplan is 52.20%. The utilization
 check allows 52 +/- 1% at the floorplan.
 
 Release 2.0 replaced the hold multiplexers of most enabled registers by the
 clock gates that already open on their loads, so its cells counted 0.780
 mm2 in 321 rows (a die of 2,840 x 1,954 um). Release 2.1 added the diagonal
 distance of the candidate queue (about 0.017 mm2 of cells), which brought
-the core back to the 325 rows of releases 1.0 to 1.2 at 51.97%. Release 2.2
-adds the exact-lane check on every lane (0.024 mm2 of cells, 119 registers),
-which the outline holds only at a higher utilization. Release 2.3 replaces
-that check and the one-lane distance by saturating sums on every lane, 0.001
-mm2 more. A further 0.001 mm2 of cells would take the floorplan past 53%.
+the core back to the 325 rows of releases 1.0 to 1.2 at 51.97%. Releases
+2.2 and 2.3 added 0.025 mm2 more, and 2.3 stood at 52.95% with a tie on
+every reset pin. Release 2.4 widens the diagonal sums to 16 bits (0.021 mm2
+of cells, 144 registers) and shares the reset ties, which takes 5,736 tie
+cells (0.042 mm2) out of the count.
 
 Macro placement
 ---------------

@@ -414,7 +414,7 @@ alive at the end of a pass when ``CTRL.prune`` is 0 or the same sum over
 elements 0 to 123 alone is at most ``THRESH[bank][q]``.
 
 Diagonal distance. For a window c and the query q of lane q in the pass's
-bank, E_q(c) = min(127, sum over i of (\|c_i - q_i\| >> 7)). It is 0 exactly
+bank, E_q(c) = sum over i of (\|c_i - q_i\| >> 7), at most 65,408. It is 0 exactly
 when every cost(i, i) is 0, so that D(127, 127) is 0 on lane q. It breaks
 ties between equal keys.
 
@@ -460,7 +460,7 @@ is swept, from its start to its verdict. Such a pass measures its own
 window and the window of the pass before, if that pass found a slot. Every
 lane alive at the end of the pass before is measured, and a window's
 diagonal distance is the smallest E_q over the measured lanes q of its pass
-mask, or 127 where none of them was measured. The lane a query is loaded on
+mask, or 65,535 where none of them was measured. The lane a query is loaded on
 therefore does not decide which window of a run is kept.
 
 The held window keeps the distance last measured for it, and whether that

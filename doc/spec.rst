@@ -280,9 +280,10 @@ keys are therefore told apart by the diagonal distance over the lanes of the
 pass mask, and only in a pass during which the DTW lanes stay idle, where
 the query port and port B are free. Every lane in ``verdict_early`` of the
 pass before is summed, and a window's distance is the smallest sum over the
-summed lanes of its mask. Each lane's sum saturates at 127, since the choice
-matters only between windows close to a stored query, and a sum of 0 means
-D = 0 on that lane.
+summed lanes of its mask. Each lane's sum is exact over its whole range (at
+most 128 x 511 = 65,408, in 16 bits), so the window with the smaller sum is
+kept however far both are from the query, and a sum of 0 means D = 0 on that
+lane.
 
 The lanes are summed as follows:
 
@@ -292,18 +293,17 @@ The lanes are summed as follows:
   three cycles later on ``diag_query``, 16 bits a lane, with the lanes not
   asked for at 0 (``diag_take``). The queue keeps q_i of every lane.
 - At stage 1 port B reads position i of the slot of the pass before.
-- At stage 4 every lane adds \|z_i - q_i\| >> 7 to two 7-bit sums, for the
-  pass's window and for the window of the pass before, each held at 127 once
-  it gets there. In a pass that reads no query the sums see 0 in place of
-  z_i and port B's data, so that they do not toggle with the pass or with
-  the sweeps' reads.
+- At stage 4 every lane adds \|z_i - q_i\| >> 7 to two 16-bit sums, for the
+  pass's window and for the window of the pass before. In a pass that reads
+  no query the sums see 0 in place of z_i and port B's data, so that they do
+  not toggle with the pass or with the sweeps' reads.
 - The lanes, the slot of the pass before and the idle flag move along in
   copies that each hold until the next pass has passed their stage, and the
   sums hold until the verdict, which comes three cycles after stage 4 of
   element 127. One cycle before it the sums meet the pass mask: each
   window's distance is the smallest sum over the summed lanes of the mask
-  (127 where none was summed), and the window is complete when every lane of
-  its mask was summed.
+  (65,535 where none was summed), and the window is complete when every lane
+  of its mask was summed.
 - Each slot keeps its window's distance and complete flag. At a verdict the
   held window's are the ones just read back if it is the window of the pass
   before, else the stored ones.

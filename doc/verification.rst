@@ -224,7 +224,12 @@ changed and the cases are generated again.
        in ``shared_alive2`` and ``shared_alive0`` the other of lanes 0 and 2
        is alive at the end of every pass of the run but in no mask. Each
        pair is one case with the two queries in both lane orders, and the
-       copy's record must come in both.
+       copy's record must come in both. Ahead of them ``shared_sum3`` (lane
+       3, bank 1) and ``shared_sum5`` (lane 5, bank 0) end at sample 282
+       with a noisy copy whose every \|c_i - q_i\| is 128 or more, so that
+       its diagonal sum and those of the windows of equal key held before
+       it are all 127 or more. The copy's sum is the smallest of them (128
+       against 129 in ``shared_sum3``), and its record must come.
      - 12, 7
    * - ``overflow``
      - Samples 1.5% above 1 MS/s with every window surviving: no overrun,
@@ -282,7 +287,8 @@ changed and the cases are generated again.
        window that the model picks. Then the near copies of ``shared_mask``
        on lanes 8 and 7 (``wide_near8``, ``wide_near7``, bank 0) and 9 and
        6 (``wide_alive9``, ``wide_alive6``, bank 1), each case in both lane
-       orders.
+       orders, and noisy copies whose diagonal sums are all 127 or more on
+       lane 8 (``wide_sum8``, bank 0) and lane 9 (``wide_sum9``, bank 1).
      - 7
    * - pytest
      - Model arithmetic by hand, saturation, bound below distance (pruning
@@ -791,9 +797,10 @@ Not covered
 - Which records a full reporter drops (those it holds or the next
   candidate's) is not settled by the specification, so the bench checks only
   that received records plus REC_DROPS equal the records made.
-- The tie-break's streams separate the copy from the other windows of its
-  run by a wide margin, so equal diagonal distances of two windows are not
-  aimed at.
+- Equal diagonal distances of two windows of a run are not aimed at. The
+  closest margin aimed at is one (the copy's sum of 128 against 129 in
+  ``shared_sum3``), and the largest sum in these runs is 553, far
+  below 65,408.
 - A lane that is not alive at the end of the pass before is not measured.
   Within a run of one mask every lane of the mask is alive at the end of
   the pass before, since the mask of a window lies inside its lanes alive
