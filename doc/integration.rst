@@ -3,12 +3,12 @@ Atrato-DTW integration notes
 
 Atrato-DTW is a complete die in IHP SG13G2. It contains the matcher core
 with six lanes, 8 SRAM macros and a ring of 64 pads, and it is delivered as
-one flat layout with its seal ring and metal fill. The die of release 2.3 is
-2,840 x 1,969 um, as are those of releases 2.1, 2.2 and 1.0 to 1.2, and release
+one flat layout with its seal ring and metal fill. The die of release 2.4 is
+2,840 x 1,969 um, as are those of releases 2.1 to 2.3 and 1.0 to 1.2, and release
 2.0 measures 2,840 x 1,954 um, with the same pads in the same order.
 
-Release 2.3 is signed off. The measured figures in these notes come from
-its release build (clean clone of commit 28e47a7, SIGNOFF PASS and a passing
+Release 2.4 is signed off. The measured figures in these notes come from
+its release build (clean clone of commit @REL@, SIGNOFF PASS and a passing
 ``--release`` run); release 1.2 figures are marked as such. A figure from the plan is called an estimate. The behaviour at the pins and the
 register map are given in "Atrato-DTW interface". This note covers what the
 board, the tester and the integrator of the die need.
@@ -79,8 +79,8 @@ Supplies
      - 1.2 V
      - 1.08 V at 125 C (slow), 1.32 V at -40 C (fast)
      - 6 + 6, two of each on the west, north and east edges
-     - 77.1 mA a rail, 9.24 to 18.24 mA a pad
-     - 96.4 mA a rail, 11.55 to 22.80 mA a pad
+     - 77.0 mA a rail, 9.17 to 18.12 mA a pad
+     - 96.3 mA a rail, 11.46 to 22.65 mA a pad
    * - IOVDD, IOVSS (pad ring)
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
@@ -88,13 +88,13 @@ Supplies
      - not analysed
      - not analysed
 
-The figures are those of release 2.3. Its sign-off run computed 93.2 mW for
+The figures are those of release 2.4. Its sign-off run computed 93.1 mW for
 the power workload, the busy window of the virus run in which every lane
 works, at the typical corner (1.2 V, 25 C). The SRAM macros draw 32.1 mW of
-it, the clock network 15.4 mW and the pad cells 0.71 mW. The IR analysis
-leaves out the pads' own power, so each core rail carries 92.5 / 1.2 = 77.1
-mA at that load, and 1.25 times that is 96.4 mA. An idle
-stream (every window pruned, no candidate) draws 55.4 mW by the project's
+it, the clock network 14.9 mW and the pad cells 0.72 mW. The IR analysis
+leaves out the pads' own power, so each core rail carries 92.4 / 1.2 = 77.0
+mA at that load, and 1.25 times that is 96.3 mA. An idle
+stream (every window pruned, no candidate) draws 55.1 mW by the project's
 own script, against 92.4 mW in release 1.2, because the clock gates stop the
 DTW lanes and the banks that load rarely. Releases 1.1 and 1.2 signed off 86.9 mW on the
 whole virus run; on its busy window they draw 107.7 mW (release notes,
@@ -111,52 +111,52 @@ limits are given in run record "IR drop hot spots", section Supply currents.
      - mA at 1.25 times
    * - ``u_pad_vdd_0``
      - west
-     - 9.78
-     - 12.22
+     - 9.59
+     - 11.99
    * - ``u_pad_vdd_1``
      - west
-     - 9.24
-     - 11.55
+     - 9.17
+     - 11.46
    * - ``u_pad_vdd_2``
      - north
-     - 15.07
-     - 18.84
+     - 15.15
+     - 18.94
    * - ``u_pad_vdd_3``
      - north
-     - 17.42
-     - 21.78
+     - 17.61
+     - 22.01
    * - ``u_pad_vdd_4``
      - east
-     - 13.16
-     - 16.45
+     - 13.10
+     - 16.38
    * - ``u_pad_vdd_5``
      - east
-     - 12.42
-     - 15.53
+     - 12.39
+     - 15.49
    * - ``u_pad_vss_0``
      - west
-     - 16.20
-     - 20.25
+     - 16.00
+     - 20.00
    * - ``u_pad_vss_1``
      - west
      - 10.06
      - 12.58
    * - ``u_pad_vss_2``
      - north
-     - 10.90
-     - 13.62
+     - 11.02
+     - 13.77
    * - ``u_pad_vss_3``
      - north
-     - 10.72
-     - 13.40
+     - 10.89
+     - 13.61
    * - ``u_pad_vss_4``
      - east
-     - 18.24
-     - 22.80
+     - 18.12
+     - 22.65
    * - ``u_pad_vss_5``
      - east
-     - 10.97
-     - 13.71
+     - 10.92
+     - 13.65
 
 The kit's documents give no current limit for the pad cells or the bond
 pads, so these figures are not judged. Every branch of the grid that the
@@ -164,16 +164,18 @@ report compares stays within the kit's DC current density limits.
 
 The plan estimated the virus at about 76 mW, most of it in the SRAMs, and
 the grid was sized from that estimate at floorplan. The busy window of
-release 2.3 draws 23% more, and the SRAMs a third of it.
+release 2.4 draws 23% more, and the SRAMs a third of it.
 
 No core supply pad sits on the south edge. The core is fed from the other
 three edges, and the south half of the core is the far end of the grid. The
 static IR drop limit is 2% of 1.2 V per rail at 1.25 times the virus power,
-which is 1.6% at the virus power. The sign-off run of release 2.3 found
-5.55 mV (0.46%) on VDD and 4.97 mV (0.41%) on VSS on the busy window, or
-0.58% and 0.52% at 1.25 times. The worst nodes of both rails lie in the
-logic at the centre of the core, beside the east edge of pair 2's query
-SRAM (``doc/figures/ir_vdd.png``, ``ir_vss.png``).
+which is 1.6% at the virus power. The sign-off run of release 2.4 found
+5.10 mV (0.43%) on VDD and 4.24 mV (0.35%) on VSS on the busy window, or
+0.53% and 0.44% at 1.25 times. The worst VDD node lies in the logic of that
+south half, about 160 um above the south edge of the core and below the
+west end of the queue RAM. The worst VSS node lies in the logic just north
+of pair 1's query SRAM, near its east end (``doc/figures/ir_vdd.png``,
+``ir_vss.png``).
 
 The I/O supply current depends on the board's loads and on how often the
 outputs switch, and it was not analysed. Every output is a 16 mA pad driving
@@ -204,8 +206,8 @@ Clocks
 The three functional clocks are asynchronous to each other and need no
 phase relation. The sample rate of 1 MS/s follows from ``smp_valid``, and
 the chip keeps up with a sample source up to 2% fast against ``clk``. At
-these periods the sign-off run met setup with +0.908 ns at the slow corner
-and hold with +0.059 ns at the fast corner.
+these periods the sign-off run met setup with +0.846 ns at the slow corner
+and hold with +0.022 ns at the fast corner.
 
 Reset and start-up
 ~~~~~~~~~~~~~~~~~~
@@ -283,30 +285,31 @@ fast corner, which is the same in both modes.
      - valid at most 13 ns after the rising ``if_clk`` edge and held at
        least 2 ns after it
      - capture on the next rising ``if_clk`` edge
-     - setup +14.52 ns, hold +2.06 ns
+     - setup +14.21 ns, hold +2.11 ns
    * - ``res_data``, ``res_valid``
      - capture on the next rising ``if_clk`` edge
      - valid at most 12 ns after the launching edge, into 10 pF
-     - setup +3.22 ns, hold +2.69 ns
+     - setup +2.76 ns, hold +2.91 ns
    * - ``spi_mosi``, ``spi_csn``
      - SPI mode 0 at up to 20 MHz with a 50% duty cycle, changed no earlier
        than the falling ``spi_sck`` edge and valid at most 20 ns after it
      - capture on the next rising ``spi_sck`` edge
-     - at the worst corner: ``spi_mosi`` setup +5.18 ns (fast), its hold
-       not among the worst paths that sign-off lists (above +2.2 ns),
-       ``spi_csn`` recovery +4.94 ns (fast) and removal +23.59 ns (slow)
+     - at the worst corner: ``spi_mosi`` setup +5.36 ns (fast), its hold
+       not among the worst paths that sign-off lists (above +2.3 ns, and
+       +22.33 ns at slow in a report from the port), ``spi_csn`` recovery
+       +4.97 ns (fast) and removal +23.38 ns (slow)
    * - ``spi_miso``
      - capture on the next rising ``spi_sck`` edge
      - valid within the 20 ns output delay
-     - setup +20.58 ns, hold +2.90 ns
+     - setup +21.10 ns, hold +2.92 ns
    * - ``irq``, ``bist_done``, ``bist_fail``
      - read as levels
      - at most 7.5 ns from the register beside the pad
-     - +1.70 ns (``bist_fail[0]``)
+     - +1.89 ns (``bist_fail[3]``)
    * - ``rst_n``, ``bist_en``
      - levels with no clock relation
      - at most 7.5 ns to the first synchronizer stage
-     - +5.91 ns (``bist_en``), +5.20 ns (``rst_n``)
+     - +5.88 ns (``bist_en``), +5.31 ns (``rst_n``)
    * - ``test_mode``, ``scan_en``
      - tied or driven low in operation
      -
@@ -315,23 +318,23 @@ fast corner, which is the same in both modes.
 The result bus has the least margin. The specification asks for at most
 12 ns from the rising ``if_clk`` edge at the pin to valid data at the pin,
 which is the 18.3 ns output delay of the constraints in a 30.3 ns period.
-The worst path of the sign-off run is ``res_data[7]`` at the slow corner:
+The worst path of the sign-off run is ``res_data[3]`` at the slow corner:
 
 =============================================== ======
 stage                                           ns
 =============================================== ======
-``if_clk`` pad, root delay and tree to register 2.92
-register clock to output                        0.38
-scan output mux and buffers to the pad          0.73
-``sg13g2_IOPadOut16mA`` into 10 pF              4.50
-clock to output at the pin                      8.53
+``if_clk`` pad, root delay and tree to register 3.36
+register clock to output                        0.42
+scan output mux and buffers to the pad          0.74
+``sg13g2_IOPadOut16mA`` into 10 pF              4.48
+clock to output at the pin                      8.99
 =============================================== ======
 
-Against 12 ns less the 0.25 ns clock uncertainty that leaves +3.22 ns. The
+Against 12 ns less the 0.25 ns clock uncertainty that leaves +2.76 ns. The
 ``if_clk`` tree is held within 0.15 ns of the ``clk`` register median for
-shift mode, and its root delay chain is most of the first row. At the fast
-corner the output hold slack against a 0 ns minimum output delay is +2.69
-ns, so the bus changes no earlier than about 2.7 ns after the edge.
+shift mode, and its root delay chain gives 1.57 ns of the first row. At the
+fast corner the output hold slack against a 0 ns minimum output delay is
++2.91 ns, so the bus changes no earlier than about 2.9 ns after the edge.
 
 Firmware
 --------
@@ -379,26 +382,28 @@ Firmware should follow these rules:
 
 In release 1.2, ``irq`` leaves its own register 2.24 ns inside its 7.5 ns
 bound at the slow corner (run record "ECO of release 1.2"). The board timing
-figures above are those of release 2.3.
+figures above are those of release 2.4.
 
 Firmware written for release 1.1 runs unchanged on release 1.2 as long as
 it writes 0 to ``CTRL`` bit 3, because with the bit at 0 every pin of
 release 1.2 behaves cycle for cycle as in release 1.1.
 
-Releases 2.0 to 2.3 need nothing from firmware. Their clock gates open and
+Releases 2.0 to 2.4 need nothing from firmware. Their clock gates open and
 close on the activity of their units (a sample arriving, a window screened,
 a candidate in flight, an SPI write, the self-test running), with no
-register or command of their own. Every pin of release 2.3 behaves cycle for
-cycle as in release 1.2 except where the repairs of 2.1 to 2.3 act:
+register or command of their own. Every pin of release 2.4 behaves cycle for
+cycle as in release 1.2 except where the repairs of 2.1 to 2.4 act:
 survivors of equal key in a run are told apart by the smallest diagonal
-distance over the lanes of the pass mask, bounds are compared only within
-one bank, a held window waits for a pass that started before ``CTRL.run``
-fell, and ``spi_miso`` is low from the fall of ``rst_n`` to the end of its
-frame. The lockstep check of the verification notes compares the chip
-register by register in every bench run with release 1.2 carrying the same
-repairs. Firmware for release 1.2 runs unchanged; where it relied on the
-first window of a run of equal keys, the reported end sample can now be
-another window of that run.
+distance over the lanes of the pass mask, taken on exact 16-bit diagonal
+sums, bounds are compared only within one bank, a held window waits for a
+pass that started before ``CTRL.run`` fell, and ``spi_miso`` is low from the
+fall of ``rst_n`` to the end of its frame. The lockstep check of the
+verification notes compares the chip register by register in every bench run
+with release 1.2 carrying the same repairs. Firmware for release 1.2 runs
+unchanged; where it relied on the first window of a run of equal keys, the
+reported end sample can now be another window of that run. A noisy copy
+whose diagonal sum is 127 or more is now reported where release 2.3 reported
+the first window of the run's key.
 
 Test
 ----
@@ -472,7 +477,7 @@ the envelope SRAM of lane pair 2 raised exactly ``bist_fail[5]`` on both.
 Scan
 ~~~~
 
-The layout has 8,190 scan flip-flops in eight chains. Chain k is driven on
+The layout has 8,334 scan flip-flops in eight chains. Chain k is driven on
 ``smp_data[k]`` and observed on ``res_data[k]``, where ``test_mode`` selects
 the scan output through a mux beside each result pad. Chain 7 passes from
 ``clk`` to ``if_clk`` and on to ``spi_sck``, with a lockup latch at each
@@ -481,9 +486,9 @@ change. The latches add no shift cycle, and no chain inverts its data.
 ======= ================ ================= ========== ===============
 chain   scan in          scan out          flip-flops lockup latches
 ======= ================ ================= ========== ===============
-0 to 5  ``smp_data[k]``  ``res_data[k]``   1,024 each 0
-6       ``smp_data[6]``  ``res_data[6]``   1,023      0
-7       ``smp_data[7]``  ``res_data[7]``   1,023      2
+0 to 5  ``smp_data[k]``  ``res_data[k]``   1,042 each 0
+6       ``smp_data[6]``  ``res_data[6]``   1,041      0
+7       ``smp_data[7]``  ``res_data[7]``   1,041      2
 ======= ================ ================= ========== ===============
 
 The lengths are those that the chain trace of the sign-off run read from the
@@ -505,8 +510,8 @@ To shift:
   ``smp_data[k]`` appears on ``res_data[k]`` after exactly the chain's
   length in scan clock cycles.
 
-The sign-off run of release 2.3 timed shift mode at all three corners, with
-setup slack of +1.322 ns at the slow corner and hold slack of +0.059 ns at
+The sign-off run of release 2.4 timed shift mode at all three corners, with
+setup slack of +1.889 ns at the slow corner and hold slack of +0.022 ns at
 the fast corner.
 Its own scan check shifted a random stream through every chain of the final
 netlist and compared every bit at the scan outputs.
@@ -535,8 +540,9 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
 design of the current build, without running the flow again, and reads each
 one back in the tool that a user would load it into. ``make virus-vectors``
-adds the virus activity to the same folder. For release 2.3 both ran on the
-build of the clean checkout of commit 28e47a7, for release 2.2 on that of
+adds the virus activity to the same folder. For release 2.4 both ran on the
+build of the clean checkout of commit @REL@, for release 2.3 on that of
+commit 28e47a7, for release 2.2 on that of
 commit d469db3, for release 2.1 on that of
 commit b44c98a, for release 2.0 on that of commit c4bc923 and for release
 1.1 on that of commit 36dc1dd; each manifest
@@ -687,11 +693,12 @@ Not analysed
   and peak currents, signal nets, the pad cells and slow-corner currents
   were not compared with any limit.
 - Coupling to the metal fill. The fill is in the GDS only, so the SPEF
-  leaves it out. As a bound, with every capacitance of the SPEF 10% and
-  20% higher setup at slow is +0.631 and +0.270 ns in ``func`` (under the
-  +0.75 ns target at 10%) and +1.239 and +1.156 ns in ``shift``, and hold at
-  fast +0.093 and +0.108 ns (``make capacitance-margin``, run record
-  "Capacitance margin for the metal fill").
+  leaves it out. As a bound on the release build of 2.3, with every
+  capacitance of the SPEF 10% and 20% higher setup at slow is +0.631 and
+  +0.270 ns in ``func`` (under the +0.75 ns target at 10%) and +1.239 and
+  +1.156 ns in ``shift``, and hold at fast +0.093 and +0.108 ns
+  (``make capacitance-margin``, run record "Capacitance margin for the
+  metal fill").
 - Process spread of the parasitics. The SPEF corners scale the capacitance
   of one nominal rule set, as the sign-off command's own extraction does.
 - Path exceptions with ``-through`` or ``-to`` in the timing models, which
