@@ -18,7 +18,7 @@ IDLE_TO = idle_to_ns
 VIRUS_RUN = +test=virus
 VIRUS_FROM = virus_busy_from_ns
 VIRUS_TO = virus_busy_to_ns
-POWER_RECORD = runs/power_2_3_banks.csv
+POWER_RECORD = runs/power_2_4_banks.csv
 POWER_SCRIPTS = scripts/saif_activity.py scripts/power_window.tcl scripts/power_summary.py
 ACTIVITY_SCRIPTS = tools/window_activity.sh scripts/cell_models.py scripts/macro_models.py
 power_env = DESIGN_JSON=$(POWER_DESIGN) BENCH_DIR=$(POWER_BENCH) SIGNOFF_CONFIG=$(POWER_CONFIG)

@@ -13,6 +13,29 @@ capacitance of the SPEF multiplied by 1, 1.1 and 1.2
 variation, clock reconvergence pessimism removal, recovery and removal,
 gated clock checks). Resistance is left as it is.
 
+Release 2.4
+-----------
+
+On the release build of release 2.4 (clean clone of commit cd0f519, hand-off
+views of that build at commit baabe85)::
+
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1, setup WNS 0.845 ns, hold WNS 0.144 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.1, setup WNS 0.626 ns, hold WNS 0.170 ns, 968 drivers unannotated
+    capacitance margin: func at slow_1p08V_125C, capacitance times 1.2, setup WNS 0.408 ns, hold WNS 0.195 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1, setup WNS 1.889 ns, hold WNS 0.144 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.1, setup WNS 1.834 ns, hold WNS 0.170 ns, 968 drivers unannotated
+    capacitance margin: shift at slow_1p08V_125C, capacitance times 1.2, setup WNS 1.771 ns, hold WNS 0.195 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1, setup WNS 3.393 ns, hold WNS 0.022 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.1, setup WNS 3.371 ns, hold WNS 0.029 ns, 968 drivers unannotated
+    capacitance margin: func at fast_1p32V_m40C, capacitance times 1.2, setup WNS 3.349 ns, hold WNS 0.036 ns, 968 drivers unannotated
+
+With every capacitance a tenth higher, setup at slow in ``func`` falls to
++0.626 ns, under the +0.75 ns target of release 2.0, and a fifth higher to
++0.408 ns; ``shift`` keeps +1.834 and +1.771 ns. The first step costs as
+much as in release 2.3 and the second less, so the fill's coupling, which
+was not extracted, can still take the ``func`` setup under the target,
+though not under zero at these scales. Hold at fast gains, as before.
+
 Release 2.3
 -----------
 
