@@ -8,7 +8,7 @@ one flat layout with its seal ring and metal fill. The die of release 2.4 is
 2.0 measures 2,840 x 1,954 um, with the same pads in the same order.
 
 Release 2.4 is signed off. The measured figures in these notes come from
-its release build (clean clone of commit @REL@, SIGNOFF PASS and a passing
+its release build (clean clone of commit cd0f519, SIGNOFF PASS and a passing
 ``--release`` run); release 1.2 figures are marked as such. A figure from the plan is called an estimate. The behaviour at the pins and the
 register map are given in "Atrato-DTW interface". This note covers what the
 board, the tester and the integrator of the die need.
@@ -541,7 +541,7 @@ Hand-off views
 design of the current build, without running the flow again, and reads each
 one back in the tool that a user would load it into. ``make virus-vectors``
 adds the virus activity to the same folder. For release 2.4 both ran on the
-build of the clean checkout of commit @REL@, for release 2.3 on that of
+build of the clean checkout of commit cd0f519, for release 2.3 on that of
 commit 28e47a7, for release 2.2 on that of
 commit d469db3, for release 2.1 on that of
 commit b44c98a, for release 2.0 on that of commit c4bc923 and for release
@@ -610,9 +610,9 @@ every corner, with the libraries that sign-off reads (the platform's
 standard cells, the kit's pads and memories), on-chip variation with common
 path pessimism removal, propagated clocks and the couplings of the SPEF
 grounded. It fails if any worst setup or hold slack lies more than 0.1 ns
-from the sign-off run's figure. For release 2.3 every figure equals
+from the sign-off run's figure. For release 2.4 every figure equals
 sign-off's, so an integrator who times the chip from the hand-off views
-should see these (release 2.2 in brackets):
+should see these (release 2.3 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -621,11 +621,11 @@ should see these (release 2.2 in brackets):
      - setup WNS, slow / typical / fast
      - hold WNS, slow / typical / fast
    * - ``func`` and ``mbist``
-     - +0.908 / +3.315 / +3.444 ns (+0.888 / +3.318 / +3.414)
-     - +0.275 / +0.174 / +0.060 ns (+0.245 / +0.155 / +0.098)
+     - +0.846 / +3.305 / +3.413 ns (+0.908 / +3.315 / +3.444)
+     - +0.144 / +0.087 / +0.022 ns (+0.275 / +0.174 / +0.060)
    * - ``shift``
-     - +1.322 / +3.764 / +4.977 ns (+1.337 / +3.764 / +4.960)
-     - +0.275 / +0.174 / +0.059 ns (+0.245 / +0.155 / +0.098)
+     - +1.889 / +4.079 / +5.121 ns (+1.322 / +3.764 / +4.977)
+     - +0.143 / +0.087 / +0.022 ns (+0.275 / +0.174 / +0.059)
 
 Each timing model is written in a session that loads its corner alone, and
 the read-back holds it to the flat design at that corner: the worst setup
@@ -634,7 +634,7 @@ model as one cell and with the netlist and SPEF, under the constraints the
 model was written with, within 0.1 ns. The ports bounded by
 ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``bist_en``, ``irq``,
 ``bist_done``, ``bist_fail``) are left out of that comparison, since a model
-keeps no exception; time them from the netlist and SPEF. For release 2.3
+keeps no exception; time them from the netlist and SPEF. For release 2.4
 the 50 compared slacks of each model agree within 0.006 ns at slow and
 0.001 ns at fast.
 
@@ -693,10 +693,10 @@ Not analysed
   and peak currents, signal nets, the pad cells and slow-corner currents
   were not compared with any limit.
 - Coupling to the metal fill. The fill is in the GDS only, so the SPEF
-  leaves it out. As a bound on the release build of 2.3, with every
-  capacitance of the SPEF 10% and 20% higher setup at slow is +0.631 and
-  +0.270 ns in ``func`` (under the +0.75 ns target at 10%) and +1.239 and
-  +1.156 ns in ``shift``, and hold at fast +0.093 and +0.108 ns
+  leaves it out. As a bound on the release build of 2.4, with every
+  capacitance of the SPEF 10% and 20% higher setup at slow is +0.626 and
+  +0.408 ns in ``func`` (under the +0.75 ns target at 10%) and +1.834 and
+  +1.771 ns in ``shift``, and hold at fast +0.029 and +0.036 ns
   (``make capacitance-margin``, run record "Capacitance margin for the
   metal fill").
 - Process spread of the parasitics. The SPEF corners scale the capacitance
@@ -705,7 +705,7 @@ Not analysed
   leave them out.
 - The kit's extra DRC rules in the sign-off run, which a release of over
   10,000 cells leaves out; ``make drc-extra`` ran them on the release build
-  of 2.3 with no marker (863 rules), as on those of 2.1 and 2.2. The 828 Pad.fR
+  of 2.4 with no marker (863 rules), as on those of 2.1 to 2.3. The 828 Pad.fR
   markers where a bond pad meets its I/O cell, which
   the sign-off command notes and does not count.
 - Scan capture, as listed under What test does not cover.

@@ -8,6 +8,169 @@ time warping on the windows that survive. The die has six lanes, 8 SRAM
 macros and 64 pads, and is signed off as one flat layout with its seal ring
 and metal fill.
 
+Release 2.4
+-----------
+
+Release 2.4 repairs the diagonal sums of the candidate queue's tie-break,
+as a new set of all masks with the pinout and the outline of release 2.3.
+It is signed off: the build of commit cd0f519, a clean clone built from an
+empty folder, ended ``make signoff`` in SIGNOFF PASS, and a ``--release``
+run on the same build at commit baabe85 ended in SIGNOFF PASS (run record
+"Full sign-off from a clean checkout").
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - area
+     - release 2.3
+     - release 2.4
+   * - equal keys in a run
+     - the smallest diagonal distance over the lanes of the pass mask,
+       each lane's sum saturating at 127, so a noisy copy whose sum and
+       those of the windows of equal key before it are all 127 or more is
+       dropped for the first of them
+     - the same rule on sums that are exact over their whole range (at
+       most 65,408), so the window with the smaller sum is kept
+   * - queue state
+     - two 7-bit sums and the query of every lane, a 7-bit distance and a
+       complete flag a slot
+     - two 16-bit sums and the query of every lane, a 16-bit distance and
+       a complete flag a slot (144 registers more)
+   * - floorplan
+     - a tie cell on every reset pin of a flip-flop without a reset; 325
+       rows at 52.95%
+     - those reset pins share their ties, eight to a tie; the same 325
+       rows and die at 52.20%
+   * - lockstep check
+     - against release 1.2 with the repairs of 2.1 to 2.3
+     - the same, with the sums of 2.4
+
+Firmware needs nothing new, and every record list of the directed cases of
+release 2.3 is unchanged. Where a run of equal keys holds a noisy copy of a
+query whose diagonal sum is 127 or more, the copy is now reported in place
+of the first window of the run's key.
+
+Targets, release 2.3 against release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - target
+     - limit
+     - release 2.3
+     - release 2.4
+   * - sign-off, every mode and corner
+     - SIGNOFF PASS
+     - pass, and a passing ``--release`` run (build of commit 28e47a7)
+     - pass, and a passing ``--release`` run (build of commit cd0f519)
+   * - setup at slow, ``func`` and ``mbist`` / ``shift``
+     - 7.5 ns; at least +0.75 / +1.0 ns
+     - +0.908 / +1.322 ns
+     - +0.846 / +1.889 ns
+   * - setup at typical and fast, ``func``
+     - 7.5 ns
+     - +3.315 / +3.444 ns
+     - +3.305 / +3.413 ns
+   * - hold at slow, typical and fast
+     - 0
+     - +0.275 / +0.174 / +0.059 ns
+     - +0.144 / +0.087 / +0.022 ns
+   * - ``spi_mosi`` setup / ``spi_csn`` recovery, worst corner
+     - 0, from the falling edge
+     - +5.18 / +4.94 ns
+     - +5.36 / +4.97 ns
+   * - clock gate enables, every corner
+     - met
+     - worst setup +2.169 ns, worst hold +0.236 ns
+     - worst setup +2.060 ns, worst hold +0.188 ns
+   * - core clock skew at slow / typical / fast
+     - 0.6 ns; at most 0.45 ns at slow
+     - 0.386 / 0.200 / 0.119 ns
+     - 0.412 / 0.217 / 0.121 ns
+   * - power, virus busy window (project's script)
+     - at least 12% below release 1.2 (107.224 mW)
+     - 92.765 mW (-13.5%)
+     - 92.637 mW (-13.6%)
+   * - power, idle stream (project's script)
+     - at least 40% below release 1.2 (92.412 mW)
+     - 55.370 mW (-40.08%)
+     - 55.056 mW (-40.42%)
+   * - sign-off ``power_mw``, busy window
+     - within 2% of the script
+     - 93.235 mW (script -0.50%)
+     - 93.128 mW (script -0.53%)
+   * - static IR drop on the busy window, VDD / VSS
+     - 1.6%
+     - 0.463% / 0.414%
+     - 0.425% / 0.354%
+   * - cells, die
+     - 99,000; 5,592,000 um2
+     - 34,598 logic cells; 5,591,960 um2
+     - 36,003 logic cells; 5,591,960 um2
+   * - utilization at the floorplan
+     - 52% (check: 52 +/- 1%)
+     - 52.95%
+     - 52.20%
+   * - DRC counted, LVS
+     - clean
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
+     - 0, 26 of 26; no marker in the kit's 863 extra rules
+   * - bench, coverage lines / branches
+     - pass, 90%
+     - 12 runs with five new streams, the 10-lane run with four, 99.3 / 98.3%
+     - 12 runs with two new streams, the 10-lane run with two, 99.3 / 98.3%
+   * - mutants over all / in control logic
+     - 85% / 70%
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - gatesim
+     - pass
+     - 24 of 24
+     - 24 of 24
+   * - global route overflow
+     - none
+     - unmet: 127 tracks on 111 edges, detailed routing clean
+     - unmet: 80 tracks on 73 edges, detailed routing clean
+   * - scan
+     - 8 chains, flushed
+     - 8,190 flip-flops in chains of 1,024 and 1,023
+     - 8,334 flip-flops in chains of 1,042 and 1,041
+   * - hand-off read-back against sign-off
+     - 0.1 ns
+     - 0.000 ns; timing models within 0.006 ns of the flat design
+     - 0.000 ns; timing models within 0.006 ns of the flat design
+
+Hold at fast is 0.037 ns less than in release 2.3, and setup at slow in
+``func`` 0.062 ns less, both from the new placement. The shared ties free
+about 0.04 mm2 of the core, and the global route overflow falls from 127 to
+80 tracks.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repaired RTL was laid out first in a worktree build with the flow of
+commit a518b49, which passed every check of the sign-off but ``rebuilt``
+and ``record`` (the views and the record then still held release 2.3), and
+then in the release build, which gave the same routed DEF. Synthesis
+settings that save area were measured on the 16-bit RTL and dropped (run
+record "Repairs of release 2.4"). The release build ran ``make gds`` and
+``make signoff SIGNOFF_ARGS=--record``, then the ``--release`` run, ``make
+handoff``, ``make virus-vectors``, ``make power-baseline``, ``make
+capacitance-margin``, ``make mutants-second-draw`` (27 of 30 and 14 of 20)
+and ``make drc-extra`` (863 rules, no marker). ``make capacitance-margin``
+gave setup at slow in ``func`` of +0.626 and +0.408 ns with every
+capacitance 10% and 20% higher, under the +0.75 ns target at 10% as in
+release 2.3 (run record "Capacitance margin for the metal fill"). Not run
+on release 2.4: dynamic IR drop, scan capture and ATPG; the local straps
+were not placed again from a map of this layout, and the global route
+overflow was not worked on.
+
 Release 2.3
 -----------
 

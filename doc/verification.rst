@@ -685,6 +685,19 @@ register unknown until the reset acts. It passes on both netlists and fails
 on a netlist whose envelope RAM of pair 2 never enters its self-test
 (``make test-netlist-runs-fails``).
 
+Mutants of release 2.4
+^^^^^^^^^^^^^^^^^^^^^^
+
+The wider sums drew anew. Sign-off's default draw catches 27 of 30 mutants
+over the whole design (one more proved to change no output) and 17 of 20 in
+the control logic (three more proved) on the release build. The six
+survivors are those of the default draw of release 2.2 (below).
+
+On the draw of ``--seed 2`` the bench catches 27 of 30 (two more proved to
+change no output) and 14 of 20 in the control logic, the bar, with the
+survivors of release 2.3's second draw (below). No survivor lies in the
+diagonal sums.
+
 Mutants of release 2.3
 ^^^^^^^^^^^^^^^^^^^^^^
 

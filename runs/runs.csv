@@ -102,3 +102,9 @@ release_2_3,make signoff --record of a clean clone of commit 28e47a7 (SIGNOFF PA
 release_2_3_release_run,--release run on the release build at commit ed05a1a (SIGNOFF PASS; record 21 of 21),0.908,0.0,0.059,127,0,1454735,signoff_final.rst
 power_2_3,power of named windows on the 2.3 layout (busy 92.765 mW; idle 55.370 mW),,,,,,,power_2_3.rst
 drc_extra_2_3,make drc-extra on the release build of commit 28e47a7: 863 rules,,,,,0,,signoff_final.rst
+synth_area_2_4,synthesis of the 16-bit sums at other settings (aim 0.90 or 0.95 of the period; highest effort; area goal; constant and equal registers dropped): none fits with a tie per reset pin,,,,,,,repairs_2_4.rst
+worktree_2_4,make signoff on the worktree build of the RTL of commit 84d1238 with the flow of a518b49 (every check passed but rebuilt and record; busy 92.637 mW; idle 55.056 mW),0.846,0.0,0.022,80,0,1473244,layout_2_4.rst
+release_2_4,make signoff --record of a clean clone of commit cd0f519 (SIGNOFF PASS),0.846,0.0,0.022,80,0,1473244,signoff_final.rst
+release_2_4_release_run,--release run on the release build at commit baabe85 (SIGNOFF PASS; record 21 of 21),0.846,0.0,0.022,80,0,1473244,signoff_final.rst
+power_2_4,power of named windows on the 2.4 layout (busy 92.637 mW; idle 55.056 mW),,,,,,,power_2_4.rst
+drc_extra_2_4,make drc-extra on the release build of commit cd0f519: 863 rules,,,,,0,,signoff_final.rst

@@ -1,6 +1,69 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 2.4, signed off
+-----------------------
+
+We cloned the repository at commit cd0f519 into an empty folder beside the
+locked files, linked ``build`` to an empty cache folder and ran ``make gds``
+(10 minutes) and ``make signoff SIGNOFF_ARGS=--record`` (8 threads, 26
+minutes). The record was committed as baabe85, the clone was brought to
+that commit, and ``signoff run signoff/atrato.toml --release -j 8 --out
+build/signoff/atrato-release`` ran on the same build (25 minutes). Then
+``make handoff``, ``make virus-vectors``, ``make power-baseline``, ``make
+capacitance-margin``, ``make mutants-second-draw`` and ``make drc-extra``.
+The routed DEF has the SHA-256
+``fb32a952ccfe6daccf11b58a50a219b2d79284bf621dcdf360ac4d50e13d9add``, the
+same as that of the worktree build that decided the layout.
+
+``make signoff SIGNOFF_ARGS=--record``::
+
+    PASS  gatesim      24 of 24 items passed, 754 s
+    PASS  drc          3 of 3 items passed, 972 s
+    PASS  lvs          26 of 26 items passed, 1222 s
+    PASS  mutants      2 of 2 items passed, 1244 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS atrato: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check of ``make signoff`` passed: placement targets (52.20% at the
+floorplan), skew 0.412/0.217/0.121 ns, gate enables +2.060 ns setup and
++0.188 ns hold at worst, TopMetal2 spacing, scan shift of 8,334 flip-flops,
+``make check-netlist-runs`` on both netlists, and each planted fault failed
+as it must.
+
+``--release`` run::
+
+    PASS  gatesim      24 of 24 items passed, 995 s
+    PASS  drc          3 of 3 items passed, 1131 s
+    PASS  mutants      2 of 2 items passed, 1384 s
+    PASS  lvs          26 of 26 items passed, 1501 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS atrato: 31 passed; not applicable: frozen, levels, faults
+
+``make handoff`` read every view back with each timing figure equal to
+sign-off's, the views equal to the committed ones, and the timing models
+within 0.006 ns at slow and 0.001 ns at fast of the flat design, port by
+port. ``make virus-vectors`` passed with the busy window 173,892 to 443,804
+ns, and ``make power-baseline`` gave 92.637 mW for it (sign-off -0.53%) and
+55.056 mW for the idle stream. ``make capacitance-margin`` gave +0.626 and
++0.408 ns of ``func`` setup at slow with every capacitance 10% and 20%
+higher (run record "Capacitance margin for the metal fill"). ``make
+mutants-second-draw`` caught 27 of 30 and 14 of 20. ``make drc-extra``,
+run after the ``--release`` run, wrote the GDS again and ran the kit's
+extra rules alone in 55 minutes::
+
+    PASS  drc          3 of 3 items passed, 3271 s
+            note: not counted: 828 markers inside black boxes, where a bond pad meets its I/O cell
+
+with 863 rules and no marker, on the same routed DEF. A CI dry run
+(``.ci/run`` with an empty ``HOME``) on a clean clone of commit 9102d75
+passed in 22 minutes.
+
+Before it, the worktree build of the RTL of commit 84d1238 with the flow of
+commit a518b49 went through ``make signoff``. Every check passed but
+``rebuilt`` and ``record``, which then still held the views and the record
+of release 2.3 (run record "Layout of release 2.4").
+
 Release 2.3, signed off
 -----------------------
 
